@@ -1,0 +1,25 @@
+// Single-port 256x32 SRAM wrapper; a read and a write never share a cycle
+module csch_sram_256x32 (
+  input  wire        clk,
+  input  wire        read_en,
+  input  wire        write_en,
+  input  wire [7:0]  addr,
+  input  wire [31:0] wdata,
+  output wire [31:0] rdata
+);
+
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (read_en | write_en),
+    .we_in   (write_en),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+  // The phase plan keeps reads and writes on opposite cycles.
+  always @(posedge clk) begin
+    read_write_apart: assert (!(read_en && write_en));
+  end
+
+endmodule

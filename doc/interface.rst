@@ -291,7 +291,8 @@ An access ends with an abort frame (kind 11) when a core reset overlaps it.
 A write that ends in abort may or may not have taken effect before the
 reset cleared the register.
 
-Registers are 16 bits. A read of an address that the table doesn't list
+Registers are 16 bits. A write takes effect in the cycle in which its
+node's configuration port acknowledges it. A read of an address that the table doesn't list
 returns 0, and a write to it is ignored and answered with write done.
 
 Top (node 0)
@@ -314,7 +315,7 @@ addr     name                  access  reset      meaning
 0x00     ``BOUND``             RW      0          bits 14:0 reorder bound; bit 15 reads 0.
                                                   A write starts a refresh.
 0x01     ``CONTROL``           RW      0x0001     bit 0 picks enabled
-0x02     ``STATUS``            RO      0          bit 0 memory sweep running, bit 1
+0x02     ``STATUS``            RO      1          bit 0 memory sweep running, bit 1
                                                   refresh running
 0x03     ``GRANTED_CELLS``     RO      0          sum of the windows picked, mod 2^16
 0x04     ``PICKS``             RO      0          picks that granted, modulo 2^16
@@ -335,7 +336,7 @@ addr           name                   access  reset      meaning
                                                          cell a cycle; bits 15:8 read 0
 0x10           ``PLANE_DISABLE``      RO      0          reserved for the plane-disable
                                                          register of the next revision
-0x11           ``STATUS``             RO      0          bit 0 memory sweep running
+0x11           ``STATUS``             RO      1          bit 0 memory sweep running
 0x12 to 0x15   ``SLICE_CELLS[k]``     RO      0          cells granted for slice k, mod 2^16
 0x16           ``LANE0_GRANTS``       RO      0          grants on lane 0, modulo 2^16
 0x17           ``LANE1_GRANTS``       RO      0          grants on lane 1, modulo 2^16
@@ -369,11 +370,20 @@ reset is asserted is lost, and no node takes a frame before the fifth
 ring_clk edge after ``ring_rst_n`` rises.
 
 No port accepts a transfer while the logic behind it is in reset or clearing
-its memories. ``enq_ready``, ``occ0_ready`` and ``occ1_ready`` are low from
-the cycle after ``core_rst_n`` falls until the sweep has ended, at most 300
-cycles after ``core_rst_n`` rises, and a report offered in the first cycle
-that ready is high is taken. ``gnt0_valid`` and ``gnt1_valid`` are low over
-the same time.
+its memories. A core reset reaches the logic on the fifth core_clk edge
+after ``core_rst_n`` falls, and the outputs are defined from then on.
+``enq_ready``, ``occ0_ready`` and ``occ1_ready`` are low from the sixth cycle
+after ``core_rst_n`` falls until the sweep has ended, at most 300 cycles after
+``core_rst_n`` rises, and a report offered in the first cycle that ready is
+high is taken. A report taken in the five cycles after the fall is lost with
+the rest of the state. ``gnt0_valid`` and ``gnt1_valid`` are low over the
+same time. Likewise a ring reset reaches the ring nodes on the fourth
+ring_clk edge after ``ring_rst_n`` falls, and ``ring_out_valid`` is low from
+the fifth cycle on.
+
+The sweep writes every word of every macro, one word a cycle in each macro,
+in the 256 cycles after the reset is released. It may write on both parities
+because no read can meet it: no port returns a credit before it ends.
 
 A core reset clears every destination's counts, so the neighbours restart
 theirs with it. The queue manager forgets its reported backlog, fabric

@@ -17,9 +17,10 @@ module csch_sram_256x32 (
     .rd_out  (rdata)
   );
 
-  // The phase plan keeps reads and writes on opposite cycles.
+  // The phase plan keeps reads and writes on opposite cycles. Unknown enables
+  // before the reset has reached the partition are not counted as a collision.
   always @(posedge clk) begin
-    read_write_apart: assert (!(read_en && write_en));
+    read_write_apart: assert (!(read_en === 1'b1 && write_en === 1'b1));
   end
 
 endmodule

@@ -1,0 +1,47 @@
+# Tool names, versions, options and commands, for the root Makefile and flow/flow.mk
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# The stock flow runs on the router in place of OpenROAD
+OPENROAD_EXE := $(shell command -v $(LAYPNR))
+
+# Versions, part of the stage keys
+SYNTH_VERSION = $(shell $(GATESYN) --version)
+EQUIV_VERSION = $(shell $(EQCHECK) --version)
+
+# Lint: $(1) top, $(2) sources
+lint_cmd = $(GATESYN) lint --top $(1) --rules chip --rising-only --no-three-state $(foreach model,$(KIT_MODELS),--ours $(model)) $(2)
+
+# Synthesis: $(1) top, $(2) report folder, $(3) netlist, $(4) parameters as NAME=VALUE
+synth_cmd = rm -rf $(2)/stages && \
+	SYNTH_TOP='$(1)' \
+	SYNTH_RTL='$(RTL_$(1))' \
+	SYNTH_LIBS='$(SYNTH_LIBS)' \
+	SYNTH_DONT_USE='$(DONT_USE)' \
+	SYNTH_BLACKBOXES='$(BLACKBOXES_$(1))' \
+	SYNTH_PARAMETERS='$(4)' \
+	SYNTH_SDC='$(SDC_$(1)_func)' \
+	SYNTH_REPORTS='$(2)' \
+	SYNTH_NETLIST='$(3)' \
+	SYNTH_THREADS='$(THREADS)' \
+	$(GATESYN) --run-record $(2)/run.json tools/synth.tcl > $(2)/synth.log 2>&1 \
+	|| { tail -n 40 $(2)/synth.log; exit 1; }
+
+# Equivalence of a level's netlist with its RTL: $(1) top, $(2) netlist, $(3) work folder
+equiv_cmd = EQ_RTL='$(RTL_$(1))' \
+	EQ_LIBS='$(SYNTH_LIBS)' \
+	EQ_BLACKBOXES='$(BLACKBOXES_$(1))' \
+	EQ_CLOCKS='$(CLOCKS_$(1))' \
+	EQ_SCAN_OUTPUTS='$(SCAN_OUTPUTS)' \
+	EQ_HELD='$(SCAN_HELD)' \
+	EQ_BUDGET_S='$(EQUIV_BUDGET_S)' \
+	EQ_THREADS='$(THREADS)' \
+	GATESYN='$(GATESYN)' \
+	EQCHECK='$(EQCHECK)' \
+	tools/equiv.sh $(1) $(2) $(3)
+
+# Four-state simulation of the testbench: $(1) sources, $(2) plusargs, $(3) seed
+sim_cmd = $(POPPY) sim $(1) --top $(BENCH_TOP) --seed $(3) $(2)

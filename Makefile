@@ -1,0 +1,182 @@
+# CSCH: lint, synthesis, checks and the physical flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.SECONDARY:
+.DEFAULT_GOAL := synth
+
+BUILD := build
+THREADS := 4
+FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+LEVELS := csch_slice csch_grant csch_top
+PARTITIONS := csch_slice csch_grant
+
+# Sources of each level, as the design files list them
+json_words = $(shell python3 -c 'import json, sys; value = eval("json.load(open(sys.argv[1]))" + sys.argv[2]) or []; print(value if isinstance(value, str) else " ".join(value))' $(1) '$(2)')
+
+RTL_csch_top := $(call json_words,design.json,["files"])
+RTL_csch_slice := $(call json_words,designs/csch_slice.json,["files"])
+RTL_csch_grant := $(call json_words,designs/csch_grant.json,["files"])
+BENCH_TOP := $(call json_words,design.json,["bench"]["top"])
+BENCH_FILES := $(call json_words,design.json,["bench"]["files"])
+BENCH_INCLUDES := $(call json_words,design.json,["bench"]["inc"])
+
+# The partitions stay instances in the top's netlist
+BLACKBOXES_csch_top := $(PARTITIONS)
+
+CLOCKS_csch_top := core_clk ring_clk
+CLOCKS_csch_slice := core_clk
+CLOCKS_csch_grant := core_clk
+
+$(foreach level,$(LEVELS),$(eval SDC_$(level)_func := constraints/$(level).func.sdc))
+SDC_HELPER := /opt/signoff/sdc.tcl
+
+# Cell estimates, and how often each level is placed
+ESTIMATE_csch_slice := 22000
+ESTIMATE_csch_grant := 18000
+ESTIMATE_csch_top := 12000
+COPIES_csch_slice := 4
+COPIES_csch_grant := 1
+COPIES_csch_top := 1
+ESTIMATE_ALL := 118000
+SLVT_MAX_PERCENT := 28
+
+# Slow-corner Liberty of three Vt flavours. The macros' views come last
+# because the first file sets the time unit (ps here, ns in the macros').
+KIT := $(FLOW_HOME)/platforms/asap7
+ss_libs = $(KIT)/lib/NLDM/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+	$(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+	$(KIT)/lib/NLDM/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+	$(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+	$(KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
+CELL_LIBS := $(call ss_libs,LVT) $(call ss_libs,RVT) $(call ss_libs,SLVT)
+MACRO_LIBS := $(KIT)/lib/NLDM/fakeram_256x64.lib $(KIT)/lib/NLDM/fakeram7_256x32.lib
+SYNTH_LIBS := $(CELL_LIBS) $(MACRO_LIBS)
+CELL_LEFS := $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_MODELS := models/fakeram_256x64.v models/fakeram7_256x32.v models/ICGx1_ASAP7_75t_R.v
+
+# The platform's barred cells, and DFFHQx4, which has no scan twin to swap to
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Scan ports that the RTL declares and the layout rewires
+SCAN_OUTPUTS := scan_out
+SCAN_HELD := scan_en=0
+EQUIV_BUDGET_S := 3600
+
+# Netlists under test; the flow's final netlists can stand in for these
+$(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= $(BUILD)/$(level)/synth.v))
+
+# Placed layouts for the count, where the flow has made them
+$(foreach level,$(LEVELS),$(eval PLACED_$(level) ?= $(BUILD)/$(level)/placed.def))
+
+# Slice sizes tried for DESTS_PER_SLICE
+DESTS ?= 1024 896 768
+
+.PHONY: FORCE lint synth count check-sdc equiv bench sim model validate design-check dests-sweep
+FORCE:
+
+# A stage runs again when the sha256 of its inputs and settings changes.
+# The key file is rewritten only then, so its date moves only then.
+# $(1) key file, $(2) input files, $(3) settings
+define stage_key
+$(1): FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ printf '%s\n' '$(3)'; sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Lint. The clock gate's model is a latch, so Verilator's latch warning is
+# left to synthesis, which names every latch that it builds.
+lint:
+	@$(foreach level,$(LEVELS),echo "lint of $(level)" && $(call lint_cmd,$(level),$(RTL_$(level))) &&) true
+	@echo "lint of csch_top in Verilator"
+	@verilator --lint-only -Wno-LATCH --top-module csch_top $(KIT_MODELS) $(RTL_csch_top)
+
+# Synthesis
+synth: $(addprefix synth-,$(LEVELS))
+
+$(foreach level,$(LEVELS),$(eval $(call stage_key,$(BUILD)/synth/$(level)/synth.key,\
+  $(RTL_$(level)) $(SDC_$(level)_func) $(SDC_HELPER) $(SYNTH_LIBS) tools/synth.tcl,\
+  $(SYNTH_VERSION) $(DONT_USE) $(BLACKBOXES_$(level)))))
+
+synth-%: $(BUILD)/%/synth.v ;
+
+$(BUILD)/%/synth.v: $(BUILD)/synth/%/synth.key
+	@mkdir -p $(@D) $(BUILD)/synth/$*
+	@echo "synthesis of $*, log in $(BUILD)/synth/$*/synth.log"
+	@$(call synth_cmd,$*,$(BUILD)/synth/$*,$@)
+	@grep -h '\[FLOW-040\]' $(BUILD)/synth/$*/synth.log
+
+# Slice size sweep
+$(foreach dests,$(DESTS),$(eval $(call stage_key,$(BUILD)/synth/dests-$(dests)/synth.key,\
+  $(RTL_csch_slice) $(SDC_csch_slice_func) $(SDC_HELPER) $(SYNTH_LIBS) tools/synth.tcl,\
+  $(SYNTH_VERSION) $(DONT_USE) DESTS_PER_SLICE=$(dests))))
+
+$(BUILD)/synth/dests-%/synth.v: $(BUILD)/synth/dests-%/synth.key
+	@echo "synthesis of csch_slice at DESTS_PER_SLICE=$*, log in $(@D)/synth.log"
+	@$(call synth_cmd,csch_slice,$(@D),$@,DESTS_PER_SLICE=$*)
+	@grep -h '\[FLOW-040\]' $(@D)/synth.log
+
+dests-sweep: $(foreach dests,$(DESTS),$(BUILD)/synth/dests-$(dests)/synth.v)
+	python3 scripts/cell_count.py $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+	  $(foreach dests,$(DESTS),--level DESTS_PER_SLICE=$(dests) $(BUILD)/synth/dests-$(dests)/synth.v $(ESTIMATE_csch_slice) 1) \
+	  | tee $(BUILD)/synth/dests-sweep.txt
+
+# Cell counts
+count: $(foreach level,$(LEVELS),$(NETLIST_$(level)))
+	python3 scripts/cell_count.py $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+	  $(foreach level,$(LEVELS),--level $(level) $(NETLIST_$(level)) $(ESTIMATE_$(level)) $(COPIES_$(level))) \
+	  $(foreach level,$(LEVELS),--placed $(level) $(PLACED_$(level))) \
+	  --total $(ESTIMATE_ALL) --slvt-max $(SLVT_MAX_PERCENT) | tee $(BUILD)/synth/counts.txt
+
+# Constraints of each level on its synthesized netlist
+check-sdc: $(addprefix check-sdc-,$(LEVELS))
+
+check-sdc-%: $(BUILD)/%/synth.v
+	signoff run signoff/$*.toml --early $< -j $(THREADS) --out $(BUILD)/synth/early-$*
+
+# Equivalence of each level's netlist with its RTL
+equiv: $(addprefix equiv-,$(LEVELS))
+
+$(foreach level,$(LEVELS),$(eval $(call stage_key,$(BUILD)/synth/$(level)/equiv.key,\
+  $(RTL_$(level)) $(NETLIST_$(level)) $(SYNTH_LIBS) tools/equiv.sh scripts/drop_ports.py,\
+  $(SYNTH_VERSION) $(EQUIV_VERSION) $(CLOCKS_$(level)) $(SCAN_HELD) $(EQUIV_BUDGET_S))))
+
+equiv-%: $(BUILD)/synth/%/equiv.pass ;
+
+$(BUILD)/synth/%/equiv.pass: $(BUILD)/synth/%/equiv.key
+	@echo "equivalence of $(NETLIST_$*) with the RTL, in $(@D)"
+	@$(call equiv_cmd,$*,$(NETLIST_$*),$(@D))
+
+# Configurations and design files
+validate:
+	for file in signoff/*.toml; do signoff validate $$file || exit 1; done
+
+design-check: $(addprefix design-check-,$(LEVELS))
+
+design-check-csch_top:
+	signoff run signoff/csch_top.toml --only lock,design -j $(THREADS) --out $(BUILD)/synth/so-top
+
+design-check-%:
+	signoff run signoff/$*.toml --only lock,design -j $(THREADS) --out $(BUILD)/synth/so-$*
+
+# Testbench
+bench:
+	signoff run signoff/csch_top.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/synth/so-bench
+
+SEED ?= 1
+PLUSARGS ?=
+sim:
+	$(call sim_cmd,$(addprefix -I ,$(BENCH_INCLUDES)) $(KIT_MODELS) $(RTL_csch_top) $(BENCH_FILES),+period_ns=1.176 $(PLUSARGS),$(SEED))
+
+# Protocol models
+model:
+	$(MAKE) -C model
+
+# Physical flow
+-include flow/flow.mk

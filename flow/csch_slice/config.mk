@@ -1,0 +1,32 @@
+# Destination slice
+
+export DESIGN_NAME = csch_slice
+include $(dir $(DESIGN_CONFIG))../partition.mk
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# floorplan
+# Four 42 um macros stack in each column, so the height is fixed and the
+# width follows from the measured cell area.
+export CORE_HEIGHT = 173
+export TARGET_UTILIZATION = 46
+# Count banks on the west edge, mirrored so that their pins face east, and
+# occupancy banks on the east edge with their pins facing west.
+export MACRO_COLUMNS = west fakeram_256x64 MY east fakeram7_256x32 R0
+export M5_STRAP_PITCH = 2.7
+
+# placement
+export SCAN_CHAINS = 12
+# South edge, west to east: enqueue reports beside the count banks, then
+# picks, configuration and test, then the occupancy streams beside the
+# occupancy banks.
+export PIN_GROUPS = {enq_*} {core_clk core_rst_n pick_* cfg_* scan_*} {occ0_* occ1_*}
+# The throttle adds the pending window and a headroom to the outstanding
+# counts on their way from the second compute stage's registers to the
+# bound compares.
+export ECO_ROOM_REGISTERS = u_registers\.bound|u_admission\.compute_(outstanding|after|backlog)
+export ECO_ROOM_DEPTH = 2

@@ -1,0 +1,124 @@
+# Physical flow of the hardened partitions
+
+FLOW_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+FLOW_LEVELS = csch_slice csch_grant
+FLOW_THREADS = 4
+FLOW_VIEWER ?= openroad
+FLOW_PYTHON ?= python3
+
+# The platform's own list is replaced, so it is repeated here. DFFHQx4 and
+# DFFLQx4 have no scan twin; the scan flops themselves stay free for sizing.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# The constraints source their shared part from their own folder, so the
+# flow reads them in place rather than from a copy.
+FLOW_SHARED_SDC = $(filter-out %.func.sdc %.shift.sdc,$(wildcard constraints/*.sdc))
+
+FLOW_FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,common.tcl core_size.tcl scan_swap.tcl \
+  macro_place.tcl tapcell.tcl pdn.tcl supply_pins.tcl write_def.tcl)
+FLOW_PLACE_SCRIPTS = $(addprefix flow/scripts/,common.tcl io_pins.tcl scan_stitch.tcl \
+  spares.tcl eco_room.tcl write_def.tcl)
+FLOW_SETTINGS = $(FLOW_HOME) $(OPENROAD_EXE) $(FLOW_THREADS) $(FLOW_DONT_USE) \
+  $(if $(OPENROAD_EXE),$(shell $(OPENROAD_EXE) -version 2>/dev/null | tail -1))
+
+# Stage stamps: the hash of a stage's input files $(1) and settings $(2).
+# A stamp is rewritten only when that changes, so a stage runs again when
+# the content of its inputs changes, not their dates.
+define flow_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && printf '%s\n' '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+# Copies stage database $(2) of level $(1) to build/$(1)/$(3).odb and writes
+# its DEF, for the tools that can't read the router's database.
+flow_save = cp $($(1)_RESULTS)/$(2).odb build/$(1)/$(3).odb && \
+  STAGE_DB=build/$(1)/$(3).odb STAGE_DEF=build/$(1)/$(3).def \
+  $(OPENROAD_EXE) -exit -no_splash flow/scripts/write_def.tcl
+
+define flow_level
+
+$(1)_NETLIST ?= build/$(1)/synth.v
+$(1)_SDC ?= constraints/$(1).func.sdc
+$(1)_SDC_SOURCES = $$($(1)_SDC) $$(FLOW_SHARED_SDC)
+$(1)_RESULTS = build/$(1)/orfs/results/asap7/$(1)/base
+$(1)_LOGS = build/$(1)/orfs/logs/asap7/$(1)/base
+$(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$$(CURDIR)/build/$(1)/orfs \
+  SYNTH_NETLIST_FILES=$$(abspath $$($(1)_NETLIST)) \
+  SDC_FILE=$$(abspath $$($(1)_SDC)) \
+  OPENROAD_EXE=$$(OPENROAD_EXE) \
+  NUM_CORES=$$(FLOW_THREADS) \
+  DONT_USE_CELLS="$$(FLOW_DONT_USE)" \
+  -o $$(CURDIR)/$$($(1)_RESULTS)/1_2_yosys.v \
+  -o $$(CURDIR)/$$($(1)_RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan-$(1) place-$(1) check-floorplan-$(1) early-$(1) clean-layout-$(1)
+floorplan-$(1): build/$(1)/floorplan.def
+place-$(1): build/$(1)/placed.def build/$(1)/reports/placed.rpt build/$(1)/placed.png
+
+build/$(1)/stamps/floorplan: $$($(1)_NETLIST) $$($(1)_SDC_SOURCES) flow-force
+	$$(call flow_stamp,$$($(1)_NETLIST) $$($(1)_SDC_SOURCES) flow/partition.mk \
+	  flow/$(1)/config.mk $$(FLOW_FLOORPLAN_SCRIPTS),$$(FLOW_SETTINGS) $$($(1)_ORFS))
+
+build/$(1)/stamps/place: build/$(1)/stamps/floorplan flow-force
+	$$(call flow_stamp,build/$(1)/stamps/floorplan $$(FLOW_PLACE_SCRIPTS),$$(FLOW_SETTINGS))
+
+build/$(1)/floorplan.def: build/$(1)/stamps/floorplan
+	@test -n "$$(OPENROAD_EXE)" || { echo "OPENROAD_EXE is not set"; exit 1; }
+	mkdir -p $$($(1)_RESULTS)
+	cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v
+	echo "source $$(abspath $$($(1)_SDC))" > $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_ORFS) do-1_synth
+	@if grep -E 'STA-[0-9]+\].*not found' $$($(1)_LOGS)/1_synth.log; then \
+	  echo "$$($(1)_SDC) names objects that $(1) lacks"; exit 1; fi
+	$$($(1)_ORFS) do-floorplan
+	$$(call flow_save,$(1),2_floorplan,floorplan)
+
+build/$(1)/placed.def: build/$(1)/stamps/place build/$(1)/floorplan.def
+	$$($(1)_ORFS) do-place
+	$$(call flow_save,$(1),3_3_place_gp,global_place)
+	$$(call flow_save,$(1),3_4_place_resized,resized)
+	$$(call flow_save,$(1),3_place,placed)
+
+build/$(1)/reports/placed.rpt: build/$(1)/placed.def flow/scripts/placed_report.tcl
+	mkdir -p $$(@D)
+	REPORT_FILE=$$(CURDIR)/$$@ $$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/placed_report.tcl \
+	  RUN_LOG_NAME_STEM=placed_report > /dev/null
+	cat $$@
+
+# The router draws no pictures, so OpenROAD's viewer renders the DEF.
+build/$(1)/placed.png: build/$(1)/placed.def flow/scripts/picture.tcl
+	PICTURE_DEF=$$(CURDIR)/$$< PICTURE_FILE=$$(CURDIR)/$$@ QT_QPA_PLATFORM=offscreen \
+	  $$($(1)_ORFS) run OPENROAD_EXE=$$(FLOW_VIEWER) RUN_SCRIPT=$$(CURDIR)/flow/scripts/picture.tcl \
+	  RUN_LOG_NAME_STEM=picture > /dev/null
+	test -s $$@
+
+check-floorplan-$(1): build/$(1)/placed.def
+	$$(FLOW_PYTHON) scripts/check_floorplan.py $(1)
+
+# constraints and taps of the placed layout, before any routing
+early-$(1): build/$(1)/placed.def
+	signoff run signoff/$(1).toml --early $$< -j $$(FLOW_THREADS) --out build/$(1)/early
+
+clean-layout-$(1):
+	rm -rf build/$(1)/orfs build/$(1)/stamps build/$(1)/reports build/$(1)/early \
+	  build/$(1)/floorplan.* build/$(1)/global_place.* build/$(1)/resized.* build/$(1)/placed.*
+
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+.PHONY: floorplan place check-floorplan early flow-force
+floorplan: $(addprefix floorplan-,$(FLOW_LEVELS))
+place: $(addprefix place-,$(FLOW_LEVELS))
+check-floorplan: $(addprefix check-floorplan-,$(FLOW_LEVELS))
+early: $(addprefix early-,$(FLOW_LEVELS))
+flow-force:
+
+# top level, with the partitions as macros
+-include flow/top.mk
+
+.DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)

@@ -1,0 +1,62 @@
+# Settings shared by the hardened partitions
+
+export PLATFORM = asap7
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export FLOW_SCRIPTS = $(FLOW_ROOT)/flow/scripts
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(FLOW_ROOT)/build/$(DESIGN_NAME)/synth.v
+export SDC_FILE ?= $(FLOW_ROOT)/constraints/$(DESIGN_NAME).func.sdc
+
+# libraries and corners
+# LVT comes first, so flops, tie cells and hold buffers are LVT. The clock
+# gate wrapper instantiates the RVT gate, so RVT must stay loaded.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SLVT_MAX_PCT = 28
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SKIP_REPORT_METRICS = 1
+
+# floorplan
+export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/core_size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+# A bank's index is the first number in its macro's instance name.
+export MACRO_INDEX = (\d+)
+# Row halo around each macro: rows there are cut, so no cell or tap stands
+# in the pin channel or in the gaps between stacked macros.
+export MACRO_HALO = 2
+export MACRO_ROWS_HALO_X = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export TAP_DISTANCE = 20
+export TAP_REACH = 30
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_pins.tcl
+# Reset synchronizer flops stay plain and off the chains.
+export SCAN_EXCLUDE = reset_sync
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/io_pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M3 M5
+# The logic column is the only stretch of edge with M3 free, and the grant
+# partition's starts at the die corner.
+export PLACE_PINS_ARGS = -corner_avoidance 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_MAX_LENGTH = 300
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+# one group of spare gates every SPARE_PITCH um, inputs tied low
+export SPARE_CELLS = NAND2x1 NOR2x1 INVx2 BUFx2 AOI22x1 OAI22x1 AO21x1 XOR2x1
+export SPARE_PITCH = 24
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/eco_room.tcl
+# Sites kept free beside each cell of the logic that the planned ECO
+# changes (ECO_ROOM_REGISTERS and ECO_ROOM_DEPTH of each partition).
+export ECO_ROOM_PADDING = 1
+export PLACE_DENSITY = 0.60
+
+# routing
+export MAX_ROUTING_LAYER = M6

@@ -241,16 +241,18 @@ module csch_top (
   wire        grant1_credit;
   wire        port0_valid;
   wire        port1_valid;
+  wire [38:0] port0_data;
+  wire [38:0] port1_data;
 
   csch_top_grant_out u_grant_out0 (
     .clk        (core_clk),
     .rst_n      (merge_rst_n),
     .scan_en    (scan_en),
     .in_valid   (grant0_valid),
-    .in_data    (grant0_data),
+    .in_data    (grant0_data[38:0]),
     .in_credit  (grant0_credit),
     .port_valid (port0_valid),
-    .port_data  (gnt0_data),
+    .port_data  (port0_data),
     .port_ready (gnt0_ready)
   );
 
@@ -259,15 +261,19 @@ module csch_top (
     .rst_n      (merge_rst_n),
     .scan_en    (scan_en),
     .in_valid   (grant1_valid),
-    .in_data    (grant1_data),
+    .in_data    (grant1_data[38:0]),
     .in_credit  (grant1_credit),
     .port_valid (port1_valid),
-    .port_data  (gnt1_data),
+    .port_data  (port1_data),
     .port_ready (gnt1_ready)
   );
 
+  // Reserved grant bits are driven 0 here and not queued, so no register
+  // waits on the partition's constant outputs.
   assign gnt0_valid = port0_valid;
+  assign gnt0_data = {25'd0, port0_data};
   assign gnt1_valid = port1_valid;
+  assign gnt1_data = {25'd0, port1_data};
 
   // Register ring, in the order top, slice 0, slice 1, grant partition, slice 2, slice 3.
   // Each node watches the core reset of the level that it accesses.

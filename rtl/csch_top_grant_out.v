@@ -1,18 +1,18 @@
-// Grant output queue of one lane. The head register drives the grant port and five entries
+// Grant output queue of one lane, holding the grant's 39 defined bits. The head register drives the grant port and five entries
 // wait behind it. The grant partition holds a credit for each of the six places.
 module csch_top_grant_out (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        scan_en,
   input  wire        in_valid,
-  input  wire [63:0] in_data,
+  input  wire [38:0] in_data,
   output wire        in_credit,
   output reg         port_valid,
-  output reg  [63:0] port_data,
+  output reg  [38:0] port_data,
   input  wire        port_ready
 );
 
-  wire [63:0] head_data;
+  wire [38:0] head_data;
   wire        empty;
 
   // Head transfer
@@ -22,7 +22,7 @@ module csch_top_grant_out (
   wire bypass = head_free && empty && in_valid;
 
   csch_top_fifo #(
-    .WIDTH (64),
+    .WIDTH (39),
     .DEPTH (5)
   ) u_queue (
     .clk       (clk),

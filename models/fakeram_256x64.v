@@ -1,5 +1,5 @@
 // Behavioural model of the kit's fakeram_256x64 macro. Unlike the kit's own model, a
-// write replaces the word; read data is unknown after a cycle without a read.
+// write replaces the word. Read data holds through cycles without an access.
 module fakeram_256x64 (
   output reg  [63:0] rd_out,
   input  wire [7:0]  addr_in,
@@ -17,8 +17,6 @@ module fakeram_256x64 (
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in];
-    end else begin
-      rd_out <= {64{1'bx}};
     end
   end
 

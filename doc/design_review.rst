@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. A second set of cases
+came later from a reading of the plan and the requirements. Each row gives
+the failing case, its severity, the fix now in the specification (or the
+reason for none) and the test, assertion or run that would fail if the
+fault came back. Bench runs are named by their ``+test`` argument (see the
+verification plan).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A destination at its bound is drained by egress, and the next report
+       shows only a release. Its arrived count is not newer, the report is
+       dropped, and the destination never moves again.
+     - serious
+     - Reports carry cumulative arrived and released counts, each kept if
+       newer modulo 2^16; budget is bound less (granted less released).
+     - ``test=release``: fill to the bound, then releases only, both streams,
+       both orders; the destination must be granted again.
+   * - R2
+     - Every eligible destination of slice 0 sits in bank 0, picks take every
+       bank-0 slot, a bank-0 report never issues and the shared report ports
+       stop for all slices.
+     - serious
+     - Report queues per bank, and a waiting report masks its parity out of
+       the next pick (refined by S1 and S5).
+     - ``test=hot_bank``: one slice's destinations all 0 mod 4 under a steady
+       report stream; 16-cycle rule and the other slices' reports checked.
+   * - R3
+     - A single-port macro gets a read on the edge of a pending write after a
+       one-cycle lane stall.
+     - serious
+     - Every macro reads on one cycle parity and writes on the other; lane
+       slots follow the slice's parity.
+     - Assertion ``read_write_apart`` in both SRAM wrappers, in every run;
+       random one-cycle lane stalls in ``test=backpressure``.
+   * - R4
+     - A long stall on a grant lane drops grants that already advanced the
+       counts, leaving a sequence gap.
+     - serious
+     - Credits in place of every ready that crosses a registered boundary
+       between pick and grant port, each queue holding its round trip.
+     - ``test=backpressure``: gnt0_ready low for 1,000 cycles at full load,
+       then random; gapless sequences; slice and grant partition totals read
+       over the ring agree.
+   * - R5
+     - After a stall at full load the merge queues never drain, and a grant
+       admitted just before a report leaves after 18 cycles.
+     - serious
+     - A slice's outstanding picks are limited to exactly the credit round
+       trip, so a pick that waits delays the next one and the backlog
+       drains.
+     - ``test=backpressure``: 16-cycle check after the burst.
+   * - R6
+     - A core reset alone in mid-traffic strands every active destination.
+     - serious
+     - A core reset clears every destination's state, and the neighbours
+       restart their counts with it.
+     - ``test=resets``: core reset in mid-traffic with restarting models.
+   * - R7
+     - A core reset during a ring read returns cleared data as a good read.
+     - serious
+     - The node's core-side half is reset by the ring reset, holds data
+       captured before the core reset, and answers abort when the core reset
+       overlaps the access.
+     - ``test=reset_ring``: core reset in each core cycle of a ring read and
+       a ring write.
+   * - R8
+     - A ring read has no frame to answer in, and a second frame to a busy
+       node is lost.
+     - moderate
+     - A node takes its frame off the ring, answers in the next empty slot,
+       keeps one access outstanding and marks later frames busy.
+     - ``test=ring``: back-to-back frames to one node, a read of every
+       register.
+   * - R9
+     - Lane 1 never uses the least-loaded plane when lane 0 is idle.
+     - moderate
+     - Lane 1 avoids lane 0's plane only in a cycle in which lane 0 chooses.
+     - ``test=single_lane``: every plane choice checked against the model.
+   * - R10
+     - The grant-rate target sits at the design's ceiling, so a void pick or
+       a lost lane slot uses up the margin.
+     - serious
+     - No slot is lost in steady state; the bench clock is exactly 1.176 ns
+       and the window whole cycles. The target stands.
+     - ``test=workload``: ``FIGURE grant_rate_gps`` against the top's goal.
+   * - R11
+     - The locked cell counts are twice the estimates, so a slice of 60,000
+       cells would pass the size check.
+     - moderate
+     - None to the limit; the estimate is held through DESTS_PER_SLICE.
+     - Own cell count of each level against 22,000, 18,000 and 12,000 at
+       every synthesis.
+   * - R12
+     - Macro power would be charged twice.
+     - moderate
+     - ``macro_mw`` of 1.6 and 0.1 mW on top of the Liberty power; macro
+       clocks never gated.
+     - Own check of each macro's reported power against 4.0 or 2.5 mW, from
+       the first whole sign-off on.
+   * - R13
+     - Cells in 10 um channels and thin top strips get no taps.
+     - moderate
+     - Channels hold wires only; every top strip is at least 14 um tall.
+     - Floorplan check in CI.
+   * - R14
+     - An enqueue report that states the queue's size counts cells twice.
+     - moderate
+     - An enqueue report adds its cells to the backlog.
+     - Scoreboard: cells granted never exceed cells enqueued, in every run.
+   * - R15
+     - The first-cut widths were a little under the starting utilization.
+     - minor
+     - Widths recomputed from the measured cell areas.
+     - Floorplan check's utilization figure.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Reports to one bank every cycle keep its queue busy, so the mask
+       removes that bank from every pick and its destinations are never
+       granted.
+     - serious
+     - A pick masked from a parity is followed by one that is not, so picks
+       and reports alternate on a busy parity.
+     - ``test=hot_bank``: the hot bank's destinations are granted regularly
+       while the report stream lasts.
+   * - S2
+     - Backlog reported while the bound is 0 is never granted after the bound
+       is raised, because nothing evaluates the destination again.
+     - serious
+     - Every write of BOUND starts a refresh of every destination's
+       eligibility, raises included.
+     - ``test=bound``: a raise from 0 with backlog present and no later
+       reports.
+   * - S3
+     - Cells in the fabric during a core reset are released after it, and
+       the budget then exceeds the bound by their number.
+     - serious
+     - The specification requires fabric receive to discard cells granted
+       before the reset uncounted.
+     - ``test=resets``: cells stay in the bench's fabric across the reset;
+       the bound invariant is checked after it.
+   * - S4
+     - Asynchronous assertion of a reset synchronizer reaches
+       synchronous-reset flops untimed and can corrupt a register write.
+     - serious
+     - Each synchronizer is followed by two plain stages on its own clock,
+       so assertion reaches the logic on an edge; the stages count in the
+       minimum reset length.
+     - ``test=reset_ring``: ring reset alone in mid-traffic leaves every
+       register as it was; sign-off's crossing check holds the raw resets to
+       their synchronizers. Zero-delay simulation cannot show the original
+       race itself.
+   * - S5
+     - Masking one bank does not free the slot of its parity, so a waiting
+       report either waits about 200 cycles or costs a pick slot.
+     - serious
+     - A waiting report masks both banks of its parity; with reports on both
+       parities the masked parity alternates.
+     - ``test=hot_bank``; the admission model's check that a report waits
+       behind at most two picks of its parity.

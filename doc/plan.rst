@@ -1,0 +1,269 @@
+CSCH plan
+=========
+
+CSCH is the credit scheduler of the fabric ingress chip. The queue manager
+reports the cells that it adds to each virtual output queue, fabric receive
+reports how many cells each destination's reorder buffer has received and
+released, and the scheduler hands grants to the dequeue engine. A grant lets
+the dequeue engine send up to 64 cells of one destination on one of the 16
+fabric planes, numbered from a base sequence number. Because each
+destination's cells are sprayed over all planes, egress must reorder them,
+and the scheduler keeps the reordering within a programmed bound: it grants a
+destination only while the cells granted and not yet released stay within
+the bound. The block also carries a neighbour's 512-bit bus from its north
+edge to its south edge.
+
+This page is the specification's main part: levels, pipelines, memories,
+clocks, resets, scan, floorplan and power grid. The ports, formats, registers
+and every rule that a test checks are in the interface page. The plan's
+review is in the design review page.
+
+Levels
+------
+
+=================  ===========  ================  ==============  =========
+level              module       instances         clocks          estimate
+=================  ===========  ================  ==============  =========
+slice              csch_slice   u_slice0 to 3     core_clk        22,000
+grant partition    csch_grant   u_grant           core_clk        18,000
+top                csch_top                       core_clk,       12,000
+                                                  ring_clk
+=================  ===========  ================  ==============  =========
+
+The slice and the grant partition are hardened and placed as macros at the
+top. The slice is one layout placed four times, so it is instantiated without
+parameter overrides, and its size is set by the default of
+``DESTS_PER_SLICE`` (planned 1,024, accepted 768 to 1,024). The estimates add
+up to 4 x 22,000 + 18,000 + 12,000 = 118,000 placed cells.
+
+Data flow
+---------
+
+A destination is a 12-bit number. Bits 11:10 select the slice, and bits 9:0
+are the local index inside it. Reports flow from the west (enqueue) and east
+(occupancy) pins along the south hub to the slice that owns the destination.
+Each slice admits its destinations and sends picks back to the hub, where the
+merge puts slices 0 and 1 on lane 0 and slices 2 and 3 on lane 1. The grant
+partition numbers each pick, chooses its plane and formats the grant, and the
+hub's output queues drive the grant ports on the south edge.
+
+Slice
+-----
+
+Memories. Each slice owns four 256x64 count banks and four 256x32
+occupancy banks. Bank b holds the local indices whose bits 1:0 equal b, at
+word index[9:2].
+
+=================  ================  =========================================
+macro              bits              field
+=================  ================  =========================================
+fakeram_256x64     15:0              backlog
+                   31:16             credit, the budget at the last update
+                   47:32             in-flight, granted less arrived
+                   63:48             granted, cumulative
+fakeram7_256x32    15:0              arrived, cumulative
+                   31:16             released, cumulative
+=================  ================  =========================================
+
+Banks 0 and 2 are read on even cycles and written on odd ones, banks 1 and 3
+the reverse, so a read never meets a write and each bank takes one
+read-modify-write every two cycles. The pipeline issues at most one operation
+a cycle, each in the slot of its bank's parity.
+
+Operations. Three kinds of operation use the admission pipeline: a pick from
+the eligibility vector, a report (enqueue or occupancy), and a refresh after
+a bound change. Each reads its destination's count and occupancy words,
+forwards from every older operation still in flight to the same word,
+computes the new counts and eligibility, and writes back from a write-back
+register three edges after the read. The eligibility bit is updated with the
+write-back.
+
+Pick. The eligibility vector holds one bit a destination. Its round-robin
+pick takes two pipelined cycles and clears the winner's bit as it picks, so
+the next pick, two cycles later, sees the cleared bit and, through
+forwarding, the previous pick's counts. That gives the slice's limit of one
+grant every two cycles. A destination's bit is not set again while its own
+pick is in flight, so in steady state no pick is void.
+
+Reports. Reports wait in a queue per bank, so a busy bank never blocks the
+others. The masking rule of the interface page keeps picks and reports of
+one parity alternating, so a report is never behind more than two picks of
+its parity, and a steady report stream to one bank cannot stop picks from it.
+
+Picks out. A pick leaves on the slice's pick port with its window and local
+index. The slice holds credits from the hub's merge queue and also limits its
+outstanding picks to exactly the credit round trip at full rate. A pick that
+had to wait in the merge queue therefore delays the next pick, and the
+backlog that a grant-lane stall leaves drains within a few slots.
+
+Grant partition
+---------------
+
+The grant partition keeps each destination's next sequence number in four
+256x64 macros, one for each slice, four 16-bit counters a word (counter j at
+bits 16j+15:16j for index[1:0] = j). The macro of slice k reads on cycles of
+parity k mod 2 and writes on the other parity; the merge places each slice's
+picks in lane slots of its parity, so the reads fall on the right cycles. A
+grant's base sequence number is the old counter, and the counter advances by
+the window, with forwarding between back-to-back grants of one word.
+
+Plane choice uses a load register per plane that rises by each window granted
+on the plane and falls at the plane's programmed drain rate. Lane 0 takes the
+least-loaded plane, and lane 1 takes the least-loaded of the rest in a cycle
+in which lane 0 chooses, and of all planes otherwise. Ties go to a rotating
+pointer. The exact rule and its timing are in the interface page.
+
+Each lane has an output buffer that holds the credit round trip toward the
+hub's output queue, so a stall at a grant port never drops a grant that has
+already advanced a count.
+
+Top
+---
+
+Enqueue reports come in at the west edge and occupancy reports at the east
+edge. Each is registered near its pins and distributed along the south hub to
+the owning slice, with a small queue per slice and stream. A full queue holds
+off its port. The merge takes each slice's picks from a queue and puts them
+only in lane slots of the slice's parity (slices 0 and 2 even, 1 and 3 odd).
+Every transfer that crosses a registered boundary between a pick and a grant
+port uses credits. Six ring nodes connect the levels' configuration ports to
+the register ring. The pass-through bus is two register stages on
+``core_clk``, one in the north strip and one in the south hub.
+
+Latency and throughput
+----------------------
+
+A report governs its destination's grants within 16 cycles when nothing
+contends. The budget is shared out in the interface page (report to visible
+in 8 cycles, admission to grant port in 7 at most, one cycle spare). Four
+slices at one grant every two cycles give two grants a cycle, 1.7007 billion
+a second at 1.176 ns. The target of at least 1.7 leaves 0.04% of margin, so
+in the workload's steady state no pick slot and no lane slot may be lost.
+
+Clocks
+------
+
+=============  ==========  ========================================  =======
+clock          source      period                                    modes
+=============  ==========  ========================================  =======
+``core_clk``   core_clk    1.176 ns (850 MHz)                        func
+``ring_clk``   ring_clk    10 ns, asynchronous to core_clk           func
+both           both ports  10 ns                                     shift
+=============  ==========  ========================================  =======
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for
+hold, with 35 ps setup and 8 ps hold uncertainty and 5% OCV. The SRAM
+macros have a typical view only, so they are derated by 10%.
+
+The only crossings are inside the ring nodes. The ring-side half holds
+address and data stable while its request is up, and the core-side half
+samples the request through a two-flop synchronizer, so the held data needs
+only a bounded delay, not a clock relation. The acknowledge and its held
+status and data cross back the same way.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
+through a reset synchronizer in their own domain. Two plain register stages
+follow each synchronizer, so assertion too reaches the synchronous-reset
+logic on a clock edge. Without them, a reset asserted close to an edge could
+clear a node's held data while its request flop missed the reset, and a ring
+reset alone could write 0 to a slice's bound. The synchronized core reset is
+pipelined with equal depth to every partition and to the top's own logic, so
+all levels count cycles alike and agree on slot parity. The ring nodes'
+core-side halves are reset by the ring reset brought into the core domain,
+not by the core reset, so that a core reset alone cannot clear data that the
+ring has not yet taken. The minimum lengths and what each reset clears are in
+the interface page.
+
+Scan and clock gating
+---------------------
+
+Every flop but the reset synchronizers' is a scan flop, on chains of one
+clock domain and at most about 300 flops each, and every chain ends at a top
+port. Clock gates (``csch_clock_gate``) sit on the eligibility vector's
+groups, the per-bank registers, queues, counters and configuration
+registers; ``scan_en`` drives each gate's test enable. The macros' clocks are
+never gated. ``test_mode`` bypasses the reset synchronizers.
+
+Floorplan
+---------
+
+Utilization here is the standard-cell area of the synthesized netlist with
+scan flops over the core area less the macros' footprints. The macros are
+16.72 x 42 um (256x64) and 8.36 x 42 um (256x32), with every pin on one 42 um
+side on M4; they block M1 to M4. They may be mirrored but never turned.
+
+Slice. The four count banks stand in a column on the west edge, mirrored
+so that their pins face east, and the four occupancy banks in a column on the
+east edge with their pins facing west. Bank b sits at the same height in both
+columns, so a bank's count and occupancy words meet in the same band of the
+logic column between them. Four macros of 42 um need 168 um, so the core is
+173 um tall. The macros take 4 x 16.72 x 42 + 4 x 8.36 x 42 = 4,213 um2.
+With a cell area A at 46% the core width is (A / 0.46 + 4,213) / 173. At
+the first-cut area of 2,300 um2 that is 53.3 um, which leaves a logic column
+28.2 um wide. Ports are on the south edge, facing the top's hub.
+
+Grant partition. Its four macros stand in one column on the east edge
+with their pins facing west, and the lane logic beside them. With a cell area
+A at 52%, the core width is (A / 0.52 + 2,809) / 173, which is 37.4 um at the
+first-cut area of 1,900 um2. Ports are on the south edge.
+
+Top. The partitions stand in one row (slices 0 and 1, the grant
+partition, slices 2 and 3) with plain channels of 10 um between them, which
+hold wires only. The row is 4 x 53.3 + 37.4 + 4 x 10 = 290.6 um wide.
+Beneath it runs the south hub, about 24 um tall, with the distribution queues,
+the merge, the grant output queues, the ring nodes and the bus's second
+stage. A strip 14 um tall along the north edge holds the bus's first stage.
+The enqueue input registers stand in a region at the west end and the
+occupancy input registers at the east end. With 14 + 173 + 24 = 211 um of
+height and a 1.7:1 rectangle, the first cut is 362 x 213 um, which leaves
+end regions of about 35 um. The outline is recomputed from the measured cell
+areas before RTL freeze and fixed then.
+
+Pass-through bus. The bus runs north to south on M7 over the middle
+partitions, spread over about 150 um. At M7's track pitch the 512 wires need
+about 100 um, so spreading them over 150 um leaves a third of the tracks for
+the power vias and the hub's own vertical wires. The bus drops to the lower
+layers only at its two register strips, which leaves the hub's lower layers
+to distribution and merge.
+
+Power grid
+----------
+
+Partitions route on M1 to M6 and carry their grid on M1, M2, M5 and M6, with
+pins on M6. The macros' M4 supply pins are joined by M5 straps over them. The
+top routes signals up to M7 and carries its grid on M8 and M9, reaching the
+partitions' M6 pins through via stacks that land on M7 at a fixed pitch
+between the bus wires. Its own regions have the same lower grid as the
+partitions. The top is fed from a bump array with each rail's bumps on a
+40 um grid; each bump is a 16 um pad, and its feed points are the M9 strap
+points under it.
+
+Static IR drop. The 3% allowed per rail is shared out as 2% for the top and
+1% for a partition, since their drops add. Macro power is 4 mW a 256x64 and
+2.5 mW a 256x32. The kit's Liberty already charges each macro about 2.4 mW
+at 850 MHz, so sign-off adds 1.6 and 0.1 mW, and the macros' clocks are never
+gated.
+
+Late changes
+------------
+
+Both functional changes come after netlist freeze, as scripts on the routed
+databases, and the base layout is built for them.
+
+* The slice's throttle adds the pick's pending window and an 8-cell headroom
+  ahead of the bound compare (about 80 gates on the slice's tightest path).
+  The base layout keeps at least 150 ps of setup slack at SS on the paths
+  through that compare.
+* The grant partition's 16-bit plane-disable register (address 0x10 of its
+  node) removes planes from selection and tie-break (about 60 gates and 16
+  flops). The base layout keeps at least 60 ps of setup slack on the
+  plane-selection paths.
+* Both partitions carry spare cells spread over the core and free room near
+  the compare and the selection logic. New flops join existing clock leaves
+  and scan chains.
+
+Each change adds or resizes at most 300 cells, moves at most 1% of placed
+cells, and moves no macro or pin.

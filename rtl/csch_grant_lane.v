@@ -126,8 +126,12 @@ module csch_grant_lane (
   reg  [63:0] advanced_word;
 
   always @(*) begin
-    advanced_word = word_data;
-    advanced_word[16 * word_dest[1:0] +: 16] = new_counter;
+    case (word_dest[1:0])
+      2'd0: advanced_word = {word_data[63:16], new_counter};
+      2'd1: advanced_word = {word_data[63:32], new_counter, word_data[15:0]};
+      2'd2: advanced_word = {word_data[63:48], new_counter, word_data[31:0]};
+      default: advanced_word = {new_counter, word_data[47:0]};
+    endcase
   end
 
   // Into the write-back stage

@@ -60,7 +60,7 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
 # core_clk flops.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 74} {incr chain} {
+for {set chain 0} {$chain < 76} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -68,10 +68,10 @@ set_input_delay {*}$core -max 4000 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 4000 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$ring -max 4000 [get_ports {scan_in[74] scan_in[75]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[74] scan_in[75]}]
-set_output_delay {*}$ring -max 4000 [get_ports {scan_out[74] scan_out[75]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[74] scan_out[75]}]
+set_input_delay {*}$ring -max 4000 [get_ports {scan_in[76] scan_in[77]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[76] scan_in[77]}]
+set_output_delay {*}$ring -max 4000 [get_ports {scan_out[76] scan_out[77]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[76] scan_out[77]}]
 
 # Ring node crossings. The ring side holds address and data while its
 # request is up and the core side samples the request through a two-flop

@@ -187,6 +187,18 @@ groups, the per-bank registers, queues, counters and configuration
 registers; ``scan_en`` drives each gate's test enable. The macros' clocks are
 never gated. ``test_mode`` bypasses the reset synchronizers.
 
+The chain count was fixed at the first synthesis from each level's flop
+count. Every chain ends at a top port.
+
+==================  ======  ===========  ==================  ================
+level               chains  top bits     flops (first cut)   flops a chain
+==================  ======  ===========  ==================  ================
+slice k             12      12k+11:12k   2,469               205 to 206
+grant partition     8       55:48        1,670               208 to 209
+top, core_clk       20      75:56        about 5,600         about 280
+top, ring_clk       2       77:76        about 500           about 250
+==================  ======  ===========  ==================  ================
+
 Floorplan
 ---------
 

@@ -37,9 +37,9 @@ module csch_top (
   input  wire         scan_en,
   input  wire         test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  wire [75:0]  scan_in,
+  input  wire [77:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output wire [75:0]  scan_out
+  output wire [77:0]  scan_out
 );
 
   // Resets
@@ -586,7 +586,7 @@ module csch_top (
     .bus_out (thru_out)
   );
 
-  // The top's own chains (core_clk 73:56, ring_clk 75:74) are stitched after synthesis.
-  assign scan_out[75:56] = 20'd0;
+  // The top's own chains (core_clk 75:56, ring_clk 77:76) are stitched after synthesis.
+  assign scan_out[77:56] = 22'd0;
 
 endmodule

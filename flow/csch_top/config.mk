@@ -1,0 +1,74 @@
+# Top level: four slices and the grant partition as fixed macros
+
+export DESIGN_NAME = csch_top
+export DESIGN_NICKNAME = csch_top
+export PLATFORM = asap7
+
+TOP_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+TOP_SCRIPTS = $(TOP_ROOT)/flow/top_scripts
+TOP_VIEWS = $(TOP_ROOT)/build/csch_top/views
+export FLOW_SCRIPTS = $(TOP_ROOT)/flow/scripts
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(TOP_ROOT)/build/csch_top/synth.v
+export SDC_FILE ?= $(TOP_ROOT)/constraints/csch_top.func.sdc
+
+# libraries, corners and the partitions' views
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(TOP_VIEWS)/csch_slice.lef $(TOP_VIEWS)/csch_grant.lef
+export ADDITIONAL_LIBS = $(TOP_VIEWS)/csch_slice_slow.lib $(TOP_VIEWS)/csch_grant_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/csch_slice_fast.lib \
+                        $(TOP_VIEWS)/csch_grant_fast.lib
+export LAYER_PARASITICS_FILE = $(TOP_SCRIPTS)/layer_rc.tcl
+export SKIP_REPORT_METRICS = 1
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/outline.tcl
+export TOP_CHANNEL_WIDTH = 10
+export TOP_HUB_HEIGHT = 24
+export TOP_NORTH_HEIGHT = 14
+export TOP_ASPECT_RATIO = 1.7
+export TOP_CORE_MARGIN = 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export REMOVE_ABC_BUFFERS = 1
+
+# The reset synchronizers stay off the chains.
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export SCAN_EXCLUDE = ^u_reset\.u_\w+_sync\.
+
+# The partitions are placed by script; the macro placer's own halo would
+# keep cells out of the hub and the north strip.
+export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/partitions.tcl
+export MACRO_PLACE_HALO = 0 0
+export POST_MACRO_PLACE_TCL = $(TOP_SCRIPTS)/regions.tcl
+export TOP_BUS_SPAN = 150
+export TOP_BUS_BAND_HEIGHT = 5.4
+
+export TAPCELL_TCL = $(TOP_SCRIPTS)/tapcell.tcl
+export TAP_DISTANCE = 20
+export TOP_ROW_MIN_WIDTH = 14
+
+export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
+export TOP_M7_STRAP_PITCH = 9.6
+export TOP_BUMP_PITCH = 40
+export TOP_BUMP_SIZE = 16
+export POST_PDN_TCL = $(TOP_SCRIPTS)/power_sources.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
+export TOP_SCAN_CHAINS = core_clk 56 75 ring_clk 76 77
+export PRE_IO_PLACEMENT_TCL = $(TOP_SCRIPTS)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/fence_members.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/fence_members.tcl
+export PLACE_DENSITY = 0.60
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_SCRIPTS)/fastroute.tcl

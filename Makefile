@@ -188,4 +188,5 @@ ci:
 	$(MAKE) place-csch_slice place-csch_grant
 	$(MAKE) check-floorplan-csch_slice check-floorplan-csch_grant
 	$(MAKE) equiv-csch_slice NETLIST_csch_slice=$(BUILD)/csch_slice/placed.v
+	$(MAKE) views-csch_top
 	$(MAKE) early-csch_slice early-csch_grant check-sdc-csch_top

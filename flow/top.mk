@@ -17,7 +17,7 @@ TOP_VIEWS = $(TOP_BUILD)/views
 TOP_PARTITIONS = csch_slice csch_grant
 
 TOP_VIEW_FILES = $(foreach partition,$(TOP_PARTITIONS),\
-  $(addprefix $(TOP_VIEWS)/$(partition),.lef _slow.lib _fast.lib))
+  $(addprefix $(TOP_VIEWS)/$(partition),.lef _slow.lib _typical.lib _fast.lib))
 TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/top_scripts/,common.tcl outline.tcl partitions.tcl \
   regions.tcl tapcell.tcl pdn.tcl power_sources.tcl fastroute.tcl layer_rc.tcl) \
   $(addprefix flow/scripts/,common.tcl scan_swap.tcl write_def.tcl)
@@ -58,10 +58,10 @@ $(TOP_BUILD)/stamps/views-$(1): flow-force
 	$$(call flow_stamp,build/$(1)/placed.odb $$($(1)_RESULTS)/3_place.sdc \
 	  flow/top_scripts/partition_views.tcl flow/$(1)/config.mk flow/partition.mk,$$(FLOW_SETTINGS))
 
-$(addprefix $(TOP_VIEWS)/$(1),.lef _slow.lib _fast.lib) &: $(TOP_BUILD)/stamps/views-$(1)
+$(addprefix $(TOP_VIEWS)/$(1),.lef _slow.lib _typical.lib _fast.lib) &: $(TOP_BUILD)/stamps/views-$(1)
 	@test -n "$$(OPENROAD_EXE)" || { echo "OPENROAD_EXE is not set"; exit 1; }
 	mkdir -p $(TOP_VIEWS)
-	$$(foreach corner,slow fast,$$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+	$$(foreach corner,slow typical fast,$$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$(CURDIR)/$(TOP_VIEWS)/orfs \
 	  OPENROAD_EXE=$$(OPENROAD_EXE) NUM_CORES=$$(FLOW_THREADS) \
 	  VIEW_CORNER=$$(corner) VIEW_DIR=$$(CURDIR)/$(TOP_VIEWS) \

@@ -190,3 +190,18 @@ ci:
 	$(MAKE) equiv-csch_slice NETLIST_csch_slice=$(BUILD)/csch_slice/placed.v
 	$(MAKE) views-csch_top
 	$(MAKE) early-csch_slice early-csch_grant check-sdc-csch_top
+
+# Layout pictures for the documents, reduced from the flow's own; generated
+# files, committed so that the README can show them
+PICTURE_STAGES ?= placed
+
+define picture_rule
+doc/images/$(1)_$(2).png: $$(BUILD)/$(1)/$(2).png
+	@mkdir -p $$(@D)
+	convert $$< -resize 900x900 -strip $$@
+endef
+
+$(foreach level,$(LEVELS),$(foreach stage,placed final,$(eval $(call picture_rule,$(level),$(stage)))))
+
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),$(foreach stage,$(PICTURE_STAGES),doc/images/$(level)_$(stage).png))

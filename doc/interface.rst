@@ -167,7 +167,9 @@ bank's parity. At the start of each pick:
   parity (then nothing is masked, so that a steady stream of reports to one
   bank cannot stop picks from that bank);
 * if reports wait for both parities, the parity that the previous pick was
-  not masked from is masked;
+  not masked from is masked; if the previous pick was masked from neither,
+  the parity of the later of the pick's two possible slots (the third cycle
+  after its start) is masked;
 * if no eligible destination remains outside the mask, the pick is skipped
   and its slot serves the reports.
 
@@ -177,8 +179,9 @@ parity.
 Bound changes. A write of ``BOUND`` starts a refresh that recomputes
 every destination's eligibility against the new bound, raises included, so
 that a destination whose backlog arrived while the bound was too low is
-granted once the bound is raised. The refresh takes the slots that no pick
-and no report uses and ends within 1,100 cycles when no reports arrive. A
+granted once the bound is raised. The refresh reads the bank of each slot's
+parity that the pick and the reports leave idle, and ends within 1,100
+cycles when no reports arrive and the picks do not all fall in one bank. A
 pick that finds its destination no longer admissible after a lowered bound
 grants nothing. ``STATUS.REFRESH`` is set while the refresh runs.
 
@@ -211,8 +214,9 @@ Timing rules
 Report to grant. Every grant that is valid at a grant port 16 or more cycles
 after a report was accepted at its port was admitted with that report
 applied, when nothing contends: the grant lane has been ready for the 16
-cycles before, and no other report waits for the same bank. The time is
-shared out as follows.
+cycles before the grant, and no other report for the same slice was accepted
+at any report port in the 16 cycles before the report. The time is shared
+out as follows, and the longest chain (15 cycles) leaves no spare.
 
 =================================================  ========================
 step                                               cycles, at most
@@ -220,15 +224,17 @@ step                                               cycles, at most
 report port to the slice's port (top)              2
 slice port to visible to an admission compute      6
 admission compute to the slice's pick port         1
-pick port to the grant partition's lane port       2
+pick port to the grant partition's lane port       3
 lane port to plane choice                          1
 plane choice to the grant port                     3
 =================================================  ========================
 
 Throughput. Each slice can grant once every two cycles and each lane carries
 one grant a cycle. In steady state, with every slice holding eligible
-destinations in more than one bank and both lanes ready, no pick slot and no
-lane slot is lost, so the block grants twice a cycle.
+destinations in banks of both parities and both lanes ready, no pick slot
+and no lane slot is lost, so the block grants twice a cycle. Two picks of one
+slice can leave its pick port one cycle apart when their banks differ in
+parity, and the second then waits up to three cycles for its lane slot.
 
 Workload rate. The workload run of the testbench counts the grants that are
 valid and ready at both grant ports in a window of whole cycles that starts

@@ -134,8 +134,10 @@ Latency and throughput
 ----------------------
 
 A report governs its destination's grants within 16 cycles when nothing
-contends. The budget is shared out in the interface page (report to visible
-in 8 cycles, admission to grant port in 7 at most, one cycle spare). Four
+contends. The budget is shared out in the interface page: report to visible
+in 8 cycles and admission to grant port in 7 at most. A pick that waits for
+its lane slot uses the last cycle, so no stage can be added on either path
+without taking one away. Four
 slices at one grant every two cycles give two grants a cycle, 1.7007 billion
 a second at 1.176 ns. The target of at least 1.7 leaves 0.04% of margin, so
 in the workload's steady state no pick slot and no lane slot may be lost.

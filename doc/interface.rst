@@ -95,7 +95,11 @@ bits     field           meaning
 
 Each count is stored only if it is newer than the stored one, separately for
 ``arrived`` and ``released``. A report that shows only a release is
-therefore applied. Reports with a non-zero reserved field or an invalid
+therefore applied. The modular compare is sound only while no report's
+counts lag the destination's granted count by 2^15 or more, which fabric
+receive must ensure; the bound (below 2^15) already keeps granted less
+released within that range. Reports that the senders hold when a core reset
+is asserted are dropped by the senders. Reports with a non-zero reserved field or an invalid
 local index are dropped and counted as for enqueue reports (``OCC_DROPPED``,
 ``INVALID_REPORTS``).
 
@@ -149,12 +153,20 @@ into the compare: a destination will then be eligible only while
 ``(granted - released) + min(backlog, 64) + 8 <= bound``. The grant format,
 ports and registers do not change.
 
-Round-robin pick. Each slice picks at most once every two cycles. A pick
-takes the first eligible destination after the previous winner, in order of
-local index and with wrap, among the banks that the masking rule below
-leaves in. A destination's eligibility is brought up to date by each
-report, pick and refresh that reaches it; a destination that has a pick in
-flight is not picked again until that pick's own update.
+Round-robin pick. Each slice picks at most once every two cycles. The
+slice keeps a pointer. A pick takes the first eligible destination after the
+pointer, in order of local index and with wrap, among the banks that the
+masking rule below leaves in. The destination whose turn it is (the first
+eligible one after the pointer with no mask) is the turn holder. The pointer
+then moves to the winner, unless the pick was masked and its turn holder
+lay in a masked bank; then the pointer stays, so that the next pick, which
+the masking rule leaves unmasked from that parity, grants the turn holder.
+Without that exception, a steady report stream to one parity lets masked
+picks step over the same destination again and again. A destination's
+eligibility is brought up to date by each report, pick and refresh that
+reaches it, and a destination that has a pick in flight is not picked again
+until that pick's own update. A pick's clear of its winner's bit wins over
+an update of the same bit in the same cycle.
 
 Bank slots. Local index bits 1:0 select the memory bank. Banks 0 and 2
 are read in even cycles and banks 1 and 3 in odd cycles, so every cycle has
@@ -171,7 +183,8 @@ bank's parity. At the start of each pick:
   the parity of the later of the pick's two possible slots (the third cycle
   after its start) is masked;
 * if no eligible destination remains outside the mask, the pick is skipped
-  and its slot serves the reports.
+  and its slot serves the reports; a skipped pick counts as masked for the
+  next pick's rule.
 
 A report to a bank is therefore never behind more than two picks of its
 parity.

@@ -93,6 +93,13 @@ package csch_reference_pkg;
     longint plane_checks;
     longint grants_total;
 
+    // Round-robin order, checked while a slice has a fixed set of destinations
+    // and no report competes for its slots
+    bit order_tracking[SLICES] = '{0, 0, 0, 0};
+    int order_dests[SLICES][$];
+    int order_previous[SLICES] = '{-1, -1, -1, -1};
+    longint order_checks = 0;
+
     // Plane choice
     int load[PLANES];
     int drain[PLANES];
@@ -532,6 +539,7 @@ package csch_reference_pkg;
         bench_error($sformatf("slice %0d granted destination 0x%03h with its picks disabled",
                               slice, dest));
       end
+      if (order_tracking[slice]) check_order(slice, dest);
 
       // Upper limit from every report accepted before this cycle
       backlog = enqueued[dest] - granted[dest];
@@ -574,6 +582,38 @@ package csch_reference_pkg;
       lane_grants[lane]++;
       last_grant[dest] = cycle;
       eligible_since[dest] = -1;
+    endfunction
+
+    // The winner must be the first destination after the previous winner, in
+    // order of local index and with wrap, that still has a backlog
+    function void check_order(int slice, int dest);
+      int count;
+      int start;
+      int expected;
+      count = order_dests[slice].size();
+      if (order_previous[slice] >= 0) begin
+        start = 0;
+        foreach (order_dests[slice][i]) if (order_dests[slice][i] == order_previous[slice]) start = i;
+        expected = -1;
+        for (int i = 1; i <= count && expected < 0; i++) begin
+          int candidate;
+          candidate = order_dests[slice][(start + i) % count];
+          if (backlog_of(candidate) > 0) expected = candidate;
+        end
+        order_checks++;
+        if (dest != expected) begin
+          bench_error($sformatf("slice %0d picked destination 0x%03h after 0x%03h, round robin gives 0x%03h",
+                                slice, dest, order_previous[slice], expected));
+        end
+      end
+      order_previous[slice] = dest;
+    endfunction
+
+    function void track_order(int slice, int dests[$]);
+      order_dests[slice] = dests;
+      order_dests[slice].sort();
+      order_previous[slice] = -1;
+      order_tracking[slice] = 1;
     endfunction
 
     // Window that settled reports make certain, 0 when none

@@ -200,8 +200,10 @@ module csch_ring_master
       if (edges_released < 1000) edges_released++;
     end
 
-    // Frames leaving the ring
-    if (started) begin
+    // Frames leaving the ring. At power-on the nodes hold whatever state they
+    // started in until the reset reaches them at the fourth edge, so a short
+    // power-on reset is judged from the fifth edge only.
+    if (started && edge_count >= 5) begin
       if ($isunknown(ring_out_valid)) begin
         bench_error("ring_out_valid is unknown");
       end else if (ring_out_valid) begin

@@ -533,8 +533,46 @@
     for (int round = 0; round < 3; round++) release_round(variant, dest, round);
   endtask
 
+  // A destination held at its bound is granted exactly what each small
+  // release frees, so every low bit of the released count matters.
+  task automatic partial_releases(int dest, int bound);
+    int released;
+    int waited;
+    fabric.manual[dest] = 1;
+    fabric.hold_release[dest] = 1;
+    queue_enqueue(dest, bound + 200);
+    waited = 0;
+    while ((model.granted[dest] < bound || fabric.arrived[dest] < bound) && waited < 1500) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (model.granted[dest] != bound) begin
+      bench_error($sformatf("destination 0x%03h granted %0d before any release, bound %0d", dest,
+                            model.granted[dest], bound));
+      return;
+    end
+
+    released = 0;
+    for (int step = 0; step < 12; step++) begin
+      released += random_range(1, 7);
+      queue_occupancy(step % 2, occupancy_word(dest, fabric.arrived[dest], released));
+      waited = 0;
+      while (model.granted[dest] < bound + released && waited < 600) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      wait_cycles(20);
+      if (model.granted[dest] != bound + released) begin
+        bench_error($sformatf("destination 0x%03h granted %0d after %0d cells released, bound %0d",
+                              dest, model.granted[dest], released, bound));
+        return;
+      end
+    end
+  endtask
+
   task automatic run_release();
     int background[$];
+    int partial[$];
     int targets[5];
     watchdog_cycles = 12000;
     power_on(0);
@@ -545,6 +583,10 @@
     pick_dests(background, 3, 16);
     traffic(background, 200, 64, 256, 50);
     for (int v = 0; v < 5; v++) targets[v] = make_dest(1, 101 * (v + 1));
+    partial = background;
+    pick_dests(partial, 0, 1);
+    pick_dests(partial, 2, 1);
+    pick_dests(partial, 3, 1);
 
     fork
       release_destination(0, targets[0]);
@@ -552,6 +594,9 @@
       release_destination(2, targets[2]);
       release_destination(3, targets[3]);
       release_destination(4, targets[4]);
+      partial_releases(partial[$ - 2], 512);
+      partial_releases(partial[$ - 1], 512);
+      partial_releases(partial[$], 512);
     join
 
     drain(3000);
@@ -662,7 +707,7 @@
     bit refresh_seen;
     bit all_granted;
     int waited;
-    watchdog_cycles = 14000;
+    watchdog_cycles = 26000;
     power_on(0);
     probe_dests();
     for (int k = 0; k < SLICES; k++) pick_dests(dests, k, 12);
@@ -716,23 +761,115 @@
     if (value !== 16'h7FFF) bench_error($sformatf("BOUND reads 0x%04h after writing 0xFFFF", value));
     wait_cycles(600);
 
-    set_control(3, 0);
-    wait_cycles(400);
-    reg_read(slice_node(3), SLICE_CONTROL, value);
-    if (value[0] !== 1'b0) bench_error("CONTROL bit 0 reads 1 after writing 0");
-    set_control(3, 1);
-    waited = model.picks[3];
-    wait_cycles(300);
-    if (model.picks[3] == waited) bench_error("slice 3 did not grant again after CONTROL was set");
+    for (int k = 0; k < SLICES; k++) pause_slice(3 - k);
+    drain(3000);
 
+    rotation();
+    report_bursts();
     drain(3000);
     check_registers();
+  endtask
+
+  // One slice disabled under traffic
+  task automatic pause_slice(int slice);
+    logic [15:0] value;
+    longint picks_before[SLICES];
+    set_control(slice, 0);
+    wait_cycles(100);
+    foreach (picks_before[k]) picks_before[k] = model.picks[k];
+    wait_cycles(250);
+    reg_read(slice_node(slice), SLICE_CONTROL, value);
+    if (value !== 16'h0000) begin
+      bench_error($sformatf("slice %0d CONTROL reads 0x%04h after writing 0", slice, value));
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      if (k != slice && model.picks[k] == picks_before[k]) begin
+        bench_error($sformatf("slice %0d stopped granting while slice %0d was disabled", k, slice));
+      end
+    end
+    set_control(slice, 1);
+    picks_before[slice] = model.picks[slice];
+    wait_cycles(200);
+    if (model.picks[slice] == picks_before[slice]) begin
+      bench_error($sformatf("slice %0d did not grant again after CONTROL was set", slice));
+    end
+  endtask
+
+  // Picks alone: every slice holds a fixed set of destinations in all four
+  // banks and no report competes for the slots. Some backlogs are exact
+  // multiples of 64, so their last window leaves them empty.
+  int rotating[SLICES][$];
+
+  task automatic rotation();
+    longint checks_before;
+    set_bound_all(16'h7FFF);
+    fork
+      set_control(0, 0);
+      set_control(1, 0);
+      set_control(2, 0);
+      set_control(3, 0);
+    join
+    for (int k = 0; k < SLICES; k++) begin
+      int chosen[$];
+      pick_dests(chosen, k, 24);
+      rotating[k] = chosen;
+      foreach (rotating[k][i]) begin
+        fabric.manual[rotating[k][i]] = 1;
+        queue_enqueue(rotating[k][i], i < 16 ? 64 * 40 : 64 * (3 + i % 6));
+      end
+    end
+    wait_streams_idle(2000);
+    wait_cycles(40);
+
+    for (int k = 0; k < SLICES; k++) model.track_order(k, rotating[k]);
+    checks_before = model.order_checks;
+    fork
+      set_control(0, 1);
+      set_control(1, 1);
+      set_control(2, 1);
+      set_control(3, 1);
+    join
+    wait_cycles(80);
+
+    // Steady state, no slot lost
+    lane_slots_lost[0] = 0;
+    lane_slots_lost[1] = 0;
+    window_start = cycle_now;
+    window_end = cycle_now + 500;
+    wait_cycles(501);
+    window_start = -1;
+    for (int l = 0; l < 2; l++) begin
+      if (lane_slots_lost[l] != 0) begin
+        bench_error($sformatf("lane %0d lost %0d of 500 slots with every slice picking", l,
+                              lane_slots_lost[l]));
+      end
+    end
+    foreach (model.order_tracking[k]) model.order_tracking[k] = 0;
+    bench_note($sformatf("%0d picks checked against the round-robin order",
+                         model.order_checks - checks_before));
+    if (model.order_checks - checks_before < 1000) bench_error("too few picks in round-robin order");
+  endtask
+
+  // Bursts of enqueue reports to one bank of one slice fill its queue, so
+  // several wait in the input stage at once. Each burst must reach the slice
+  // with no later report behind it to push it along.
+  task automatic report_bursts();
+    for (int k = 0; k < SLICES; k++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        int length;
+        length = 6 + 4 * bank + random_below(4);
+        for (int i = 0; i < length; i++) queue_enqueue(rotating[k][bank + 4 * random_below(6)], 0);
+        wait_streams_idle(1000);
+        wait_cycles(30);
+        check_register(slice_node(k), SLICE_ENQ_REPORTS);
+      end
+    end
   endtask
 
   // invalid: reports with reserved bits set or an invalid local index
   task automatic run_invalid();
     int dests[$];
-    watchdog_cycles = 10000;
+    watchdog_cycles = 16000;
     power_on(0);
     setup(256);
     fork
@@ -772,8 +909,65 @@
       wait_cycles(6);
     end
 
+    drop_burst(random_range(300, 480));
+    drop_burst(9'h1FE + random_below(2));
     drain(3000);
     check_registers();
+  endtask
+
+  // Occupancy drops on stream 0 (way 0), stream 1 (way 1), both (way 2) or neither
+  function automatic void queue_drops(int dest, bit enqueue, int way);
+    if (enqueue) queue_enqueue(dest, random_range(0, 600), random_range(1, 12'hFFF));
+    if (way == 0 || way == 2) begin
+      queue_occupancy(0, occupancy_word(dest, random_word(), random_word(), random_range(1, 15)));
+    end
+    if (way == 1 || way == 2) begin
+      queue_occupancy(1, occupancy_word(dest, random_word(), random_word(), random_range(1, 15)));
+    end
+  endfunction
+
+  // Background reports may keep flowing; only the queued ones must be taken
+  task automatic wait_queued(int limit);
+    int waited;
+    waited = 0;
+    while ((enq_fifo.size() > 0 || occ_fifo[0].size() > 0 || occ_fifo[1].size() > 0) &&
+           waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) bench_error("queued reports not taken");
+    wait_cycles(8);
+  endtask
+
+  // Drops until both counts reach the target. The last few go one at a time
+  // with idle cycles around them, because the drop counter prepares its carry
+  // into the upper byte a cycle ahead.
+  task automatic drop_burst(int target);
+    int enqueue_missing;
+    int occupancy_missing;
+    wait_queued(2000);
+    enqueue_missing = target - model.enqueue_dropped;
+    occupancy_missing = target - model.occupancy_dropped;
+    while (enqueue_missing > 0 || occupancy_missing > 0) begin
+      int way;
+      bit last;
+      last = enqueue_missing <= 4 && occupancy_missing <= 4;
+      if (occupancy_missing <= 0) way = 3;
+      else if (occupancy_missing == 1) way = random_below(2);
+      else way = random_below(3);
+      queue_drops(make_dest(random_below(SLICES), random_below(model.dests_per_slice)),
+                  enqueue_missing > 0, way);
+      if (enqueue_missing > 0) enqueue_missing--;
+      if (way == 0 || way == 1) occupancy_missing--;
+      if (way == 2) occupancy_missing -= 2;
+      if (last) wait_queued(200);
+      else wait_cycles(random_range(1, 3));
+    end
+    wait_queued(2000);
+    fork
+      check_register(NODE_TOP, TOP_ENQ_DROPPED);
+      check_register(NODE_TOP, TOP_OCC_DROPPED);
+    join
   endtask
 
   // wrap: few destinations, long enough for every 16-bit count to wrap. With

@@ -9,7 +9,6 @@ package csch_reference_pkg;
     bit enqueue;
     int cells;
     logic [15:0] released;
-    bit queued;
   } report_record_t;
 
   typedef struct {
@@ -19,16 +18,6 @@ package csch_reference_pkg;
   } probe_record_t;
 
   class csch_reference;
-
-    // Banks 0 and 2, and banks 1 and 3, are served in the same slots, so
-    // reports to either bank of a parity queue for one slot every two cycles,
-    // and picks may take every other one of those. The report rule is applied
-    // only to a report that found that queue empty and that no other report of
-    // the same slice and parity followed within a few cycles, since the ports'
-    // paths to the slice may differ by that much.
-    int service_cycles = 4;
-    int overtake_cycles = 3;
-    longint parity_free[SLICES * 2];
 
     // A contended report is taken as applied this long after it was accepted.
     // The interface gives no figure for it; this only keeps the lower bound alive.
@@ -155,7 +144,6 @@ package csch_reference_pkg;
       young.delete();
       late.delete();
       foreach (bank_accepts[b]) bank_accepts[b].delete();
-      foreach (parity_free[q]) parity_free[q] = 0;
 
       for (int k = 0; k < SLICES; k++) begin
         bound_value[k] = 0;
@@ -228,7 +216,7 @@ package csch_reference_pkg;
       if (dest == trace_dest || trace_dest == 4097) begin
         $display("TRACE cycle %0d enqueue 0x%03h %0d cells", cycle, dest, word[27:12]);
       end
-      record = '{cycle, dest, 1'b1, int'(word[27:12]), 16'h0, enter_queue(dest, cycle)};
+      record = '{cycle, dest, 1'b1, int'(word[27:12]), 16'h0};
       young.push_back(record);
       bank_accepts[slice * 4 + index % 4].push_back(cycle);
     endfunction
@@ -264,7 +252,7 @@ package csch_reference_pkg;
         $display("TRACE cycle %0d occupancy 0x%03h arrived %0d released %0d", cycle, dest,
                  word[27:12], value);
       end
-      record = '{cycle, dest, 1'b0, 0, value, enter_queue(dest, cycle)};
+      record = '{cycle, dest, 1'b0, 0, value};
       young.push_back(record);
       bank_accepts[slice * 4 + index % 4].push_back(cycle);
     endfunction
@@ -286,32 +274,21 @@ package csch_reference_pkg;
       probe_log.delete();
     endfunction
 
-    // Queue of one slice and parity: returns 1 when an earlier report may still wait
-    function bit enter_queue(int dest, longint cycle);
-      int queue;
-      bit waiting;
-      queue = (dest >> 10) * 2 + dest % 2;
-      waiting = parity_free[queue] > cycle;
-      parity_free[queue] = (waiting ? parity_free[queue] : cycle) + service_cycles;
-      return waiting;
-    endfunction
-
-    function int followers(int bucket, longint cycle);
-      int count;
-      count = 0;
-      for (int i = 0; i < bank_accepts[bucket].size(); i++) begin
-        longint distance;
-        distance = bank_accepts[bucket][i] - cycle;
-        if (distance >= 0 && distance <= overtake_cycles) count++;
-      end
-      return count;
-    endfunction
-
+    // Contention as the interface defines it: another report for the same
+    // slice accepted in the 16 cycles before this one, or in the same cycle.
     function bit contended(report_record_t record);
-      int bucket;
-      if (record.queued) return 1;
-      bucket = (record.dest >> 10) * 4 + record.dest % 4;
-      return followers(bucket, record.cycle) + followers(bucket ^ 2, record.cycle) > 1;
+      int others;
+      int first_bucket;
+      others = 0;
+      first_bucket = (record.dest >> 10) * 4;
+      for (int bucket = first_bucket; bucket < first_bucket + 4; bucket++) begin
+        for (int i = 0; i < bank_accepts[bucket].size(); i++) begin
+          longint distance;
+          distance = record.cycle - bank_accepts[bucket][i];
+          if (distance >= 0 && distance <= REPORT_RULE_CYCLES) others++;
+        end
+      end
+      return others > 1;
     endfunction
 
     function void fold(report_record_t record);
@@ -336,7 +313,7 @@ package csch_reference_pkg;
       end
       foreach (bank_accepts[b]) begin
         while (bank_accepts[b].size() > 0 &&
-               bank_accepts[b][0] < cycle - REPORT_RULE_CYCLES - overtake_cycles) begin
+               bank_accepts[b][0] < cycle - 2 * REPORT_RULE_CYCLES) begin
           void'(bank_accepts[b].pop_front());
         end
       end

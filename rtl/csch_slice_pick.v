@@ -2,7 +2,8 @@
 // destination, in groups of 32 with a clock gate each. A pick takes two
 // cycles. The first masks out the bank parity that waiting reports need and
 // finds the first set bit of every group and of the pointer's group above the
-// pointer, and the second chooses the group and clears the winner's bit.
+// pointer, and the second chooses the group, clears the winner's bit and
+// moves the pointer to the winner, unless the mask passed over the turn holder.
 module csch_slice_pick #(
   parameter DESTS_PER_SLICE = 1024
 ) (
@@ -59,16 +60,23 @@ module csch_slice_pick #(
     end
   end
 
-  // Pointer at the previous winner
-  reg  [9:0] pointer;
-  wire [4:0] pointer_group;
+  // Pointer at the previous winner. A masked pick whose turn holder lay in
+  // a masked bank leaves the pointer, so the next pick, which the masking
+  // rule opens to that parity, grants the turn holder. Moving it would let a
+  // steady report stream to one parity step over the same destination at
+  // every masked pick.
+  reg  [9:0]  pointer;
+  wire [4:0]  pointer_group;
+  wire [31:1] groups_above_pointer;
+  wire        turn_masked;
 
   assign pointer_group = pointer[9:5];
+  assign groups_above_pointer = 31'h7fff_ffff << pointer_group;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       pointer <= LAST_POINTER[9:0];
-    end else if (found) begin
+    end else if (found && !turn_masked) begin
       pointer <= winner;
     end
   end
@@ -153,19 +161,85 @@ module csch_slice_pick #(
     .index (pointer_first)
   );
 
+  // Turn holder's parity, from the same search without the mask. Its group
+  // is chosen in this stage already, since nothing here waits for the mask,
+  // and the second stage is left with one compare against the mask.
+  wire [31:0] turn_any;
+  wire [31:0] turn_odd;
+  wire [31:0] turn_above;
+  wire        turn_above_any;
+  wire [4:0]  turn_above_group;
+  wire [4:0]  turn_all_group;
+  wire [4:0]  turn_group;
+  wire        pointer_turn_any;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [4:0]  pointer_turn_first;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  generate
+    for (g = 0; g < 32; g = g + 1) begin : g_turn
+      if (g < GROUPS) begin : g_real
+        /* verilator lint_off UNUSEDSIGNAL */
+        wire [4:0] first;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        csch_slice_find_first u_find (
+          .bits  (eligible[32*g+31:32*g]),
+          .found (turn_any[g]),
+          .index (first)
+        );
+
+        assign turn_odd[g] = first[0];
+      end else begin : g_none
+        assign turn_any[g] = 1'b0;
+        assign turn_odd[g] = 1'b0;
+      end
+    end
+  endgenerate
+
+  assign turn_above = turn_any & {groups_above_pointer, 1'b0};
+
+  csch_slice_find_first u_find_turn_above (
+    .bits  (turn_above),
+    .found (turn_above_any),
+    .index (turn_above_group)
+  );
+
+  csch_slice_find_first u_find_turn_all (
+    .bits  (turn_any),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .found (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .index (turn_all_group)
+  );
+
+  assign turn_group = turn_above_any ? turn_above_group : turn_all_group;
+
+  csch_slice_find_first u_find_pointer_turn (
+    .bits  (pointer_word & above_pointer),
+    .found (pointer_turn_any),
+    .index (pointer_turn_first)
+  );
+
   // Stage register, with the groups above the pointer's for the second stage
   reg [GROUPS-1:0]   group_any_q;
   reg [5*GROUPS-1:0] group_first_q;
   reg                pointer_any_q;
   reg [4:0]          pointer_first_q;
   reg [31:1]         groups_above_q;
+  reg                pointer_turn_any_q;
+  reg                pointer_turn_odd_q;
+  reg                group_turn_odd_q;
 
   always @(posedge clk) begin
     group_any_q <= group_any;
     group_first_q <= group_first;
     pointer_any_q <= pointer_any;
     pointer_first_q <= pointer_first;
-    groups_above_q <= 31'h7fff_ffff << pointer_group;
+    groups_above_q <= groups_above_pointer;
+    pointer_turn_any_q <= pointer_turn_any;
+    pointer_turn_odd_q <= pointer_turn_first[0];
+    group_turn_odd_q <= turn_odd[turn_group];
   end
 
   always @(posedge clk) begin
@@ -215,5 +289,13 @@ module csch_slice_pick #(
 
   assign found = second_stage & (pointer_any_q | all_any);
   assign winner = pointer_any_q ? {pointer_group, pointer_first_q} : {chosen_group, chosen_first};
+
+  // A found pick's turn holder lies in a masked bank exactly when it is not
+  // the winner. Testing its parity against the mask keeps the winner out of
+  // the pointer's enable.
+  wire turn_holder_odd;
+
+  assign turn_holder_odd = pointer_turn_any_q ? pointer_turn_odd_q : group_turn_odd_q;
+  assign turn_masked = turn_holder_odd ? masked_odd : masked_even;
 
 endmodule

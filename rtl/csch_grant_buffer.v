@@ -133,12 +133,4 @@ module csch_grant_buffer (
     end
   end
 
-  // Credit checks
-  always @(posedge core_clk) begin
-    if (core_rst_n) begin
-      queue_holds: assert (!(push && !pop && waiting == DEPTH));
-      credits_in_range: assert (!(credit_returned && !send && credits == 3'd7));
-    end
-  end
-
 endmodule

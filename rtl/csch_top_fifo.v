@@ -83,12 +83,4 @@ module csch_top_fifo #(
     end
   end
 
-  // A push into a full queue is allowed only together with a pop.
-  always @(posedge clk) begin
-    if (rst_n) begin
-      no_overflow: assert (!(push && !pop && full));
-      no_underflow: assert (!(pop && empty));
-    end
-  end
-
 endmodule

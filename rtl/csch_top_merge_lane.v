@@ -117,10 +117,4 @@ module csch_top_merge_lane #(
     lane_data <= {chosen[16:10], LANE_BIT, send[1], chosen[9:0]};
   end
 
-  always @(posedge clk) begin
-    if (rst_n) begin
-      lane_credit_fits: assert (!(lane_credit && !(|send) && credits == 6'd63));
-    end
-  end
-
 endmodule

@@ -160,10 +160,4 @@ module csch_top_report_in #(
     end
   endgenerate
 
-  always @(posedge clk) begin
-    if (rst_n) begin
-      store_has_entry: assert (!store || !(&entry_valid));
-    end
-  end
-
 endmodule

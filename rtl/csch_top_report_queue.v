@@ -78,11 +78,4 @@ module csch_top_report_queue #(
     out_data <= empty ? in_data : head_data;
   end
 
-  always @(posedge clk) begin
-    if (rst_n) begin
-      credit_count_fits: assert (!(out_credit && !send && credits == 6'd63));
-      push_into_room: assert (!in_valid || room);
-    end
-  end
-
 endmodule

@@ -184,3 +184,29 @@ Second review
        parities the masked parity alternates.
      - ``test=hot_bank``; the admission model's check that a report waits
        behind at most two picks of its parity.
+
+Protocol models
+---------------
+
+The protocol models (see the model page) were run after the plan was fixed.
+Their one new finding is listed here with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Indices 0, 1, 3 and 4 of a slice stay eligible while 0-cell reports
+       reach an even bank every cycle. Masked picks move the pointer to their
+       winner, past index 0, and index 0 is not granted again while the
+       stream lasts (185 picks in a directed run).
+     - serious
+     - The pointer stays when a masked pick's turn holder lay in a masked
+       bank, so the next, unmasked pick grants it.
+     - ``test=hot_bank``: every one of the four is granted within eight
+       picks; the admission model's switch ``HOLD_POINTER_ON_MASK``.

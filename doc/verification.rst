@@ -105,6 +105,10 @@ round-robin order                      while a slice has a fixed set of destinat
                                        the first destination after the previous winner,
                                        in order of local index and with wrap, that still
                                        has a backlog
+turns under the bank mask              while a slice has a fixed set of eligible
+                                       destinations and reports wait for one parity,
+                                       each destination of the set is granted at least
+                                       once in every eight picks of the slice
 lane slots                             in that steady state, with every slice picking, no
                                        lane slot is lost on either lane
 grant handshake                        a waiting grant stays valid and unchanged until
@@ -144,7 +148,7 @@ With reports waiting for both parities the masks alternate from pick to pick,
 and the interface's rule then lets the pointer pass a destination in several
 rounds running. In ``workload`` we saw destinations wait over three rounds of
 their slice, which is within the rule, so no general bound on the wait is
-checked.
+checked. Reports to one parity only are the exception, described below.
 
 At power-on the ring nodes hold whatever state they started in until the ring
 reset reaches them at the fourth edge. The ring master therefore judges the
@@ -165,6 +169,41 @@ the same slice was accepted at any report port in the 16 cycles before it
 report can wait behind the others. A contended report joins the lower state
 256 cycles after it was accepted. The interface gives no figure for that,
 and the value only keeps the lower limit from lagging for good.
+
+Round robin under the bank mask
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When reports wait for one parity only, every other pick is masked. A masked
+pick whose turn holder lies in a masked bank leaves the pointer where it was,
+so the next pick, which is not masked, grants the turn holder. Before this
+rule a masked pick moved the pointer to its winner, and the protocol models
+found a destination that was then passed over for as long as the reports
+lasted (CSCH protocol models, Findings). The end of ``hot_bank`` repeats that
+case on slice 1.
+
+Local indices 0, 1, 3 and 4 hold 16,000 cells each under a bound of 32,767,
+and fabric receive does not report their cells, so all four stay eligible
+and no report of their own reaches the slice. No other index of the slice
+has a backlog. Enqueue reports of 0 cells to index 8, in bank 0, are offered
+in every cycle that the port allows, and both lanes stay ready. In each of
+four rounds of 150 picks, every one of the four destinations must be granted
+at least once in every eight consecutive picks of the slice. With the rule
+we see waits of at most six picks.
+
+A pick starts every other cycle from the cycle in which ``CONTROL`` enables
+picks, and the parity of that cycle decides which of a pick's two slots
+comes first, so the rounds must start on both parities. The ring clock is
+asynchronous to the core clock, so each round clears ``CONTROL`` and then
+sends the enabling write at a ring edge chosen a whole number of core
+periods after the first round's write. The number is even for round 2 and
+odd for rounds 1 and 3. At 1.176 ns the edges fall exactly 2,500 periods
+after the first write, 0.007 of a period more than 1,267 periods after it,
+and 0.007 less than 3,733. An offset that is not exact can move the write
+by one core edge in the node's synchronizer, but only one of a late and an
+early offset can, so at least one odd round starts on the other parity. The
+parity is not visible at the ports. In a separate simulation that watched
+the slice's pick start inside the design, rounds 0 and 2 started on one
+parity and rounds 1 and 3 on the other for each of seeds 1 to 10.
 
 Runs
 ----
@@ -210,11 +249,15 @@ findings named below are those of the design review.
      - R1
    * - ``hot_bank``
      - 48 destinations of slice 1, all in bank 0, with a report to that bank
-       every 10 cycles, then a 500-cycle flood on all three ports.
+       every 10 cycles, then a 500-cycle flood on all three ports. After the
+       drain, four rounds of 150 picks of indices 0, 1, 3 and 4 of slice 1
+       under 0-cell reports to index 8 in every cycle that the port allows,
+       started on both parities through ``CONTROL``.
      - Hot destinations granted within a round of their slice, the 16-cycle
        rule on the hot bank, every other slice still taking reports and no
-       report waiting over 200 cycles.
-     - R2, S1, S5
+       report waiting over 200 cycles. In the rounds, each of the four
+       granted in every eight picks of the slice.
+     - R2, S1, S5, M1
    * - ``bound``
      - Backlog under a bound of 0 with no later reports, then a raise to 256.
        The bound lowered to 48 and 64 and raised again under traffic,
@@ -286,28 +329,28 @@ wrappers, which every run exercises.
 Results
 -------
 
-The table gives seed 1 on the RTL in the tree at the time of writing, as
-sign-off's bench check ran it in Verilator. The eleven runs took about 12 s of
-simulation together, single-threaded. The four-state simulator passes the
-same runs, with cycle counts within 2% of these.
+The table gives seed 1 on the RTL in the tree at the time of writing, built
+and run in Verilator as shown under Running the bench. The eleven runs took
+about 12 s of simulation together, single-threaded. The four-state simulator
+passes the same runs, with cycle counts within 2.1% of these.
 
 ==================  =======  ======  =========  ===========================================
 run                 result   cycles  time (s)   note
 ==================  =======  ======  =========  ===========================================
-``workload``        pass     9,554   0.8        ``FIGURE grant_rate_gps 1.7007``, no lane
-                                                slot lost; 3,775 windows checked exactly
-``backpressure``    pass     7,156   0.5
-``release``         pass     6,986   0.6        three destinations released in 36 steps
-``hot_bank``        pass     9,154   0.7
-``bound``           pass     17,377  1.5        1,319 picks in round-robin order, no lane
+``workload``        pass     9,605   0.8        ``FIGURE grant_rate_gps 1.7007``, no lane
+                                                slot lost; 5,363 windows checked exactly
+``backpressure``    pass     7,147   0.6
+``release``         pass     6,969   0.6        three destinations released in 36 steps
+``hot_bank``        pass     14,792  0.9        longest wait under the bank mask 6 picks
+``bound``           pass     17,385  1.2        1,321 picks in round-robin order, no lane
                                                 slot lost
-``invalid``         pass     8,712   0.8        ``DESTS_PER_SLICE`` is 1,024, so no index
+``invalid``         pass     8,737   0.7        ``DESTS_PER_SLICE`` is 1,024, so no index
                                                 is invalid
-``wrap``            pass     18,389  1.2        9,188 plane choices checked exactly
-``single_lane``     pass     11,408  1.0        2,074 plane choices checked exactly
-``resets``          pass     10,004  0.7
-``reset_ring``      pass     49,468  3.9
-``ring``            pass     14,639  0.9
+``wrap``            pass     18,389  1.6        9,188 plane choices checked exactly
+``single_lane``     pass     11,399  0.9        2,096 plane choices checked exactly
+``resets``          pass     10,004  1.0
+``reset_ring``      pass     49,468  3.2
+``ring``            pass     14,630  1.0
 ==================  =======  ======  =========  ===========================================
 
 Over seeds 1 to 10 all 110 runs pass. An earlier version of the bench
@@ -318,6 +361,22 @@ after other reports of its slice, to the other parity, and was missing from a
 grant 16 to 36 cycles later. The interface's definition counts those as
 contended, so they are not faults of the RTL. They do show that a report
 can wait well beyond the 16 cycles behind a burst to its slice.
+
+We also built the bench with the pick logic as it was before the pointer
+rule. Only ``hot_bank`` fails there, with seeds 1, 2 and 3 alike. Index 0 is
+passed over for 145 to 150 picks in a row in every round, so on both
+parities, and in the last round the starvation check fires as well. The
+other ten runs pass on that version, so none of them sees the fault.
+
+==========================  ======================  ==============================
+pick logic                  ``hot_bank``, seed 1    longest waits of indices
+                                                    0, 1, 3 and 4, per round
+==========================  ======================  ==============================
+before the pointer rule     fail, 5 errors          150 2 2 2, 145 3 2 4,
+                                                    150 2 2 2, 145 3 2 4
+with the pointer rule       pass                    3 3 3 3, 6 3 3 3,
+                                                    3 3 3 3, 6 3 3 3
+==========================  ======================  ==============================
 
 Mutants
 ~~~~~~~
@@ -367,10 +426,16 @@ Limits
 * ``PICKS``, ``ENQ_REPORTS``, ``OCC_REPORTS``, the lane counters and the drop
   counters count in units of one report or grant and do not wrap within a
   run.
-* The interface gives no bound on how long one destination may wait while
-  reports keep a slot parity busy, so that wait is checked only in
-  ``hot_bank``, where all destinations of the slice share a bank, and the
-  round-robin order only where no report reaches the slice.
+* The interface gives no general bound on how long one destination may wait
+  while reports keep a slot parity busy. That wait is checked only in
+  ``hot_bank``, where all destinations of the slice share a bank or, in the
+  masked rounds, where reports wait for one parity only. The round-robin
+  order is checked only where no report reaches the slice.
+* The parity on which the masked rounds start is set through the timing of
+  the ``CONTROL`` writes alone. Each write needs a ring edge, among the next
+  200, that falls within 0.1 of a core period of the planned whole number of
+  periods after the first write, or the run fails. At 1.176 ns one always
+  falls within 0.007.
 * Plane choice is exact only while both lanes stay ready.
 * A ring reset during a ring write is not tested, since the interface does
   not say whether the write takes effect.
@@ -388,9 +453,9 @@ Running the bench
 
 Verilator builds the bench with the RTL and the macro models::
 
-    verilator --binary --timing --timescale 1ns/1ps --top-module csch_tb -Itb \
-        rtl/*.v models/*.v tb/csch_tb_pkg.sv tb/csch_reference.sv \
-        tb/csch_fabric.sv tb/csch_ring_master.sv tb/csch_tb.sv
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --assert \
+        --top-module csch_tb -Itb rtl/*.v models/*.v tb/csch_tb_pkg.sv \
+        tb/csch_reference.sv tb/csch_fabric.sv tb/csch_ring_master.sv tb/csch_tb.sv
     obj_dir/Vcsch_tb +test=workload +seed=1 +period_ns=1.176
 
 The same sources run unchanged in the four-state simulator (see tools/). A run

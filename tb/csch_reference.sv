@@ -89,6 +89,15 @@ package csch_reference_pkg;
     int order_previous[SLICES] = '{-1, -1, -1, -1};
     longint order_checks = 0;
 
+    // Turns under the bank mask, checked while a slice has a fixed set of
+    // eligible destinations and reports keep one parity busy
+    bit turn_tracking[SLICES] = '{0, 0, 0, 0};
+    int turn_dests[SLICES][$];
+    int turn_waits[SLICES][$];
+    int turn_longest[SLICES][$];
+    int turn_picks[SLICES] = '{0, 0, 0, 0};
+    int turn_limit = 8;
+
     // Plane choice
     int load[PLANES];
     int drain[PLANES];
@@ -517,6 +526,7 @@ package csch_reference_pkg;
                               slice, dest));
       end
       if (order_tracking[slice]) check_order(slice, dest);
+      if (turn_tracking[slice]) check_turns(slice, dest);
 
       // Upper limit from every report accepted before this cycle
       backlog = enqueued[dest] - granted[dest];
@@ -591,6 +601,45 @@ package csch_reference_pkg;
       order_dests[slice].sort();
       order_previous[slice] = -1;
       order_tracking[slice] = 1;
+    endfunction
+
+    // Every destination of the set must be granted at least once in every
+    // turn_limit picks of its slice
+    function void check_turns(int slice, int dest);
+      bit member;
+      member = 0;
+      turn_picks[slice]++;
+      foreach (turn_dests[slice][i]) begin
+        if (turn_dests[slice][i] == dest) begin
+          member = 1;
+          turn_waits[slice][i] = 0;
+        end else begin
+          turn_waits[slice][i]++;
+          if (turn_waits[slice][i] > turn_longest[slice][i]) begin
+            turn_longest[slice][i] = turn_waits[slice][i];
+          end
+          if (turn_waits[slice][i] == turn_limit) begin
+            bench_error($sformatf("slice %0d passed over destination 0x%03h for %0d picks in a row",
+                                  slice, turn_dests[slice][i], turn_limit));
+          end
+        end
+      end
+      if (!member) begin
+        bench_error($sformatf("slice %0d granted destination 0x%03h, outside its eligible set",
+                              slice, dest));
+      end
+    endfunction
+
+    function void track_turns(int slice, int dests[$]);
+      turn_dests[slice] = dests;
+      turn_waits[slice].delete();
+      turn_longest[slice].delete();
+      foreach (dests[i]) begin
+        turn_waits[slice].push_back(0);
+        turn_longest[slice].push_back(0);
+      end
+      turn_picks[slice] = 0;
+      turn_tracking[slice] = 1;
     endfunction
 
     // Window that settled reports make certain, 0 when none

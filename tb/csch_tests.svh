@@ -604,7 +604,7 @@
   endtask
 
   // hot_bank: every destination of slice 1 in bank 0, with a steady stream of
-  // reports to that bank
+  // reports to that bank, then round robin under the bank mask
   int hot[$];
   int hot_next = 0;
 
@@ -631,7 +631,7 @@
     longint hot_grants;
     longint exact_before;
     longint other_before[SLICES];
-    watchdog_cycles = 14000;
+    watchdog_cycles = 20000;
     power_on(0);
     setup(1024);
     set_bound(1, 2048);
@@ -696,7 +696,116 @@
     end
 
     drain(4000);
+    masked_turns();
+    drain(4000);
     check_registers();
+  endtask
+
+  // Turns under the bank mask. Local indices 0, 1, 3 and 4 of slice 1 never
+  // run dry, and enqueue reports of 0 cells to index 8 wait for bank 0 at
+  // every pick they can, so masked and open picks alternate.
+  int turn_set[$];
+  bit bank_reports_on = 0;
+
+  task automatic bank_reports(int dest);
+    while (bank_reports_on) begin
+      if (enq_fifo.size() < 2) queue_enqueue(dest, 0);
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Picks start every other cycle from the CONTROL write that enables them,
+  // so each round's write is sent an even or odd number of core periods after
+  // the first one. An inexact offset can slip one core edge in the node's
+  // synchronizer, so the two odd rounds lean to opposite sides of the whole
+  // period and at least one of them flips the parity.
+  realtime first_enable_time;
+
+  task automatic wait_enable_edge(bit odd, int lean);
+    realtime next_edge;
+    real best;
+    int best_edge;
+    @(negedge ring_clk);
+    next_edge = $realtime + ring_period_ns / 2.0;
+    best = 1.0;
+    best_edge = -1;
+    for (int i = 0; i < 200; i++) begin
+      real periods;
+      real whole;
+      real offset;
+      real distance;
+      periods = (next_edge + real'(i) * ring_period_ns - first_enable_time) / core_period_ns;
+      if (odd) whole = 2.0 * $floor((periods - 1.0) / 2.0 + 0.5) + 1.0;
+      else whole = 2.0 * $floor(periods / 2.0 + 0.5);
+      offset = periods - whole;
+      distance = offset < 0.0 ? -offset : offset;
+      if ((lean > 0 && offset <= 0.0) || (lean < 0 && offset >= 0.0)) continue;
+      if (distance < best) begin
+        best = distance;
+        best_edge = i;
+      end
+    end
+    if (best_edge < 0 || best > 0.1) begin
+      bench_error($sformatf("no ring edge within 0.1 core periods of the planned enable (%0.3f)",
+                            best));
+      best_edge = 0;
+    end
+    repeat (best_edge) @(negedge ring_clk);
+  endtask
+
+  task automatic turn_round(int round, int picks, bit odd, int lean);
+    int waited;
+    longint planned;
+    string text;
+    set_control(1, 0);
+    wait_cycles(40);
+    model.track_turns(1, turn_set);
+    if (round > 0) wait_enable_edge(odd, lean);
+    planned = ring.edge_count + 1;
+    set_control(1, 1);
+    if (round == 0) first_enable_time = ring.sent_time[slice_node(1)];
+    else if (ring.sent_edge[slice_node(1)] != planned) begin
+      bench_error($sformatf("CONTROL enable sent at ring edge %0d, planned for %0d",
+                            ring.sent_edge[slice_node(1)], planned));
+    end
+
+    waited = 0;
+    while (model.turn_picks[1] < picks && waited < 4 * picks + 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    model.turn_tracking[1] = 0;
+    if (model.turn_picks[1] < picks) begin
+      bench_error($sformatf("slice 1 granted %0d of %0d picks under the bank mask",
+                            model.turn_picks[1], picks));
+    end
+    text = "";
+    foreach (turn_set[i]) text = {text, $sformatf(" %0d", model.turn_longest[1][i])};
+    bench_note($sformatf("masked round %0d, enabled %0.2f core periods after the first: %0d picks, longest waits%s",
+                         round, (ring.sent_time[slice_node(1)] - first_enable_time) / core_period_ns,
+                         model.turn_picks[1], text));
+  endtask
+
+  task automatic masked_turns();
+    turn_set = '{make_dest(1, 0), make_dest(1, 1), make_dest(1, 3), make_dest(1, 4)};
+    set_control(1, 0);
+    set_bound(1, 16'h7FFF);
+    foreach (turn_set[i]) begin
+      fabric.manual[turn_set[i]] = 1;
+      queue_enqueue(turn_set[i], 16000);
+    end
+    wait_streams_idle(1000);
+
+    bank_reports_on = 1;
+    fork
+      bank_reports(make_dest(1, 8));
+    join_none
+    turn_round(0, 150, 0, 0);
+    turn_round(1, 150, 1, 1);
+    turn_round(2, 150, 0, 0);
+    turn_round(3, 150, 1, -1);
+    bank_reports_on = 0;
+    wait_streams_idle(1000);
   endtask
 
   // bound: backlog under a bound of 0, then a raise, then changes under traffic

@@ -19,6 +19,8 @@ FLOW_FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,common.tcl core_size.tcl scan
   macro_place.tcl tapcell.tcl pdn.tcl supply_pins.tcl write_def.tcl)
 FLOW_PLACE_SCRIPTS = $(addprefix flow/scripts/,common.tcl io_pins.tcl scan_stitch.tcl \
   spares.tcl eco_room.tcl write_def.tcl)
+FLOW_CTS_SCRIPTS = $(addprefix flow/scripts/,cts_prepare.tcl cts_repair.tcl write_def.tcl)
+FLOW_REPORT_SCRIPTS = $(addprefix flow/scripts/,common.tcl stage_report.tcl)
 FLOW_SETTINGS = $(FLOW_HOME) $(OPENROAD_EXE) $(FLOW_THREADS) $(FLOW_DONT_USE) \
   $(if $(OPENROAD_EXE),$(shell $(OPENROAD_EXE) -version 2>/dev/null | tail -1))
 
@@ -55,9 +57,14 @@ $(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   -o $$(CURDIR)/$$($(1)_RESULTS)/1_2_yosys.v \
   -o $$(CURDIR)/$$($(1)_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan-$(1) place-$(1) check-floorplan-$(1) early-$(1) clean-layout-$(1)
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1)
+.PHONY: check-floorplan-$(1) early-$(1) clean-layout-$(1)
 floorplan-$(1): build/$(1)/floorplan.def
 place-$(1): build/$(1)/placed.def build/$(1)/reports/placed.rpt build/$(1)/placed.png
+cts-$(1): build/$(1)/cts.def build/$(1)/reports/cts.rpt
+grt-$(1): build/$(1)/grt.def build/$(1)/reports/grt.rpt
+route-$(1): build/$(1)/routed.def
+final-$(1): build/$(1)/final.def build/$(1)/final.gds build/$(1)/reports/final.rpt build/$(1)/final.png
 
 build/$(1)/stamps/floorplan: $$($(1)_NETLIST) $$($(1)_SDC_SOURCES) flow-force
 	$$(call flow_stamp,$$($(1)_NETLIST) $$($(1)_SDC_SOURCES) flow/partition.mk \
@@ -65,6 +72,18 @@ build/$(1)/stamps/floorplan: $$($(1)_NETLIST) $$($(1)_SDC_SOURCES) flow-force
 
 build/$(1)/stamps/place: build/$(1)/stamps/floorplan flow-force
 	$$(call flow_stamp,build/$(1)/stamps/floorplan $$(FLOW_PLACE_SCRIPTS),$$(FLOW_SETTINGS))
+
+build/$(1)/stamps/cts: build/$(1)/stamps/place flow-force
+	$$(call flow_stamp,build/$(1)/stamps/place $$(FLOW_CTS_SCRIPTS),$$(FLOW_SETTINGS))
+
+build/$(1)/stamps/grt: build/$(1)/stamps/cts flow-force
+	$$(call flow_stamp,build/$(1)/stamps/cts flow/scripts/grt_repair.tcl flow/scripts/write_def.tcl,$$(FLOW_SETTINGS))
+
+build/$(1)/stamps/route: build/$(1)/stamps/grt flow-force
+	$$(call flow_stamp,build/$(1)/stamps/grt flow/scripts/write_def.tcl,$$(FLOW_SETTINGS))
+
+build/$(1)/stamps/final: build/$(1)/stamps/route flow-force
+	$$(call flow_stamp,build/$(1)/stamps/route flow/scripts/write_def.tcl,$$(FLOW_SETTINGS))
 
 build/$(1)/floorplan.def: build/$(1)/stamps/floorplan
 	@test -n "$$(OPENROAD_EXE)" || { echo "OPENROAD_EXE is not set"; exit 1; }
@@ -89,8 +108,37 @@ build/$(1)/reports/placed.rpt: build/$(1)/placed.def flow/scripts/placed_report.
 	  RUN_LOG_NAME_STEM=placed_report > /dev/null
 	cat $$@
 
+build/$(1)/cts.def: build/$(1)/stamps/cts build/$(1)/placed.def
+	$$($(1)_ORFS) do-cts
+	$$(call flow_save,$(1),4_cts,cts)
+
+build/$(1)/grt.def: build/$(1)/stamps/grt build/$(1)/cts.def
+	$$($(1)_ORFS) do-5_1_grt
+	$$(call flow_save,$(1),5_1_grt,grt)
+
+build/$(1)/routed.def: build/$(1)/stamps/route build/$(1)/grt.def
+	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call flow_save,$(1),5_2_route,routed)
+	$$(call flow_save,$(1),5_route,filled)
+
+# The stock final step extracts the layout and writes the DEF, netlist and
+# SPEF; the GDS is streamed from that DEF, where the layout's LEF paths hold.
+build/$(1)/final.def: build/$(1)/stamps/final build/$(1)/routed.def
+	$$($(1)_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$$(call flow_save,$(1),6_final,final)
+	cp $$($(1)_RESULTS)/6_final.v build/$(1)/final.v
+
+build/$(1)/final.gds: build/$(1)/final.def
+	cp $$($(1)_RESULTS)/6_final.gds $$@
+
+build/$(1)/reports/%.rpt: build/$(1)/%.def $$(FLOW_REPORT_SCRIPTS)
+	mkdir -p $$(@D)
+	REPORT_STAGE=$$* REPORT_FILE=$$(CURDIR)/$$@ $$($(1)_ORFS) run \
+	  RUN_SCRIPT=$$(CURDIR)/flow/scripts/stage_report.tcl RUN_LOG_NAME_STEM=$$*_report > /dev/null
+	cat $$@
+
 # The router draws no pictures, so OpenROAD's viewer renders the DEF.
-build/$(1)/placed.png: build/$(1)/placed.def flow/scripts/picture.tcl
+build/$(1)/%.png: build/$(1)/%.def flow/scripts/picture.tcl
 	PICTURE_DEF=$$(CURDIR)/$$< PICTURE_FILE=$$(CURDIR)/$$@ QT_QPA_PLATFORM=offscreen \
 	  $$($(1)_ORFS) run OPENROAD_EXE=$$(FLOW_VIEWER) RUN_SCRIPT=$$(CURDIR)/flow/scripts/picture.tcl \
 	  RUN_LOG_NAME_STEM=picture > /dev/null
@@ -105,15 +153,20 @@ early-$(1): build/$(1)/placed.def
 
 clean-layout-$(1):
 	rm -rf build/$(1)/orfs build/$(1)/stamps build/$(1)/reports build/$(1)/early \
-	  build/$(1)/floorplan.* build/$(1)/global_place.* build/$(1)/resized.* build/$(1)/placed.*
+	  build/$(1)/floorplan.* build/$(1)/global_place.* build/$(1)/resized.* build/$(1)/placed.* \
+	  build/$(1)/cts.* build/$(1)/grt.* build/$(1)/routed.* build/$(1)/filled.* build/$(1)/final.*
 
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-.PHONY: floorplan place check-floorplan early flow-force
+.PHONY: floorplan place cts grt route final check-floorplan early flow-force
 floorplan: $(addprefix floorplan-,$(FLOW_LEVELS))
 place: $(addprefix place-,$(FLOW_LEVELS))
+cts: $(addprefix cts-,$(FLOW_LEVELS))
+grt: $(addprefix grt-,$(FLOW_LEVELS))
+route: $(addprefix route-,$(FLOW_LEVELS))
+final: $(addprefix final-,$(FLOW_LEVELS))
 check-floorplan: $(addprefix check-floorplan-,$(FLOW_LEVELS))
 early: $(addprefix early-,$(FLOW_LEVELS))
 flow-force:

@@ -58,6 +58,29 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/eco_room.tcl
 # changes (ECO_ROOM_REGISTERS and ECO_ROOM_DEPTH of each partition).
 export ECO_ROOM_PADDING = 1
 export PLACE_DENSITY = 0.60
+# Sign-off's extraction read up to 5% more slew than the flow's on a
+# 6-load net of the grant partition, 335 ps against the 320 ps limit, so
+# repair leaves 10% in hand.
+export SLEW_MARGIN = 10
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
+# The flow's own repair would run before the port budgets follow the tree,
+# so the hook reads the constraints again and repairs then. The flow drops
+# SDC_FILE before this stage, so the hook gets the path as TIMING_SDC.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export TIMING_SDC = $(SDC_FILE)
+# The SRAM inputs need about 50 ps of hold at both corners. The margin
+# covers the gap between estimated and extracted wires and the few ps that
+# flat timing at the top loses against the partition alone.
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MAX_ROUTING_LAYER = M6
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
+
+# fill
+# Fillers only: decap cells placed after routing can break spacing to wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_$(PRIMARY_VT_TAG) FILLER_ASAP7_75t_$(PRIMARY_VT_TAG)

@@ -24,3 +24,14 @@ export PIN_GROUPS = {lane0_*} {core_clk core_rst_n gnt0_* gnt1_* cfg_* scan_*} {
 # The plane-disable mask enters the selection right after its registers.
 export ECO_ROOM_REGISTERS = u_select\.
 export ECO_ROOM_DEPTH = 1
+
+# clock tree
+# The plane-disable change needs 60 ps of setup slack on the
+# plane-selection paths. Repair can't aim at one group of paths, so every
+# path is given the margin.
+export SETUP_SLACK_MARGIN = 60
+# The reset port reaches the SRAM enables through gates alone, over long
+# wires. Routed, that path lost 14 ps of hold at FF against the
+# global-route estimate and missed by 1 ps at sign-off, so hold repair aims
+# further here.
+export HOLD_SLACK_MARGIN = 15

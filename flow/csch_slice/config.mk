@@ -30,3 +30,9 @@ export PIN_GROUPS = {enq_*} {core_clk core_rst_n pick_* cfg_* scan_*} {occ0_* oc
 # bound compares.
 export ECO_ROOM_REGISTERS = u_registers\.bound|u_admission\.compute_(outstanding|after|backlog)
 export ECO_ROOM_DEPTH = 2
+
+# clock tree
+# The throttle change needs 150 ps of setup slack at SS on the paths
+# through the bound compare. Repair can't aim at one group of paths, so
+# every path is given the margin.
+export SETUP_SLACK_MARGIN = 150

@@ -87,3 +87,33 @@ proc eco_cone {} {
   }
   return [dict keys $cone]
 }
+
+# Scan enable tree from the port down to every scan flop and clock gate:
+# buffer count, largest fanout, and the flops and gates that it reaches
+proc scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set buffers 0
+  set fanout 0
+  set reached [dict create SDF 0 ICG 0]
+  set front [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr sinks
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        incr buffers
+        lappend front [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|ICG)} $master kind] && [[$iterm getMTerm] getName] eq "SE"} {
+        dict incr reached $kind
+      }
+    }
+    set fanout [expr {max($fanout, $sinks)}]
+  }
+  return [dict create buffers $buffers fanout $fanout flops [dict get $reached SDF] gates [dict get $reached ICG]]
+}

@@ -60,38 +60,14 @@ dict for {key value} $counts {
 puts $out [format "slvt_pct          %.2f" [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
 
 # scan enable tree, down to every scan flop and clock gate
-set scan_enable [[$block findBTerm scan_en] getNet]
-set buffers 0
-set fanout 0
-set reached [dict create SDF 0 ICG 0]
-set front [list $scan_enable]
-while {[llength $front]} {
-  set net [lindex $front 0]
-  set front [lrange $front 1 end]
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    incr sinks
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB|INV)} $master]} {
-      incr buffers
-      lappend front [[$inst findITerm Y] getNet]
-    } elseif {[regexp {^(SDF|ICG)} $master kind] && [[$iterm getMTerm] getName] eq "SE"} {
-      dict incr reached $kind
-    }
-  }
-  set fanout [expr {max($fanout, $sinks)}]
-}
-puts $out "scan_en_buffers   $buffers"
-puts $out "scan_en_fanout    $fanout"
-puts $out "scan_en_flops     [dict get $reached SDF] of [dict get $counts scan_flops]"
-puts $out "scan_en_gates     [dict get $reached ICG] of [dict get $counts clock_gates]"
+source $::env(FLOW_SCRIPTS)/common.tcl
+set scan_enable [scan_enable_tree]
+puts $out "scan_en_buffers   [dict get $scan_enable buffers]"
+puts $out "scan_en_fanout    [dict get $scan_enable fanout]"
+puts $out "scan_en_flops     [dict get $scan_enable flops] of [dict get $counts scan_flops]"
+puts $out "scan_en_gates     [dict get $scan_enable gates] of [dict get $counts clock_gates]"
 
 # free room beside the logic of the planned ECO
-source $::env(FLOW_SCRIPTS)/common.tcl
 set rows [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -173,7 +149,7 @@ puts $out "floating_supply   $floating"
 if {$floating} {
   lappend faults "$floating supply pins unconnected"
 }
-if {[dict get $reached SDF] != [dict get $counts scan_flops] || [dict get $reached ICG] != [dict get $counts clock_gates]} {
+if {[dict get $scan_enable flops] != [dict get $counts scan_flops] || [dict get $scan_enable gates] != [dict get $counts clock_gates]} {
   lappend faults "scan_en misses some scan flops or clock gates"
 }
 set slvt_pct [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]

@@ -1,0 +1,31 @@
+# Hold and slew repair on the global routes, after the stock repair
+
+# The port budgets count from a register chosen on the tree's placement
+# estimates, which runs up to 12 ps from the mean once routed. Read on
+# the global routes, it stays within a few ps of the routed one.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+# The setup margin that the planned ECO needs holds back hold buffers
+# wherever they would cut into it. Ends that still miss hold may take it.
+puts [format "Before hold repair: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+global_route -start_incremental
+repair_timing_helper -hold -allow_setup_violations
+
+# Slews, after the hold buffers: some of those drive the write data that
+# the four banks of a column share, 170 um of wire. Under its case analysis
+# the scan enable tree is timed from an ideal slew, and its long nets read
+# 145 ps where sign-off reads 325 against the 320 ps limit, so this repair
+# runs with the port free, and with a wider margin because the routed tree
+# read 25% above the global-route estimate.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 25
+source $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts [format "After hold repair: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]

@@ -1,0 +1,29 @@
+name,figure,value
+csch_grant,bench_cycles,9605
+csch_grant,bench_grant_rate_gps,1.7007
+csch_grant,cell_area_um2,1834.98
+csch_grant,core_area_um2,2663.55
+csch_grant,die_area_um2,5906.53
+csch_grant,excepted_endpoints,0
+csch_grant,exceptions,2
+csch_grant,hold_slack_ns,0.004909
+csch_grant,period_ns,1.176
+csch_grant,power_mw,18.3812
+csch_grant,setup_slack_ns,0.022052
+csch_grant,synth_cells,11255
+csch_grant,timed_endpoints,7580
+csch_grant,wire_length_um,118330
+csch_slice,bench_cycles,9605
+csch_slice,bench_grant_rate_gps,1.7007
+csch_slice,cell_area_um2,2860.46
+csch_slice,core_area_um2,4616.82
+csch_slice,die_area_um2,9654.19
+csch_slice,excepted_endpoints,0
+csch_slice,exceptions,2
+csch_slice,hold_slack_ns,0.008009
+csch_slice,period_ns,1.176
+csch_slice,power_mw,29.0065
+csch_slice,setup_slack_ns,0.080318
+csch_slice,synth_cells,18441
+csch_slice,timed_endpoints,11004
+csch_slice,wire_length_um,169786

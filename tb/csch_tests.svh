@@ -631,7 +631,7 @@
     longint hot_grants;
     longint exact_before;
     longint other_before[SLICES];
-    watchdog_cycles = 20000;
+    watchdog_cycles = 40000;
     power_on(0);
     setup(1024);
     set_bound(1, 2048);
@@ -696,14 +696,19 @@
     end
 
     drain(4000);
-    masked_turns();
+    masked_turns(0);
+    drain(4000);
+    masked_turns(294);
+    drain(4000);
+    masked_turns(678);
     drain(4000);
     check_registers();
   endtask
 
-  // Turns under the bank mask. Local indices 0, 1, 3 and 4 of slice 1 never
-  // run dry, and enqueue reports of 0 cells to index 8 wait for bank 0 at
-  // every pick they can, so masked and open picks alternate.
+  // Turns under the bank mask. Local indices base, base + 1, base + 3 and
+  // base + 4 of slice 1 never run dry, and enqueue reports of 0 cells to
+  // index 8 wait for bank 0 at every pick they can, so masked and open picks
+  // alternate. Bases in different groups of 32 exercise each group's search.
   int turn_set[$];
   bit bank_reports_on = 0;
 
@@ -786,8 +791,9 @@
                          model.turn_picks[1], text));
   endtask
 
-  task automatic masked_turns();
-    turn_set = '{make_dest(1, 0), make_dest(1, 1), make_dest(1, 3), make_dest(1, 4)};
+  task automatic masked_turns(int base);
+    turn_set = '{make_dest(1, base), make_dest(1, base + 1), make_dest(1, base + 3),
+                 make_dest(1, base + 4)};
     set_control(1, 0);
     set_bound(1, 16'h7FFF);
     foreach (turn_set[i]) begin

@@ -48,13 +48,13 @@ port                      dir    width   edge       clock, meaning
 ``ring_out_data``         out    32      south      ring_clk, frame
 ``scan_en``               in     1       south      scan shift enable
 ``test_mode``             in     1       south      bypasses the reset synchronizers
-``scan_in``               in     chains  south      one bit a scan chain
-``scan_out``              out    chains  south      one bit a scan chain
+``scan_in``               in     78      south      one bit a scan chain
+``scan_out``              out    78      south      one bit a scan chain
 ========================  =====  ======  =========  ================================
 
 In functional operation ``scan_en`` and ``test_mode`` are held low. The
-width of ``scan_in`` and ``scan_out`` is the number of scan chains of all
-levels together, and is given in the plan.
+width of ``scan_in`` and ``scan_out`` (78) is the number of scan chains of
+all levels together, as the plan lists them.
 
 Enqueue report
 --------------
@@ -446,8 +446,8 @@ port               dir  width  meaning
 ``cfg_ack``        out  1      one cycle, ends the access
 ``cfg_rdata``      out  16     read data, valid with ``cfg_ack``
 ``scan_en``        in   1
-``scan_in``        in   chains
-``scan_out``       out  chains
+``scan_in``        in   12
+``scan_out``       out  12
 =================  ===  =====  =======================================================
 
 Grant partition (``csch_grant``)
@@ -467,8 +467,8 @@ port               dir  width  meaning
 ``gnt1_*``                     as ``gnt0_*``
 ``cfg_*``                      as the slice's
 ``scan_en``        in   1
-``scan_in``        in   chains
-``scan_out``       out  chains
+``scan_in``        in   8
+``scan_out``       out  8
 =================  ===  =====  =======================================================
 
 Slot parity. Every level counts cycles from the first cycle in which its

@@ -236,6 +236,16 @@ height and a 1.7:1 rectangle, the first cut is 362 x 213 um, which leaves
 end regions of about 35 um. The outline is recomputed from the measured cell
 areas before RTL freeze and fixed then.
 
+Outline from the first synthesis. With scan flops counted, the slice's
+cells take about 2,000 um2 and the grant partition's about 1,540 um2, so the
+formulas above give cores of 52.65 x 173.07 um and 34.88 x 173.07 um (641
+rows of 0.27 um). The row of partitions is then 4 x 52.65 + 34.88 + 4 x 10
+= 285.5 um wide, and 24.03 + 173.07 + 1.08 + 14.00 = 212.2 um of height
+(hub, row, halo and north strip) at 1.70:1 gives a top core of
+360.9 x 212.2 um with end regions of 37.7 um. These are the outlines that
+the flow builds now. The end regions hold only the report input stages and
+are about 2% used; a narrower die would move the aspect away from 1.7:1.
+
 Pass-through bus. The bus runs north to south on M7 over the middle
 partitions, spread over about 150 um. At M7's track pitch the 512 wires need
 about 100 um, so spreading them over 150 um leaves a third of the tracks for

@@ -50,3 +50,14 @@ Open after this run
 * Slice bound compare: +139.5 ps, under the 150 ps that the throttle needs.
 * The top's 20,600 placed cells are 1.7 times its estimate, about 2,700 of
   them repair buffers on the bus at its two strips.
+
+The floorplan checks were each seen to fail once. On a copy of the slice's
+placed DEF with one count bank turned from FN to E, the partition check
+printed ``FAIL orientation ...: E, expected FN (MY), turned by 90 degrees``
+and exited 1; a copy with a macro at N and a flop moved into a macro gap
+failed on orientation, pin side and keep-outs; a missing DEF gave
+``FAIL inputs``. On a copy of the top's DEF with an inverter moved into a
+channel and ``thru_in[7]`` on M5, the top check printed
+``FAIL channels ... lies in the channel at x 91.530`` and
+``FAIL bus layer ... thru_in[7] is on M5`` and exited 1; a missing DEF or
+LEF gave ``FAIL reading the inputs``.

@@ -40,3 +40,7 @@ logic was added or removed to move a count.
 
 What was not checked: the counts after scan insertion and timing repair are
 in the placement record.
+
+The count script was seen to fail once on a bad input: with its SLVT bar set
+to 5% on the grant partition's netlist it printed
+``FAIL csch_grant: SLVT 11.5% of synthesized cells (at most 5%)`` and exited 1.

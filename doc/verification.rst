@@ -381,10 +381,32 @@ with the pointer rule       pass                    3 3 3 3, 6 3 3 3,
 Mutants
 ~~~~~~~
 
-Sign-off's mutant check caught 29 of the 30 mutants drawn over all modules
-(one more was proved equivalent) and 19 of the 20 in control logic (four
-more proved equivalent). Each mutant runs in the netlist from an all-ones
-start. The table shows how the survivors of the previous bench were caught.
+At commit 6fbb876 the landing checks' mutant run at the top caught 27 of the
+30 mutants drawn over all modules (one more was proved equivalent) and 16 of
+the 20 in control logic (four more proved equivalent). The slice's whole
+sign-off at the same RTL caught 26 of 30 and 16 of 20 in the slice's own
+modules, and measured 100% of its lines and branches. The draw moves with
+the RTL's text, so these survivors differ from the earlier ones below.
+
+======================================================  ====================================
+survivor (landing checks, top)                          why no run shows it
+======================================================  ====================================
+bit 2 of a distribution queue's credit count inverted   not analysed
+in the have-credit test (occupancy stream 0, slice 3)
+drop counter's clock-gate enable stuck at 1             not analysed at this draw (an earlier
+                                                        form was caught by ``invalid``)
+first flop of node 3's acknowledge synchronizer         answer only comes back earlier; the
+inverted                                                interface bounds no access time
+======================================================  ====================================
+
+The slice's survivors are the stale-arrived test (in-flight is not seen at
+any port), a bit of the refresh's outstanding count above 16,384, the
+turn-holder search in group 9, and three terms of the ingress's
+reports-waiting flags, which change only the mask's timing.
+
+An earlier draw, on the RTL before the round-robin change, caught 29 of 30
+and 19 of 20. Each mutant runs in the netlist from an all-ones start. The
+table shows how the survivors of the bench before that were caught.
 
 =============================================  ===============  ====================================
 mutant                                         caught by        check

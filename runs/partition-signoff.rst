@@ -109,3 +109,32 @@ them is repaired on that timing, and sign-off passes with it.
 
 Not checked: the top was not run on these partitions, and no timing views or
 abstracts were written from them.
+
+Whole sign-off at commit 6fbb876
+--------------------------------
+
+With the bench's round-robin check repeated in three groups of the vector,
+both partitions' route-7 layouts were run through a whole sign-off again,
+one at a time (``signoff run signoff/LEVEL.toml -j 8 --record``)::
+
+    csch_slice  PASS  mutants      2 of 2 items passed, 629 s
+                PASS  coverage     3 of 3 items passed, 394 s
+                PASS  gatesim      22 of 22 items passed, 519 s
+                SIGNOFF PASS csch_slice: 27 passed; not applicable: frozen,
+                  antenna, rebuilt, levels, goals, faults, record
+    csch_grant  SIGNOFF PASS csch_grant: 27 passed; not applicable: frozen,
+                  antenna, rebuilt, levels, goals, faults, record
+
+=================================  ===========  ===========
+figure                             csch_slice   csch_grant
+=================================  ===========  ===========
+setup slack, SS (ps)               +80.3        +22.1
+hold slack (ps)                    +8.0         +4.9
+lines and branches covered         100%, 100%   100%, 100%
+mutants caught, all and control    86.7%, 80%   100%, 95%
+power (mW)                         29.0         18.4
+static drop (%)                    0.16         0.15
+=================================  ===========  ===========
+
+Not run: the top, which has no routed layout yet, and the project's own
+scripts that a whole ``make signoff`` will add.

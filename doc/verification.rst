@@ -179,9 +179,11 @@ so the next pick, which is not masked, grants the turn holder. Before this
 rule a masked pick moved the pointer to its winner, and the protocol models
 found a destination that was then passed over for as long as the reports
 lasted (CSCH protocol models, Findings). The end of ``hot_bank`` repeats that
-case on slice 1.
+case on slice 1, three times, with its four destinations at local indices
+base, base + 1, base + 3 and base + 4 for bases 0, 294 and 678, so that the
+turn holder's search runs in groups 0, 9 and 21 of the vector.
 
-Local indices 0, 1, 3 and 4 hold 16,000 cells each under a bound of 32,767,
+For base 0, local indices 0, 1, 3 and 4 hold 16,000 cells each under a bound of 32,767,
 and fabric receive does not report their cells, so all four stay eligible
 and no report of their own reaches the slice. No other index of the slice
 has a backlog. Enqueue reports of 0 cells to index 8, in bank 0, are offered
@@ -331,7 +333,7 @@ Results
 
 The table gives seed 1 on the RTL in the tree at the time of writing, built
 and run in Verilator as shown under Running the bench. The eleven runs took
-about 12 s of simulation together, single-threaded. The four-state simulator
+about 13 s of simulation together, single-threaded. The four-state simulator
 passes the same runs, with cycle counts within 2.1% of these.
 
 ==================  =======  ======  =========  ===========================================
@@ -341,7 +343,8 @@ run                 result   cycles  time (s)   note
                                                 slot lost; 5,363 windows checked exactly
 ``backpressure``    pass     7,147   0.6
 ``release``         pass     6,969   0.6        three destinations released in 36 steps
-``hot_bank``        pass     14,792  0.9        longest wait under the bank mask 6 picks
+``hot_bank``        pass     26,135  1.6        longest wait under the bank mask 6 picks,
+                                                at bases 0, 294 and 678
 ``bound``           pass     17,385  1.2        1,321 picks in round-robin order, no lane
                                                 slot lost
 ``invalid``         pass     8,737   0.7        ``DESTS_PER_SLICE`` is 1,024, so no index

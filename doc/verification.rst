@@ -343,7 +343,7 @@ run                 result   cycles  time (s)   note
                                                 slot lost; 5,363 windows checked exactly
 ``backpressure``    pass     7,147   0.6
 ``release``         pass     6,969   0.6        three destinations released in 36 steps
-``hot_bank``        pass     26,135  1.6        longest wait under the bank mask 6 picks,
+``hot_bank``        pass     26,135  1.5        longest wait under the bank mask 6 picks,
                                                 at bases 0, 294 and 678
 ``bound``           pass     17,385  1.2        1,321 picks in round-robin order, no lane
                                                 slot lost

@@ -1,10 +1,9 @@
-# Physical flow of the top level, through detailed placement
+# Physical flow of the top level, to GDS with the partitions merged
 #
 # The slices and the grant partition stand in the top as fixed macros, with
-# abstracts and timing models written from their latest placed databases.
-# Timing at this level is therefore an estimate until routed views replace
-# them. Included by flow/flow.mk, whose stamps, settings and thread count it
-# shares.
+# abstracts and timing models written from their routed databases and
+# extracted parasitics. Included by flow/flow.mk, whose stamps, settings and
+# thread count it shares.
 
 TOP_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
@@ -23,6 +22,9 @@ TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/top_scripts/,common.tcl outline.tcl par
   $(addprefix flow/scripts/,common.tcl scan_swap.tcl write_def.tcl)
 TOP_PLACE_SCRIPTS = $(addprefix flow/top_scripts/,common.tcl pins.tcl scan_stitch.tcl \
   fence_members.tcl)
+TOP_CTS_SCRIPTS = $(addprefix flow/top_scripts/,cts_prepare.tcl cts_repair.tcl)
+TOP_REPORT_SCRIPTS = $(addprefix flow/scripts/,common.tcl stage_report.tcl)
+TOP_GDS = build/csch_slice/final.gds build/csch_grant/final.gds
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/csch_top/config.mk \
@@ -43,19 +45,25 @@ define top_save
 endef
 
 .PHONY: views-csch_top floorplan-csch_top place-csch_top check-floorplan-csch_top \
-  clean-layout-csch_top
+  cts-csch_top grt-csch_top route-csch_top final-csch_top clean-layout-csch_top
 views-csch_top: $(TOP_VIEW_FILES)
 floorplan-csch_top: $(TOP_BUILD)/floorplan.def
 place-csch_top: $(TOP_BUILD)/placed.def $(TOP_BUILD)/reports/placed.rpt $(TOP_BUILD)/placed.png
+cts-csch_top: $(TOP_BUILD)/cts.def $(TOP_BUILD)/reports/cts.rpt
+grt-csch_top: $(TOP_BUILD)/grt.def $(TOP_BUILD)/reports/grt.rpt
+route-csch_top: $(TOP_BUILD)/routed.def
+final-csch_top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/final.rpt \
+  $(TOP_BUILD)/final.png
 floorplan: floorplan-csch_top
 place: place-csch_top
 check-floorplan: check-floorplan-csch_top
 
-# Partition views, one corner a session from the partition's own settings
+# Partition views, one corner a session from the partition's own settings,
+# with the routed netlist and parasitics handed over beside them
 define top_views
 
-$(TOP_BUILD)/stamps/views-$(1): flow-force
-	$$(call flow_stamp,build/$(1)/placed.odb $$($(1)_RESULTS)/3_place.sdc \
+$(TOP_BUILD)/stamps/views-$(1): build/$(1)/final.def flow-force
+	$$(call flow_stamp,build/$(1)/final.odb $$($(1)_RESULTS)/6_final.spef $$($(1)_SDC_SOURCES) \
 	  flow/top_scripts/partition_views.tcl flow/$(1)/config.mk flow/partition.mk,$$(FLOW_SETTINGS))
 
 $(addprefix $(TOP_VIEWS)/$(1),.lef _slow.lib _typical.lib _fast.lib) &: $(TOP_BUILD)/stamps/views-$(1)
@@ -65,10 +73,13 @@ $(addprefix $(TOP_VIEWS)/$(1),.lef _slow.lib _typical.lib _fast.lib) &: $(TOP_BU
 	  DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$(CURDIR)/$(TOP_VIEWS)/orfs \
 	  OPENROAD_EXE=$$(OPENROAD_EXE) NUM_CORES=$$(FLOW_THREADS) \
 	  VIEW_CORNER=$$(corner) VIEW_DIR=$$(CURDIR)/$(TOP_VIEWS) \
-	  VIEW_ODB=$$(CURDIR)/build/$(1)/placed.odb VIEW_SDC=$$(CURDIR)/$$($(1)_RESULTS)/3_place.sdc \
+	  VIEW_ODB=$$(CURDIR)/build/$(1)/final.odb VIEW_SPEF=$$(CURDIR)/$$($(1)_RESULTS)/6_final.spef \
+	  VIEW_SDC=$$(CURDIR)/$$($(1)_SDC) \
 	  run RUN_SCRIPT=$$(CURDIR)/flow/top_scripts/partition_views.tcl \
 	  RUN_LOG_NAME_STEM=$(1)_$$(corner) > /dev/null &&) true
 	test -s $(TOP_VIEWS)/$(1).lef
+	cp build/$(1)/final.v $(TOP_VIEWS)/$(1).v
+	cp $$($(1)_RESULTS)/6_final.spef $(TOP_VIEWS)/$(1).spef
 
 endef
 
@@ -89,6 +100,8 @@ $(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/stamps/floorplan
 	$(call top_save,2_floorplan,floorplan)
 	cp $(TOP_REPORTS)/2_outline.rpt $(TOP_REPORTS)/2_power_sources.toml $(TOP_BUILD)/reports/
 	cat $(TOP_BUILD)/reports/2_outline.rpt
+	grep -v '^#' signoff/csch_top.power.toml | tail -n +2 | cmp - $(TOP_BUILD)/reports/2_power_sources.toml \
+	  || { echo "signoff/csch_top.power.toml no longer holds the floorplan's feed points"; exit 1; }
 
 # Placement: global, pins and scan, global again, repair, detailed
 $(TOP_BUILD)/stamps/place: $(TOP_BUILD)/stamps/floorplan flow-force
@@ -100,6 +113,52 @@ $(TOP_BUILD)/placed.def: $(TOP_BUILD)/stamps/place $(TOP_BUILD)/floorplan.def
 	$(call top_save,3_4_place_resized,resized)
 	$(call top_save,3_5_place_dp,placed)
 	cp $(TOP_REPORTS)/3_scan_chains.rpt $(TOP_BUILD)/reports/
+
+# Clock tree, global and detailed routing, fill, extraction and GDS
+$(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/stamps/place flow-force
+	$(call flow_stamp,$(TOP_BUILD)/stamps/place $(TOP_CTS_SCRIPTS),$(FLOW_SETTINGS))
+
+$(TOP_BUILD)/stamps/grt: $(TOP_BUILD)/stamps/cts flow-force
+	$(call flow_stamp,$(TOP_BUILD)/stamps/cts flow/top_scripts/grt_repair.tcl,$(FLOW_SETTINGS))
+
+$(TOP_BUILD)/stamps/route: $(TOP_BUILD)/stamps/grt flow-force
+	$(call flow_stamp,$(TOP_BUILD)/stamps/grt,$(FLOW_SETTINGS))
+
+$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/stamps/route flow-force
+	$(call flow_stamp,$(TOP_BUILD)/stamps/route $(TOP_GDS),$(FLOW_SETTINGS))
+
+$(TOP_BUILD)/cts.def: $(TOP_BUILD)/stamps/cts $(TOP_BUILD)/placed.def
+	$(TOP_ORFS) do-cts
+	$(call top_save,4_cts,cts)
+
+$(TOP_BUILD)/grt.def: $(TOP_BUILD)/stamps/grt $(TOP_BUILD)/cts.def
+	$(TOP_ORFS) do-5_1_grt
+	$(call top_save,5_1_grt,grt)
+
+$(TOP_BUILD)/routed.def: $(TOP_BUILD)/stamps/route $(TOP_BUILD)/grt.def
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call top_save,5_2_route,routed)
+	$(call top_save,5_route,filled)
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/stamps/final $(TOP_BUILD)/routed.def
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call top_save,6_final,final)
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+$(TOP_BUILD)/reports/cts.rpt $(TOP_BUILD)/reports/grt.rpt $(TOP_BUILD)/reports/final.rpt: \
+  $(TOP_BUILD)/reports/%.rpt: $(TOP_BUILD)/%.def $(TOP_REPORT_SCRIPTS)
+	REPORT_STAGE=$* REPORT_FILE=$(CURDIR)/$@ $(TOP_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_report.tcl RUN_LOG_NAME_STEM=$*_report > /dev/null
+	cat $@
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def flow/top_scripts/picture.tcl
+	PICTURE_DEF=$(CURDIR)/$< PICTURE_FILE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	  $(TOP_ORFS) run OPENROAD_EXE=$(FLOW_VIEWER) RUN_SCRIPT=$(CURDIR)/flow/top_scripts/picture.tcl \
+	  RUN_LOG_NAME_STEM=picture_final > /dev/null
+	test -s $@
 
 $(TOP_BUILD)/reports/placed.rpt: $(TOP_BUILD)/placed.def flow/top_scripts/top_report.tcl
 	REPORT_FILE=$(CURDIR)/$@ $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top_scripts/top_report.tcl \
@@ -119,6 +178,7 @@ check-floorplan-csch_top: $(TOP_BUILD)/placed.def $(TOP_VIEW_FILES)
 
 clean-layout-csch_top:
 	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/stamps $(TOP_BUILD)/reports $(TOP_BUILD)/logs \
-	  $(TOP_VIEWS) $(addprefix $(TOP_BUILD)/,$(addsuffix .*,floorplan global_place resized placed))
+	  $(TOP_VIEWS) $(addprefix $(TOP_BUILD)/,$(addsuffix .*,floorplan global_place resized placed \
+	  cts grt routed filled final))
 
 .DEFAULT_GOAL := $(TOP_DEFAULT_GOAL)

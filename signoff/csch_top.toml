@@ -1,4 +1,4 @@
-include = "signoff/csch_top.limits.toml"
+include = ["signoff/csch_top.limits.toml", "signoff/csch_top.power.toml"]
 design = "design.json"
 
 [files]

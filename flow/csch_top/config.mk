@@ -68,7 +68,23 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/fence_members.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/fence_members.tcl
 export PLACE_DENSITY = 0.60
 
+# clock tree
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/cts_prepare.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
+# The flow's own repair would run before the port budgets follow the tree,
+# so the hook reads the constraints again and repairs then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_SCRIPTS)/cts_repair.tcl
+export TIMING_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 10
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_SCRIPTS)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/grt_repair.tcl
+
+# fill and GDS, with the partitions' own GDS merged in
+export FILL_CELLS = FILLERxp5_ASAP7_75t_$(PRIMARY_VT_TAG) FILLER_ASAP7_75t_$(PRIMARY_VT_TAG)
+export ADDITIONAL_GDS = $(TOP_ROOT)/build/csch_slice/final.gds $(TOP_ROOT)/build/csch_grant/final.gds

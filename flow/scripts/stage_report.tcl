@@ -95,15 +95,17 @@ foreach corner {slow fast} {
   }
 }
 
-# paths from the registers that the planned ECO changes
-set starts {}
-foreach inst [$block getInsts] {
-  if {[regexp {^S?DF} [[$inst getMaster] getName]] && [regexp -- $::env(ECO_ROOM_REGISTERS) [$inst getName]]} {
-    lappend starts [sta::find_instance [$inst getName]]
+# paths from the registers that the planned ECO changes (the top has none)
+if {[info exists ::env(ECO_ROOM_REGISTERS)]} {
+  set starts {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^S?DF} [[$inst getMaster] getName]] && [regexp -- $::env(ECO_ROOM_REGISTERS) [$inst getName]]} {
+      lappend starts [sta::find_instance [$inst getName]]
+    }
   }
+  set path [lindex [find_timing_paths -path_delay max -corner slow -from $starts] 0]
+  puts $out [format "eco_path_wns_ps     %.1f" [get_property $path slack]]
 }
-set path [lindex [find_timing_paths -path_delay max -corner slow -from $starts] 0]
-puts $out [format "eco_path_wns_ps     %.1f" [get_property $path slack]]
 
 # Clock arrival at the registers and at the SRAMs: late rise arrivals at
 # each corner, and the tree's own skew report

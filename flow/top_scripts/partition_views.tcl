@@ -1,4 +1,4 @@
-# Abstract and timing view of a placed partition, one corner a session. With
+# Abstract and timing view of a routed partition, one corner a session. With
 # several corners loaded, every view would get the slow clock to output.
 
 set design $::env(DESIGN_NAME)
@@ -21,15 +21,23 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $constraints
+
+# Port budgets count from the built tree. The ports' loads in the SDC are
+# timed only once the parasitics are read again.
+read_spef $::env(VIEW_SPEF)
+set ::clock_tree_built 1
 read_sdc $views/${design}_$corner.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-
-# The top's own tree supplies the source latency.
+# The top's own tree supplies the source latency; the partition's own tree
+# stays in the model as its clock tree path.
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+# The pins end at the boundary, and a block over every layer in use shut
+# them all in (DRT-0073). The abstract keeps the real shapes within 1 um
+# of the edge, unmerged, and closes the rest.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_abstract_lef -edge_detail 1.0 -bloat_factor 0 $views/$design.lef
 }

@@ -45,3 +45,10 @@ equiv_cmd = EQ_RTL='$(RTL_$(1))' \
 
 # Four-state simulation of the testbench: $(1) sources, $(2) plusargs, $(3) seed
 sim_cmd = $(POPPY) sim $(1) --top $(BENCH_TOP) --seed $(3) $(2)
+
+# Gate-level simulation of a netlist from an unknown state, without timing:
+# $(1) sources, $(2) library files, whose modules are taken only where the
+# sources instantiate them, $(3) include folders, $(4) macros, $(5) top,
+# $(6) plusargs
+gatesim_cmd = $(POPPY) sim $(addprefix -I ,$(3)) $(addprefix -D ,$(4)) $(1) $(addprefix -v ,$(2)) \
+	-nospecify --threads $(THREADS) --build-threads $(THREADS) --top $(5) $(6)

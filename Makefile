@@ -181,6 +181,9 @@ model:
 # Physical flow
 -include flow/flow.mk
 
+# The project's own sign-off checks
+include mk/gatesim.mk
+
 # Landing checks: the README's test command, run by .ci/run
 .PHONY: ci
 ci:
@@ -188,8 +191,33 @@ ci:
 	$(MAKE) place-csch_slice place-csch_grant
 	$(MAKE) check-floorplan-csch_slice check-floorplan-csch_grant
 	$(MAKE) equiv-csch_slice NETLIST_csch_slice=$(BUILD)/csch_slice/placed.v
-	$(MAKE) views-csch_top
 	$(MAKE) early-csch_slice early-csch_grant check-sdc-csch_top
+
+# Sign-off, outside CI. Every level is built to GDS, the sign-off command
+# runs on each in turn (a whole top run needs most of the machine's memory),
+# and the project's own checks follow. Every step runs, each one's verdict
+# goes to the summary, and the target fails at the end if any step failed.
+SIGNOFF_JOBS := 8
+SIGNOFF_ARGS ?=
+SIGNOFF_SUMMARY := $(BUILD)/signoff-summary.txt
+SIGNOFF_CHECKS := scan-flush reset-x flat-timing targets
+
+# Only SIGNOFF PASS, the last line, passes; OPEN and PARTIAL exit 0 too.
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 \
+	| tee $(BUILD)/signoff-$(1).log && tail -n 1 $(BUILD)/signoff-$(1).log | grep -q '^SIGNOFF PASS'
+
+# $(1) step name, $(2) command
+signoff_step = { status=0; $(2) || status=$$?; \
+	echo "$(1) $$( [ $$status -eq 0 ] && echo PASS || echo "FAIL (exit $$status)")" | tee -a $(SIGNOFF_SUMMARY); }
+
+.PHONY: signoff
+signoff:
+	$(MAKE) $(addprefix final-,$(LEVELS))
+	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_SUMMARY)
+	@$(foreach level,$(LEVELS),$(call signoff_step,$(level),$(call signoff_level,$(level))) &&) true
+	@$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check)) &&) true
+	@echo "Summary of make signoff:" && cat $(SIGNOFF_SUMMARY)
+	@! grep -q FAIL $(SIGNOFF_SUMMARY)
 
 # Layout pictures for the documents, reduced from the flow's own; generated
 # files, committed so that the README can show them

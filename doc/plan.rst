@@ -236,15 +236,21 @@ height and a 1.7:1 rectangle, the first cut is 362 x 213 um, which leaves
 end regions of about 35 um. The outline is recomputed from the measured cell
 areas before RTL freeze and fixed then.
 
-Outline from the first synthesis. With scan flops counted, the slice's
-cells take about 2,000 um2 and the grant partition's about 1,540 um2, so the
-formulas above give cores of 52.65 x 173.07 um and 34.88 x 173.07 um (641
-rows of 0.27 um). The row of partitions is then 4 x 52.65 + 34.88 + 4 x 10
-= 285.5 um wide, and 24.03 + 173.07 + 1.08 + 14.00 = 212.2 um of height
-(hub, row, halo and north strip) at 1.70:1 gives a top core of
-360.9 x 212.2 um with end regions of 37.7 um. These are the outlines that
-the flow builds now. The end regions hold only the report input stages and
-are about 2% used; a narrower die would move the aspect away from 1.7:1.
+Outline at RTL freeze. The outline was recomputed from the synthesized
+netlists of the frozen RTL. With scan flops counted, the slice's cells take
+2,500.0 um2 and the grant partition's 1,608.2 um2. At 46% and 52% the
+formulas above give cores of 55.782 x 173.070 um (45.95%) and
+34.128 x 173.070 um (51.92%), the widths rounded up to whole sites of
+0.054 um and the height to 641 rows of 0.27 um. The row of partitions is
+then 4 x 55.782 + 34.128 + 4 x 10 = 297.256 um wide. The height is
+24.03 (hub) + 173.07 (row) + 1.08 (halo) + 14.00 (north strip) = 212.18 um,
+or 212.22 um in whole rows. At 1.7:1 each end region is
+(1.7 x 212.22 - 297.256) / 2 = 31.76 um, 31.806 um on the site grid, so the
+top's core is 360.882 x 212.220 um (aspect 1.701) and its die, with a
+1.08 um margin, 363.042 x 214.380 um. The end regions hold only the report
+input stages and are about 2% used, but a narrower die would move the
+aspect away from 1.7:1. This outline is fixed from the freeze on, and the
+flow prints the same derivation at each top floorplan.
 
 Pass-through bus. The bus runs north to south on M7 over the middle
 partitions, spread over about 150 um. At M7's track pitch the 512 wires need

@@ -26,6 +26,18 @@ TOP_CTS_SCRIPTS = $(addprefix flow/top_scripts/,cts_prepare.tcl cts_repair.tcl)
 TOP_REPORT_SCRIPTS = $(addprefix flow/scripts/,common.tcl stage_report.tcl)
 TOP_GDS = build/csch_slice/final.gds build/csch_grant/final.gds
 
+# The partitions' own list, with the platform's delay cells (HB1xp67 to
+# HB4xp67) freed: every input port needs about 40 ps of hold delay behind
+# the top's long tree, which took 3,200 buffers.
+TOP_DONT_USE = *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp5_ASAP7* *xp75_ASAP7* *xp2_ASAP7* \
+  INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7* \
+  ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+TOP_SETTINGS = $(FLOW_SETTINGS) $(TOP_DONT_USE)
+
+# Windows through the partitions' blockages to their pins: two M3 tracks
+# beside each pin and 0.6 um deep, on the pin's layer and those next to it
+TOP_PIN_WINDOWS = --margin 0.072 --depth 0.3
+
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/csch_top/config.mk \
   WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs \
@@ -33,7 +45,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(CURDIR)/$(TOP_SDC) \
   OPENROAD_EXE=$(OPENROAD_EXE) \
   NUM_CORES=$(FLOW_THREADS) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  DONT_USE_CELLS="$(TOP_DONT_USE)" \
   -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v \
   -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -56,6 +68,10 @@ final-csch_top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/repor
   $(TOP_BUILD)/final.png
 floorplan: floorplan-csch_top
 place: place-csch_top
+cts: cts-csch_top
+grt: grt-csch_top
+route: route-csch_top
+final: final-csch_top
 check-floorplan: check-floorplan-csch_top
 
 # Partition views, one corner a session from the partition's own settings,
@@ -64,7 +80,8 @@ define top_views
 
 $(TOP_BUILD)/stamps/views-$(1): build/$(1)/final.def flow-force
 	$$(call flow_stamp,build/$(1)/final.odb $$($(1)_RESULTS)/6_final.spef $$($(1)_SDC_SOURCES) \
-	  flow/top_scripts/partition_views.tcl flow/$(1)/config.mk flow/partition.mk,$$(FLOW_SETTINGS))
+	  flow/top_scripts/partition_views.tcl scripts/lef_pin_windows.py flow/$(1)/config.mk \
+	  flow/partition.mk,$$(FLOW_SETTINGS) $$(TOP_PIN_WINDOWS))
 
 $(addprefix $(TOP_VIEWS)/$(1),.lef _slow.lib _typical.lib _fast.lib) &: $(TOP_BUILD)/stamps/views-$(1)
 	@test -n "$$(OPENROAD_EXE)" || { echo "OPENROAD_EXE is not set"; exit 1; }
@@ -77,7 +94,8 @@ $(addprefix $(TOP_VIEWS)/$(1),.lef _slow.lib _typical.lib _fast.lib) &: $(TOP_BU
 	  VIEW_SDC=$$(CURDIR)/$$($(1)_SDC) \
 	  run RUN_SCRIPT=$$(CURDIR)/flow/top_scripts/partition_views.tcl \
 	  RUN_LOG_NAME_STEM=$(1)_$$(corner) > /dev/null &&) true
-	test -s $(TOP_VIEWS)/$(1).lef
+	$$(FLOW_PYTHON) scripts/lef_pin_windows.py $(TOP_VIEWS)/$(1)_blocked.lef $$(TOP_PIN_WINDOWS) \
+	  --detail $(TOP_VIEWS)/$(1)_edge.lef --out $(TOP_VIEWS)/$(1).lef
 	cp build/$(1)/final.v $(TOP_VIEWS)/$(1).v
 	cp $$($(1)_RESULTS)/6_final.spef $(TOP_VIEWS)/$(1).spef
 
@@ -89,7 +107,7 @@ $(foreach partition,$(TOP_PARTITIONS),$(eval $(call top_views,$(partition))))
 $(TOP_BUILD)/stamps/floorplan: $(TOP_VIEW_FILES) flow-force
 	$(call flow_stamp,$(TOP_NETLIST) $(TOP_SDC) $(filter-out /opt/%,$(SDC_SHARED)) \
 	  flow/flow.mk flow/top.mk flow/csch_top/config.mk $(TOP_FLOORPLAN_SCRIPTS) \
-	  $(TOP_VIEW_FILES),$(FLOW_SETTINGS))
+	  $(TOP_VIEW_FILES),$(TOP_SETTINGS))
 
 $(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/stamps/floorplan
 	@test -n "$(OPENROAD_EXE)" || { echo "OPENROAD_EXE is not set"; exit 1; }
@@ -105,7 +123,7 @@ $(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/stamps/floorplan
 
 # Placement: global, pins and scan, global again, repair, detailed
 $(TOP_BUILD)/stamps/place: $(TOP_BUILD)/stamps/floorplan flow-force
-	$(call flow_stamp,$(TOP_BUILD)/stamps/floorplan $(TOP_PLACE_SCRIPTS),$(FLOW_SETTINGS))
+	$(call flow_stamp,$(TOP_BUILD)/stamps/floorplan $(TOP_PLACE_SCRIPTS),$(TOP_SETTINGS))
 
 $(TOP_BUILD)/placed.def: $(TOP_BUILD)/stamps/place $(TOP_BUILD)/floorplan.def
 	$(TOP_ORFS) do-place
@@ -116,16 +134,16 @@ $(TOP_BUILD)/placed.def: $(TOP_BUILD)/stamps/place $(TOP_BUILD)/floorplan.def
 
 # Clock tree, global and detailed routing, fill, extraction and GDS
 $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/stamps/place flow-force
-	$(call flow_stamp,$(TOP_BUILD)/stamps/place $(TOP_CTS_SCRIPTS),$(FLOW_SETTINGS))
+	$(call flow_stamp,$(TOP_BUILD)/stamps/place $(TOP_CTS_SCRIPTS),$(TOP_SETTINGS))
 
 $(TOP_BUILD)/stamps/grt: $(TOP_BUILD)/stamps/cts flow-force
-	$(call flow_stamp,$(TOP_BUILD)/stamps/cts flow/top_scripts/grt_repair.tcl,$(FLOW_SETTINGS))
+	$(call flow_stamp,$(TOP_BUILD)/stamps/cts flow/top_scripts/grt_repair.tcl,$(TOP_SETTINGS))
 
 $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/stamps/grt flow-force
-	$(call flow_stamp,$(TOP_BUILD)/stamps/grt,$(FLOW_SETTINGS))
+	$(call flow_stamp,$(TOP_BUILD)/stamps/grt,$(TOP_SETTINGS))
 
 $(TOP_BUILD)/stamps/final: $(TOP_BUILD)/stamps/route flow-force
-	$(call flow_stamp,$(TOP_BUILD)/stamps/route $(TOP_GDS),$(FLOW_SETTINGS))
+	$(call flow_stamp,$(TOP_BUILD)/stamps/route $(TOP_GDS),$(TOP_SETTINGS))
 
 $(TOP_BUILD)/cts.def: $(TOP_BUILD)/stamps/cts $(TOP_BUILD)/placed.def
 	$(TOP_ORFS) do-cts

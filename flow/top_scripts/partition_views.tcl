@@ -35,9 +35,11 @@ read_spef $::env(VIEW_SPEF)
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-# The pins end at the boundary, and a block over every layer in use shut
-# them all in (DRT-0073). The abstract keeps the real shapes within 1 um
-# of the edge, unmerged, and closes the rest.
+# Every layer in use is blocked over the whole partition, so that the top
+# routes over it on M7 only. That also shuts the pins in, so a script opens
+# a window to each of them afterwards, in which the real shapes of the
+# second abstract stay blocked.
 if {$corner eq "slow"} {
-  write_abstract_lef -edge_detail 1.0 -bloat_factor 0 $views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/${design}_blocked.lef
+  write_abstract_lef -edge_detail 1.0 -bloat_factor 0 $views/${design}_edge.lef
 }

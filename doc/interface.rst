@@ -382,6 +382,13 @@ reset             minimum length                 clears
 ``ring_rst_n``    3 cycles of ring_clk           the ring nodes only, on both clocks
 ================  =============================  =========================================
 
+At power-on both resets must be asserted together, each held for at least
+its minimum length with its clock running, because the ring nodes' requests
+to the partitions are unknown until the ring reset reaches them. A ring
+reset asserted only after the core reset has ended lets those unknown
+requests reach the partitions' configuration ports (seen in a gate-level run
+from power-up).
+
 A core reset alone leaves the ring nodes running. An access that it overlaps
 ends in abort. A ring reset alone leaves every destination's state and every
 register of the partitions as they were. A frame in a node when the ring

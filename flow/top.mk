@@ -137,10 +137,11 @@ $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/stamps/place flow-force
 	$(call flow_stamp,$(TOP_BUILD)/stamps/place $(TOP_CTS_SCRIPTS),$(TOP_SETTINGS))
 
 $(TOP_BUILD)/stamps/grt: $(TOP_BUILD)/stamps/cts flow-force
-	$(call flow_stamp,$(TOP_BUILD)/stamps/cts flow/top_scripts/grt_repair.tcl,$(TOP_SETTINGS))
+	$(call flow_stamp,$(TOP_BUILD)/stamps/cts flow/top_scripts/grt_prepare.tcl \
+	  flow/top_scripts/grt_repair.tcl,$(TOP_SETTINGS))
 
 $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/stamps/grt flow-force
-	$(call flow_stamp,$(TOP_BUILD)/stamps/grt,$(TOP_SETTINGS))
+	$(call flow_stamp,$(TOP_BUILD)/stamps/grt flow/top_scripts/eco_slew.tcl,$(TOP_SETTINGS))
 
 $(TOP_BUILD)/stamps/final: $(TOP_BUILD)/stamps/route flow-force
 	$(call flow_stamp,$(TOP_BUILD)/stamps/route $(TOP_GDS),$(TOP_SETTINGS))

@@ -48,6 +48,7 @@ def main():
 
     # Signal pins: layer and rectangles
     windows = {}
+    pin_rects = {}
     size = None
     pin = None
     layer = None
@@ -70,7 +71,9 @@ def main():
         elif words[0] == "LAYER":
             layer = words[1]
         elif words[0] == "RECT" and pin and use_signal and not in_obstruction:
-            windows.setdefault(layer, []).append(tuple(float(value) for value in words[1:5]))
+            rect = tuple(float(value) for value in words[1:5])
+            windows.setdefault(layer, []).append(rect)
+            pin_rects.setdefault(pin, []).append((layer, rect))
     if size is None or not windows:
         sys.exit(f"{args.lef}: no SIZE or no signal pin found")
 
@@ -121,16 +124,49 @@ def main():
         if not in_obstruction:
             sys.exit(f"{args.detail}: no OBS section")
 
+    # A kept shape that touches a pin on its layer is metal of the pin's own
+    # net. It joins the pin, or the top's wire ending on the pin would break
+    # the end-of-line keep-out against it.
+    def touches(a, b):
+        return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+    extensions = {}
+    for pin, rects in pin_rects.items():
+        for layer, rect in rects:
+            grown = [rect]
+            changed = True
+            while changed and kept.get(layer):
+                changed = False
+                for shape in list(kept[layer]):
+                    if any(touches(shape, part) for part in grown):
+                        kept[layer].discard(shape)
+                        grown.append(shape)
+                        extensions.setdefault((pin, layer), []).append(shape)
+                        changed = True
+
     out = []
     opened = 0
+    pin = None
+    written = set()
     layer = None
     in_obstruction = False
     for line in lines:
         words = line.split()
         if words and words[0] == "OBS":
             in_obstruction = True
+        elif words and words[0] == "PIN":
+            pin = words[1]
         elif words and words[0] == "LAYER":
             layer = words[1]
+        if not in_obstruction and pin and words and words[0] == "RECT":
+            out.append(line)
+            key = (pin, layer)
+            if key in extensions and key not in written:
+                indent = line[:len(line) - len(line.lstrip())]
+                out.extend(f"{indent}RECT  {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;"
+                           for x0, y0, x1, y1 in sorted(extensions[key]))
+                written.add(key)
+            continue
         if in_obstruction and words and words[0] == "RECT" and layer in holes:
             rect = tuple(float(value) for value in words[1:5])
             indent = line[:len(line) - len(line.lstrip())]
@@ -145,10 +181,12 @@ def main():
         out.append(line)
     with open(args.out, "w") as handle:
         handle.write("\n".join(out))
+    kept = {layer: shapes for layer, shapes in kept.items() if shapes}
     if kept:
         sys.exit(f"{args.lef}: no blockage on {' '.join(kept)} to keep real shapes beside")
     print(f"{args.lef}: {sum(len(rects) for rects in windows.values())} pin shapes, "
-          f"{opened} blockages opened")
+          f"{opened} blockages opened, {sum(len(shapes) for shapes in extensions.values())} "
+          f"shapes joined to {len(extensions)} pins")
 
 
 if __name__ == "__main__":

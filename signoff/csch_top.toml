@@ -80,3 +80,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL ties the top's own scan outputs low, and the chains are stitched after global placement"
+
+# Reserved fields
+[[allow]]
+what = "constant_output"
+names = ["gnt0_data[39]", "gnt0_data[40]", "gnt0_data[41]", "gnt0_data[42]", "gnt0_data[43]", "gnt0_data[44]", "gnt0_data[45]", "gnt0_data[46]", "gnt0_data[47]", "gnt0_data[48]", "gnt0_data[49]", "gnt0_data[50]", "gnt0_data[51]", "gnt0_data[52]", "gnt0_data[53]", "gnt0_data[54]", "gnt0_data[55]", "gnt0_data[56]", "gnt0_data[57]", "gnt0_data[58]", "gnt0_data[59]", "gnt0_data[60]", "gnt0_data[61]", "gnt0_data[62]", "gnt0_data[63]", "gnt1_data[39]", "gnt1_data[40]", "gnt1_data[41]", "gnt1_data[42]", "gnt1_data[43]", "gnt1_data[44]", "gnt1_data[45]", "gnt1_data[46]", "gnt1_data[47]", "gnt1_data[48]", "gnt1_data[49]", "gnt1_data[50]", "gnt1_data[51]", "gnt1_data[52]", "gnt1_data[53]", "gnt1_data[54]", "gnt1_data[55]", "gnt1_data[56]", "gnt1_data[57]", "gnt1_data[58]", "gnt1_data[59]", "gnt1_data[60]", "gnt1_data[61]", "gnt1_data[62]", "gnt1_data[63]"]
+reason = "bits 63:39 of the grant format are reserved and driven 0"

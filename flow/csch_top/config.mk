@@ -6,7 +6,7 @@ export PLATFORM = asap7
 
 TOP_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
 TOP_SCRIPTS = $(TOP_ROOT)/flow/top_scripts
-TOP_VIEWS = $(TOP_ROOT)/build/csch_top/views
+export TOP_VIEWS = $(TOP_ROOT)/build/csch_top/views
 export FLOW_SCRIPTS = $(TOP_ROOT)/flow/scripts
 
 # netlist and constraints
@@ -83,7 +83,13 @@ export SLEW_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_SCRIPTS)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/grt_repair.tcl
+# Slew ECO after detailed routing: the cells' 320 ps limit, less a margin
+# for sign-off's extraction
+export POST_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/eco_slew.tcl
+export TOP_ECO_SLEW_LIMIT = 320
+export TOP_ECO_SLEW_MARGIN = 10
 
 # fill and GDS, with the partitions' own GDS merged in
 export FILL_CELLS = FILLERxp5_ASAP7_75t_$(PRIMARY_VT_TAG) FILLER_ASAP7_75t_$(PRIMARY_VT_TAG)

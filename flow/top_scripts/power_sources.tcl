@@ -5,6 +5,11 @@ set block [ord::get_db_block]
 set m9 [[[ord::get_db] getTech] findLayer M9]
 set half_pad [expr {[dbu $::env(TOP_BUMP_SIZE)] / 2}]
 
+# A pad meets each strap under it along its whole width, so the straps are
+# fed at points 2 um apart across the pad. One point a strap at the pad's
+# centre read 2.08% of drop on VDD at the middle of the north strip.
+set step [dbu 2.0]
+
 set lines {}
 foreach net {VDD VSS} {
   set straps {}
@@ -26,7 +31,11 @@ foreach net {VDD VSS} {
     foreach box $straps {
       set center [expr {([$box xMin] + [$box xMax]) / 2}]
       if {abs($center - $x) <= $half_pad && $y >= [$box yMin] && $y <= [$box yMax]} {
-        lappend points [format {["M9", %.3f, %.3f]} [microns $center] [microns $y]]
+        for {set point [expr {$y - $half_pad}]} {$point <= $y + $half_pad} {incr point $step} {
+          if {$point >= [$box yMin] && $point <= [$box yMax]} {
+            lappend points [format {["M9", %.3f, %.3f]} [microns $center] [microns $point]]
+          }
+        }
         incr found
       }
     }

@@ -86,10 +86,13 @@ export FASTROUTE_TCL = $(TOP_SCRIPTS)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/grt_repair.tcl
 # Slew ECO after detailed routing: the cells' 320 ps limit, less a margin
-# for sign-off's extraction
+# for sign-off's extraction, which read up to 20% more on the nets across
+# the partition row
 export POST_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/eco_slew.tcl
 export TOP_ECO_SLEW_LIMIT = 320
-export TOP_ECO_SLEW_MARGIN = 10
+export TOP_ECO_SLEW_MARGIN = 25
+export TOP_ECO_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+export TOP_ECO_DRIVER = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # fill and GDS, with the partitions' own GDS merged in
 export FILL_CELLS = FILLERxp5_ASAP7_75t_$(PRIMARY_VT_TAG) FILLER_ASAP7_75t_$(PRIMARY_VT_TAG)

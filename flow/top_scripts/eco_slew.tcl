@@ -1,73 +1,131 @@
 # Slew ECO on the routed top
 #
-# The wires that cross the partitions on M7 can't be buffered, so the slew
-# at their far end follows the wire. Sign-off's extraction read 325 ps at
-# one such load where the flow's read under the 320 ps limit. Drivers of
-# loads over the target on the extracted wires are sized up here, the other
-# cells stay where they are, and only the touched nets are routed again.
+# The nets that cross the partition row run about 175 um with no row for a
+# buffer on the way, and the router sometimes takes them down through a
+# channel or along the hub on the thin layers. Their far loads then read
+# up to 347 ps of slew at sign-off against the cells' 320 ps. Here each
+# load over the target on the extracted wires is mended: on a net that
+# crosses the row, a buffer at each edge of the row takes the span over
+# the partitions alone, free of the tails at either end; on any other net
+# the driver is sized up. The
+# other cells stay where they are, and only the touched nets are routed
+# again.
+source [file join [file dirname [info script]] common.tcl]
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 
 set ::clock_tree_built 1
 source $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# The router's extraction reaches the timer only through a SPEF file
+proc annotate {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+}
+annotate
 
 set target [expr {$::env(TOP_ECO_SLEW_LIMIT) * (1 - $::env(TOP_ECO_SLEW_MARGIN) / 100.0)}]
-set_max_transition $target [current_design]
-
-# Loads over the target, and their drivers
-with_output_to_variable text {report_check_types -max_slew -violators}
-set loads {}
-foreach line [split $text "\n"] {
-  if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name slew]} {
-    dict set loads $name $slew
+proc loads_over {target} {
+  set loads {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $target} {
+      lappend loads $pin
+    }
   }
+  return $loads
 }
-puts [format "Slew ECO: %d loads over %.0f ps" [dict size $loads] $target]
+set loads [loads_over $target]
+puts [format "Slew ECO: %d loads over %.0f ps" [llength $loads] $target]
 
-proc load_slew {pin_name} {
-  return [get_property [get_pins $pin_name] slew_max]
-}
-
-# Buffers in rising drive, in the driver's own threshold and then LVT
-set drives {BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set block [ord::get_db_block]
-set changed {}
-dict for {name slew} $loads {
-  set net [get_nets -of_objects [get_pins $name]]
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  set inst [get_cells -of_objects $driver]
-  set master [get_property [get_lib_cells -of_objects $inst] name]
-  if {![regexp {^(BUF|HB)\w*_ASAP7_75t_(\w+)$} $master -> kind threshold]} {
-    puts "Slew ECO: $name ($slew ps) is driven by $master, which is left alone"
+lassign [partition_row_box] row_left row_bottom row_right row_top
+set buffer_cell $::env(TOP_ECO_BUFFER)
+set drives {BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set nets {}
+foreach pin $loads {
+  dict set nets [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+}
+
+global_route -start_incremental
+set touched {}
+set moved {}
+set count 0
+dict for {net_name pin_name} $nets {
+  set net [$block findNet $net_name]
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq ""} {
+    puts "Slew ECO: $net_name has no driving cell and is left alone"
     continue
   }
-  set candidates {}
-  foreach flavour [lsort -unique [list $threshold L]] {
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lappend touched $net_name
+
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    # Loads on the far side of the row from the driver
+    set far {}
+    foreach iterm $sinks {
+      set y [lindex [[$iterm getInst] getLocation] 1]
+      if {($driver_y > $row_top && $y < $row_bottom) || ($driver_y < $row_bottom && $y > $row_top)} {
+        lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set south [expr {[microns $row_bottom] - 1.5}]
+    set north [expr {[microns $row_top] + 1.5}]
+    set far_y [expr {$driver_y > $row_top ? $south : $north}]
+    set near_y [expr {$driver_y > $row_top ? $north : $south}]
+    incr count
+    insert_buffer -buffer_cell $::env(TOP_ECO_DRIVER) -load_pins $far \
+      -location [list [microns $driver_x] $near_y] \
+      -buffer_name slew_eco_near_$count -net_name slew_eco_near_$count
+    insert_buffer -buffer_cell $buffer_cell -load_pins $far -location [list [microns $driver_x] $far_y] \
+      -buffer_name slew_eco_far_$count -net_name slew_eco_far_$count
+    lappend moved slew_eco_far_$count slew_eco_near_$count
+    lappend touched {*}[lmap found [get_nets "slew_eco_far_$count* slew_eco_near_$count*"] {get_full_name $found}]
+    puts "Slew ECO: $pin_name on $net_name, the row's span between two buffers at its edges"
+  } else {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB)\w*_ASAP7_75t_(\w+)$} $master -> kind threshold]} {
+      puts "Slew ECO: $pin_name is driven by $master, which is left alone"
+      continue
+    }
+    set chosen $master
     foreach drive $drives {
-      lappend candidates ${drive}_ASAP7_75t_$flavour
+      replace_cell [get_cells [$inst getName]] ${drive}_ASAP7_75t_$threshold
+      set chosen ${drive}_ASAP7_75t_$threshold
+      if {[get_property [get_pins $pin_name] slew_max] <= $target} {
+        break
+      }
     }
+    lappend moved [$inst getName]
+    puts "Slew ECO: $pin_name, driver [$inst getName] $master to $chosen"
   }
-  set chosen $master
-  foreach candidate $candidates {
-    replace_cell $inst $candidate
-    set chosen $candidate
-    if {[load_slew $name] <= $target} {
-      break
-    }
-  }
-  lappend changed [get_full_name $inst]
-  puts [format "Slew ECO: %s %s to %s, %s from %.1f to %.1f ps" [get_full_name $inst] $master \
-    $chosen $name $slew [load_slew $name]]
 }
 
-# Only the resized cells move, and only their nets are routed again
-if {[llength $changed]} {
-  global_route -start_incremental
+# Only the new and resized cells move, and only their nets are routed again
+if {[llength $touched]} {
+  # insert_buffer appends a number to the names that it is given
+  proc is_moved {name moved} {
+    foreach prefix $moved {
+      if {[string match ${prefix}* $name]} {
+        return 1
+      }
+    }
+    return 0
+  }
   set held {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $changed} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![is_moved [$inst getName] $moved]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -76,17 +134,14 @@ if {[llength $changed]} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
-  foreach name $changed {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental
   detailed_route {*}$::all_args
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  annotate
 }
-with_output_to_variable text {report_check_types -max_slew -violators}
-puts "Slew ECO: [regexp -all {VIOLATED} $text] loads over $target ps after the ECO"
+puts [format "Slew ECO: %d loads over %.0f ps after the ECO" [llength [loads_over $target]] $target]

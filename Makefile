@@ -183,6 +183,8 @@ model:
 
 # The project's own sign-off checks
 include mk/gatesim.mk
+include mk/flat.mk
+include mk/targets.mk
 
 # Landing checks: the README's test command, run by .ci/run
 .PHONY: ci

@@ -104,7 +104,7 @@ endef
 $(foreach partition,$(TOP_PARTITIONS),$(eval $(call top_views,$(partition))))
 
 # Floorplan: outline, partitions, fences, taps, grid
-$(TOP_BUILD)/stamps/floorplan: $(TOP_VIEW_FILES) flow-force
+$(TOP_BUILD)/stamps/floorplan: $(TOP_NETLIST) $(TOP_VIEW_FILES) flow-force
 	$(call flow_stamp,$(TOP_NETLIST) $(TOP_SDC) $(filter-out /opt/%,$(SDC_SHARED)) \
 	  flow/flow.mk flow/top.mk flow/csch_top/config.mk $(TOP_FLOORPLAN_SCRIPTS) \
 	  $(TOP_VIEW_FILES),$(TOP_SETTINGS))

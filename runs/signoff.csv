@@ -27,3 +27,18 @@ csch_slice,setup_slack_ns,0.080318
 csch_slice,synth_cells,18441
 csch_slice,timed_endpoints,11004
 csch_slice,wire_length_um,169786
+csch_top,bench_cycles,9605
+csch_top,bench_grant_rate_gps,1.7007
+csch_top,cell_area_um2,3819.76
+csch_top,core_area_um2,76586.4
+csch_top,die_area_um2,77828.9
+csch_top,excepted_endpoints,1208
+csch_top,exceptions,16
+csch_top,hold_slack_ns,0.009565
+csch_top,max_delays_ns,1.176
+csch_top,period_ns,1.176
+csch_top,power_mw,142.865
+csch_top,setup_slack_ns,0.165434
+csch_top,synth_cells,15131
+csch_top,timed_endpoints,26256
+csch_top,wire_length_um,359088

@@ -473,6 +473,56 @@ Limits
   yet. We check the bench from such starts with the simulator's assertions
   turned off, and the netlists, which carry no assertions, are not affected.
 
+Gate-level and sign-off checks
+------------------------------
+
+``make signoff`` runs these after the sign-off command, on each level's final
+netlist and layout. Each fails on a miss and on anything that can't run.
+
+``make scan-flush`` traces every scan chain of each partition's netlist and of
+the whole chip (the top's netlist with the four slices and the grant
+partition linked under it), from ``scan_in`` through the scan flops, buffers
+and inverters to ``scan_out``. The trace gives each chain's length and
+polarity, and checks one clock domain a chain, ``scan_en`` on every scan
+enable, no scan flop off a chain, and the lengths that the flow's stitching
+reports. A shift simulation with ``test_mode`` and ``scan_en`` high and both
+clocks at 100 MHz then drives each chain with its own pseudo-random stream,
+and every ``scan_out`` must show that stream after exactly the traced number
+of cycles, with the traced polarity and no x. On the final netlists all 12
+slice chains (206 and 207 flops), 8 grant chains (208 and 209) and 78 chip
+chains (197 to 285) pass.
+
+``make reset-x`` starts each netlist from x with the clocks running and both
+resets held together for their minimum lengths (8 core_clk and 3 ring_clk
+cycles). The valid, ready, credit and acknowledge outputs and ``thru_out``
+must stay defined for 400 core cycles, and ``ring_out_valid`` for 40 ring
+cycles. Data outputs that a valid qualifies, and ``scan_out``, are exempt.
+All three levels pass. A run in which the ring reset was asserted only after
+the core reset had ended sent unknown configuration requests into the
+slices, which is why the interface asks for both resets together at
+power-on.
+
+``make flat-timing`` links all levels' final netlists, reads each partition
+copy's parasitics by its path, and times both modes at SS and FF with the
+top's constraints. It fails on negative setup or hold, and where the
+registers that talk across a partition's ports differ in clock arrival by
+more than 58.8 ps (5% of the period, sign-off's own bar for port registers).
+``make flat-calibration`` times each partition alone and holds it to its own
+sign-off within 3 ps (it agrees within 1 ps).
+
+``make targets`` checks the targets that the sign-off command does not
+measure: SLVT share, each partition's utilization, the channels, the aspect
+ratio, pin edges and layers, the bus's layer over the partitions, the IR
+drop of top and partition together, each SRAM's power and the placed cells
+of all levels.
+
+Each has a self-test that feeds it a bad input and passes only if the check
+fails: ``make gatesim-selftest`` (a slice copy with one scan input tied low
+fails the trace and the shift of chain 5; a copy whose ``pick_valid`` flop
+has no reset fails the reset check), ``make flat-selftest`` (a period cut to
+1,000 ps, and a missing SPEF) and ``make targets-selftest`` (31 cases, a bad
+fixture for every check).
+
 Running the bench
 -----------------
 

@@ -9,30 +9,36 @@ the capacity adjusted for detailed routing in parentheses. DRC counts the
 router's markers after detailed routing. Area is standard-cell area without
 taps and fillers. Sign-off's own figures are in the records.
 
-===============  ==========  =====  ======  ===  =====  ========  ===  ========
-run              level       stage  WNS     TNS  hold   overflow  DRC  area um2
-===============  ==========  =====  ======  ===  =====  ========  ===  ========
-first-placement  csch_slice  place  +65.8   0    -2.7                  2,379.0
-first-placement  csch_grant  place  +23.4   0    0.0                   1,797.0
-cts-1            csch_slice  cts    +9.6    0    +15.1                 2,679.9
-cts-1            csch_grant  cts    +14.5   0    +8.3                  1,883.9
-route-1          csch_slice  final  +20.3   0    +11.8  0 (2)     0    2,703.9
-route-1          csch_grant  final  +26.3   0    -3.1   0 (686)   0    1,919.5
-cts-2            csch_slice  cts    +82.4   0    +0.9                  2,654.8
-cts-2            csch_grant  cts    +66.1   0    -10.0                 1,889.8
-cts-3            csch_slice  cts    +80.5   0    +1.1                  2,653.4
-cts-3            csch_grant  cts    +63.4   0    -4.3                  1,875.3
-route-2          csch_slice  final  +75.8   0    +11.2  not read  0    2,729.6
-route-2          csch_grant  final  +46.1   0    -1.0   not read  0    1,932.3
-route-3          csch_slice  final  +75.6   0    +7.6   0 (5)     0    2,728.8
-route-3          csch_grant  final  +35.7   0    +0.6   0 (517)   0    1,932.9
-route-4          csch_grant  final  +6.1    0    +15.1  0 (55)    0    1,942.4
-route-5          csch_grant  final  +16.1   0    +15.1  0 (54)    0    1,915.8
-route-6          csch_slice  final  +75.2   0    +7.6   0 (5)     0    2,728.8
-route-6          csch_grant  final  +25.6   0    +14.6  0 (71)    0    1,926.6
-route-7          csch_slice  final  +78.3   0    +7.8   0 (4)     0    2,860.5
-route-7          csch_grant  final  +23.7   0    +6.0   0 (78)    0    1,835.0
-first-placement  csch_top    place  +137.6  0    +0.4                  3,616
-top-place-2      csch_top    place  +95.3   0    +0.3                  3,457
-===============  ==========  =====  ======  ===  =====  ========  ===  ========
+===============  ==========  =====  ======  ======  =====  ========  ===  ========
+run              level       stage  WNS     TNS     hold   overflow  DRC  area um2
+===============  ==========  =====  ======  ======  =====  ========  ===  ========
+first-placement  csch_slice  place  +65.8   0       -2.7                  2,379.0
+first-placement  csch_grant  place  +23.4   0       0.0                   1,797.0
+cts-1            csch_slice  cts    +9.6    0       +15.1                 2,679.9
+cts-1            csch_grant  cts    +14.5   0       +8.3                  1,883.9
+route-1          csch_slice  final  +20.3   0       +11.8  0 (2)     0    2,703.9
+route-1          csch_grant  final  +26.3   0       -3.1   0 (686)   0    1,919.5
+cts-2            csch_slice  cts    +82.4   0       +0.9                  2,654.8
+cts-2            csch_grant  cts    +66.1   0       -10.0                 1,889.8
+cts-3            csch_slice  cts    +80.5   0       +1.1                  2,653.4
+cts-3            csch_grant  cts    +63.4   0       -4.3                  1,875.3
+route-2          csch_slice  final  +75.8   0       +11.2  not read  0    2,729.6
+route-2          csch_grant  final  +46.1   0       -1.0   not read  0    1,932.3
+route-3          csch_slice  final  +75.6   0       +7.6   0 (5)     0    2,728.8
+route-3          csch_grant  final  +35.7   0       +0.6   0 (517)   0    1,932.9
+route-4          csch_grant  final  +6.1    0       +15.1  0 (55)    0    1,942.4
+route-5          csch_grant  final  +16.1   0       +15.1  0 (54)    0    1,915.8
+route-6          csch_slice  final  +75.2   0       +7.6   0 (5)     0    2,728.8
+route-6          csch_grant  final  +25.6   0       +14.6  0 (71)    0    1,926.6
+route-7          csch_slice  final  +78.3   0       +7.8   0 (4)     0    2,860.5
+route-7          csch_grant  final  +23.7   0       +6.0   0 (78)    0    1,835.0
+first-placement  csch_top    place  +137.6  0       +0.4                  3,616
+top-place-2      csch_top    place  +95.3   0       +0.3                  3,457
+top-cts-1        csch_top    cts    -120.5  -5,411  +9.1                  4,551.5
+top-cts-2        csch_top    cts    +129.9  0       +10.0                 3,772.7
+top-route-1      csch_top    final  +188.2  0       +8.9   0 (21)    0    3,876.8
+top-route-2      csch_top    final  +135.3  0       +9.5   0 (51)    0    3,768.1
+top-route-3      csch_top    final  +180.5  0       +10.2  not read  0    3,849.5
+top-route-4      csch_top    final  +164.7  0       +9.7   0 (1)     0    3,819.8
+===============  ==========  =====  ======  ======  =====  ========  ===  ========
 

@@ -110,9 +110,8 @@ First review
      - moderate
      - ``macro_mw`` of 1.6 and 0.1 mW on top of the Liberty power; macro
        clocks never gated.
-     - Own check of each macro's reported power against 4.0 or 2.5 mW. Not
-       written yet: the partitions' whole sign-offs report power, but no
-       script reads each macro's share from them.
+     - ``make targets``: each macro's power in the partitions' sign-off
+       against 4.0 or 2.5 mW (4.02 and 2.52 mW at the least).
    * - R13
      - Cells in 10 um channels and thin top strips get no taps.
      - moderate

@@ -25,3 +25,14 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline fixed at RTL freeze: 34.128 x 173.070 um, from the synthesized cell area at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 5906.0
+max = 5907.0
+
+[[goal]]
+figure = "die_width_um"
+min = 34.118
+max = 34.138

@@ -25,3 +25,14 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline fixed at RTL freeze: 55.782 x 173.070 um, from the synthesized cell area at 46% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 9653.7
+max = 9654.7
+
+[[goal]]
+figure = "die_width_um"
+min = 55.772
+max = 55.792

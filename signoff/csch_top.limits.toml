@@ -89,3 +89,14 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_grant_rate_gps"
 min = 1.7
+
+# Outline fixed at RTL freeze: die 363.042 x 214.380 um (core aspect 1.701), with 10 um channels
+[[goal]]
+figure = "die_area_um2"
+min = 77828.4
+max = 77829.4
+
+[[goal]]
+figure = "die_width_um"
+min = 363.032
+max = 363.052

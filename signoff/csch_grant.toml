@@ -56,4 +56,4 @@ reason = "bits 63:39 of a grant are reserved and driven 0"
 [[allow]]
 what = "unread_input"
 names = ["cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
-reason = "the drain registers hold bits 7:0, and PLANE_DISABLE is read-only in this revision"
+reason = "the drain registers hold bits 7:0, and PLANE_DISABLE is read-only in the base revision"

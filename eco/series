@@ -1,0 +1,2 @@
+throttle/interface.patch
+plane_disable/interface.patch

@@ -204,6 +204,8 @@ SIGNOFF_JOBS := 8
 SIGNOFF_ARGS ?=
 SIGNOFF_SUMMARY := $(BUILD)/signoff-summary.txt
 SIGNOFF_CHECKS := scan-flush reset-x flat-timing targets
+SIGNOFF_CONFIGS := $(LEVELS) $(addsuffix _eco,$(LEVELS))
+SIGNOFF_ECO_CHECKS := $(addsuffix -eco,$(SIGNOFF_CHECKS))
 
 # Only SIGNOFF PASS, the last line, passes; OPEN and PARTIAL exit 0 too.
 signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 \
@@ -215,10 +217,12 @@ signoff_step = { status=0; $(2) || status=$$?; \
 
 .PHONY: signoff
 signoff:
-	$(MAKE) $(addprefix final-,$(LEVELS))
+	$(MAKE) $(addprefix final-,$(LEVELS)) $(addprefix final-eco-,$(LEVELS)) \
+	  $(addprefix synth-eco-,$(LEVELS)) $(addprefix equiv-eco-,$(PARTITIONS))
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_SUMMARY)
-	@$(foreach level,$(LEVELS),$(call signoff_step,$(level),$(call signoff_level,$(level))) &&) true
-	@$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check)) &&) true
+	@$(foreach config,$(SIGNOFF_CONFIGS),$(call signoff_step,$(config),$(call signoff_level,$(config))) &&) true
+	@$(foreach check,$(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS),\
+	  $(call signoff_step,$(check),$(MAKE) --no-print-directory $(check)) &&) true
 	@echo "Summary of make signoff:" && cat $(SIGNOFF_SUMMARY)
 	@! grep -q FAIL $(SIGNOFF_SUMMARY)
 

@@ -7,13 +7,15 @@ FLAT_THREADS = $(THREADS)
 FLAT_PYTHON ?= python3
 FLAT_SCRIPTS = scripts/flat_timing.tcl scripts/flat_summary.py
 
-# Each level's final netlist and parasitics as its sign-off writes them, with % for the corner
-FLAT_TOP_NETLIST ?= $(BUILD)/signoff/csch_top/layout/final.v
-FLAT_TOP_SPEF ?= $(BUILD)/signoff/csch_top/parasitics/%.spef
-FLAT_RUN ?= $(FLAT_BUILD)/top
-flat_netlist = $(BUILD)/signoff/$(1)/layout/final.v
-flat_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
-flat_own = $(BUILD)/signoff/$(1)/report.json
+# Each level's final netlist and parasitics as its sign-off writes them, with % for the corner.
+# FLAT_REVISION=_eco takes the ECO revision's sign-off runs.
+FLAT_REVISION ?=
+FLAT_TOP_NETLIST ?= $(BUILD)/signoff/csch_top$(FLAT_REVISION)/layout/final.v
+FLAT_TOP_SPEF ?= $(BUILD)/signoff/csch_top$(FLAT_REVISION)/parasitics/%.spef
+FLAT_RUN ?= $(FLAT_BUILD)/top$(FLAT_REVISION)
+flat_netlist = $(BUILD)/signoff/$(1)$(FLAT_REVISION)/layout/final.v
+flat_spef = $(BUILD)/signoff/$(1)$(FLAT_REVISION)/parasitics/$(2).spef
+flat_own = $(BUILD)/signoff/$(1)$(FLAT_REVISION)/report.json
 
 # Limits. Sign-off holds registers on port paths to 5% of the period or
 # 30 ps of the mean on ASAP7, whichever is larger (58.8 ps at 1,176 ps, as

@@ -1082,6 +1082,54 @@ def check_cells(options, limits, report):
                   f"{estimate:,} +- {tolerance}% ({low:,.0f} to {high:,.0f})")
 
 
+# 10. ECO limits, on the ECO revision against the frozen base
+
+def check_eco(options, limits, report):
+    for level in PARTITIONS:
+        try:
+            measure_eco(level, options, limits, report)
+        except Unmeasured as error:
+            report.unmeasured(f"eco {level}", error)
+
+
+def macro_places(path):
+    """Macro instances of a DEF with their master, place and orientation."""
+    places = {}
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(fakeram\S*)\s+\+\s+(FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    with open(existing(path)) as handle:
+        for line in handle:
+            found = pattern.match(line)
+            if found:
+                name, master, _, x, y, orientation = found.groups()
+                places[name] = (master, int(x), int(y), orientation)
+    if not places:
+        raise Unmeasured(f"{path} has no macros")
+    return places
+
+
+def measure_eco(level, options, limits, report):
+    eco = limits["eco"]
+    directory = options.signoffs[level]
+    figures = read_report(directory).get("figures", {})
+    missing = [name for name in ("cells_added", "cells_resized", "cells_moved") if name not in figures]
+    if missing:
+        raise Unmeasured(f"{directory}/report.json has no {', '.join(missing)}")
+    added, resized, moved = (int(figures[name]) for name in ("cells_added", "cells_resized", "cells_moved"))
+    report.figure(f"eco {level} cells", added + resized <= eco["max_changed"],
+                  f"{added} added + {resized} resized = {added + resized}", f"at most {eco['max_changed']}")
+
+    base_cells, _ = standard_cells(level_masters(options.base_defs[level]))
+    allowed = eco["max_moved_percent"] / 100 * base_cells
+    report.figure(f"eco {level} moved", moved <= allowed,
+                  f"{moved} cells moved of {base_cells:,} placed",
+                  f"at most {eco['max_moved_percent']}% ({allowed:.0f})")
+
+    base, changed = macro_places(options.base_defs[level]), macro_places(options.defs[level])
+    differ = sorted(name for name in set(base) | set(changed) if base.get(name) != changed.get(name))
+    report.figure(f"eco {level} macros", not differ,
+                  f"{len(differ)} of {len(base)} macros moved, added or removed", "none", shorten(differ))
+
+
 # Runs
 
 CHECKS = {
@@ -1094,7 +1142,11 @@ CHECKS = {
     "ir": check_ir,
     "macro-power": check_macro_power,
     "cells": check_cells,
+    "eco": check_eco,
 }
+
+# Checks of the ECO revision alone
+ECO_CHECKS = ("eco",)
 
 
 def run(name, options, limits):
@@ -1124,8 +1176,9 @@ def run_saved(name, options, limits):
 
 
 def run_all(options, limits):
-    failed = [name for name in CHECKS if run_saved(name, options, limits).failed]
-    summary = f"target checks: {len(CHECKS) - len(failed)} of {len(CHECKS)} passed" + \
+    names = [name for name in CHECKS if options.revision == "eco" or name not in ECO_CHECKS]
+    failed = [name for name in names if run_saved(name, options, limits).failed]
+    summary = f"target checks of the {options.revision} revision: {len(names) - len(failed)} of {len(names)} passed" + \
         (f", failed: {' '.join(failed)}" if failed else "")
     print(summary)
     if options.out:
@@ -1192,6 +1245,10 @@ def main():
                         help="sign-off limits of a level (default signoff/LEVEL.limits.toml)")
     parser.add_argument("--view", action="append", default=[], metavar="LEVEL=LEF",
                         help="abstract of a partition (default build/csch_top/views/LEVEL.lef)")
+    parser.add_argument("--base-def", action="append", default=[], metavar="LEVEL=DEF",
+                        help="final DEF of a level's frozen base, for the ECO checks (default build/LEVEL/final.def)")
+    parser.add_argument("--revision", choices=["base", "eco"], default="base",
+                        help="eco adds the ECO limits to all; give the ECO revision's --def and --signoff")
     parser.add_argument("--limits", action="append", default=[], help="TOML laid over scripts/targets.toml")
     parser.add_argument("--out", help="folder for the reports, or for the self-test's scratch files")
     options = parser.parse_args()
@@ -1199,6 +1256,7 @@ def main():
     if options.check == "selftest":
         return selftest(options)
     options.defs = level_paths(options.defs, lambda level: here("build", level, "final.def"))
+    options.base_defs = level_paths(options.base_def, lambda level: here("build", level, "final.def"))
     options.netlists = level_paths(options.netlist, lambda level: here("build", level, "synth.v"))
     options.signoffs = level_paths(options.signoff, lambda level: here("build", "signoff", level))
     options.signoff_limits = level_paths(options.signoff_limits,

@@ -185,6 +185,7 @@ model:
 include mk/gatesim.mk
 include mk/flat.mk
 include mk/targets.mk
+include mk/handoff.mk
 
 # Landing checks: the README's test command, run by .ci/run
 .PHONY: ci

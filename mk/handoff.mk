@@ -92,3 +92,11 @@ handoff-check: handoff-views flow/scripts/handoff_check.tcl
 	      $(foreach block,$(HANDOFF_BLOCKS_$(level)),$(HANDOFF_DIR)/$(block)/$(block).lef)' \
 	    HANDOFF_LIBS='$(call handoff_libs,$(level),ss)') && \
 	  grep -h '^$(level) ' $(HANDOFF_WORK)/$(level)/check-$(mode).log &&)) true
+
+# Pin order tables of the integration notes, from the base layouts.
+# Generated files, committed with the notes.
+.PHONY: pin-tables
+pin-tables: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
+	@mkdir -p doc/pins
+	@$(foreach level,$(LEVELS),$(FLOW_PYTHON) scripts/pin_order.py $(BUILD)/$(level)/final.def \
+	  --out doc/pins/$(level).rst --commit "$$(git describe --always --dirty)" &&) true

@@ -55,7 +55,7 @@ def main():
     lines = [
         f"revision  {args.revision}",
         f"commit    {commit}",
-        "tree      " + ("clean" if not changes else f"modified ({len(changes)} paths differ from the commit)"),
+        "tree      " + ("clean" if not changes else f"modified, {len(changes)} path(s) differ from the commit"),
         f"files     {len(files)}",
         "",
         "layouts the views were written from",

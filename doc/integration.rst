@@ -219,10 +219,10 @@ fresh session (the abstract beside the platform's LEF, the three models, the
 netlist with each SPEF, and each mode's SDC), fails unless abstract, models
 and netlist have the same ports, and compares each layout's outline and pin
 order with the tables below. From up-to-date base layouts it took 54 s on
-four threads at commit 5d7788a, and 14 s when nothing had changed. That run
-and one at commit 3e8c6ce wrote every file with the same sha256. The setup
-slack that the loaded netlist, SPEF and SDC give at SS matches the
-sign-off's:
+four threads at commit 5d7788a, and 17 s at commit 25f2b90 when nothing had
+changed. The first run and one at commit 3e8c6ce wrote every file with the
+same sha256. In those runs the loaded netlist, SPEF and SDC gave an SS
+setup slack within 2 ps of the sign-off's:
 
 ===========  ===================  ======================
 level        sign-off, SS setup   hand-off views, SS

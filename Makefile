@@ -186,6 +186,7 @@ include mk/gatesim.mk
 include mk/flat.mk
 include mk/targets.mk
 include mk/eco.mk
+include mk/handoff.mk
 
 # Landing checks: the README's test command, run by .ci/run
 .PHONY: ci

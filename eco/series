@@ -1,2 +1,3 @@
 throttle/interface.patch
+throttle/rtl.patch
 plane_disable/interface.patch

@@ -76,7 +76,7 @@ diff -ruN a/rtl/csch_slice_window.v b/rtl/csch_slice_window.v
  module csch_slice_window (
    input  wire        pick,
    input  wire [15:0] backlog,
-@@ -20,46 +20,58 @@
+@@ -20,50 +20,64 @@
    output wire        eligible
  );
  
@@ -153,3 +153,10 @@ diff -ruN a/rtl/csch_slice_window.v b/rtl/csch_slice_window.v
      .bound       (bound),
      .admissible  (within_after)
    );
+ 
+-  assign eligible = pick ? (grantable & full_window & (backlog != 16'd64) & within_after) : (backlog_any & within_now);
++  // Two terms rather than a select on pick. Under a select, synthesis shares
++  // one adder between the two compares and puts the pick decode in front of it.
++  assign eligible = (grantable & full_window & (backlog != 16'd64) & within_after) | (~pick & backlog_any & within_now);
+ 
+ endmodule

@@ -118,12 +118,47 @@ diff -ruN a/rtl/csch_grant_select.v b/rtl/csch_grant_select.v
  module csch_grant_select (
    input  wire         core_clk,
    input  wire         core_rst_n,
-@@ -150,7 +150,7 @@
+@@ -22,6 +22,7 @@
+   reg  [14:0]  at_or_after_pointer;
+   reg  [15:0]  chosen0;
+   reg  [15:0]  chosen1;
++  reg          shared;
+ 
+   wire [255:0] next_load;
+   wire [14:0]  next_pointer;
+@@ -48,6 +49,11 @@
+     end
+   end
+ 
++  // Both lanes on one plane, which happens only when it is the only enabled
++  // one. Lane 0's term then carries both windows.
++  wire [7:0] window0_total = {1'b0, window0} + (shared ? {1'b0, window1} : 8'd0);
++  wire [6:0] window1_alone = shared ? 7'd0 : window1;
++
+   // Plane loads. A load below its drain rate drops to what is added in this
+   // cycle, and any other load takes drain and window in one saturating sum.
+   genvar p;
+@@ -55,8 +61,8 @@
+     for (p = 0; p < 16; p = p + 1) begin : plane
+       wire [15:0] current = plane_load[16 * p +: 16];
+       wire [7:0]  rate = drain[8 * p +: 8];
+-      wire [6:0]  window = ({7{chosen0[p]}} & window0) | ({7{chosen1[p]}} & window1);
+-      wire [15:0] added = {5'd0, window, 4'd0};
++      wire [7:0]  window = ({8{chosen0[p]}} & window0_total) | ({8{chosen1[p]}} & {1'b0, window1_alone});
++      wire [15:0] added = {4'd0, window, 4'd0};
+       wire        below = current < {8'd0, rate};
+       wire [16:0] sum = {1'b0, current} - {9'd0, rate} + {1'b0, added};
+ 
+@@ -148,9 +154,11 @@
+     if (!core_rst_n) begin
+       chosen0 <= 16'd0;
        chosen1 <= 16'd0;
++      shared <= 1'b0;
      end else begin
        chosen0 <= choose0 ? winner : 16'd0;
 -      chosen1 <= choose1 ? (choose0 ? runner_up : winner) : 16'd0;
 +      chosen1 <= choose1 ? ((choose0 & (|runner_up)) ? runner_up : winner) : 16'd0;
++      shared <= choose0 & choose1 & ~|runner_up;
      end
    end
  

@@ -28,7 +28,7 @@ diff -ruN a/rtl/csch_slice_admission.v b/rtl/csch_slice_admission.v
 diff -ruN a/rtl/csch_slice_bound_compare.v b/rtl/csch_slice_bound_compare.v
 --- a/rtl/csch_slice_bound_compare.v
 +++ b/rtl/csch_slice_bound_compare.v
-@@ -1,16 +1,28 @@
+@@ -1,16 +1,26 @@
 -// Bound compare. A destination is admissible while its outstanding cells
 -// (granted less released) leave a positive signed budget under the bound.
 -// Every eligibility decision of the slice goes through an instance of this
@@ -45,19 +45,17 @@ diff -ruN a/rtl/csch_slice_bound_compare.v b/rtl/csch_slice_bound_compare.v
    output wire        admissible
  );
  
-+  localparam [15:0] RESERVE = 16'd8;
-+
    wire [15:0] budget;
-+  wire [15:0] headroom;
++  wire [6:0]  needed;
 +  wire        covered;
 +  wire        idle;
  
-+  // The budget is below 2^15 wherever its sign is clear, so the headroom
-+  // can't wrap there.
++  // The window and reserve need at most 72 cells, so a budget of 128 or more
++  // always covers them and only the low seven bits are compared.
    assign budget = {1'b0, bound} - outstanding;
 -  assign admissible = ~budget[15] & (|budget[14:0]);
-+  assign headroom = {1'b0, bound} - outstanding - {9'd0, pending} - RESERVE;
-+  assign covered = ~budget[15] & ~headroom[15];
++  assign needed = pending + 7'd8;
++  assign covered = ~budget[15] & ((|budget[14:7]) | (budget[6:0] >= needed));
 +  assign idle = ~|outstanding & (bound > 15'd8);
 +  assign admissible = covered | idle;
  

@@ -86,7 +86,7 @@ diff -ruN a/rtl/csch_slice_window.v b/rtl/csch_slice_window.v
 -  wire backlog_smaller;
 -  wire full_window;
 +  wire       budget_positive;
-+  wire       budget_spare;
++  wire       over_reserve;
 +  wire       spare_large;
 +  wire [5:0] spare;
 +  wire       backlog_any;
@@ -97,7 +97,7 @@ diff -ruN a/rtl/csch_slice_window.v b/rtl/csch_slice_window.v
  
    assign budget_positive = ~budget[15] & (|budget[14:0]);
 -  assign budget_large = ~budget[15] & (|budget[14:6]);
-+  assign budget_spare = ~budget[15] & (budget[14:0] > 15'd8);
++  assign over_reserve = ~budget[15] & (budget[14:0] > 15'd8);
 +  assign spare_large = ~budget[15] & (budget[14:0] >= 15'd72);
 +  assign spare = budget[5:0] - 6'd8;
    assign backlog_any = |backlog;
@@ -105,7 +105,7 @@ diff -ruN a/rtl/csch_slice_window.v b/rtl/csch_slice_window.v
 -  assign grantable = pick & backlog_any & budget_positive;
 -  assign backlog_smaller = (backlog[5:0] <= budget[5:0]);
 -  assign full_window = backlog_large & budget_large;
-+  assign grantable = pick & backlog_any & budget_spare;
++  assign grantable = pick & backlog_any & over_reserve;
 +  assign backlog_smaller = (backlog[5:0] <= spare);
 +  assign full_window = backlog_large & spare_large;
  

@@ -7,7 +7,7 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_SERIES := $(shell cat eco/series)
 ECO_PATCHES := $(addprefix eco/,$(ECO_SERIES))
 ECO_TREE := rtl tb doc model models designs design.json constraints
-ECO_TREE_FILES := $(sort $(shell find $(ECO_TREE) -type f))
+ECO_TREE_FILES := $(sort $(filter-out doc/images/%,$(shell find $(ECO_TREE) -type f)))
 
 .PHONY: eco-src equiv-eco bench-eco sim-eco $(addprefix synth-eco-,$(LEVELS)) $(addprefix equiv-eco-,$(LEVELS))
 

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -271,6 +271,36 @@
+@@ -271,6 +271,38 @@
  ``p`` in cycle ``q-1``. A choice therefore sees the grants chosen two or more
  cycles before it. ``L`` and ``P`` start at 0 after a core reset.
  
@@ -12,8 +12,10 @@
 +  the first plane of ``E`` at or after ``P``;
 +* lane 1 makes the same choice among ``E`` less lane 0's plane when lane 0
 +  chooses in cycle ``q``, and among ``E`` otherwise. When ``E`` holds lane 0's
-+  plane alone, lane 1 takes that plane too, and ``W[p]`` then holds both
-+  windows.
++  plane alone, lane 1 takes that plane too, and ``W[p]`` then holds lane 0's
++  window alone. The choice is forced while one plane is enabled, so its load
++  is not needed for it, and counting one window keeps the load's sum as
++  wide as in the base revision.
 +
 +``P`` advances and every ``L[p]`` drains as before, whatever ``D`` holds, so
 +a disabled plane's load keeps draining to 0, and the windows chosen for it
@@ -37,7 +39,7 @@
  With its lane ready and no older grant waiting in its lane, a grant whose
  plane was chosen in cycle ``q`` is valid at its ``gnt`` port in cycle
  ``q + 3``.
-@@ -325,7 +355,10 @@
+@@ -325,7 +357,10 @@
                                                         new bound; the refresh updates the
                                                         rest
  two lanes choosing a plane in one cycle                lane 0 first, then lane 1 without
@@ -49,7 +51,7 @@
  a ring access during a core reset                      returns the true value or an abort
                                                         frame, never cleared data
  a ring frame for a node that is busy                   passed on as a busy frame
-@@ -407,8 +440,8 @@
+@@ -407,8 +442,8 @@
  =============  =====================  ======  =========  ==================================
  0x00 to 0x0F   ``DRAIN[p]``           RW      0x0080     bits 7:0 drain of plane p in 1/16
                                                           cell a cycle; bits 15:8 read 0
@@ -60,7 +62,7 @@
  0x11           ``STATUS``             RO      1          bit 0 memory sweep running
  0x12 to 0x15   ``SLICE_CELLS[k]``     RO      0          cells granted for slice k, mod 2^16
  0x16           ``LANE0_GRANTS``       RO      0          grants on lane 0, modulo 2^16
-@@ -416,8 +449,13 @@
+@@ -416,8 +451,13 @@
  0x20 to 0x2F   ``LOAD[p]``            RO      0          load of plane p
  =============  =====================  ======  =========  ==================================
  

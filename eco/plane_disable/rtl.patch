@@ -1,4 +1,3 @@
-diff -ruN a/rtl/csch_grant.v b/rtl/csch_grant.v
 --- a/rtl/csch_grant.v
 +++ b/rtl/csch_grant.v
 @@ -172,9 +172,9 @@
@@ -58,7 +57,6 @@ diff -ruN a/rtl/csch_grant.v b/rtl/csch_grant.v
    );
  
  endmodule
-diff -ruN a/rtl/csch_grant_config.v b/rtl/csch_grant_config.v
 --- a/rtl/csch_grant_config.v
 +++ b/rtl/csch_grant_config.v
 @@ -20,7 +20,8 @@
@@ -106,7 +104,6 @@ diff -ruN a/rtl/csch_grant_config.v b/rtl/csch_grant_config.v
          8'h11: read_value = {15'd0, sweep_active};
          8'h12: read_value = slice_cells[15:0];
          8'h13: read_value = slice_cells[31:16];
-diff -ruN a/rtl/csch_grant_select.v b/rtl/csch_grant_select.v
 --- a/rtl/csch_grant_select.v
 +++ b/rtl/csch_grant_select.v
 @@ -3,7 +3,7 @@
@@ -126,30 +123,27 @@ diff -ruN a/rtl/csch_grant_select.v b/rtl/csch_grant_select.v
  
    wire [255:0] next_load;
    wire [14:0]  next_pointer;
-@@ -48,6 +49,11 @@
+@@ -48,6 +49,10 @@
      end
    end
  
 +  // Both lanes on one plane, which happens only when it is the only enabled
-+  // one. Lane 0's term then carries both windows.
-+  wire [7:0] window0_total = {1'b0, window0} + (shared ? {1'b0, window1} : 8'd0);
++  // one. Its load then takes lane 0's window alone.
 +  wire [6:0] window1_alone = shared ? 7'd0 : window1;
 +
    // Plane loads. A load below its drain rate drops to what is added in this
    // cycle, and any other load takes drain and window in one saturating sum.
    genvar p;
-@@ -55,8 +61,8 @@
+@@ -55,7 +60,7 @@
      for (p = 0; p < 16; p = p + 1) begin : plane
        wire [15:0] current = plane_load[16 * p +: 16];
        wire [7:0]  rate = drain[8 * p +: 8];
 -      wire [6:0]  window = ({7{chosen0[p]}} & window0) | ({7{chosen1[p]}} & window1);
--      wire [15:0] added = {5'd0, window, 4'd0};
-+      wire [7:0]  window = ({8{chosen0[p]}} & window0_total) | ({8{chosen1[p]}} & {1'b0, window1_alone});
-+      wire [15:0] added = {4'd0, window, 4'd0};
++      wire [6:0]  window = ({7{chosen0[p]}} & window0) | ({7{chosen1[p]}} & window1_alone);
+       wire [15:0] added = {5'd0, window, 4'd0};
        wire        below = current < {8'd0, rate};
        wire [16:0] sum = {1'b0, current} - {9'd0, rate} + {1'b0, added};
- 
-@@ -148,9 +154,11 @@
+@@ -148,9 +153,11 @@
      if (!core_rst_n) begin
        chosen0 <= 16'd0;
        chosen1 <= 16'd0;

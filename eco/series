@@ -3,3 +3,4 @@ throttle/rtl.patch
 throttle/bench.patch
 plane_disable/interface.patch
 plane_disable/rtl.patch
+plane_disable/bench.patch

@@ -210,3 +210,112 @@ Their one new finding is listed here with the same columns.
        bank, so the next, unmasked pick grants it.
      - ``test=hot_bank``: every one of the four is granted within eight
        picks; the admission model's switch ``HOLD_POINTER_ON_MASK``.
+
+Review of the ECO revision
+--------------------------
+
+The specification of the two late changes (the slice's throttle and the
+grant partition's ``PLANE_DISABLE`` register) was reviewed before their RTL
+by a reviewer with no part in them, who worked from the requirements and
+the changed interface alone. The rows give the case as it was found in the
+first draft, and the fix now in the ECO revision's interface. The runs named
+are those of the ECO revision's bench (``make sim-eco``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A bound of 40, nothing outstanding, and one enqueue report of 33
+       cells: 0 - 33 - 8 leaves no headroom, no cell is ever granted, so none
+       is released, and the destination waits until the bound is raised.
+       Any bound from 9 to 71 can stall a destination so.
+     - serious
+     - A destination with nothing outstanding is eligible under a bound
+       above 8, and a pick grants ``min(backlog, 64, budget - 8)``.
+     - ``test=throttle``: the bound 40 example, 32 cells and then the last
+       cell after the first release; ``test=release`` with the reserve.
+   * - E2
+     - A bound of 32,767 filled to 32,759 outstanding and then written to 0:
+       the 16-bit modular headroom reads -32,769 as +32,767, and the
+       destination is granted about 32,768 cells past the new bound.
+     - serious
+     - Every compare is of the clamped budget (never negative) against the
+       pending window plus 8, which can't wrap.
+     - The reference model's admission check on every grant, in every run.
+       No run fills a destination to 32,759 cells and then lowers the
+       bound, so the case itself is not run.
+   * - E3
+     - A bound of 100, 32 outstanding, a backlog of 10: the destination is
+       chosen, a 60-cell enqueue report reaches the pick by forwarding, and
+       the pick grants nothing, where the base grants 64. A lost pick slot
+       breaks the workload's grant rate, which has 0.04% of margin.
+     - moderate
+     - A pick's window is cut at ``budget - 8`` instead, so it is void only
+       after a lowered bound, as in the base revision.
+     - ``test=throttle``: 16 races of an enqueue report against a pick in
+       flight, each outcome checked against the model; the workload run's
+       grant rate.
+   * - E4
+     - A lane stalled while planes are chosen, then a ``PLANE_DISABLE`` write:
+       grants chosen before the write wait in the lane's queues and leave
+       after the write-done frame, which the first draft's rule at the
+       top's ports forbade. A second write right behind the first broke it
+       too.
+     - moderate
+     - The rule at the top's ports holds for a grant that comes 32 or more
+       cycles after the write-done frame with its lane ready in each of
+       them, until a later write's frame enters ``ring_in``.
+     - ``test=planes``: six writes in traffic and one behind a stalled lane,
+       with the model accepting either value only inside the window.
+   * - E5
+     - Only plane 0 enabled, and software then disables it too with 0xFFFF:
+       the first draft then ignored the register, and grants went at once to
+       the 15 planes that had been taken out.
+     - minor
+     - A write of 0xFFFF leaves the register as it was, so at least one
+       plane is always enabled.
+     - ``test=planes``: the 0xFFFF write changes neither read-back nor
+       choice.
+   * - E6
+     - Planes 0 and 1 alone enabled with equal loads: the pointer still
+       walks all 16 places, and plane 0 wins 15 ties of 16.
+     - minor
+     - No change, to keep the pointer as in the base revision. The
+       interface states the bias.
+     - The reference model's tie-break, in ``test=planes``.
+   * - E7
+     - The base rule (eligible while the budget is above 0) and the
+       collisions table (lane 1 never on lane 0's plane) were left standing
+       beside the new rules and disagreed with them.
+     - minor
+     - The admission rule and the table rows are rewritten for the
+       revision rather than added to.
+     - Documents only.
+   * - E8
+     - A ring reset during a ``PLANE_DISABLE`` write: whether the write takes
+       effect is not said. This is open in the base revision for every
+       register.
+     - minor
+     - No change in this revision; the verification plan lists the case as
+       untested in both revisions.
+     - None.
+   * - E9
+     - After a core reset every plane is enabled again, and a ``BOUND``
+       write before the ``PLANE_DISABLE`` write lets grants reach a plane
+       that was out of use.
+     - minor
+     - The interface gives the bring-up order: ``PLANE_DISABLE`` and its
+       write-done frame before the first ``BOUND`` write.
+     - ``test=planes``: the register clears at the core reset and is
+       written before ``BOUND`` afterwards.
+
+The RTL of the plane-disable change showed one more cost: counting both
+windows on a plane that both lanes share widened all 16 load sums. Since the
+choice is forced while one plane is enabled, the load then takes lane 0's
+window alone (checked by the model in ``test=planes``).

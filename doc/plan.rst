@@ -297,3 +297,23 @@ databases, and the base layout is built for them.
 
 Each change adds or resizes at most 300 cells, moves at most 1% of placed
 cells, and moves no macro or pin.
+
+Revisions. Two revisions ship. The base revision is what the RTL in rtl/
+and the flow build, and make still rebuilds it bit for bit. The ECO revision
+is defined by the patches that eco/series lists, in order: for each change,
+its specification (a patch to the interface), its RTL and its testbench.
+``make eco-src`` applies them to a copy of the sources, and the copy is
+synthesized only to give equivalence its reference. Each partition's change
+is then made by a script on the partition's routed base database, which
+copies into it the logic of the changed registers from that synthesis,
+reusing every existing net of the same function, and removes the logic left
+without loads. New flops take the clock leaf net and the scan chain of their
+nearest flop. The changed cells are legalized with the rest locked, the
+touched nets are routed again, and the layout is filled, extracted and
+written to GDS. The ECO revision's top is the base top's layout unchanged,
+with the ECO partitions' views and GDS, since no partition pin moves.
+
+Netlist freeze. From the freeze that the README names, the base RTL,
+constraints and flow settings of the partitions change only for a reason
+from a report, a review or a failing test, and any such change runs both
+ECOs again on the new base.

@@ -192,6 +192,7 @@ include mk/handoff.mk
 .PHONY: ci
 ci:
 	signoff run signoff/csch_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/ci/function
+	$(MAKE) bench-eco
 	$(MAKE) place-csch_slice place-csch_grant
 	$(MAKE) check-floorplan-csch_slice check-floorplan-csch_grant
 	$(MAKE) equiv-csch_slice NETLIST_csch_slice=$(BUILD)/csch_slice/placed.v

@@ -5,6 +5,7 @@ FLOW_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 FLOW_LEVELS = csch_slice csch_grant
 FLOW_THREADS = 4
 FLOW_VIEWER ?= openroad
+FLOW_EXTRACTOR ?= openroad
 FLOW_PYTHON ?= python3
 
 # The platform's own list is replaced, so it is repeated here. DFFHQx4 and
@@ -21,6 +22,7 @@ FLOW_PLACE_SCRIPTS = $(addprefix flow/scripts/,common.tcl io_pins.tcl scan_stitc
   spares.tcl eco_room.tcl write_def.tcl)
 FLOW_CTS_SCRIPTS = $(addprefix flow/scripts/,cts_prepare.tcl cts_repair.tcl write_def.tcl)
 FLOW_REPORT_SCRIPTS = $(addprefix flow/scripts/,common.tcl stage_report.tcl)
+FLOW_EXTRACT_SCRIPTS = flow/scripts/kit_extract.tcl flow/scripts/extract.tcl
 FLOW_SETTINGS = $(FLOW_HOME) $(OPENROAD_EXE) $(FLOW_THREADS) $(FLOW_DONT_USE) \
   $(if $(OPENROAD_EXE),$(shell $(OPENROAD_EXE) -version 2>/dev/null | tail -1))
 
@@ -64,7 +66,8 @@ place-$(1): build/$(1)/placed.def build/$(1)/reports/placed.rpt build/$(1)/place
 cts-$(1): build/$(1)/cts.def build/$(1)/reports/cts.rpt
 grt-$(1): build/$(1)/grt.def build/$(1)/reports/grt.rpt
 route-$(1): build/$(1)/routed.def
-final-$(1): build/$(1)/final.def build/$(1)/final.gds build/$(1)/reports/final.rpt build/$(1)/final.png
+final-$(1): build/$(1)/final.def build/$(1)/final.gds build/$(1)/final.spef build/$(1)/reports/final.rpt \
+  build/$(1)/final.png
 
 build/$(1)/stamps/floorplan: $$($(1)_NETLIST) $$($(1)_SDC_SOURCES) flow-force
 	$$(call flow_stamp,$$($(1)_NETLIST) $$($(1)_SDC_SOURCES) flow/partition.mk \
@@ -131,9 +134,18 @@ build/$(1)/final.def: build/$(1)/stamps/final build/$(1)/routed.def
 build/$(1)/final.gds: build/$(1)/final.def
 	cp $$($(1)_RESULTS)/6_final.gds $$@
 
+# The kit's extraction of the final layout, as sign-off extracts it. The
+# router's own reads 13% more capacitance and 2% less resistance.
+build/$(1)/final.spef: build/$(1)/final.def $$(FLOW_EXTRACT_SCRIPTS)
+	EXTRACT_DEF=$$(CURDIR)/$$< EXTRACT_SPEF=$$(CURDIR)/$$@ $$($(1)_ORFS) run OPENROAD_EXE=$$(FLOW_EXTRACTOR) \
+	  RUN_SCRIPT=$$(CURDIR)/flow/scripts/kit_extract.tcl RUN_LOG_NAME_STEM=kit_extract > /dev/null
+	test -s $$@
+
+build/$(1)/reports/final.rpt: build/$(1)/final.spef
+
 build/$(1)/reports/%.rpt: build/$(1)/%.def $$(FLOW_REPORT_SCRIPTS)
 	mkdir -p $$(@D)
-	REPORT_STAGE=$$* REPORT_FILE=$$(CURDIR)/$$@ $$($(1)_ORFS) run \
+	REPORT_STAGE=$$* REPORT_FILE=$$(CURDIR)/$$@ REPORT_SPEF=$$(CURDIR)/build/$(1)/final.spef $$($(1)_ORFS) run \
 	  RUN_SCRIPT=$$(CURDIR)/flow/scripts/stage_report.tcl RUN_LOG_NAME_STEM=$$*_report > /dev/null
 	cat $$@
 
@@ -154,7 +166,8 @@ early-$(1): build/$(1)/placed.def
 clean-layout-$(1):
 	rm -rf build/$(1)/orfs build/$(1)/stamps build/$(1)/reports build/$(1)/early \
 	  build/$(1)/floorplan.* build/$(1)/global_place.* build/$(1)/resized.* build/$(1)/placed.* \
-	  build/$(1)/cts.* build/$(1)/grt.* build/$(1)/routed.* build/$(1)/filled.* build/$(1)/final.*
+	  build/$(1)/cts.* build/$(1)/grt.* build/$(1)/routed.* build/$(1)/filled.* build/$(1)/final.* \
+	  build/$(1)/correlate
 
 endef
 
@@ -170,6 +183,31 @@ final: $(addprefix final-,$(FLOW_LEVELS))
 check-floorplan: $(addprefix check-floorplan-,$(FLOW_LEVELS))
 early: $(addprefix early-,$(FLOW_LEVELS))
 flow-force:
+
+# Flow side of the correlation with sign-off: endpoint slacks, slews and
+# crossing nets of each mode, as STAGE:PARASITICS runs. PARASITICS is
+# estimate (the stage's own), flow (the final SPEF), extract (the kit's
+# rules with vias), or a SPEF file such as sign-off's.
+CORRELATE_RUNS ?= grt:estimate final:flow final:extract
+CORRELATE_MODES = func shift
+correlate_name = $(if $(findstring /,$(1)),$(firstword $(subst :, ,$(1)))-spef,$(subst :,-,$(1)))
+
+# $(1) level, $(2) its router command
+define correlate_level
+.PHONY: correlate-$(1)
+correlate-$(1):
+	mkdir -p build/$(1)/correlate
+	$$(foreach run,$$(CORRELATE_RUNS),$$(foreach mode,$$(CORRELATE_MODES),\
+	  CORRELATE_STAGE=$$(firstword $$(subst :, ,$$(run))) \
+	  CORRELATE_PARASITICS=$$(lastword $$(subst :, ,$$(run))) \
+	  CORRELATE_SDC=$$(CURDIR)/constraints/$(1).$$(mode).sdc \
+	  CORRELATE_OUT=$$(CURDIR)/build/$(1)/correlate/$$(call correlate_name,$$(run))-$$(mode).tsv \
+	  $$($(2)) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/correlate.tcl \
+	  RUN_LOG_NAME_STEM=correlate > /dev/null &&)) true
+
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call correlate_level,$(level),$(level)_ORFS)))
 
 # top level, with the partitions as macros
 -include flow/top.mk

@@ -64,8 +64,8 @@ place-csch_top: $(TOP_BUILD)/placed.def $(TOP_BUILD)/reports/placed.rpt $(TOP_BU
 cts-csch_top: $(TOP_BUILD)/cts.def $(TOP_BUILD)/reports/cts.rpt
 grt-csch_top: $(TOP_BUILD)/grt.def $(TOP_BUILD)/reports/grt.rpt
 route-csch_top: $(TOP_BUILD)/routed.def
-final-csch_top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/final.rpt \
-  $(TOP_BUILD)/final.png
+final-csch_top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.spef \
+  $(TOP_BUILD)/reports/final.rpt $(TOP_BUILD)/final.png
 floorplan: floorplan-csch_top
 place: place-csch_top
 cts: cts-csch_top
@@ -167,9 +167,16 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/stamps/final $(TOP_BUILD)/routed.def
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $@
 
+$(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.def $(FLOW_EXTRACT_SCRIPTS)
+	EXTRACT_DEF=$(CURDIR)/$< EXTRACT_SPEF=$(CURDIR)/$@ $(TOP_ORFS) run OPENROAD_EXE=$(FLOW_EXTRACTOR) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/kit_extract.tcl RUN_LOG_NAME_STEM=kit_extract > /dev/null
+	test -s $@
+
+$(TOP_BUILD)/reports/final.rpt: $(TOP_BUILD)/final.spef
+
 $(TOP_BUILD)/reports/cts.rpt $(TOP_BUILD)/reports/grt.rpt $(TOP_BUILD)/reports/final.rpt: \
   $(TOP_BUILD)/reports/%.rpt: $(TOP_BUILD)/%.def $(TOP_REPORT_SCRIPTS)
-	REPORT_STAGE=$* REPORT_FILE=$(CURDIR)/$@ $(TOP_ORFS) run \
+	REPORT_STAGE=$* REPORT_FILE=$(CURDIR)/$@ REPORT_SPEF=$(CURDIR)/$(TOP_BUILD)/final.spef $(TOP_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_report.tcl RUN_LOG_NAME_STEM=$*_report > /dev/null
 	cat $@
 
@@ -194,6 +201,8 @@ $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/top_scripts/picture.tcl
 check-floorplan-csch_top: $(TOP_BUILD)/placed.def $(TOP_VIEW_FILES)
 	$(FLOW_PYTHON) scripts/check_floorplan_top.py --def $(TOP_BUILD)/placed.def \
 	  $(foreach lef,$(TOP_PARTITIONS:%=$(TOP_VIEWS)/%.lef) $(CELL_LEFS),--lef $(lef))
+
+$(eval $(call correlate_level,csch_top,TOP_ORFS))
 
 clean-layout-csch_top:
 	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/stamps $(TOP_BUILD)/reports $(TOP_BUILD)/logs \

@@ -8,8 +8,8 @@ set database [dict get {cts 4_cts grt 5_1_grt final 6_final} $stage]
 load_design $database.odb $database.sdc
 set_propagated_clock [all_clocks]
 
-# Parasitics as the stage saw them; the final ones from the extraction of
-# the final report, read for each corner on its own.
+# Parasitics as the stage saw them; the final ones from the kit's
+# extraction, which sign-off makes too, read for each corner on its own.
 proc annotate {stage} {
   switch $stage {
     cts {
@@ -21,7 +21,7 @@ proc annotate {stage} {
     }
     final {
       foreach corner {slow fast} {
-        read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+        read_spef -corner $corner $::env(REPORT_SPEF)
       }
     }
   }

@@ -141,11 +141,21 @@ build/$(1)/final.spef: build/$(1)/final.def $$(FLOW_EXTRACT_SCRIPTS)
 	  RUN_SCRIPT=$$(CURDIR)/flow/scripts/kit_extract.tcl RUN_LOG_NAME_STEM=kit_extract > /dev/null
 	test -s $$@
 
-build/$(1)/reports/final.rpt: build/$(1)/final.spef
+# The final report, one session a corner, slow first
+build/$(1)/reports/final.rpt: build/$(1)/final.def build/$(1)/final.spef $$(FLOW_REPORT_SCRIPTS)
+	mkdir -p $$(@D)
+	$$(foreach corner,slow fast,REPORT_STAGE=final REPORT_FILE=$$(CURDIR)/$$@.$$(corner) \
+	  REPORT_SPEF=$$(CURDIR)/build/$(1)/final.spef $$($(1)_ORFS) CORNERS=$$(corner) run \
+	  RUN_SCRIPT=$$(CURDIR)/flow/scripts/stage_report.tcl RUN_LOG_NAME_STEM=final_report_$$(corner) \
+	  > /dev/null &&) true
+	{ cat $$@.slow; grep '_fast_' $$@.fast; } > $$@
+	cat $$@.slow.paths $$@.fast.paths > $$@.paths
+	rm $$@.slow $$@.fast $$@.slow.paths $$@.fast.paths
+	cat $$@
 
 build/$(1)/reports/%.rpt: build/$(1)/%.def $$(FLOW_REPORT_SCRIPTS)
 	mkdir -p $$(@D)
-	REPORT_STAGE=$$* REPORT_FILE=$$(CURDIR)/$$@ REPORT_SPEF=$$(CURDIR)/build/$(1)/final.spef $$($(1)_ORFS) run \
+	REPORT_STAGE=$$* REPORT_FILE=$$(CURDIR)/$$@ $$($(1)_ORFS) run \
 	  RUN_SCRIPT=$$(CURDIR)/flow/scripts/stage_report.tcl RUN_LOG_NAME_STEM=$$*_report > /dev/null
 	cat $$@
 
@@ -186,24 +196,31 @@ flow-force:
 
 # Flow side of the correlation with sign-off: endpoint slacks, slews and
 # crossing nets of each mode, as STAGE:PARASITICS runs. PARASITICS is
-# estimate (the stage's own), flow (the final SPEF), extract (the kit's
-# rules with vias), or a SPEF file such as sign-off's.
-CORRELATE_RUNS ?= grt:estimate final:flow final:extract
+# estimate (the stage's own), router (the router's final SPEF) or a SPEF
+# file such as the kit's extraction. Estimates are timed with both corners
+# in one session, as repair sees them, the rest one corner a session, as
+# sign-off times them.
+CORRELATE_RUNS ?= grt:estimate final:router final:$(CURDIR)/build/LEVEL/final.spef
 CORRELATE_MODES = func shift
 correlate_name = $(if $(findstring /,$(1)),$(firstword $(subst :, ,$(1)))-spef,$(subst :,-,$(1)))
+correlate_sets = $(if $(filter estimate,$(lastword $(subst :, ,$(1)))),slow_fast,slow fast)
 
 # $(1) level, $(2) its router command
 define correlate_level
 .PHONY: correlate-$(1)
 correlate-$(1):
 	mkdir -p build/$(1)/correlate
-	$$(foreach run,$$(CORRELATE_RUNS),$$(foreach mode,$$(CORRELATE_MODES),\
+	$$(foreach run,$$(subst LEVEL,$(1),$$(CORRELATE_RUNS)),$$(foreach mode,$$(CORRELATE_MODES),\
+	  $$(foreach set,$$(call correlate_sets,$$(run)),\
 	  CORRELATE_STAGE=$$(firstword $$(subst :, ,$$(run))) \
 	  CORRELATE_PARASITICS=$$(lastword $$(subst :, ,$$(run))) \
 	  CORRELATE_SDC=$$(CURDIR)/constraints/$(1).$$(mode).sdc \
-	  CORRELATE_OUT=$$(CURDIR)/build/$(1)/correlate/$$(call correlate_name,$$(run))-$$(mode).tsv \
-	  $$($(2)) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/correlate.tcl \
-	  RUN_LOG_NAME_STEM=correlate > /dev/null &&)) true
+	  CORRELATE_OUT=$$(CURDIR)/build/$(1)/correlate/$$(call correlate_name,$$(run))-$$(mode)-$$(set).tsv \
+	  $$($(2)) CORNERS="$$(subst _, ,$$(set))" run RUN_SCRIPT=$$(CURDIR)/flow/scripts/correlate.tcl \
+	  RUN_LOG_NAME_STEM=correlate > /dev/null &&) \
+	  cat $$(foreach set,$$(call correlate_sets,$$(run)),\
+	    build/$(1)/correlate/$$(call correlate_name,$$(run))-$$(mode)-$$(set).tsv) \
+	    > build/$(1)/correlate/$$(call correlate_name,$$(run))-$$(mode).tsv &&)) true
 
 endef
 

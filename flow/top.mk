@@ -172,11 +172,20 @@ $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.def $(FLOW_EXTRACT_SCRIPTS)
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/kit_extract.tcl RUN_LOG_NAME_STEM=kit_extract > /dev/null
 	test -s $@
 
-$(TOP_BUILD)/reports/final.rpt: $(TOP_BUILD)/final.spef
+# The final report, one session a corner, slow first
+$(TOP_BUILD)/reports/final.rpt: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef $(TOP_REPORT_SCRIPTS)
+	$(foreach corner,slow fast,REPORT_STAGE=final REPORT_FILE=$(CURDIR)/$@.$(corner) \
+	  REPORT_SPEF=$(CURDIR)/$(TOP_BUILD)/final.spef $(TOP_ORFS) CORNERS=$(corner) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_report.tcl RUN_LOG_NAME_STEM=final_report_$(corner) \
+	  > /dev/null &&) true
+	{ cat $@.slow; grep '_fast_' $@.fast; } > $@
+	cat $@.slow.paths $@.fast.paths > $@.paths
+	rm $@.slow $@.fast $@.slow.paths $@.fast.paths
+	cat $@
 
-$(TOP_BUILD)/reports/cts.rpt $(TOP_BUILD)/reports/grt.rpt $(TOP_BUILD)/reports/final.rpt: \
+$(TOP_BUILD)/reports/cts.rpt $(TOP_BUILD)/reports/grt.rpt: \
   $(TOP_BUILD)/reports/%.rpt: $(TOP_BUILD)/%.def $(TOP_REPORT_SCRIPTS)
-	REPORT_STAGE=$* REPORT_FILE=$(CURDIR)/$@ REPORT_SPEF=$(CURDIR)/$(TOP_BUILD)/final.spef $(TOP_ORFS) run \
+	REPORT_STAGE=$* REPORT_FILE=$(CURDIR)/$@ $(TOP_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_report.tcl RUN_LOG_NAME_STEM=$*_report > /dev/null
 	cat $@
 

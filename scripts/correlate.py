@@ -31,14 +31,23 @@ def read_flow(path):
                 _, corner, check, slack, endpoint, start = fields
                 slacks[(corner, check, endpoint)] = (float(slack), start)
             elif fields[0] == "slew":
-                slews[fields[1]] = float(fields[2])
+                slews.setdefault(fields[1], {})[fields[2]] = float(fields[3])
             elif fields[0] == "crossing":
-                crossing[fields[1]] = (fields[2], float(fields[3]))
+                crossing.setdefault(fields[1], {})[fields[2]] = (fields[3], float(fields[4]))
             else:
                 raise ValueError(f"{path}: unread line: {line.strip()}")
     if not slacks:
         raise ValueError(f"{path}: no slack lines")
     return slacks, slews, crossing
+
+
+def at_corner(table, corner):
+    """A run's slews at one corner. A session of both corners gives the
+    larger, which is the slow one's."""
+    for key in (corner, "slow_fast" if corner == "slow" else None):
+        if key in table:
+            return table[key]
+    return {}
 
 
 def read_signoff(folder, mode, corner):
@@ -98,10 +107,11 @@ def compare(level, signoff, run, worst, out):
                     "max_pin": max(deltas)[1] if deltas else "",
                     "min_ps": min(deltas)[0] * 1e3 if deltas else None,
                 })
+            corner_slews = at_corner(flow_slews, flow_corner)
             for pin, slew in so_slews[:1]:
                 rows.append({"mode": mode, "corner": corner, "check": "slew", "signoff_ps": slew * 1e3,
                              "endpoint": pin, "flow_same_pin_ps":
-                             flow_slews[pin] * 1e3 if pin in flow_slews else None})
+                             corner_slews[pin] * 1e3 if pin in corner_slews else None})
     print(f"{level}: flow run {run} against {signoff}, flow minus sign-off over sign-off's "
           f"{worst} worst endpoints", file=out)
     print(f"{'mode':6} {'corner':6} {'check':6} {'sign-off':>9} {'flow':>9} {'own':>9} "
@@ -123,6 +133,7 @@ def compare(level, signoff, run, worst, out):
 def crossing(level, run, reference, out):
     _, _, flow = read_flow(os.path.join("build", level, "correlate", f"{run}-func.tsv"))
     _, _, other = read_flow(os.path.join("build", level, "correlate", f"{reference}-func.tsv"))
+    flow, other = at_corner(flow, "slow"), at_corner(other, "slow")
     ratios = sorted(((other[net][1] / value[1], net, value[1], other[net][1])
                      for net, value in flow.items() if net in other and value[1] > 0), reverse=True)
     if not ratios:
@@ -136,9 +147,31 @@ def crossing(level, run, reference, out):
           f"({run} {slowest[2] * 1e3:.1f} ps)", file=out)
 
 
+def residual(level, signoff, run, near, out):
+    """Flow minus sign-off at the endpoints that the flow puts within `near` ps,
+    where repair leaves its margin and stops."""
+    print(f"{level}: {run} minus sign-off where {run} has under {near:.0f} ps", file=out)
+    for mode in ("func", "shift"):
+        flow, _, _ = read_flow(os.path.join("build", level, "correlate", f"{run}-{mode}.tsv"))
+        for corner, flow_corner in CORNERS.items():
+            signoff_slacks, _ = read_signoff(signoff, mode, corner)
+            for check in CHECKS:
+                deltas = sorted(((value[0] - signoff_slacks[(check, key[2])][0]) * 1e3, key[2])
+                                for key, value in flow.items()
+                                if key[0] == flow_corner and key[1] == check and value[0] * 1e3 < near
+                                and (check, key[2]) in signoff_slacks)
+                if not deltas:
+                    print(f"  {mode:6} {corner} {check:6} no endpoint", file=out)
+                    continue
+                print(f"  {mode:6} {corner} {check:6} {len(deltas):5} endpoints, mean "
+                      f"{statistics.mean(d for d, _ in deltas):6.1f}, max {deltas[-1][0]:6.1f} "
+                      f"({deltas[-1][1]})", file=out)
+
+
 def slews(level, run, reference, floor, out):
     _, flow, _ = read_flow(os.path.join("build", level, "correlate", f"{run}-func.tsv"))
     _, other, _ = read_flow(os.path.join("build", level, "correlate", f"{reference}-func.tsv"))
+    flow, other = at_corner(flow, "slow"), at_corner(other, "slow")
     ratios = sorted((other[pin] / value, pin, value, other[pin])
                     for pin, value in flow.items() if pin in other and other[pin] >= floor / 1e3)
     if not ratios:
@@ -161,12 +194,16 @@ def main():
     parser.add_argument("--worst", type=int, default=200)
     parser.add_argument("--crossing", nargs=2, metavar=("RUN", "REFERENCE"))
     parser.add_argument("--slews", nargs=2, metavar=("RUN", "REFERENCE"))
+    parser.add_argument("--residual", metavar="RUN")
+    parser.add_argument("--near", type=float, default=20.0, help="ps")
     parser.add_argument("--slew-floor", type=float, default=200.0, help="ps")
     args = parser.parse_args()
     try:
         for run in args.run:
             compare(args.level, args.signoff, run, args.worst, sys.stdout)
             print()
+        if args.residual:
+            residual(args.level, args.signoff, args.residual, args.near, sys.stdout)
         if args.slews:
             slews(args.level, *args.slews, args.slew_floor, sys.stdout)
         if args.crossing:

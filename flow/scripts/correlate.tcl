@@ -25,12 +25,12 @@ proc annotate {stage parasitics} {
       }
     }
     router {
-      foreach corner {slow fast} {
+      foreach corner $::env(CORNERS) {
         read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
       }
     }
     default {
-      foreach corner {slow fast} {
+      foreach corner $::env(CORNERS) {
         read_spef -corner $corner $parasitics
       }
     }
@@ -49,7 +49,7 @@ set out [open $::env(CORRELATE_OUT).tmp w]
 puts $out "# $::env(DESIGN_NAME) $stage [file tail $::env(CORRELATE_SDC)] $::env(CORRELATE_PARASITICS)"
 
 # worst path to each endpoint, in ns
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
   foreach {check side} {setup max hold min} {
     foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000000 \
         -endpoint_path_count 1 -unique_paths_to_endpoint] {
@@ -68,6 +68,7 @@ foreach corner {slow fast} {
 # slew. Macro pins have limits of their own.
 unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
+set corners [join $::env(CORNERS) _]
 set slews {}
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin direction] ne "input"
@@ -80,7 +81,7 @@ foreach pin [get_pins -hierarchical *] {
   }
 }
 foreach pair [lsort -real -decreasing -index 1 $slews] {
-  puts $out [format "slew\t%s\t%.6f" [lindex $pair 0] [expr {[lindex $pair 1] / 1000.0}]]
+  puts $out [format "slew\t%s\t%s\t%.6f" $corners [lindex $pair 0] [expr {[lindex $pair 1] / 1000.0}]]
 }
 
 # Nets that carry the top's crossing rule, with their slowest load
@@ -102,7 +103,7 @@ if {$rule ne "NULL"} {
       }
     }
     if {$worst ne ""} {
-      puts $out [format "crossing\t%s\t%s\t%.6f" [$net getName] [lindex $worst 0] \
+      puts $out [format "crossing\t%s\t%s\t%s\t%.6f" $corners [$net getName] [lindex $worst 0] \
         [expr {[lindex $worst 1] / 1000.0}]]
     }
   }

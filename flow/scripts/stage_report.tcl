@@ -5,11 +5,23 @@ source $::env(FLOW_SCRIPTS)/common.tcl
 
 set stage $::env(REPORT_STAGE)
 set database [dict get {cts 4_cts grt 5_1_grt final 6_final} $stage]
-load_design $database.odb $database.sdc
-set_propagated_clock [all_clocks]
+if {$stage eq "final"} {
+  # The stage's own SDC names the slow library, which a session of the
+  # fast corner lacks. The constraints are read below.
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/$database.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+} else {
+  load_design $database.odb $database.sdc
+  set_propagated_clock [all_clocks]
+}
 
 # Parasitics as the stage saw them; the final ones from the kit's
-# extraction, which sign-off makes too, read for each corner on its own.
+# extraction, which sign-off makes too. The final report runs one session
+# a corner, as sign-off does, because the port budgets' reference register
+# is the one nearest the mean arrival at every corner loaded. With both
+# corners in one session, the grant partition's worst setup read 3.2 ps
+# better than at sign-off.
 proc annotate {stage} {
   switch $stage {
     cts {
@@ -20,7 +32,7 @@ proc annotate {stage} {
       estimate_parasitics -global_routing
     }
     final {
-      foreach corner {slow fast} {
+      foreach corner $::env(CORNERS) {
         read_spef -corner $corner $::env(REPORT_SPEF)
       }
     }
@@ -82,7 +94,7 @@ dict for {key value} $counts {
 }
 
 # slack at each corner, in ps
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
   foreach {key side} {setup max hold min} {
     set worst [worst_slack -$side -corner $corner]
     set total 0.0
@@ -103,13 +115,15 @@ if {[info exists ::env(ECO_ROOM_REGISTERS)]} {
       lappend starts [sta::find_instance [$inst getName]]
     }
   }
-  set path [lindex [find_timing_paths -path_delay max -corner slow -from $starts] 0]
-  puts $out [format "eco_path_wns_ps     %.1f" [get_property $path slack]]
+  if {"slow" in $::env(CORNERS)} {
+    set path [lindex [find_timing_paths -path_delay max -corner slow -from $starts] 0]
+    puts $out [format "eco_path_wns_ps     %.1f" [get_property $path slack]]
+  }
 }
 
 # Clock arrival at the registers and at the SRAMs: late rise arrivals at
 # each corner, and the tree's own skew report
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
   set registers {}
   set srams {}
   foreach pin [all_registers -clock_pins -rise_clock [all_clocks]] {
@@ -166,12 +180,17 @@ if {$stage eq "final"} {
 
 # worst paths
 set paths $::env(REPORT_FILE).paths
-report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $paths
-report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 \
-  -digits 1 >> $paths
-report_checks -path_delay min -corner slow -group_path_count 5 -endpoint_path_count 1 \
-  -digits 1 >> $paths
+set text ""
+foreach {side corner count fields} {max slow 10 {slew cap fanout} min fast 5 {} min slow 5 {}} {
+  if {$corner in $::env(CORNERS)} {
+    with_output_to_variable report {report_checks -path_delay $side -corner $corner \
+      -group_path_count $count -endpoint_path_count 1 -fields $fields -digits 1}
+    append text $report
+  }
+}
+set file [open $paths w]
+puts -nonewline $file $text
+close $file
 
 # Limits, with the scan enable free: under its case analysis the timer
 # starts the enable's tree from an ideal slew, which sign-off does not.

@@ -44,6 +44,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) \
   SDC_FILE=$(CURDIR)/$(TOP_SDC) \
   OPENROAD_EXE=$(OPENROAD_EXE) \
+  TOP_EXTRACTOR=$(FLOW_EXTRACTOR) \
   NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v \
@@ -141,7 +142,8 @@ $(TOP_BUILD)/stamps/grt: $(TOP_BUILD)/stamps/cts flow-force
 	  flow/top_scripts/grt_repair.tcl,$(TOP_SETTINGS))
 
 $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/stamps/grt flow-force
-	$(call flow_stamp,$(TOP_BUILD)/stamps/grt flow/top_scripts/eco_slew.tcl,$(TOP_SETTINGS))
+	$(call flow_stamp,$(TOP_BUILD)/stamps/grt flow/top_scripts/eco_slew.tcl $(FLOW_EXTRACT_SCRIPTS),\
+	  $(TOP_SETTINGS) $(FLOW_EXTRACTOR))
 
 $(TOP_BUILD)/stamps/final: $(TOP_BUILD)/stamps/route flow-force
 	$(call flow_stamp,$(TOP_BUILD)/stamps/route $(TOP_GDS),$(TOP_SETTINGS))

@@ -85,12 +85,16 @@ export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_SCRIPTS)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/grt_repair.tcl
-# Slew ECO after detailed routing: the cells' 320 ps limit, less a margin
-# for sign-off's extraction, which read up to 20% more on the nets across
-# the partition row
+# Slew ECO after detailed routing, on the kit's extraction: the cells'
+# 320 ps limit, less a margin. On top-route-4 the flow's timer on that
+# extraction read the worst sign-off slew exactly (254.3 ps) and was within
+# 0.2% of it on both partitions. The margin keeps 5% for the wires that the
+# ECO routes again beside the nets it left alone. The 25% that stood here
+# covered the router's own extraction, against which sign-off read up to
+# 21% more on the crossing nets.
 export POST_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/eco_slew.tcl
 export TOP_ECO_SLEW_LIMIT = 320
-export TOP_ECO_SLEW_MARGIN = 25
+export TOP_ECO_SLEW_MARGIN = 5
 export TOP_ECO_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 export TOP_ECO_DRIVER = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
 

@@ -14,15 +14,25 @@ source [file join [file dirname [info script]] common.tcl]
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 
+# Under its case analysis the scan enable tree is timed from an ideal
+# slew, which sign-off's electrical check does not do, so the port is free.
 set ::clock_tree_built 1
 source $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
 
-# The router's extraction reaches the timer only through a SPEF file
+# The loads are judged on the kit's extraction, as sign-off makes it, from
+# a DEF of the routed layout. The router's own extraction read up to 20%
+# less slew than sign-off on these nets.
 proc annotate {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-  read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  set def $::env(RESULTS_DIR)/5_2_route_eco.def
+  set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  write_def $def
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef $::env(TOP_EXTRACTOR) -exit -no_splash \
+    $::env(FLOW_SCRIPTS)/kit_extract.tcl > $::env(LOG_DIR)/5_2_route_eco_extract.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
 annotate
 

@@ -135,7 +135,7 @@ build/$(1)/final.gds: build/$(1)/final.def
 	cp $$($(1)_RESULTS)/6_final.gds $$@
 
 # The kit's extraction of the final layout, as sign-off extracts it. The
-# router's own reads 13% more capacitance and 2% less resistance.
+# router's own reads 14% more capacitance and 2% less resistance.
 build/$(1)/final.spef: build/$(1)/final.def $$(FLOW_EXTRACT_SCRIPTS)
 	EXTRACT_DEF=$$(CURDIR)/$$< EXTRACT_SPEF=$$(CURDIR)/$$@ $$($(1)_ORFS) run OPENROAD_EXE=$$(FLOW_EXTRACTOR) \
 	  RUN_SCRIPT=$$(CURDIR)/flow/scripts/kit_extract.tcl RUN_LOG_NAME_STEM=kit_extract > /dev/null

@@ -58,9 +58,10 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/eco_room.tcl
 # changes (ECO_ROOM_REGISTERS and ECO_ROOM_DEPTH of each partition).
 export ECO_ROOM_PADDING = 1
 export PLACE_DENSITY = 0.60
-# Sign-off's extraction read up to 5% more slew than the flow's on a
-# 6-load net of the grant partition, 335 ps against the 320 ps limit, so
-# repair leaves 10% in hand.
+# Repair before routing leaves 10% of the slew limit in hand. The routed
+# slews are set by the last repair on the global routes, with its own
+# margin (grt_repair.tcl), so this one only decides how much of that work
+# is done earlier.
 export SLEW_MARGIN = 10
 
 # clock tree
@@ -72,9 +73,12 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export TIMING_SDC = $(SDC_FILE)
-# The SRAM inputs need about 50 ps of hold at both corners. The margin
-# covers the gap between estimated and extracted wires and the few ps that
-# flat timing at the top loses against the partition alone.
+# Hold repair works on the global-route estimate. In the slice's route-7,
+# the 803 endpoints that the estimate put under 20 ps at FF lost at most
+# 4.7 ps at sign-off, and flat timing at the top lost none inside the
+# copies (make flat-timing on top-route-4), so 5 ps would do. The 10 ps
+# that stand keep the slice's layout, which is frozen, and cover the 4 to
+# 6 ps that flat timing has lost inside blocks on other ASAP7 tops.
 export HOLD_SLACK_MARGIN = 10
 
 # routing

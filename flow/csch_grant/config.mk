@@ -31,7 +31,8 @@ export ECO_ROOM_DEPTH = 1
 # path is given the margin.
 export SETUP_SLACK_MARGIN = 60
 # The reset port reaches the SRAM enables through gates alone, over long
-# wires. Routed, that path lost 14 ps of hold at FF against the
-# global-route estimate and missed by 1 ps at sign-off, so hold repair aims
-# further here.
+# wires. In route-7 that path lost 12.4 ps of hold at FF between the
+# global-route estimate and sign-off (14.5 ps in route-3), where every
+# other endpoint under 20 ps lost at most 3.2 ps. 13 ps would cover it,
+# and the 15 that stand leave the frozen layout as it is.
 export HOLD_SLACK_MARGIN = 15

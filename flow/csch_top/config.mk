@@ -76,7 +76,13 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/cts_repair.tcl
 export TIMING_SDC = $(SDC_FILE)
+# Hold repair works on the global-route estimate. The 1,849 endpoints that
+# it put under 20 ps at FF lost at most 9.3 ps at sign-off on top-route-4
+# (8.7 ps once the ECO read the kit's extraction), so hold repair aims at
+# 10 ps.
 export HOLD_SLACK_MARGIN = 10
+# The slew ECO after routing settles the routed slews, so this only
+# decides how much repair is done before it.
 export SLEW_MARGIN = 10
 
 # routing

@@ -19,8 +19,11 @@ repair_timing_helper -hold -allow_setup_violations
 # the four banks of a column share, 170 um of wire. Under its case analysis
 # the scan enable tree is timed from an ideal slew, and its long nets read
 # 145 ps where sign-off reads 325 against the 320 ps limit, so this repair
-# runs with the port free, and with a wider margin because the routed tree
-# read 25% above the global-route estimate.
+# runs with the port free. In route-7 the pins that the estimate put at 200
+# to 240 ps grew by at most 8% once extracted by the kit's rules, so 8%
+# would cover them. One pin grew by 42% (a scan input of the grant
+# partition, 191 to 270 ps) from well under the target, and covering that
+# everywhere would take 30%. The 25% that stand keep the frozen layouts.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 25
 source $::env(TIMING_SDC)

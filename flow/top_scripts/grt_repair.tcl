@@ -13,7 +13,10 @@ global_route -start_incremental
 repair_timing_helper -hold -allow_setup_violations
 
 # Under its case analysis the scan enable tree is timed from an ideal slew,
-# so its slews are repaired with the port free.
+# so its slews are repaired with the port free. In top-route-4 the pins
+# that the estimate put at 200 to 240 ps grew by at most 16% once extracted
+# by the kit's rules, which 14% would cover. The slew ECO after routing
+# catches what this leaves, so the 25% stand.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 25
 source $::env(TIMING_SDC)

@@ -3,7 +3,8 @@ Runs
 
 Each partition run is named in its record. WNS and TNS are setup at SS, hold
 is the worst hold slack at FF, all in ps, from the stage's own parasitics
-(placement estimates after the tree, the flow's extraction once routed).
+(placement estimates after the tree, the extraction once routed: the
+router's own up to top-route-4, the kit's rules from the correl runs on).
 Overflow counts global-route edges over their real capacity, with those over
 the capacity adjusted for detailed routing in parentheses. DRC counts the
 router's markers after detailed routing. Area is standard-cell area without
@@ -40,5 +41,9 @@ top-route-1      csch_top    final  +188.2  0       +8.9   0 (21)    0    3,876.
 top-route-2      csch_top    final  +135.3  0       +9.5   0 (51)    0    3,768.1
 top-route-3      csch_top    final  +180.5  0       +10.2  not read  0    3,849.5
 top-route-4      csch_top    final  +164.7  0       +9.7   0 (1)     0    3,819.8
+correl-1         csch_slice  final  +79.6   0       +7.9   0 (4)     0    2,860.5
+correl-1         csch_grant  final  +21.9   0       +3.9   0 (78)    0    1,835.0
+correl-2         csch_top    final  +166.3  0       +9.6   0 (1)     0    3,814.3
+correl-3         csch_top    final  +102.8  0       +10.7  not read  0    3,879.3
 ===============  ==========  =====  ======  ======  =====  ========  ===  ========
 

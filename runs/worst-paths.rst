@@ -9,7 +9,8 @@ SS and hold at FF, in the functional mode. The shift mode has the same hold
 paths and far more setup slack. The flow's own final report now reads within
 1 ps of these figures (see the correlation record).
 
-Each level's worst path is a port path. Port budgets count from the mean
+Each level's worst setup path is a port path, and so is the worst hold
+path of both partitions. Port budgets count from the mean
 clock arrival of the level's registers, so a path into a clock gate or an
 SRAM, whose clock pin sits away from that mean, keeps less of its budget
 than a path into an ordinary register.
@@ -105,6 +106,9 @@ hold     +9.6      ``u_occ1_distribute``       ``...g_entry[0].value[1]$_DFF_P_/
                    ``.u_queue.g_entry[1]``
                    ``.value[1]``
 =======  ========  ==========================  ==========================================  ================================
+
+The top's new layout, correl-2, has the same two worst paths at +166.3 ps
+and +9.6 ps.
 
 The setup path takes the dequeue engine's ready (530 ps of input delay)
 through a hold buffer, a delay-cell input buffer (HB2xp67, 61 ps) and six

@@ -79,7 +79,7 @@ the cut layers first (``flow/scripts/extract.tcl``).
 
 Corners loaded together. The port budgets count from the register whose
 clock arrival lies nearest the mean. With both corners in one session the
-helper picks the register that is nearest at both, and sign-off, which
+budget procedure picks the register nearest at both, and sign-off, which
 loads one corner a session, picks its own at each. The grant partition's
 reset paths then read 3.2 ps better at SS in the flow than at sign-off. The
 final report now runs a session a corner and merges the two.
@@ -111,7 +111,11 @@ once the parasitics and the corners agree, the worst slacks agree too.
 
 What remains between the final report and sign-off is at most 1.0 ps at
 the grant partition's reset path into ``counters[3]``, where the flow reads
-3.9 ps of hold against sign-off's 4.9, on the safe side. It was not traced.
+3.9 ps of hold against sign-off's 4.9, on the safe side. The flow's timer
+and sign-off's pick different reference registers for the port budget,
+both at the mean (``u_buffer1.slot[0].held[34]`` and
+``u_lane0.write_data[36]``), and their early clock arrivals at FF differ by
+0.9 ps.
 
 The top's new layouts
 ---------------------
@@ -214,5 +218,4 @@ Only slack, electrical and clocks were run on correl-2, not a whole
 sign-off, so IR drop, routing, the decks and the project's own target
 checks are not checked on it. The README's figures stay those of
 top-route-4's whole sign-off until one runs. correl-3 had no sign-off run
-at all. The global-route estimate keeps the platform's layer values, and
-the grant partition's last 1.0 ps was not traced.
+at all. The global-route estimate keeps the platform's layer values.

@@ -218,4 +218,8 @@ Only slack, electrical and clocks were run on correl-2, not a whole
 sign-off, so IR drop, routing, the decks and the project's own target
 checks are not checked on it. The README's figures stay those of
 top-route-4's whole sign-off until one runs. correl-3 had no sign-off run
-at all. The global-route estimate keeps the platform's layer values.
+at all. The global-route estimate keeps the platform's layer values. The
+partitions' timing views for the top are still written from the router's
+extraction, so the top's own sign-off times the partitions' boundaries on
+it. Flat timing, which reads sign-off's parasitics for every level, is the
+check across them, and it passed.

@@ -44,6 +44,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) \
   SDC_FILE=$(CURDIR)/$(TOP_SDC) \
   OPENROAD_EXE=$(OPENROAD_EXE) \
+  TOP_EXTRACTOR=$(FLOW_EXTRACTOR) \
   NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v \
@@ -64,8 +65,8 @@ place-csch_top: $(TOP_BUILD)/placed.def $(TOP_BUILD)/reports/placed.rpt $(TOP_BU
 cts-csch_top: $(TOP_BUILD)/cts.def $(TOP_BUILD)/reports/cts.rpt
 grt-csch_top: $(TOP_BUILD)/grt.def $(TOP_BUILD)/reports/grt.rpt
 route-csch_top: $(TOP_BUILD)/routed.def
-final-csch_top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/final.rpt \
-  $(TOP_BUILD)/final.png
+final-csch_top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.spef \
+  $(TOP_BUILD)/reports/final.rpt $(TOP_BUILD)/final.png
 floorplan: floorplan-csch_top
 place: place-csch_top
 cts: cts-csch_top
@@ -141,7 +142,8 @@ $(TOP_BUILD)/stamps/grt: $(TOP_BUILD)/stamps/cts flow-force
 	  flow/top_scripts/grt_repair.tcl,$(TOP_SETTINGS))
 
 $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/stamps/grt flow-force
-	$(call flow_stamp,$(TOP_BUILD)/stamps/grt flow/top_scripts/eco_slew.tcl,$(TOP_SETTINGS))
+	$(call flow_stamp,$(TOP_BUILD)/stamps/grt flow/top_scripts/eco_slew.tcl $(FLOW_EXTRACT_SCRIPTS),\
+	  $(TOP_SETTINGS) $(FLOW_EXTRACTOR))
 
 $(TOP_BUILD)/stamps/final: $(TOP_BUILD)/stamps/route flow-force
 	$(call flow_stamp,$(TOP_BUILD)/stamps/route $(TOP_GDS),$(TOP_SETTINGS))
@@ -167,7 +169,23 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/stamps/final $(TOP_BUILD)/routed.def
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $@
 
-$(TOP_BUILD)/reports/cts.rpt $(TOP_BUILD)/reports/grt.rpt $(TOP_BUILD)/reports/final.rpt: \
+$(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.def $(FLOW_EXTRACT_SCRIPTS)
+	EXTRACT_DEF=$(CURDIR)/$< EXTRACT_SPEF=$(CURDIR)/$@ $(TOP_ORFS) run OPENROAD_EXE=$(FLOW_EXTRACTOR) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/kit_extract.tcl RUN_LOG_NAME_STEM=kit_extract > /dev/null
+	test -s $@
+
+# The final report, one session a corner, slow first
+$(TOP_BUILD)/reports/final.rpt: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef $(TOP_REPORT_SCRIPTS)
+	$(foreach corner,slow fast,REPORT_STAGE=final REPORT_FILE=$(CURDIR)/$@.$(corner) \
+	  REPORT_SPEF=$(CURDIR)/$(TOP_BUILD)/final.spef $(TOP_ORFS) CORNERS=$(corner) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_report.tcl RUN_LOG_NAME_STEM=final_report_$(corner) \
+	  > /dev/null &&) true
+	{ cat $@.slow; grep '_fast_' $@.fast; } > $@
+	cat $@.slow.paths $@.fast.paths > $@.paths
+	rm $@.slow $@.fast $@.slow.paths $@.fast.paths
+	cat $@
+
+$(TOP_BUILD)/reports/cts.rpt $(TOP_BUILD)/reports/grt.rpt: \
   $(TOP_BUILD)/reports/%.rpt: $(TOP_BUILD)/%.def $(TOP_REPORT_SCRIPTS)
 	REPORT_STAGE=$* REPORT_FILE=$(CURDIR)/$@ $(TOP_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_report.tcl RUN_LOG_NAME_STEM=$*_report > /dev/null
@@ -194,6 +212,8 @@ $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/top_scripts/picture.tcl
 check-floorplan-csch_top: $(TOP_BUILD)/placed.def $(TOP_VIEW_FILES)
 	$(FLOW_PYTHON) scripts/check_floorplan_top.py --def $(TOP_BUILD)/placed.def \
 	  $(foreach lef,$(TOP_PARTITIONS:%=$(TOP_VIEWS)/%.lef) $(CELL_LEFS),--lef $(lef))
+
+$(eval $(call correlate_level,csch_top,TOP_ORFS))
 
 clean-layout-csch_top:
 	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/stamps $(TOP_BUILD)/reports $(TOP_BUILD)/logs \

@@ -61,11 +61,11 @@ endef
 views-csch_top: $(TOP_VIEW_FILES)
 floorplan-csch_top: $(TOP_BUILD)/floorplan.def
 place-csch_top: $(TOP_BUILD)/placed.def $(TOP_BUILD)/reports/placed.rpt $(TOP_BUILD)/placed.png
-cts-csch_top: $(TOP_BUILD)/cts.def $(TOP_BUILD)/reports/cts.rpt
-grt-csch_top: $(TOP_BUILD)/grt.def $(TOP_BUILD)/reports/grt.rpt
+cts-csch_top: $(TOP_BUILD)/cts.def $(TOP_BUILD)/reports/cts.rpt $(TOP_BUILD)/reports/hold_cts.rpt
+grt-csch_top: $(TOP_BUILD)/grt.def $(TOP_BUILD)/reports/grt.rpt $(TOP_BUILD)/reports/hold_grt.rpt
 route-csch_top: $(TOP_BUILD)/routed.def
 final-csch_top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/final.rpt \
-  $(TOP_BUILD)/final.png
+  $(TOP_BUILD)/reports/hold_final.rpt $(TOP_BUILD)/final.png
 floorplan: floorplan-csch_top
 place: place-csch_top
 cts: cts-csch_top
@@ -171,6 +171,13 @@ $(TOP_BUILD)/reports/cts.rpt $(TOP_BUILD)/reports/grt.rpt $(TOP_BUILD)/reports/f
   $(TOP_BUILD)/reports/%.rpt: $(TOP_BUILD)/%.def $(TOP_REPORT_SCRIPTS)
 	REPORT_STAGE=$* REPORT_FILE=$(CURDIR)/$@ $(TOP_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_report.tcl RUN_LOG_NAME_STEM=$*_report > /dev/null
+	cat $@
+
+# Hold cells by port class, and the hold need of each input class
+$(TOP_BUILD)/reports/hold_cts.rpt $(TOP_BUILD)/reports/hold_grt.rpt $(TOP_BUILD)/reports/hold_final.rpt: \
+  $(TOP_BUILD)/reports/hold_%.rpt: $(TOP_BUILD)/%.def flow/top_scripts/hold_by_port.tcl
+	REPORT_STAGE=$* REPORT_FILE=$(CURDIR)/$@ $(TOP_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/top_scripts/hold_by_port.tcl RUN_LOG_NAME_STEM=hold_$*_report > /dev/null
 	cat $@
 
 $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def flow/top_scripts/picture.tcl

@@ -81,6 +81,10 @@ export SLEW_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
+# The stock repair on the global routes would time the ports against the
+# tree's reference register from the placement estimates, so the hook
+# repairs instead, once the constraints are read again.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_SCRIPTS)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/grt_prepare.tcl

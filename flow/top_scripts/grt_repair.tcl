@@ -10,7 +10,14 @@ estimate_parasitics -global_routing
 puts [format "Before repair: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 global_route -start_incremental
-repair_timing_helper -hold -allow_setup_violations
+repair_design_helper
+repair_timing_helper -setup
+
+# The router pads every end that meets the hold margin narrowly, for
+# coupling that sign-off does not time. On top-route-4 that was about 2,000
+# of the 2,660 hold cells added here, and the bus's port registers ended
+# 30 ps over the margin at FF. Only ends under the margin are repaired.
+repair_timing_helper -hold -allow_setup_violations -hold_missed_only
 
 # Under its case analysis the scan enable tree is timed from an ideal slew,
 # so its slews are repaired with the port free.

@@ -77,6 +77,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/cts_repair.tcl
 export TIMING_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# Sign-off read the ports' hold paths 6 ps worse than the flow's final
+# extraction, and the final layout 4 ps worse than the global routes.
+export TOP_PORT_HOLD_ALLOWANCE = 8
 export SLEW_MARGIN = 10
 
 # routing

@@ -13,6 +13,24 @@ global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
 
+# Sign-off's extraction reads the top's tree a little later at FF than
+# the flow's. Paths between registers share most of their tree and lose
+# little by that, but the timer gives input paths no credit for a shared
+# tree, so the whole difference falls on them. For the hold repair the
+# input delays' -min values are lowered by TOP_PORT_HOLD_ALLOWANCE.
+set sdc_copy $::env(RESULTS_DIR)/5_1_grt_ports.sdc
+write_sdc $sdc_copy
+set file [open $sdc_copy]
+set port_delays 0
+foreach line [split [read $file] \n] {
+  if {[regexp {^set_input_delay ([-0-9.]+) (.* -min .*)$} $line -> value rest]} {
+    eval set_input_delay [expr {$value - $::env(TOP_PORT_HOLD_ALLOWANCE)}] $rest
+    incr port_delays
+  }
+}
+close $file
+puts "Hold repair: $port_delays input delays lowered by $::env(TOP_PORT_HOLD_ALLOWANCE) ps"
+
 # The router pads every end that meets the hold margin narrowly, for
 # coupling that sign-off does not time. On top-route-4 that was about 2,000
 # of the 2,660 hold cells added here, and the bus's port registers ended

@@ -77,7 +77,7 @@ $(foreach level,$(LEVELS),$(eval PLACED_$(level) ?= $(BUILD)/$(level)/placed.def
 # Slice sizes tried for DESTS_PER_SLICE
 DESTS ?= 1024 896 768
 
-.PHONY: FORCE lint synth count check-sdc equiv bench sim model validate design-check dests-sweep
+.PHONY: FORCE lint synth count cell-makeup check-sdc equiv bench sim model validate design-check dests-sweep
 FORCE:
 
 # A stage runs again when the sha256 of its inputs and settings changes.
@@ -133,6 +133,12 @@ count: $(foreach level,$(LEVELS),$(NETLIST_$(level)))
 	  $(foreach level,$(LEVELS),--level $(level) $(NETLIST_$(level)) $(ESTIMATE_$(level)) $(COPIES_$(level))) \
 	  $(foreach level,$(LEVELS),--placed $(level) $(PLACED_$(level))) \
 	  --total $(ESTIMATE_ALL) --slvt-max $(SLVT_MAX_PERCENT) | tee $(BUILD)/synth/counts.txt
+
+# What each level's placed cells are made of, on the final layouts
+cell-makeup:
+	python3 scripts/cell_makeup.py \
+	  $(foreach level,$(LEVELS),--level $(level) $(BUILD)/$(level)/final.def $(ESTIMATE_$(level)) $(COPIES_$(level))) \
+	  | tee $(BUILD)/cell_makeup.txt
 
 # Constraints of each level on its synthesized netlist
 check-sdc: $(addprefix check-sdc-,$(LEVELS))

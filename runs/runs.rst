@@ -40,5 +40,6 @@ top-route-1      csch_top    final  +188.2  0       +8.9   0 (21)    0    3,876.
 top-route-2      csch_top    final  +135.3  0       +9.5   0 (51)    0    3,768.1
 top-route-3      csch_top    final  +180.5  0       +10.2  not read  0    3,849.5
 top-route-4      csch_top    final  +164.7  0       +9.7   0 (1)     0    3,819.8
+top-hold         csch_top    final  +95.2   0       +7.8   0 (0)     0    3,685.5
 ===============  ==========  =====  ======  ======  =====  ========  ===  ========
 

@@ -36,6 +36,53 @@ parameter overrides, and its size is set by the default of
 ``DESTS_PER_SLICE`` (planned 1,024, accepted 768 to 1,024). The estimates add
 up to 4 x 22,000 + 18,000 + 12,000 = 118,000 placed cells.
 
+Cell count
+----------
+
+The estimates above were made before synthesis. The layouts place more cells
+at the top and fewer in the grant partition, so each level's placed count is
+split here by what its cells do. Function is the synthesized logic with its
+registers and clock gates, scan the scan enable's buffer tree, clock tree
+the tree's buffers (with the delays in front of the partitions' clock pins),
+hold the cells of hold repair, and repeaters the port buffers and the
+buffers of slew, load and setup repair. Tap, fill and decap cells are left
+out. ``make cell-makeup`` prints the table from the final layouts, here the
+partitions' route-7 and the top's top-hold layout at commit bd2b312.
+
+==========  ========  =======  ========  ====  ==========  =====  =========  ======
+level       estimate  placed   function  scan  clock tree  hold   repeaters  spares
+==========  ========  =======  ========  ====  ==========  =====  =========  ======
+csch_slice  22,000    22,402   18,445    116   215         1,630  1,924      72
+csch_grant  18,000    13,968   11,283    67    92          729    1,725      72
+csch_top    12,000    23,366   15,126    296   370         1,919  5,655      0
+all copies  118,000   126,942  100,189   827   1,322       9,168  15,076     360
+==========  ========  =======  ========  ====  ==========  =====  =========  ======
+
+The slice came out as planned. The grant partition synthesized to 11,255
+cells against its 18,000. The top's 12,000 covered its function logic alone,
+which synthesized to 15,131, and on top of that the top carries 1,472 port
+buffers, 4,183 repair buffers and 1,919 hold cells. Most of its hold cells
+sit behind the input ports. Their delays count from the mean clock arrival,
+and the 5% derates then fall on the whole tree at both ends of the path,
+about 35 ps at FF.
+
+Each late change adds or resizes at most 300 cells, and the slice's change
+is placed four times, so the changes can add up to 1,500 cells in all
+copies. With that room, the corrected estimates are:
+
+==========  ========  =========
+level       estimate  corrected
+==========  ========  =========
+slice       22,000    22,700
+grant       18,000    14,300
+top         12,000    23,400
+all copies  118,000   128,500
+==========  ========  =========
+
+The target stays at about 118,000 placed cells. The target check reads that
+as 10% either way, up to 129,800, so the corrected total leaves 1,300 cells
+in hand.
+
 Data flow
 ---------
 

@@ -52,3 +52,8 @@ sim_cmd = $(POPPY) sim $(1) --top $(BENCH_TOP) --seed $(3) $(2)
 # $(6) plusargs
 gatesim_cmd = $(POPPY) sim $(addprefix -I ,$(3)) $(addprefix -D ,$(4)) $(1) $(addprefix -v ,$(2)) \
 	-nospecify --threads $(THREADS) --build-threads $(THREADS) --top $(5) $(6)
+
+# Hold repair keeps to its margin. Without this option laypnr's repair_timing
+# also pads every end that meets the margin narrowly, against crosstalk that
+# sign-off does not time.
+HOLD_REPAIR_OPTIONS = -hold_missed_only

@@ -32,7 +32,7 @@ TOP_GDS = build/csch_slice/final.gds build/csch_grant/final.gds
 TOP_DONT_USE = *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp5_ASAP7* *xp75_ASAP7* *xp2_ASAP7* \
   INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7* \
   ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
-TOP_SETTINGS = $(FLOW_SETTINGS) $(TOP_DONT_USE)
+TOP_SETTINGS = $(FLOW_SETTINGS) $(TOP_DONT_USE) $(HOLD_REPAIR_OPTIONS)
 
 # Windows through the partitions' blockages to their pins: two M3 tracks
 # beside each pin and 0.6 um deep, on the pin's layer and those next to it
@@ -46,6 +46,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(OPENROAD_EXE) \
   NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
+  HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)" \
   -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v \
   -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.sdc
 

@@ -34,8 +34,9 @@ puts "Hold repair: $port_delays input delays lowered by $::env(TOP_PORT_HOLD_ALL
 # The router pads every end that meets the hold margin narrowly, for
 # coupling that sign-off does not time. On top-route-4 that was about 2,000
 # of the 2,660 hold cells added here, and the bus's port registers ended
-# 30 ps over the margin at FF. Only ends under the margin are repaired.
-repair_timing_helper -hold -allow_setup_violations -hold_missed_only
+# 30 ps over the margin at FF. HOLD_REPAIR_OPTIONS keeps the repair to the
+# margin.
+repair_timing_helper -hold -allow_setup_violations {*}$::env(HOLD_REPAIR_OPTIONS)
 
 # Under its case analysis the scan enable tree is timed from an ideal slew,
 # so its slews are repaired with the port free.

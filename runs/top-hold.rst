@@ -89,24 +89,17 @@ On top-route-4 the tree stage added 1,584 hold cells and the global-route
 stage 2,662. The stock repair on the global routes ran before the hook read
 the constraints again, so it timed the ports against the reference register
 picked on placement estimates, and it went on after every end had met the
-10 ps margin::
+10 ps margin. Its worst hold slack reached 10.6 ps at the eighth pass, with
+559 cells, and it ended with 2,111.
 
-    Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   | ...
-            8 |       9 |     559 |            0 |    +0.1% |  10.635 | ...
-        final |      29 |    2111 |            0 |    +0.3% |  10.635 | ...
-
-The hook's own hold repair then added 551 more::
-
-    [INFO RSZ-9495] 781 endpoints meet hold too narrowly for coupling and
-    variation. They are padded for up to 0.6 % of the area (3 % under skew
-    on purpose); ...
-
-The router pads ends that meet the margin narrowly against crosstalk, which
-sign-off does not time. The bus's registers ended with 41 ps of hold slack
+The hook's own hold repair then added 551 more, all of them padding. The
+router pads ends that meet the margin narrowly against crosstalk, which
+sign-off does not time, and says so in its log (tools/ quotes it). The bus's registers ended with 41 ps of hold slack
 or more at FF and 119 ps at SS, and the 345 cells on the partitions' outputs
 were all padding. The stock repair on the global routes is now off
 (``SKIP_INCREMENTAL_REPAIR``), and the hook repairs design, setup and hold
-once the constraints are read again, with ``-hold_missed_only``. That left
+once the constraints are read again, with the router's option that keeps
+hold repair to its margin (named in tools/). That left
 1,791 hold cells and 23,234 placed cells, and the flow's final report read
 +6.2 ps of hold at FF.
 

@@ -44,25 +44,26 @@ the next register's scan input).
 What the input classes need
 ---------------------------
 
-The input delays count from a reference register at the mean clock arrival
-(``u_merge0.lane_data[4]`` for ``core_clk`` on top-hold). A port's hold need
+The input delays count from a reference register at the mean clock arrival,
+on top-hold ``u_merge0.lane_data[4]`` for ``core_clk`` and
+``u_ring_node5.u_ring_side.u_acknowledge_sync.meta`` for ``ring_clk``
+(lane_data[4] and meta in the table). A port's hold need
 is what the data must take from that register's early clock until the
 capture register's late clock, its hold time and the 8 ps of uncertainty.
 The table splits it, as a mean over each class's registers on the top-hold
 layout, in ps. Skew is the capture register's nominal arrival less the
-reference's, and OCV is what the 5% derates add on both clock paths. Every
-``-min`` input delay is 0.
+reference's, and OCV is what the 5% derates add on both clock paths.
 
-===========  =========  =====  ====  ===  ====  ====  ====  ==========
-class        registers  skew   OCV   unc  hold  need  path  cell delay
-===========  =========  =====  ====  ===  ====  ====  ====  ==========
-enqueue      98         7.1    35.1  8.0  3.1   53.3  32.6  59.0
-occupancy    292        1.2    34.8  8.0  3.2   47.2  29.0  40.4
-grant ready  36         -12.9  34.1  8.0  -2.3  27.0  83.6  12.9
-ring         62         0.9    15.5  8.0  4.1   28.6  34.5  23.1
-scan, test   22         -3.1   32.9  8.0  7.5   45.3  21.4  52.9
-bus          512        0.4    34.8  8.0  4.1   47.2  23.3  57.7
-===========  =========  =====  ====  ===  ====  ====  ====  ==========
+===========  =========  ============  =====  ====  ===  ====  ====  ====  ====  ==========
+class        registers  reference     skew   OCV   unc  hold  -min  need  path  cell delay
+===========  =========  ============  =====  ====  ===  ====  ====  ====  ====  ==========
+enqueue      98         lane_data[4]  7.1    35.1  8.0  3.1   0.0   53.3  32.6  59.0
+occupancy    292        lane_data[4]  1.2    34.8  8.0  3.2   0.0   47.2  29.0  40.4
+grant ready  36         lane_data[4]  -12.9  34.1  8.0  -2.3  0.0   27.0  83.6  12.9
+ring         62         meta          0.9    15.5  8.0  4.1   0.0   28.6  34.5  23.1
+scan, test   22         lane_data[4]  -3.1   32.9  8.0  7.5   0.0   45.3  21.4  52.9
+bus          512        lane_data[4]  0.4    34.8  8.0  4.1   0.0   47.2  23.3  57.7
+===========  =========  ============  =====  ====  ===  ====  ====  ====  ====  ==========
 
 These are the FF figures, where hold binds. Path is the port-to-register
 delay without the hold cells, and cell delay that of the hold cells on
@@ -135,6 +136,9 @@ placed cells of the top        25,688       23,234      23,366
 Setup at SS fell from +165.4 to +97.9 ps. The worst setup path now runs
 from ``gnt0_ready`` through a hold cell and an HB2xp67 input buffer to a
 clock gate's enable. The top keeps no setup reserve for the ECOs.
+
+The target checks that read the layouts alone (SLVT share, channels,
+outline, pins, bus and cells) pass, and the router left no marker.
 
 ``make flat-timing`` on the top-hold sign-off and on ``--only slack`` runs of
 both partitions passed: setup +77.9 ps at SS, hold +7.6 ps at FF, paths

@@ -32,7 +32,7 @@ TOP_GDS = build/csch_slice/final.gds build/csch_grant/final.gds
 TOP_DONT_USE = *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp5_ASAP7* *xp75_ASAP7* *xp2_ASAP7* \
   INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7* \
   ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
-TOP_SETTINGS = $(FLOW_SETTINGS) $(TOP_DONT_USE)
+TOP_SETTINGS = $(FLOW_SETTINGS) $(TOP_DONT_USE) $(HOLD_REPAIR_OPTIONS)
 
 # Windows through the partitions' blockages to their pins: two M3 tracks
 # beside each pin and 0.6 um deep, on the pin's layer and those next to it
@@ -47,6 +47,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TOP_EXTRACTOR=$(FLOW_EXTRACTOR) \
   NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
+  HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)" \
   -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v \
   -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -62,11 +63,11 @@ endef
 views-csch_top: $(TOP_VIEW_FILES)
 floorplan-csch_top: $(TOP_BUILD)/floorplan.def
 place-csch_top: $(TOP_BUILD)/placed.def $(TOP_BUILD)/reports/placed.rpt $(TOP_BUILD)/placed.png
-cts-csch_top: $(TOP_BUILD)/cts.def $(TOP_BUILD)/reports/cts.rpt
-grt-csch_top: $(TOP_BUILD)/grt.def $(TOP_BUILD)/reports/grt.rpt
+cts-csch_top: $(TOP_BUILD)/cts.def $(TOP_BUILD)/reports/cts.rpt $(TOP_BUILD)/reports/hold_cts.rpt
+grt-csch_top: $(TOP_BUILD)/grt.def $(TOP_BUILD)/reports/grt.rpt $(TOP_BUILD)/reports/hold_grt.rpt
 route-csch_top: $(TOP_BUILD)/routed.def
 final-csch_top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.spef \
-  $(TOP_BUILD)/reports/final.rpt $(TOP_BUILD)/final.png
+  $(TOP_BUILD)/reports/final.rpt $(TOP_BUILD)/reports/hold_final.rpt $(TOP_BUILD)/final.png
 floorplan: floorplan-csch_top
 place: place-csch_top
 cts: cts-csch_top
@@ -189,6 +190,13 @@ $(TOP_BUILD)/reports/cts.rpt $(TOP_BUILD)/reports/grt.rpt: \
   $(TOP_BUILD)/reports/%.rpt: $(TOP_BUILD)/%.def $(TOP_REPORT_SCRIPTS)
 	REPORT_STAGE=$* REPORT_FILE=$(CURDIR)/$@ $(TOP_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_report.tcl RUN_LOG_NAME_STEM=$*_report > /dev/null
+	cat $@
+
+# Hold cells by port class, and the hold need of each input class
+$(TOP_BUILD)/reports/hold_cts.rpt $(TOP_BUILD)/reports/hold_grt.rpt $(TOP_BUILD)/reports/hold_final.rpt: \
+  $(TOP_BUILD)/reports/hold_%.rpt: $(TOP_BUILD)/%.def flow/top_scripts/hold_by_port.tcl
+	REPORT_STAGE=$* REPORT_FILE=$(CURDIR)/$@ $(TOP_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/top_scripts/hold_by_port.tcl RUN_LOG_NAME_STEM=hold_$*_report > /dev/null
 	cat $@
 
 $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def flow/top_scripts/picture.tcl

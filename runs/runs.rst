@@ -45,5 +45,6 @@ correl-1         csch_slice  final  +79.6   0       +7.9   0 (4)     0    2,860.
 correl-1         csch_grant  final  +21.9   0       +3.9   0 (78)    0    1,835.0
 correl-2         csch_top    final  +166.3  0       +9.6   0 (1)     0    3,814.3
 correl-3         csch_top    final  +102.8  0       +10.7  not read  0    3,879.3
+top-hold         csch_top    final  +95.2   0       +7.8   0 (0)     0    3,685.5
 ===============  ==========  =====  ======  ======  =====  ========  ===  ========
 

@@ -81,12 +81,19 @@ export TIMING_SDC = $(SDC_FILE)
 # (8.7 ps once the ECO read the kit's extraction), so hold repair aims at
 # 10 ps.
 export HOLD_SLACK_MARGIN = 10
+# Sign-off read the ports' hold paths 6 ps worse than the flow's final
+# extraction, and the final layout 4 ps worse than the global routes.
+export TOP_PORT_HOLD_ALLOWANCE = 8
 # The slew ECO after routing settles the routed slews, so this only
 # decides how much repair is done before it.
 export SLEW_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
+# The stock repair on the global routes would time the ports against the
+# tree's reference register from the placement estimates, so the hook
+# repairs instead, once the constraints are read again.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_SCRIPTS)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/grt_prepare.tcl

@@ -1,6 +1,24 @@
 diff -ruN a/rtl/csch_slice_admission.v b/rtl/csch_slice_admission.v
 --- a/rtl/csch_slice_admission.v
 +++ b/rtl/csch_slice_admission.v
+@@ -242,7 +242,6 @@
+     .outstanding_after (compute_after),
+     .inflight          (compute_inflight),
+     .budget            (compute_budget),
+-    .bound             (bound),
+     .window            (window),
+     .new_backlog       (new_backlog),
+     .new_granted       (new_granted),
+@@ -291,7 +290,8 @@
+   assign write = compute_valid;
+   assign write_bank = compute_index[1:0];
+   assign write_word = compute_index[9:2];
+-  // The credit is a budget left after the window, never negative and below 2^15
++  // The credit is the budget left after the reserve and the window, never
++  // negative and below 2^15
+   assign count_wdata = {writeback_granted, writeback_inflight, 1'b0, writeback_credit, writeback_backlog};
+   assign occupancy_wdata = {writeback_released, writeback_arrived};
+ 
 @@ -309,6 +309,7 @@
    reg        refresh_compute_valid;
    reg [9:0]  refresh_compute_index;
@@ -25,19 +43,53 @@ diff -ruN a/rtl/csch_slice_admission.v b/rtl/csch_slice_admission.v
      .bound       (bound),
      .admissible  (refresh_within)
    );
+diff -ruN a/rtl/csch_slice_apply.v b/rtl/csch_slice_apply.v
+--- a/rtl/csch_slice_apply.v
++++ b/rtl/csch_slice_apply.v
+@@ -1,7 +1,7 @@
+ // First compute stage. It applies a report to the forwarded counts and derives
+-// the outstanding cells, the in-flight count and the budget under the bound.
+-// Both outcomes of each occupancy compare are computed side by side, so the
+-// newer-than test only selects at the end.
++// the outstanding cells, the in-flight count and the budget under the bound,
++// less the 8 cells held in reserve. Both outcomes of each occupancy compare
++// are computed side by side, so the newer-than test only selects at the end.
+ module csch_slice_apply (
+   input  wire [1:0]  kind,
+   input  wire [31:0] payload,
+@@ -69,9 +69,19 @@
+   assign inflight_kept = granted - arrived;
+   assign inflight_taken = granted - report_arrived;
+ 
++  wire [15:0] full_budget;
++
+   assign outstanding = take_released ? outstanding_taken : outstanding_kept;
+   assign outstanding_after = take_released ? after_taken : after_kept;
+-  assign budget = take_released ? budget_taken : budget_kept;
++  assign full_budget = take_released ? budget_taken : budget_kept;
+   assign inflight = take_arrived ? inflight_taken : inflight_kept;
+ 
++  // Reserve. The low three bits pass through, so only bits 15:3 count down.
++  // A budget near -32768 would wrap to a large positive value, so a negative
++  // budget keeps its sign bit.
++  wire [12:0] reserved_high;
++
++  assign reserved_high = full_budget[15:3] - 13'd1;
++  assign budget = {reserved_high[12] | full_budget[15], reserved_high[11:0], full_budget[2:0]};
++
+ endmodule
 diff -ruN a/rtl/csch_slice_bound_compare.v b/rtl/csch_slice_bound_compare.v
 --- a/rtl/csch_slice_bound_compare.v
 +++ b/rtl/csch_slice_bound_compare.v
-@@ -1,16 +1,26 @@
+@@ -1,16 +1,25 @@
 -// Bound compare. A destination is admissible while its outstanding cells
 -// (granted less released) leave a positive signed budget under the bound.
 -// Every eligibility decision of the slice goes through an instance of this
 -// module, and nothing else in the slice uses its result.
-+// Bound compare. A destination is admissible while its budget under the
-+// bound (taken as 0 when negative) covers its pending window and 8 cells of
-+// reserve, or while it has nothing outstanding under a bound above 8. Every
-+// eligibility decision of the slice goes through an instance of this module,
-+// and nothing else in the slice uses its result.
++// Bound compare of the refresh lane. A destination is admissible while its
++// budget under the bound (taken as 0 when negative) covers its pending window
++// and 8 cells of reserve, or while it has nothing outstanding under a bound
++// above 8. The admission pipeline's own lane compares the reserved budget.
  module csch_slice_bound_compare (
    input  wire [15:0] outstanding,
 +  input  wire [6:0]  pending,
@@ -63,98 +115,60 @@ diff -ruN a/rtl/csch_slice_bound_compare.v b/rtl/csch_slice_bound_compare.v
 diff -ruN a/rtl/csch_slice_window.v b/rtl/csch_slice_window.v
 --- a/rtl/csch_slice_window.v
 +++ b/rtl/csch_slice_window.v
-@@ -1,7 +1,7 @@
+@@ -1,7 +1,8 @@
  // Second compute stage. It finds the pick's window, the new counts and the
 -// destination's eligibility. A window is min(backlog, budget, 64), so it is
 -// 64 when both are 64 or more and otherwise the smaller of two values below
 -// 64. Only six-bit compares sit ahead of the adders.
-+// destination's eligibility. A window is min(backlog, budget - 8, 64), so it
-+// is 64 when both are 64 or more and otherwise the smaller of two values
-+// below 64. Only six-bit compares sit ahead of the adders.
++// destination's eligibility. The budget arrives less the 8-cell reserve, so
++// a window is min(backlog, budget, 64). It is 64 when both are 64 or more and
++// otherwise the smaller of two values below 64. Only six-bit compares sit
++// ahead of the adders.
  module csch_slice_window (
    input  wire        pick,
    input  wire [15:0] backlog,
-@@ -20,50 +20,64 @@
-   output wire        eligible
- );
+@@ -10,7 +11,6 @@
+   input  wire [15:0] outstanding_after,
+   input  wire [15:0] inflight,
+   input  wire [15:0] budget,
+-  input  wire [14:0] bound,
  
--  wire budget_positive;
--  wire budget_large;
--  wire backlog_any;
--  wire backlog_large;
--  wire grantable;
--  wire backlog_smaller;
--  wire full_window;
-+  wire       budget_positive;
-+  wire       over_reserve;
-+  wire       spare_large;
-+  wire [5:0] spare;
-+  wire       backlog_any;
-+  wire       backlog_large;
-+  wire       grantable;
-+  wire       backlog_smaller;
-+  wire       full_window;
- 
-   assign budget_positive = ~budget[15] & (|budget[14:0]);
--  assign budget_large = ~budget[15] & (|budget[14:6]);
-+  assign over_reserve = ~budget[15] & (budget[14:0] > 15'd8);
-+  assign spare_large = ~budget[15] & (budget[14:0] >= 15'd72);
-+  assign spare = budget[5:0] - 6'd8;
-   assign backlog_any = |backlog;
-   assign backlog_large = |backlog[15:6];
--  assign grantable = pick & backlog_any & budget_positive;
--  assign backlog_smaller = (backlog[5:0] <= budget[5:0]);
--  assign full_window = backlog_large & budget_large;
-+  assign grantable = pick & backlog_any & over_reserve;
-+  assign backlog_smaller = (backlog[5:0] <= spare);
-+  assign full_window = backlog_large & spare_large;
- 
-   assign window = ~grantable ? 7'd0 :
-                   full_window ? 7'd64 :
--                  (~backlog_large & (budget_large | backlog_smaller)) ? {1'b0, backlog[5:0]} :
--                  {1'b0, budget[5:0]};
-+                  (~backlog_large & (spare_large | backlog_smaller)) ? {1'b0, backlog[5:0]} :
-+                  {1'b0, spare};
- 
-   assign new_backlog = backlog - {9'd0, window};
-   assign new_granted = granted + {9'd0, window};
+   output wire [6:0]  window,
+   output wire [15:0] new_backlog,
+@@ -46,24 +46,21 @@
    assign credit = budget_positive ? budget[14:0] - {8'd0, window} : 15'd0;
    assign new_inflight = inflight + {9'd0, window};
  
 -  // Eligibility. After a window below 64 the backlog or the budget is used
 -  // up, so a pick leaves its destination eligible only after a full window,
 -  // with backlog left and the bound still above the outstanding cells.
--  wire within_now;
--  wire within_after;
-+  // Eligibility. After a window below 64 the backlog is used up or the budget
-+  // is down to the reserve, so a pick leaves its destination eligible only
-+  // after a full window, with backlog left and room under the bound for the
-+  // next pending window.
-+  wire [6:0] pending;
-+  wire [6:0] pending_after;
-+  wire       within_now;
-+  wire       within_after;
-+
-+  assign pending = backlog_large ? 7'd64 : {1'b0, backlog[5:0]};
-+  assign pending_after = (|backlog[15:7]) ? 7'd64 : {1'b0, backlog[5:0]};
++  // Eligibility. A destination stays eligible while the budget covers its
++  // pending window, min(backlog, 64), or while nothing is outstanding under a
++  // positive budget. After a full window the backlog and the budget are both
++  // 64 lower, and the budget was at least 64, so the compares after the pick
++  // reuse the six-bit compare of the window.
++  wire idle_now;
++  wire idle_after;
+   wire within_now;
+   wire within_after;
  
-   csch_slice_bound_compare u_compare_now (
-     .outstanding (outstanding),
-+    .pending     (pending),
-     .bound       (bound),
-     .admissible  (within_now)
-   );
- 
-   csch_slice_bound_compare u_compare_after (
-     .outstanding (outstanding_after),
-+    .pending     (pending_after),
-     .bound       (bound),
-     .admissible  (within_after)
-   );
+-  csch_slice_bound_compare u_compare_now (
+-    .outstanding (outstanding),
+-    .bound       (bound),
+-    .admissible  (within_now)
+-  );
+-
+-  csch_slice_bound_compare u_compare_after (
+-    .outstanding (outstanding_after),
+-    .bound       (bound),
+-    .admissible  (within_after)
+-  );
++  assign idle_now = ~|outstanding & budget_positive;
++  assign within_now = budget_large | (~budget[15] & ~backlog_large & backlog_smaller) | idle_now;
++  assign idle_after = ~|outstanding_after & (|budget[5:0]);
++  assign within_after = (|budget[14:7]) | (~|backlog[15:7] & backlog_smaller) | idle_after;
  
 -  assign eligible = pick ? (grantable & full_window & (backlog != 16'd64) & within_after) : (backlog_any & within_now);
-+  // Two terms rather than a select on pick. Under a select, synthesis shares
-+  // one adder between the two compares and puts the pick decode in front of it.
 +  assign eligible = (grantable & full_window & (backlog != 16'd64) & within_after) | (~pick & backlog_any & within_now);
  
  endmodule

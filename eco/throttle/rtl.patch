@@ -19,30 +19,38 @@ diff -ruN a/rtl/csch_slice_admission.v b/rtl/csch_slice_admission.v
    assign count_wdata = {writeback_granted, writeback_inflight, 1'b0, writeback_credit, writeback_backlog};
    assign occupancy_wdata = {writeback_released, writeback_arrived};
  
-@@ -309,6 +309,7 @@
+@@ -309,6 +309,8 @@
    reg        refresh_compute_valid;
    reg [9:0]  refresh_compute_index;
    reg        refresh_backlog_any;
-+  reg [6:0]  refresh_pending;
++  reg        refresh_backlog_large;
++  reg [5:0]  refresh_backlog_low;
    reg [15:0] refresh_outstanding;
  
    always @(posedge clk) begin
-@@ -338,6 +339,7 @@
+@@ -338,15 +340,19 @@
      refresh_read_index <= refresh_issue_index;
      refresh_compute_index <= refresh_read_index;
      refresh_backlog_any <= |refresh_backlog;
-+    refresh_pending <= (|refresh_backlog[15:6]) ? 7'd64 : {1'b0, refresh_backlog[5:0]};
++    refresh_backlog_large <= |refresh_backlog[15:6];
++    refresh_backlog_low <= refresh_backlog[5:0];
      refresh_outstanding <= refresh_granted - refresh_released;
    end
  
-@@ -345,6 +347,7 @@
+   wire refresh_within;
  
    csch_slice_bound_compare u_refresh_compare (
-     .outstanding (refresh_outstanding),
-+    .pending     (refresh_pending),
-     .bound       (bound),
-     .admissible  (refresh_within)
+-    .outstanding (refresh_outstanding),
+-    .bound       (bound),
+-    .admissible  (refresh_within)
++    .outstanding   (refresh_outstanding),
++    .backlog_large (refresh_backlog_large),
++    .backlog_low   (refresh_backlog_low),
++    .bound         (bound),
++    .admissible    (refresh_within)
    );
+ 
+   // Eligibility updates are registered so that the bound compare ends at a
 diff -ruN a/rtl/csch_slice_apply.v b/rtl/csch_slice_apply.v
 --- a/rtl/csch_slice_apply.v
 +++ b/rtl/csch_slice_apply.v
@@ -81,33 +89,36 @@ diff -ruN a/rtl/csch_slice_apply.v b/rtl/csch_slice_apply.v
 diff -ruN a/rtl/csch_slice_bound_compare.v b/rtl/csch_slice_bound_compare.v
 --- a/rtl/csch_slice_bound_compare.v
 +++ b/rtl/csch_slice_bound_compare.v
-@@ -1,16 +1,25 @@
+@@ -1,16 +1,28 @@
 -// Bound compare. A destination is admissible while its outstanding cells
 -// (granted less released) leave a positive signed budget under the bound.
 -// Every eligibility decision of the slice goes through an instance of this
 -// module, and nothing else in the slice uses its result.
 +// Bound compare of the refresh lane. A destination is admissible while its
-+// budget under the bound (taken as 0 when negative) covers its pending window
-+// and 8 cells of reserve, or while it has nothing outstanding under a bound
-+// above 8. The admission pipeline's own lane compares the reserved budget.
++// budget under the bound covers its pending window, min(backlog, 64), and 8
++// cells of reserve, or while it has nothing outstanding under a bound above 8.
++// The main lane compares the reserved budget of the compute stage instead.
  module csch_slice_bound_compare (
    input  wire [15:0] outstanding,
-+  input  wire [6:0]  pending,
++  input  wire        backlog_large,
++  input  wire [5:0]  backlog_low,
    input  wire [14:0] bound,
    output wire        admissible
  );
  
    wire [15:0] budget;
-+  wire [6:0]  needed;
++  wire [6:0]  pending;
++  wire [15:0] margin;
 +  wire        covered;
 +  wire        idle;
  
-+  // The window and reserve need at most 72 cells, so a budget of 128 or more
-+  // always covers them and only the low seven bits are compared.
++  // The margin can't wrap, because it is only taken from a budget that isn't
++  // negative and the window and reserve are at most 72 cells.
    assign budget = {1'b0, bound} - outstanding;
 -  assign admissible = ~budget[15] & (|budget[14:0]);
-+  assign needed = pending + 7'd8;
-+  assign covered = ~budget[15] & ((|budget[14:7]) | (budget[6:0] >= needed));
++  assign pending = backlog_large ? 7'd64 : {1'b0, backlog_low};
++  assign margin = budget - {9'd0, pending} - 16'd8;
++  assign covered = ~budget[15] & ($signed(margin) >= 16'sd0);
 +  assign idle = ~|outstanding & (bound > 15'd8);
 +  assign admissible = covered | idle;
  
@@ -135,18 +146,19 @@ diff -ruN a/rtl/csch_slice_window.v b/rtl/csch_slice_window.v
  
    output wire [6:0]  window,
    output wire [15:0] new_backlog,
-@@ -46,24 +46,21 @@
+@@ -46,23 +46,21 @@
    assign credit = budget_positive ? budget[14:0] - {8'd0, window} : 15'd0;
    assign new_inflight = inflight + {9'd0, window};
  
 -  // Eligibility. After a window below 64 the backlog or the budget is used
 -  // up, so a pick leaves its destination eligible only after a full window,
 -  // with backlog left and the bound still above the outstanding cells.
-+  // Eligibility. A destination stays eligible while the budget covers its
++  // Eligibility. A destination is admissible while the budget covers its
 +  // pending window, min(backlog, 64), or while nothing is outstanding under a
-+  // positive budget. After a full window the backlog and the budget are both
-+  // 64 lower, and the budget was at least 64, so the compares after the pick
-+  // reuse the six-bit compare of the window.
++  // positive budget. A pick leaves it eligible only after a full window,
++  // which takes 64 off both the backlog and a budget of at least 64, so the
++  // six-bit compare of the window serves after the pick too. The budget left
++  // is then positive when it has a bit set above 127 or below 64.
 +  wire idle_now;
 +  wire idle_after;
    wire within_now;
@@ -168,7 +180,5 @@ diff -ruN a/rtl/csch_slice_window.v b/rtl/csch_slice_window.v
 +  assign idle_after = ~|outstanding_after & (|budget[5:0]);
 +  assign within_after = (|budget[14:7]) | (~|backlog[15:7] & backlog_smaller) | idle_after;
  
--  assign eligible = pick ? (grantable & full_window & (backlog != 16'd64) & within_after) : (backlog_any & within_now);
-+  assign eligible = (grantable & full_window & (backlog != 16'd64) & within_after) | (~pick & backlog_any & within_now);
+   assign eligible = pick ? (grantable & full_window & (backlog != 16'd64) & within_after) : (backlog_any & within_now);
  
- endmodule

@@ -89,7 +89,7 @@ diff -ruN a/rtl/csch_slice_apply.v b/rtl/csch_slice_apply.v
 diff -ruN a/rtl/csch_slice_bound_compare.v b/rtl/csch_slice_bound_compare.v
 --- a/rtl/csch_slice_bound_compare.v
 +++ b/rtl/csch_slice_bound_compare.v
-@@ -1,16 +1,28 @@
+@@ -1,16 +1,30 @@
 -// Bound compare. A destination is admissible while its outstanding cells
 -// (granted less released) leave a positive signed budget under the bound.
 -// Every eligibility decision of the slice goes through an instance of this
@@ -107,18 +107,20 @@ diff -ruN a/rtl/csch_slice_bound_compare.v b/rtl/csch_slice_bound_compare.v
  );
  
    wire [15:0] budget;
-+  wire [6:0]  pending;
-+  wire [15:0] margin;
++  wire        reserve_met;
++  wire [6:0]  spare;
 +  wire        covered;
 +  wire        idle;
  
-+  // The margin can't wrap, because it is only taken from a budget that isn't
-+  // negative and the window and reserve are at most 72 cells.
++  // A budget of 128 or more covers any window and the reserve, so below that
++  // only its low seven bits count. Less the reserve they leave a spare of 64
++  // or more, which covers a full window, or a spare to compare with a smaller
++  // backlog.
    assign budget = {1'b0, bound} - outstanding;
 -  assign admissible = ~budget[15] & (|budget[14:0]);
-+  assign pending = backlog_large ? 7'd64 : {1'b0, backlog_low};
-+  assign margin = budget - {9'd0, pending} - 16'd8;
-+  assign covered = ~budget[15] & ($signed(margin) >= 16'sd0);
++  assign reserve_met = |budget[6:3];
++  assign spare = {budget[6:3] - 4'd1, budget[2:0]};
++  assign covered = ~budget[15] & ((|budget[14:7]) | (reserve_met & (spare[6] | (~backlog_large & (spare[5:0] >= backlog_low)))));
 +  assign idle = ~|outstanding & (bound > 15'd8);
 +  assign admissible = covered | idle;
  

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -137,21 +137,75 @@
+@@ -137,21 +137,77 @@
  
  With ``bound`` the slice's ``BOUND`` register, the destination's budget is
  ``budget = bound - (granted - released)``, taken as a signed 16-bit number and
@@ -22,7 +22,9 @@
 +with the counts that the pick sees, or nothing when ``budget`` is 8 or less.
 +It adds the window to ``granted`` and to its sequence number, and subtracts
 +it from ``backlog``. The budget compares hold no wrap, because the budget is
-+never negative and the pending window is at most 64.
++never negative and the pending window is at most 64. In this revision
++``credit`` holds the budget that the destination's last update left above
++the 8-cell reserve, and 0 when its budget was 8 or less.
  
  The invariant that the block keeps for every destination at every cycle is
  ``granted - released <= bound``, with ``released`` the newest released count

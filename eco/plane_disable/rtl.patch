@@ -1,19 +1,27 @@
 --- a/rtl/csch_grant.v
 +++ b/rtl/csch_grant.v
-@@ -172,9 +172,9 @@
+@@ -172,9 +172,10 @@
    wire [127:0] drain;
    wire [255:0] load;
  
 -  // Every plane takes part. The plane-disable register of the next revision
 -  // enters here, as the inverse of its bits.
--  wire [15:0] plane_enable = 16'hffff;
-+  // Planes taking part. The register never disables all 16.
-+  wire [15:0] plane_disable;
-+  wire [15:0] plane_enable = ~plane_disable;
++  // Every plane enters the tournament. Disabled planes are put behind the
++  // enabled ones in the registered order instead, one cycle ahead.
+   wire [15:0] plane_enable = 16'hffff;
++  wire [15:0] next_plane_disable;
  
    csch_grant_select u_select (
      .core_clk     (core_clk),
-@@ -219,24 +219,25 @@
+@@ -185,6 +186,7 @@
+     .window1      (chosen1_window),
+     .drain        (drain),
+     .plane_enable (plane_enable),
++    .next_disable (next_plane_disable),
+     .plane0       (chosen0_plane),
+     .plane1       (chosen1_plane),
+     .load         (load)
+@@ -219,24 +221,25 @@
  
    // Registers
    csch_grant_config u_config (
@@ -35,25 +43,25 @@
 -    .sent1_odd    (gnt1_data[10]),
 -    .sent1_window (gnt1_data[22:16]),
 -    .drain        (drain)
-+    .core_clk      (core_clk),
-+    .core_rst_n    (reset_n),
-+    .scan_en       (scan_en),
-+    .cfg_valid     (cfg_valid),
-+    .cfg_write     (cfg_write),
-+    .cfg_addr      (cfg_addr),
-+    .cfg_wdata     (cfg_wdata),
-+    .cfg_ack       (cfg_ack),
-+    .cfg_rdata     (cfg_rdata),
-+    .sweep_active  (sweep_active),
-+    .load          (load),
-+    .sent0         (gnt0_valid),
-+    .sent0_odd     (gnt0_data[10]),
-+    .sent0_window  (gnt0_data[22:16]),
-+    .sent1         (gnt1_valid),
-+    .sent1_odd     (gnt1_data[10]),
-+    .sent1_window  (gnt1_data[22:16]),
-+    .drain         (drain),
-+    .plane_disable (plane_disable)
++    .core_clk           (core_clk),
++    .core_rst_n         (reset_n),
++    .scan_en            (scan_en),
++    .cfg_valid          (cfg_valid),
++    .cfg_write          (cfg_write),
++    .cfg_addr           (cfg_addr),
++    .cfg_wdata          (cfg_wdata),
++    .cfg_ack            (cfg_ack),
++    .cfg_rdata          (cfg_rdata),
++    .sweep_active       (sweep_active),
++    .load               (load),
++    .sent0              (gnt0_valid),
++    .sent0_odd          (gnt0_data[10]),
++    .sent0_window       (gnt0_data[22:16]),
++    .sent1              (gnt1_valid),
++    .sent1_odd          (gnt1_data[10]),
++    .sent1_window       (gnt1_data[22:16]),
++    .drain              (drain),
++    .next_plane_disable (next_plane_disable)
    );
  
  endmodule
@@ -65,11 +73,11 @@
  
 -  output wire [127:0] drain
 +  output wire [127:0] drain,
-+  output reg  [15:0]  plane_disable
++  output wire [15:0]  next_plane_disable
  );
  
    // Request register
-@@ -77,6 +78,26 @@
+@@ -77,6 +78,29 @@
      end
    endgenerate
  
@@ -79,24 +87,27 @@
 +  // it needs no enable. A write of all ones is dropped, so that some plane
 +  // stays enabled.
 +  reg  [7:0]  request_data_upper;
++  reg  [15:0] plane_disable;
 +  wire [15:0] plane_data = {request_data_upper, request_data};
++  wire        plane_write = request_valid & request_write & (request_address == 8'h10) & ~&plane_data;
 +
 +  always @(posedge core_clk) begin
 +    request_data_upper <= cfg_wdata[15:8];
 +  end
 +
++  // The plane choice registers its order one cycle ahead, so it takes the
++  // value for the next cycle. A choice in the cycle of cfg_ack then already
++  // obeys the write.
++  assign next_plane_disable = !core_rst_n ? 16'd0 : plane_write ? plane_data : plane_disable;
++
 +  always @(posedge core_clk) begin
-+    if (!core_rst_n) begin
-+      plane_disable <= 16'd0;
-+    end else if (request_valid & request_write & (request_address == 8'h10) & ~&plane_data) begin
-+      plane_disable <= plane_data;
-+    end
++    plane_disable <= next_plane_disable;
 +  end
 +
    // Grant counts, taken as grants leave
    reg  [15:0] lane0_grants;
    reg  [15:0] lane1_grants;
-@@ -158,6 +179,7 @@
+@@ -158,6 +182,7 @@
        read_value = load[16 * request_address[3:0] +: 16];
      end else begin
        case (request_address)
@@ -106,44 +117,95 @@
          8'h13: read_value = slice_cells[31:16];
 --- a/rtl/csch_grant_select.v
 +++ b/rtl/csch_grant_select.v
-@@ -3,7 +3,7 @@
+@@ -2,8 +2,10 @@
+ // computed and compared in all pairs, ties going to the plane nearer at or after
  // the pointer's next position, and the order is registered. In the cycle of the
  // choice a balanced tournament over the enabled planes finds the first and the
- // second plane in that order. Lane 0 takes the first, and lane 1 the second when
+-// second plane in that order. Lane 0 takes the first, and lane 1 the second when
 -// lane 0 also chooses, else the first.
-+// lane 0 also chooses and there is one, else the first.
++// second plane in that order. A disabled plane is placed behind every enabled
++// one in the registered order, so the tournament itself sees every plane. Lane 0
++// takes the first, and lane 1 the second when lane 0 also chooses and more than
++// one plane is enabled, else the first.
  module csch_grant_select (
    input  wire         core_clk,
    input  wire         core_rst_n,
-@@ -22,6 +22,7 @@
+@@ -13,6 +15,7 @@
+   input  wire [6:0]   window1,
+   input  wire [127:0] drain,
+   input  wire [15:0]  plane_enable,
++  input  wire [15:0]  next_disable,
+   output wire [3:0]   plane0,
+   output wire [3:0]   plane1,
+   output wire [255:0] load
+@@ -22,6 +25,8 @@
    reg  [14:0]  at_or_after_pointer;
    reg  [15:0]  chosen0;
    reg  [15:0]  chosen1;
++  reg          single;
 +  reg          shared;
  
    wire [255:0] next_load;
    wire [14:0]  next_pointer;
-@@ -48,6 +49,10 @@
-     end
-   end
+@@ -75,7 +80,10 @@
+   assign load = plane_load;
  
-+  // Both lanes on one plane, which happens only when it is the only enabled
-+  // one. Its load then takes lane 0's window alone.
-+  wire [6:0] window1_alone = shared ? 7'd0 : window1;
+   // Pairwise order for the next cycle. Bit 16i+j is set when plane i is ahead
+-  // of plane j, and only the pairs with i < j have a register.
++  // of plane j, and only the pairs with i < j have a register. An enabled
++  // plane is ahead of a disabled one, and loads and pointer order the rest.
++  wire [15:0] next_enable = ~next_disable;
 +
-   // Plane loads. A load below its drain rate drops to what is added in this
-   // cycle, and any other load takes drain and window in one saturating sum.
-   genvar p;
-@@ -55,7 +60,7 @@
-     for (p = 0; p < 16; p = p + 1) begin : plane
-       wire [15:0] current = plane_load[16 * p +: 16];
-       wire [7:0]  rate = drain[8 * p +: 8];
--      wire [6:0]  window = ({7{chosen0[p]}} & window0) | ({7{chosen1[p]}} & window1);
-+      wire [6:0]  window = ({7{chosen0[p]}} & window0) | ({7{chosen1[p]}} & window1_alone);
-       wire [15:0] added = {5'd0, window, 4'd0};
-       wire        below = current < {8'd0, rate};
-       wire [16:0] sum = {1'b0, current} - {9'd0, rate} + {1'b0, added};
-@@ -148,9 +153,11 @@
+   genvar i;
+   genvar j;
+   generate
+@@ -85,13 +93,14 @@
+           wire lower = next_load[16 * i +: 16] < next_load[16 * j +: 16];
+           wire equal = next_load[16 * i +: 16] == next_load[16 * j +: 16];
+           wire tie_to_i = next_ordered[i] | ~next_ordered[j];
++          wire by_load = lower | (equal & tie_to_i);
+           reg  leads;
+ 
+           always @(posedge core_clk) begin
+             if (!core_rst_n) begin
+               leads <= 1'b1;
+             end else begin
+-              leads <= lower | (equal & tie_to_i);
++              leads <= (next_enable[i] == next_enable[j]) ? by_load : next_enable[i];
+             end
+           end
+ 
+@@ -143,14 +152,40 @@
+   assign winner = first[4];
+   assign runner_up = second[4];
+ 
+-  // Choices
++  // One plane enabled in the next cycle. The register never disables all 16,
++  // so no second enabled plane is enough.
++  reg next_single;
++
++  integer k;
++  always @(*) begin : count
++    reg seen;
++    seen = 1'b0;
++    next_single = 1'b1;
++    for (k = 0; k < 16; k = k + 1) begin
++      next_single = next_single & ~(seen & next_enable[k]);
++      seen = seen | next_enable[k];
++    end
++  end
++
++  always @(posedge core_clk) begin
++    if (!core_rst_n) begin
++      single <= 1'b0;
++    end else begin
++      single <= next_single;
++    end
++  end
++
++  // Choices. With one plane enabled, both lanes take it, and lane 1 is left
++  // out of chosen1 so that the plane's load adds lane 0's window alone.
+   always @(posedge core_clk) begin
      if (!core_rst_n) begin
        chosen0 <= 16'd0;
        chosen1 <= 16'd0;
@@ -151,8 +213,22 @@
      end else begin
        chosen0 <= choose0 ? winner : 16'd0;
 -      chosen1 <= choose1 ? (choose0 ? runner_up : winner) : 16'd0;
-+      chosen1 <= choose1 ? ((choose0 & (|runner_up)) ? runner_up : winner) : 16'd0;
-+      shared <= choose0 & choose1 & ~|runner_up;
++      chosen1 <= choose1 ? (choose0 ? (single ? 16'd0 : runner_up) : winner) : 16'd0;
++      shared <= choose0 & choose1 & single;
      end
    end
  
+@@ -159,9 +194,9 @@
+   assign plane0[1] = |(chosen0 & 16'hcccc);
+   assign plane0[2] = |(chosen0 & 16'hf0f0);
+   assign plane0[3] = |(chosen0 & 16'hff00);
+-  assign plane1[0] = |(chosen1 & 16'haaaa);
+-  assign plane1[1] = |(chosen1 & 16'hcccc);
+-  assign plane1[2] = |(chosen1 & 16'hf0f0);
+-  assign plane1[3] = |(chosen1 & 16'hff00);
++  assign plane1[0] = |(chosen1 & 16'haaaa) | (shared & plane0[0]);
++  assign plane1[1] = |(chosen1 & 16'hcccc) | (shared & plane0[1]);
++  assign plane1[2] = |(chosen1 & 16'hf0f0) | (shared & plane0[2]);
++  assign plane1[3] = |(chosen1 & 16'hff00) | (shared & plane0[3]);
+ 
+ endmodule

@@ -107,14 +107,25 @@
    // Grant counts, taken as grants leave
    reg  [15:0] lane0_grants;
    reg  [15:0] lane1_grants;
-@@ -158,6 +182,7 @@
-       read_value = load[16 * request_address[3:0] +: 16];
-     end else begin
-       case (request_address)
-+        8'h10: read_value = plane_disable;
-         8'h11: read_value = {15'd0, sweep_active};
-         8'h12: read_value = slice_cells[15:0];
-         8'h13: read_value = slice_cells[31:16];
+@@ -180,12 +204,13 @@
+     .gated_clk   (answer_gated_clock)
+   );
+ 
++  // PLANE_DISABLE is ORed in behind the other reads, which are kept whole
++  // with their reset so that the ECO reuses their gates.
++  (* keep *) wire [15:0] answer_value = core_rst_n ? read_value : 16'd0;
++  wire read_planes = core_rst_n & (request_address == 8'h10);
++
+   always @(posedge answer_gated_clock) begin
+-    if (!core_rst_n) begin
+-      cfg_rdata <= 16'd0;
+-    end else begin
+-      cfg_rdata <= read_value;
+-    end
++    cfg_rdata <= answer_value | ({16{read_planes}} & plane_disable);
+   end
+ 
+   always @(posedge core_clk) begin
 --- a/rtl/csch_grant_select.v
 +++ b/rtl/csch_grant_select.v
 @@ -2,8 +2,10 @@
@@ -159,23 +170,27 @@
    genvar i;
    genvar j;
    generate
-@@ -85,13 +93,14 @@
+@@ -85,14 +93,14 @@
            wire lower = next_load[16 * i +: 16] < next_load[16 * j +: 16];
            wire equal = next_load[16 * i +: 16] == next_load[16 * j +: 16];
            wire tie_to_i = next_ordered[i] | ~next_ordered[j];
-+          wire by_load = lower | (equal & tie_to_i);
++          (* keep *) wire by_load = ~core_rst_n | lower | (equal & tie_to_i);
            reg  leads;
  
++          // The reset sets by_load and enables every plane, so it needs no
++          // arm here. Keeping by_load whole leaves the base order's gates
++          // as they are and puts the disable in one gate behind them.
            always @(posedge core_clk) begin
-             if (!core_rst_n) begin
-               leads <= 1'b1;
-             end else begin
+-            if (!core_rst_n) begin
+-              leads <= 1'b1;
+-            end else begin
 -              leads <= lower | (equal & tie_to_i);
-+              leads <= (next_enable[i] == next_enable[j]) ? by_load : next_enable[i];
-             end
+-            end
++            leads <= (next_enable[i] == next_enable[j]) ? by_load : next_enable[i];
            end
  
-@@ -143,14 +152,40 @@
+           assign ahead[16 * i + j] = leads;
+@@ -143,25 +151,57 @@
    assign winner = first[4];
    assign runner_up = second[4];
  
@@ -204,21 +219,29 @@
 +  end
 +
 +  // Choices. With one plane enabled, both lanes take it, and lane 1 is left
-+  // out of chosen1 so that the plane's load adds lane 0's window alone.
++  // out of chosen1 so that the plane's load adds lane 0's window alone. The
++  // base choice of lane 1 is kept whole, with its reset, for the ECO.
++  (* keep *) wire [15:0] by_order1 = !core_rst_n ? 16'd0 :
++                                     choose1 ? (choose0 ? runner_up : winner) : 16'd0;
++
    always @(posedge core_clk) begin
      if (!core_rst_n) begin
        chosen0 <= 16'd0;
-       chosen1 <= 16'd0;
+-      chosen1 <= 16'd0;
 +      shared <= 1'b0;
      end else begin
        chosen0 <= choose0 ? winner : 16'd0;
 -      chosen1 <= choose1 ? (choose0 ? runner_up : winner) : 16'd0;
-+      chosen1 <= choose1 ? (choose0 ? (single ? 16'd0 : runner_up) : winner) : 16'd0;
 +      shared <= choose0 & choose1 & single;
      end
    end
  
-@@ -159,9 +194,9 @@
++  always @(posedge core_clk) begin
++    chosen1 <= by_order1 & ~{16{choose0 & single}};
++  end
++
+   // Plane numbers
+   assign plane0[0] = |(chosen0 & 16'haaaa);
    assign plane0[1] = |(chosen0 & 16'hcccc);
    assign plane0[2] = |(chosen0 & 16'hf0f0);
    assign plane0[3] = |(chosen0 & 16'hff00);

@@ -204,11 +204,13 @@ ci:
 	$(MAKE) equiv-csch_slice NETLIST_csch_slice=$(BUILD)/csch_slice/placed.v
 	$(MAKE) early-csch_slice early-csch_grant check-sdc-csch_top
 
-# Sign-off, outside CI. Every level is built to GDS, the sign-off command
-# runs on each in turn (a whole top run needs most of the machine's memory),
-# and the project's own checks follow. Every step runs, each one's verdict
-# goes to the summary, and the target fails at the end if any step failed.
-SIGNOFF_JOBS := 8
+# Sign-off, outside CI. Every level of both revisions is built to GDS, the
+# sign-off command runs on the six configurations, SIGNOFF_PARALLEL at a
+# time (a whole run of a level here takes under 8 GB), and the project's own
+# checks follow on both revisions. Every step runs, each one's verdict goes
+# to the summary, and the target fails at the end if any step failed.
+SIGNOFF_JOBS := 5
+SIGNOFF_PARALLEL := 3
 SIGNOFF_ARGS ?=
 SIGNOFF_SUMMARY := $(BUILD)/signoff-summary.txt
 SIGNOFF_CHECKS := scan-flush reset-x flat-timing targets
@@ -216,23 +218,39 @@ SIGNOFF_CONFIGS := $(LEVELS) $(addsuffix _eco,$(LEVELS))
 SIGNOFF_ECO_CHECKS := $(addsuffix -eco,$(SIGNOFF_CHECKS))
 
 # Only SIGNOFF PASS, the last line, passes; OPEN and PARTIAL exit 0 too.
-signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 \
-	| tee $(BUILD)/signoff-$(1).log && tail -n 1 $(BUILD)/signoff-$(1).log | grep -q '^SIGNOFF PASS'
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(2) > $(BUILD)/signoff-$(1)$(3).log 2>&1; \
+	tail -n 1 $(BUILD)/signoff-$(1)$(3).log; tail -n 1 $(BUILD)/signoff-$(1)$(3).log | grep -q '^SIGNOFF PASS'
 
-# $(1) step name, $(2) command
+# $(1) step name, $(2) command, $(3) summary file
 signoff_step = { status=0; $(2) || status=$$?; \
-	echo "$(1) $$( [ $$status -eq 0 ] && echo PASS || echo "FAIL (exit $$status)")" | tee -a $(SIGNOFF_SUMMARY); }
+	echo "$(1) $$( [ $$status -eq 0 ] && echo PASS || echo "FAIL (exit $$status)")" | tee -a $(3); }
 
-.PHONY: signoff
+.PHONY: signoff release $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) $(addprefix release-run-,$(SIGNOFF_CONFIGS))
 signoff:
 	$(MAKE) $(addprefix final-,$(LEVELS)) $(addprefix final-eco-,$(LEVELS)) \
 	  $(addprefix synth-eco-,$(LEVELS)) $(addprefix equiv-eco-,$(PARTITIONS))
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_SUMMARY)
-	@$(foreach config,$(SIGNOFF_CONFIGS),$(call signoff_step,$(config),$(call signoff_level,$(config))) &&) true
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 	@$(foreach check,$(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS),\
-	  $(call signoff_step,$(check),$(MAKE) --no-print-directory $(check)) &&) true
+	  $(call signoff_step,$(check),$(MAKE) --no-print-directory $(check),$(SIGNOFF_SUMMARY)) &&) true
 	@echo "Summary of make signoff:" && cat $(SIGNOFF_SUMMARY)
 	@! grep -q FAIL $(SIGNOFF_SUMMARY)
+
+$(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
+	@$(call signoff_step,$*,$(call signoff_level,$*,$(SIGNOFF_ARGS),),$(SIGNOFF_SUMMARY))
+
+# The release bars on every configuration, after make signoff has recorded
+# its figures in runs/signoff.csv and they are committed
+RELEASE_SUMMARY := $(BUILD)/release-summary.txt
+
+release:
+	@mkdir -p $(BUILD) && rm -f $(RELEASE_SUMMARY)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(addprefix release-run-,$(SIGNOFF_CONFIGS))
+	@echo "Summary of make release:" && cat $(RELEASE_SUMMARY)
+	@! grep -q FAIL $(RELEASE_SUMMARY)
+
+$(addprefix release-run-,$(SIGNOFF_CONFIGS)): release-run-%:
+	@$(call signoff_step,$*,$(call signoff_level,$*,--release --out $(BUILD)/release/$*,-release),$(RELEASE_SUMMARY))
 
 # Layout pictures for the documents, reduced from the flow's own; generated
 # files, committed so that the README can show them

@@ -209,12 +209,13 @@ ci:
 # time (a whole run of a level here takes under 8 GB), and the project's own
 # checks follow on both revisions. Every step runs, each one's verdict goes
 # to the summary, and the target fails at the end if any step failed.
-SIGNOFF_JOBS := 5
-SIGNOFF_PARALLEL := 3
+SIGNOFF_JOBS := 4
+SIGNOFF_PARALLEL := 4
 SIGNOFF_ARGS ?=
 SIGNOFF_SUMMARY := $(BUILD)/signoff-summary.txt
 SIGNOFF_CHECKS := scan-flush reset-x flat-timing targets
-SIGNOFF_CONFIGS := $(LEVELS) $(addsuffix _eco,$(LEVELS))
+# The tops take longest, so they start first.
+SIGNOFF_CONFIGS := csch_top csch_top_eco $(PARTITIONS) $(addsuffix _eco,$(PARTITIONS))
 SIGNOFF_ECO_CHECKS := $(addsuffix -eco,$(SIGNOFF_CHECKS))
 
 # Only SIGNOFF PASS, the last line, passes; OPEN and PARTIAL exit 0 too.

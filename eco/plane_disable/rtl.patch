@@ -1,27 +1,31 @@
 --- a/rtl/csch_grant.v
 +++ b/rtl/csch_grant.v
-@@ -172,9 +172,10 @@
+@@ -172,9 +172,11 @@
    wire [127:0] drain;
    wire [255:0] load;
  
 -  // Every plane takes part. The plane-disable register of the next revision
 -  // enters here, as the inverse of its bits.
 +  // Every plane enters the tournament. Disabled planes are put behind the
-+  // enabled ones in the registered order instead, one cycle ahead.
++  // enabled ones in the order that the tournament reads instead.
    wire [15:0] plane_enable = 16'hffff;
++  wire [15:0] plane_disable;
 +  wire [15:0] next_plane_disable;
  
    csch_grant_select u_select (
      .core_clk     (core_clk),
-@@ -185,6 +186,7 @@
+@@ -184,7 +186,9 @@
+     .window0      (chosen0_window),
      .window1      (chosen1_window),
      .drain        (drain),
-     .plane_enable (plane_enable),
-+    .next_disable (next_plane_disable),
+-    .plane_enable (plane_enable),
++    .plane_enable  (plane_enable),
++    .plane_disable (plane_disable),
++    .next_disable  (next_plane_disable),
      .plane0       (chosen0_plane),
      .plane1       (chosen1_plane),
      .load         (load)
-@@ -219,24 +221,25 @@
+@@ -219,24 +223,26 @@
  
    // Registers
    csch_grant_config u_config (
@@ -61,23 +65,25 @@
 +    .sent1_odd          (gnt1_data[10]),
 +    .sent1_window       (gnt1_data[22:16]),
 +    .drain              (drain),
++    .plane_disable      (plane_disable),
 +    .next_plane_disable (next_plane_disable)
    );
  
  endmodule
 --- a/rtl/csch_grant_config.v
 +++ b/rtl/csch_grant_config.v
-@@ -20,7 +20,8 @@
+@@ -20,7 +20,9 @@
    input  wire         sent1_odd,
    input  wire [6:0]   sent1_window,
  
 -  output wire [127:0] drain
 +  output wire [127:0] drain,
++  output reg  [15:0]  plane_disable,
 +  output wire [15:0]  next_plane_disable
  );
  
    // Request register
-@@ -77,6 +78,29 @@
+@@ -77,6 +79,28 @@
      end
    endgenerate
  
@@ -87,7 +93,6 @@
 +  // it needs no enable. A write of all ones is dropped, so that some plane
 +  // stays enabled.
 +  reg  [7:0]  request_data_upper;
-+  reg  [15:0] plane_disable;
 +  wire [15:0] plane_data = {request_data_upper, request_data};
 +  wire        plane_write = request_valid & request_write & (request_address == 8'h10) & ~&plane_data;
 +
@@ -95,9 +100,9 @@
 +    request_data_upper <= cfg_wdata[15:8];
 +  end
 +
-+  // The plane choice registers its order one cycle ahead, so it takes the
-+  // value for the next cycle. A choice in the cycle of cfg_ack then already
-+  // obeys the write.
++  // The plane choice also registers a flag one cycle ahead, so it takes the
++  // value for the next cycle as well. A choice in the cycle of cfg_ack obeys
++  // the write.
 +  assign next_plane_disable = !core_rst_n ? 16'd0 : plane_write ? plane_data : plane_disable;
 +
 +  always @(posedge core_clk) begin
@@ -134,22 +139,23 @@
  // choice a balanced tournament over the enabled planes finds the first and the
 -// second plane in that order. Lane 0 takes the first, and lane 1 the second when
 -// lane 0 also chooses, else the first.
-+// second plane in that order. A disabled plane is placed behind every enabled
-+// one in the registered order, so the tournament itself sees every plane. Lane 0
-+// takes the first, and lane 1 the second when lane 0 also chooses and more than
-+// one plane is enabled, else the first.
++// second plane in that order. Between the registered order and the tournament a
++// disabled plane is put behind every enabled one, so the tournament itself sees
++// every plane. Lane 0 takes the first, and lane 1 the second when lane 0 also
++// chooses and more than one plane is enabled, else the first.
  module csch_grant_select (
    input  wire         core_clk,
    input  wire         core_rst_n,
-@@ -13,6 +15,7 @@
+@@ -13,6 +15,8 @@
    input  wire [6:0]   window1,
    input  wire [127:0] drain,
    input  wire [15:0]  plane_enable,
++  input  wire [15:0]  plane_disable,
 +  input  wire [15:0]  next_disable,
    output wire [3:0]   plane0,
    output wire [3:0]   plane1,
    output wire [255:0] load
-@@ -22,6 +25,8 @@
+@@ -22,6 +26,8 @@
    reg  [14:0]  at_or_after_pointer;
    reg  [15:0]  chosen0;
    reg  [15:0]  chosen1;
@@ -158,45 +164,38 @@
  
    wire [255:0] next_load;
    wire [14:0]  next_pointer;
-@@ -75,7 +80,10 @@
+@@ -75,7 +81,13 @@
    assign load = plane_load;
  
    // Pairwise order for the next cycle. Bit 16i+j is set when plane i is ahead
 -  // of plane j, and only the pairs with i < j have a register.
-+  // of plane j, and only the pairs with i < j have a register. An enabled
-+  // plane is ahead of a disabled one, and loads and pointer order the rest.
-+  wire [15:0] next_enable = ~next_disable;
++  // of plane j, and only the pairs with i < j have a register. In the cycle of
++  // the choice every plane is put ahead of a disabled one and behind an
++  // enabled one if disabled itself, and the registered order stands between
++  // two enabled planes. The order among disabled planes is never used, since
++  // lane 1 takes no second plane when one plane alone is enabled.
++  wire [15:0] enable = ~plane_disable;
 +
    genvar i;
    genvar j;
    generate
-@@ -85,14 +93,14 @@
-           wire lower = next_load[16 * i +: 16] < next_load[16 * j +: 16];
-           wire equal = next_load[16 * i +: 16] == next_load[16 * j +: 16];
-           wire tie_to_i = next_ordered[i] | ~next_ordered[j];
-+          (* keep *) wire by_load = ~core_rst_n | lower | (equal & tie_to_i);
-           reg  leads;
- 
-+          // The reset sets by_load and enables every plane, so it needs no
-+          // arm here. Keeping by_load whole leaves the base order's gates
-+          // as they are and puts the disable in one gate behind them.
-           always @(posedge core_clk) begin
--            if (!core_rst_n) begin
--              leads <= 1'b1;
--            end else begin
--              leads <= lower | (equal & tie_to_i);
--            end
-+            leads <= (next_enable[i] == next_enable[j]) ? by_load : next_enable[i];
+@@ -95,7 +107,7 @@
+             end
            end
  
-           assign ahead[16 * i + j] = leads;
-@@ -143,25 +151,57 @@
+-          assign ahead[16 * i + j] = leads;
++          assign ahead[16 * i + j] = (leads & enable[i]) | ~enable[j];
+         end else if (i > j) begin : mirrored
+           assign ahead[16 * i + j] = ~ahead[16 * j + i];
+         end else begin : diagonal
+@@ -143,25 +155,58 @@
    assign winner = first[4];
    assign runner_up = second[4];
  
 -  // Choices
 +  // One plane enabled in the next cycle. The register never disables all 16,
 +  // so no second enabled plane is enough.
++  wire [15:0] next_enable = ~next_disable;
 +  reg next_single;
 +
 +  integer k;

@@ -7,9 +7,9 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_SERIES := $(shell cat eco/series)
 ECO_PATCHES := $(addprefix eco/,$(ECO_SERIES))
 ECO_TREE := rtl tb doc model models designs design.json constraints
-ECO_TREE_FILES := $(sort $(shell find $(ECO_TREE) -type f))
+ECO_TREE_FILES := $(sort $(filter-out doc/images/%,$(shell find $(ECO_TREE) -type f)))
 
-.PHONY: eco-src equiv-eco bench-eco sim-eco $(addprefix synth-eco-,$(LEVELS)) $(addprefix equiv-eco-,$(LEVELS))
+.PHONY: eco-src equiv-eco final-eco eco-patch-selftest bench-eco sim-eco $(addprefix synth-eco-,$(LEVELS)) $(addprefix equiv-eco-,$(LEVELS))
 
 # Patched sources
 $(eval $(call stage_key,$(ECO_BUILD)/src.key,eco/series $(ECO_PATCHES) $(ECO_TREE_FILES) scripts/eco_designs.py,))
@@ -57,3 +57,133 @@ sim-eco: $(ECO_SRC)/stamp
 
 bench-eco: $(ECO_SRC)/stamp
 	signoff run signoff/csch_top_eco.toml --only design,bench -j $(THREADS) --out $(ECO_BUILD)/so-bench
+
+# ECO layouts: the patch is computed from the base's routed netlist and the
+# synthesis of the patched RTL, then applied by the router to the routed
+# base database, in a flow folder of its own.
+ECO_KIT_CELLS = $(filter-out %/dff.v,$(wildcard $(KIT)/verilog/stdcell/*.v))
+ECO_CELL_PINS = $(KIT_MODELS) $(ECO_KIT_CELLS)
+ECO_LIBERTY = $(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib.gz,$(CELL_LIBS))
+ECO_TAG_csch_slice := throttle
+ECO_TAG_csch_grant := plane_disable
+ECO_MAX_CELLS := 300
+ECO_SCRIPTS = flow/eco/apply.tcl flow/eco/common.tcl flow/eco/timing.tcl
+ECO_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
+
+define eco_layout
+
+$(1)_ECO_DIR = $(ECO_BUILD)/$(1)
+$(1)_ECO_RESULTS = $(ECO_BUILD)/$(1)/orfs/results/asap7/$(1)/base
+$(1)_ECO_LOGS = $(ECO_BUILD)/$(1)/orfs/logs/asap7/$(1)/base
+$(1)_ECO_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$$(CURDIR)/$(ECO_BUILD)/$(1)/orfs \
+  SYNTH_NETLIST_FILES=$$(abspath $(ECO_BUILD)/$(1)/synth.v) \
+  SDC_FILE=$$(abspath $$($(1)_SDC)) \
+  OPENROAD_EXE=$$(OPENROAD_EXE) \
+  NUM_CORES=$$(FLOW_THREADS) \
+  DONT_USE_CELLS="$$(FLOW_DONT_USE)"
+
+.PHONY: patch-eco-$(1) final-eco-$(1) eco-patch-selftest-$(1)
+patch-eco-$(1): $(ECO_BUILD)/$(1)/patch.tcl
+final-eco-$(1): $(ECO_BUILD)/$(1)/final.def $(ECO_BUILD)/$(1)/final.gds $(ECO_BUILD)/$(1)/reports/eco.rpt
+
+$(ECO_BUILD)/$(1)/stamps/patch: $(ECO_BUILD)/$(1)/synth.v flow-force
+	$$(call flow_stamp,$(ECO_BUILD)/$(1)/synth.v build/$(1)/final.v scripts/eco_patch.py scripts/netlist.py \
+	  $(ECO_CELL_PINS) $(ECO_LIBERTY),$(ECO_TAG_$(1)) $(ECO_MAX_CELLS))
+
+$(ECO_BUILD)/$(1)/patch.tcl: $(ECO_BUILD)/$(1)/stamps/patch
+	@mkdir -p $$(@D)/reports
+	$(ECO_PYTHON) scripts/eco_patch.py --top $(1) --base build/$(1)/final.v --new $(ECO_BUILD)/$(1)/synth.v \
+	  --cells $(ECO_CELL_PINS) --liberty $(ECO_LIBERTY) --tag $(ECO_TAG_$(1)) --max-cells $(ECO_MAX_CELLS) \
+	  --out $$@.new --summary $$(@D)/reports/patch.txt
+	mv $$@.new $$@
+
+$(ECO_BUILD)/$(1)/stamps/layout: $(ECO_BUILD)/$(1)/patch.tcl flow-force
+	$$(call flow_stamp,$(ECO_BUILD)/$(1)/patch.tcl build/$(1)/final.odb $$($(1)_RESULTS)/6_final.spef \
+	  $$($(1)_SDC_SOURCES) $(SCAN_REPORT_$(1)) $(ECO_SCRIPTS) flow/scripts/write_def.tcl \
+	  flow/partition.mk flow/$(1)/config.mk,$$(FLOW_SETTINGS))
+
+# The stock final step extracts the patched layout and writes its DEF,
+# netlist, SPEF and GDS, as in the base flow.
+$(ECO_BUILD)/$(1)/final.def: $(ECO_BUILD)/$(1)/stamps/layout $(ECO_BUILD)/$(1)/patch.tcl
+	rm -rf $(ECO_BUILD)/$(1)/orfs && mkdir -p $$($(1)_ECO_RESULTS) $(ECO_BUILD)/$(1)/reports
+	cp build/$(1)/final.odb $$($(1)_ECO_RESULTS)/base.odb
+	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_ECO_RESULTS)/base.sdc
+	cp $$($(1)_RESULTS)/5_route.sdc $$($(1)_ECO_RESULTS)/5_route.sdc
+	ECO_PATCH=$$(CURDIR)/$(ECO_BUILD)/$(1)/patch.tcl \
+	  ECO_BASE_SCAN_REPORT=$$(CURDIR)/$(SCAN_REPORT_$(1)) \
+	  ECO_SCAN_REPORT=$$(CURDIR)/$(ECO_BUILD)/$(1)/reports/scan_chains.rpt \
+	  $$($(1)_ECO_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/eco/apply.tcl RUN_LOG_NAME_STEM=eco_apply > /dev/null
+	test -s $$($(1)_ECO_RESULTS)/5_route.odb
+	grep -E '^ECO' $$($(1)_ECO_LOGS)/eco_apply.log
+	$$($(1)_ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $$($(1)_ECO_RESULTS)/6_final.odb $(ECO_BUILD)/$(1)/final.odb
+	STAGE_DB=$(ECO_BUILD)/$(1)/final.odb STAGE_DEF=$(ECO_BUILD)/$(1)/final.def \
+	  $$(OPENROAD_EXE) -exit -no_splash flow/scripts/write_def.tcl
+	cp $$($(1)_ECO_RESULTS)/6_final.v $(ECO_BUILD)/$(1)/final.v
+
+$(ECO_BUILD)/$(1)/final.gds: $(ECO_BUILD)/$(1)/final.def
+	cp $$($(1)_ECO_RESULTS)/6_final.gds $$@
+
+$(ECO_BUILD)/$(1)/reports/eco.rpt: $(ECO_BUILD)/$(1)/final.def scripts/eco_report.py flow/eco/timing.tcl
+	ECO_PATCH=$$(CURDIR)/$(ECO_BUILD)/$(1)/patch.tcl ECO_STAGE=base \
+	  ECO_SPEF=$$(CURDIR)/$$($(1)_RESULTS)/6_final.spef \
+	  ECO_SLACK=$$(CURDIR)/$(ECO_BUILD)/$(1)/reports/setup_before.txt \
+	  $$($(1)_ECO_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/eco/timing.tcl RUN_LOG_NAME_STEM=eco_timing_base > /dev/null
+	ECO_PATCH=$$(CURDIR)/$(ECO_BUILD)/$(1)/patch.tcl ECO_STAGE=6_final \
+	  ECO_SPEF=$$(CURDIR)/$$($(1)_ECO_RESULTS)/6_final.spef \
+	  ECO_SLACK=$$(CURDIR)/$(ECO_BUILD)/$(1)/reports/setup_after.txt \
+	  $$($(1)_ECO_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/eco/timing.tcl RUN_LOG_NAME_STEM=eco_timing > /dev/null
+	$(ECO_PYTHON) scripts/eco_report.py --level $(1) --base build/$(1)/final.def --eco $(ECO_BUILD)/$(1)/final.def \
+	  --patch $(ECO_BUILD)/$(1)/reports/patch.txt --apply-log $$($(1)_ECO_LOGS)/eco_apply.log \
+	  --before $(ECO_BUILD)/$(1)/reports/setup_before.txt --after $(ECO_BUILD)/$(1)/reports/setup_after.txt \
+	  --max-added $(ECO_MAX_CELLS) --max-moved $(ECO_MAX_MOVED_$(1)) --out $$@
+	cat $$@
+
+# Equivalence of the ECO layout's netlist with the patched RTL
+$$(eval $$(call stage_key,$(ECO_BUILD)/equiv/$(1)/equiv.key,\
+  $(ECO_BUILD)/$(1)/final.v $(ECO_SRC)/stamp $(SYNTH_LIBS) tools/equiv.sh scripts/drop_ports.py,\
+  $(SYNTH_VERSION) $(EQUIV_VERSION) $(CLOCKS_$(1)) $(SCAN_HELD) $(EQUIV_BUDGET_S) $$(ECO_SERIES)))
+
+equiv-eco-$(1): $(ECO_BUILD)/equiv/$(1)/equiv.pass
+
+$(ECO_BUILD)/equiv/$(1)/equiv.pass: RTL_$(1) = $(ECO_RTL_$(1))
+$(ECO_BUILD)/equiv/$(1)/equiv.pass: $(ECO_BUILD)/equiv/$(1)/equiv.key $(ECO_SRC)/stamp
+	@echo "equivalence of $(ECO_BUILD)/$(1)/final.v with the patched RTL, in $$(@D)"
+	@$$(call equiv_cmd,$(1),$(ECO_BUILD)/$(1)/final.v,$$(@D))
+	@cp $$(@D)/eqcheck.pass $$@
+
+endef
+
+ECO_MAX_MOVED_csch_slice := 224
+ECO_MAX_MOVED_csch_grant := 139
+
+$(foreach level,$(PARTITIONS),$(eval $(call eco_layout,$(level))))
+
+final-eco: $(addprefix final-eco-,$(PARTITIONS))
+equiv-eco: $(addprefix equiv-eco-,$(PARTITIONS))
+
+# Self-test of the patch: a patched netlist that lacks one of the base's
+# registers must fail, and for that reason.
+ECO_SELFTEST = $(ECO_BUILD)/selftest
+ECO_SELFTEST_LEVEL := csch_slice
+ECO_SELFTEST_REGISTER := u_admission.update_eligible
+
+eco-patch-selftest: $(ECO_BUILD)/$(ECO_SELFTEST_LEVEL)/synth.v
+	@mkdir -p $(ECO_SELFTEST)
+	@cd scripts && $(ECO_PYTHON) -c 'import re, sys, netlist; text = open(sys.argv[1]).read(); \
+	  start = [match.start() for match in re.finditer(r"^[ \t]*\S+[ \t]+\\%s\$$\S*\s*\(" % re.escape(sys.argv[2]), text, re.M)]; \
+	  assert len(start) == 1, "register %s not found once" % sys.argv[2]; \
+	  end = text.index(");", start[0]) + 2; \
+	  open(sys.argv[3], "w").write(text[:start[0]] + text[end:])' \
+	  $(CURDIR)/$(ECO_BUILD)/$(ECO_SELFTEST_LEVEL)/synth.v $(ECO_SELFTEST_REGISTER) $(CURDIR)/$(ECO_SELFTEST)/missing.v
+	@echo "self-test: the patched netlist of $(ECO_SELFTEST_LEVEL) without $(ECO_SELFTEST_REGISTER)"
+	@if $(ECO_PYTHON) scripts/eco_patch.py --top $(ECO_SELFTEST_LEVEL) --base build/$(ECO_SELFTEST_LEVEL)/final.v \
+	  --new $(ECO_SELFTEST)/missing.v --cells $(ECO_CELL_PINS) --liberty $(ECO_LIBERTY) \
+	  --out $(ECO_SELFTEST)/patch.tcl --summary $(ECO_SELFTEST)/patch.txt > $(ECO_SELFTEST)/patch.log; then \
+	  echo "self-test: the patch passed a netlist that lacks a register"; exit 1; fi
+	@cat $(ECO_SELFTEST)/patch.log
+	@grep -q "^ECO PATCH FAIL: 1 registers of the layout are missing from the patched netlist: $(ECO_SELFTEST_REGISTER)$$" \
+	  $(ECO_SELFTEST)/patch.log || { echo "self-test: the patch failed, but not on the missing register"; exit 1; }
+	@echo "ECO PATCH SELFTEST PASS: a missing register was caught"

@@ -1,0 +1,221 @@
+# Functional ECO on the routed base layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [info script]]/common.tcl
+load_design base.odb base.sdc
+set_thread_count $::env(NUM_CORES)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set patch [read_patch $::env(ECO_PATCH)]
+
+# Chain of every scan flop, before the edits
+set chain_of [dict create]
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+    foreach flop [chain_flops [$bterm getNet]] {
+      dict set chain_of $flop $index
+    }
+  }
+}
+
+remove_fillers
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(ROUTING_LAYER_ADJUSTMENT)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+global_route -start_incremental
+
+# Patch
+set touched [dict create]
+foreach name [dict get $patch net] {
+  odb::dbNet_create $block $name
+}
+
+set new_cells {}
+foreach entry [dict get $patch cell] {
+  lassign $entry name master pins
+  set inst [odb::dbInst_create $block [find_master $master] $name]
+  foreach {pin net_name} $pins {
+    set net [find_net $net_name]
+    [$inst findITerm $pin] connect $net
+    dict set touched $net 1
+  }
+  lappend new_cells $inst
+}
+
+set new_flops {}
+foreach entry [dict get $patch flop] {
+  lassign $entry name master d_name qn_name clock
+  set inst [odb::dbInst_create $block [find_master $master] [string map {[ \\[ ] \\]} $name]]
+  [$inst findITerm D] connect [find_net $d_name]
+  [$inst findITerm QN] connect [find_net $qn_name]
+  dict set touched [find_net $d_name] 1
+  dict set touched [find_net $qn_name] 1
+  lappend new_cells $inst
+  lappend new_flops [list $inst $clock]
+}
+
+foreach entry [dict get $patch connect] {
+  lassign $entry inst_name pin net_name
+  set iterm [[find_inst $inst_name] findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set touched $old 1
+    $iterm disconnect
+  }
+  $iterm connect [find_net $net_name]
+  dict set touched [find_net $net_name] 1
+}
+
+set removed 0
+foreach inst_name [dict get $patch remove] {
+  set inst [find_inst $inst_name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      dict set touched [$iterm getNet] 1
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr removed
+}
+global_connect
+
+# Unchanged cells are locked while the new ones are legalized
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend placed $inst
+  }
+}
+
+# New cells start at the middle of what they connect to, then legalize
+# into the free room
+foreach pass {1 2 3 4} {
+  foreach inst $new_cells {
+    lassign [neighbour_centre $inst $new_cells [expr {$pass > 1}]] x y
+    if {$x ne ""} {
+      $inst setLocation [expr {round($x)}] [expr {round($y)}]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+foreach inst $new_cells {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    error "[$inst getName] connects to nothing placed"
+  }
+}
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+
+# New flops: the clock leaf and scan enable of the nearest base flop on the
+# same clock, and a place in that flop's chain just before it
+set inserted [dict create]
+set base_flops $chain_of
+foreach entry $new_flops {
+  lassign $entry inst clock
+  set neighbour [nearest_flop $inst $clock $base_flops]
+  foreach pin {CLK SE} {
+    set net [[$neighbour findITerm $pin] getNet]
+    [$inst findITerm $pin] connect $net
+    dict set touched $net 1
+  }
+  set scan_in [[$neighbour findITerm SI] getNet]
+  [$neighbour findITerm SI] disconnect
+  [$inst findITerm SI] connect $scan_in
+  [$neighbour findITerm SI] connect [[$inst findITerm QN] getNet]
+  dict set touched $scan_in 1
+  set chain [dict get $chain_of [$neighbour getName]]
+  dict set chain_of [$inst getName] $chain
+  dict incr inserted $chain
+  puts "ECO flop [$inst getName]: clock [[[$inst findITerm CLK] getNet] getName] from [$neighbour getName], scan chain $chain"
+}
+
+# Nets left without any pin go
+foreach net [dict keys $touched] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset touched $net
+    odb::dbNet_destroy $net
+  }
+}
+
+# Wires of every touched net are rerouted
+set rerouted 0
+foreach net [dict keys $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "ECO: [llength [dict get $patch cell]] cells and [llength $new_flops] flops added, $removed removed, $rerouted nets to reroute"
+global_route -end_incremental
+
+eco_detailed_route $new_cells
+
+if {[check_antennas]} {
+  repair_antennas
+  eco_detailed_route $new_cells
+}
+
+# Setup repair on the extracted wires, only where the patch left a miss.
+# Repair is held to the cells of failing paths, since every resize counts
+# against the ECO's limit.
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extracted_timing
+set slack [worst_slack -max]
+puts [format "ECO setup after routing: %.1f ps" $slack]
+if {$slack < 0} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_timing -setup -few_cells -setup_margin 0
+  detailed_placement
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  eco_detailed_route $new_cells
+  extracted_timing
+  puts [format "ECO setup after repair of %d cells: %.1f ps" $changed [worst_slack -max]]
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Scan chain lengths: the base stitching with the inserted flops
+set report [open $::env(ECO_SCAN_REPORT) w]
+set base_report [open $::env(ECO_BASE_SCAN_REPORT)]
+while {[gets $base_report line] >= 0} {
+  if {[regexp {^Scan chain (\d+): (\d+) flops, (.*)$} $line -> index count domain]} {
+    if {[dict exists $inserted $index]} {
+      incr count [dict get $inserted $index]
+    }
+    puts $report "Scan chain $index: $count flops, $domain"
+  }
+}
+close $base_report
+close $report
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -43,6 +43,17 @@ equiv_cmd = EQ_RTL='$(RTL_$(1))' \
 	EQCHECK='$(EQCHECK)' \
 	tools/equiv.sh $(1) $(2) $(3)
 
+# Register-by-register equivalence of a patched netlist with a synthesized
+# one: $(1) top, $(2) golden netlist, $(3) candidate netlist, $(4) work folder
+pair_cmd = EQ_LIBS='$(SYNTH_LIBS)' \
+	EQ_CLOCKS='$(CLOCKS_$(1))' \
+	EQ_SCAN_OUTPUTS='$(SCAN_OUTPUTS)' \
+	EQ_HELD='$(SCAN_HELD)' \
+	EQ_BUDGET_S='$(EQUIV_BUDGET_S)' \
+	EQ_THREADS='$(THREADS)' \
+	EQCHECK='$(EQCHECK)' \
+	tools/pair_check.sh $(1) $(2) $(3) $(4)
+
 # Four-state simulation of the testbench: $(1) sources, $(2) plusargs, $(3) seed
 sim_cmd = $(POPPY) sim $(1) --top $(BENCH_TOP) --seed $(3) $(2)
 

@@ -66,7 +66,15 @@ ECO_CELL_PINS = $(KIT_MODELS) $(ECO_KIT_CELLS)
 ECO_LIBERTY = $(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib.gz,$(CELL_LIBS))
 ECO_TAG_csch_slice := throttle
 ECO_TAG_csch_grant := plane_disable
-ECO_MAX_CELLS := 300
+# The throttle's rewired base nets sit deep in the compute stage, and the
+# logic copied after them missed setup by 411 ps, so its cones are copied
+# whole.
+ECO_PATCH_ARGS_csch_slice := --no-rectify
+ECO_PATCH_ARGS_csch_grant :=
+# The limit on added cells; a trial run may raise ECO_MAX_CELLS to carry a
+# larger patch through, and its report still holds it to the limit.
+ECO_LIMIT_ADDED := 300
+ECO_MAX_CELLS := $(ECO_LIMIT_ADDED)
 ECO_SCRIPTS = flow/eco/apply.tcl flow/eco/common.tcl flow/eco/timing.tcl
 ECO_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 
@@ -84,20 +92,33 @@ $(1)_ECO_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   NUM_CORES=$$(FLOW_THREADS) \
   DONT_USE_CELLS="$$(FLOW_DONT_USE)"
 
-.PHONY: patch-eco-$(1) final-eco-$(1) eco-patch-selftest-$(1)
+.PHONY: patch-eco-$(1) final-eco-$(1) check-eco-$(1)
 patch-eco-$(1): $(ECO_BUILD)/$(1)/patch.tcl
 final-eco-$(1): $(ECO_BUILD)/$(1)/final.def $(ECO_BUILD)/$(1)/final.gds $(ECO_BUILD)/$(1)/reports/eco.rpt
 
 $(ECO_BUILD)/$(1)/stamps/patch: $(ECO_BUILD)/$(1)/synth.v flow-force
 	$$(call flow_stamp,$(ECO_BUILD)/$(1)/synth.v build/$(1)/final.v scripts/eco_patch.py scripts/netlist.py \
-	  $(ECO_CELL_PINS) $(ECO_LIBERTY),$(ECO_TAG_$(1)) $(ECO_MAX_CELLS))
+	  tools/pair_check.sh scripts/drop_ports.py $(ECO_CELL_PINS) $(ECO_LIBERTY),$(ECO_TAG_$(1)) $(ECO_MAX_CELLS) $(ECO_PATCH_ARGS_$(1)))
 
+# Signatures can agree by chance, so the patched netlist is checked
+# register by register against the synthesis, and the points that still
+# differ get whole copies of their cones in the next round.
 $(ECO_BUILD)/$(1)/patch.tcl: $(ECO_BUILD)/$(1)/stamps/patch
-	@mkdir -p $$(@D)/reports
-	$(ECO_PYTHON) scripts/eco_patch.py --top $(1) --base build/$(1)/final.v --new $(ECO_BUILD)/$(1)/synth.v \
-	  --cells $(ECO_CELL_PINS) --liberty $(ECO_LIBERTY) --tag $(ECO_TAG_$(1)) --max-cells $(ECO_MAX_CELLS) \
-	  --out $$@.new --summary $$(@D)/reports/patch.txt
-	mv $$@.new $$@
+	@mkdir -p $$(@D)/reports $$(@D)/pair
+	@rm -f $$(@D)/pair/strict.txt && touch $$(@D)/pair/strict.txt
+	@for round in 1 2 3; do \
+	  echo "patch of $(1), round $$$$round"; \
+	  $(ECO_PYTHON) scripts/eco_patch.py --top $(1) --base build/$(1)/final.v --new $(ECO_BUILD)/$(1)/synth.v \
+	    --cells $(ECO_CELL_PINS) --liberty $(ECO_LIBERTY) --tag $(ECO_TAG_$(1)) --max-cells $(ECO_MAX_CELLS) \
+	    $(ECO_PATCH_ARGS_$(1)) --strict-points $$(@D)/pair/strict.txt --write-netlist $$(@D)/pair/patched.v \
+	    --out $$@.new --summary $$(@D)/reports/patch.txt || exit 1; \
+	  status=0; \
+	  $$(call pair_cmd,$(1),$(ECO_BUILD)/$(1)/synth.v,$$(@D)/pair/patched.v,$$(@D)/pair/round$$$$round) || status=$$$$?; \
+	  if [ $$$$status -eq 0 ]; then mv $$@.new $$@; exit 0; fi; \
+	  if [ $$$$status -ne 1 ]; then echo "the formal check of the patch gave no answer"; exit 1; fi; \
+	  cat $$(@D)/pair/round$$$$round/points.txt >> $$(@D)/pair/strict.txt; \
+	done; \
+	echo "the patch of $(1) still differs from its synthesis after three rounds"; exit 1
 
 $(ECO_BUILD)/$(1)/stamps/layout: $(ECO_BUILD)/$(1)/patch.tcl flow-force
 	$$(call flow_stamp,$(ECO_BUILD)/$(1)/patch.tcl build/$(1)/final.odb $$($(1)_RESULTS)/6_final.spef \
@@ -138,8 +159,12 @@ $(ECO_BUILD)/$(1)/reports/eco.rpt: $(ECO_BUILD)/$(1)/final.def scripts/eco_repor
 	$(ECO_PYTHON) scripts/eco_report.py --level $(1) --base build/$(1)/final.def --eco $(ECO_BUILD)/$(1)/final.def \
 	  --patch $(ECO_BUILD)/$(1)/reports/patch.txt --apply-log $$($(1)_ECO_LOGS)/eco_apply.log \
 	  --before $(ECO_BUILD)/$(1)/reports/setup_before.txt --after $(ECO_BUILD)/$(1)/reports/setup_after.txt \
-	  --max-added $(ECO_MAX_CELLS) --max-moved $(ECO_MAX_MOVED_$(1)) --out $$@
+	  --max-added $(ECO_LIMIT_ADDED) --max-moved $(ECO_MAX_MOVED_$(1)) --out $$@.new || [ $$$$? -eq 1 ]
+	mv $$@.new $$@
 	cat $$@
+
+check-eco-$(1): $(ECO_BUILD)/$(1)/reports/eco.rpt
+	grep -q '^ECO REPORT PASS' $$<
 
 # Equivalence of the ECO layout's netlist with the patched RTL
 $$(eval $$(call stage_key,$(ECO_BUILD)/equiv/$(1)/equiv.key,\

@@ -2,6 +2,7 @@
 """Functional patch from a routed netlist to a resynthesized one, for a scripted ECO."""
 
 import argparse
+import copy
 import gzip
 import random
 import re
@@ -19,6 +20,12 @@ PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 
 class PatchError(Exception):
     pass
+
+
+class Retry(Exception):
+    def __init__(self, points):
+        super().__init__("%d points" % len(points))
+        self.points = points
 
 
 def register_key(instance):
@@ -191,6 +198,41 @@ class Circuit:
                 result["out:" + bit] = design.net(bit)
         return result
 
+    def topological(self, instances):
+        """The given logic cells, each after the cells that drive it."""
+        design = self.design
+        order, state = [], {}
+        for start in sorted(instances):
+            stack = [(start, False)]
+            while stack:
+                instance, done = stack.pop()
+                if done:
+                    state[instance] = 2
+                    order.append(instance)
+                    continue
+                if state.get(instance):
+                    continue
+                state[instance] = 1
+                stack.append((instance, True))
+                for pin in self.input_pins(instance):
+                    driver = design.drivers.get(design.pins[instance].get(pin, "1'b0"))
+                    if driver and driver[0] in instances and not state.get(driver[0]):
+                        stack.append((driver[0], False))
+        return order
+
+    def fanin(self, nets):
+        """Logic cells in the fan-in of nets, up to registers, gates, macros and ports."""
+        design = self.design
+        seen, stack = set(), list(nets)
+        while stack:
+            net = stack.pop()
+            driver = design.drivers.get(net)
+            if not driver or driver[0] in seen or self.kind(driver[0]) != "logic":
+                continue
+            seen.add(driver[0])
+            stack += [design.pins[driver[0]].get(pin, "1'b0") for pin in self.input_pins(driver[0])]
+        return seen
+
     def live(self, replaced=None, extra=()):
         """Cells that reach a register, clock gate, macro or output, with the
         pins in replaced taken off their nets."""
@@ -223,20 +265,54 @@ class Circuit:
         return seen
 
 
+BUS_BIT = re.compile(r"^(.*)\[(\d+)\]$")
+
+
 def variables(seed, bits):
-    """Free variables by name, the same in both netlists. A quarter of the
-    patterns lean to 0 and a quarter to 1, so that wide compares and
-    equalities also show both values somewhere."""
-    quarter = bits // 4
+    """Free variables by name, the same in both netlists. The patterns come
+    in ten blocks. Two are uniform, one leans to 0 and one to 1, bit by bit.
+    In the others every bus takes a number: a small one, the negative of a
+    small one, one number shared by all buses, a number near a shared one,
+    or a power of two or one less, its own or shared. Compares, sums,
+    carries and equalities of counters thus show both outcomes, which
+    uniform bits would almost never give them."""
+    block = bits // 10
     cache = {}
+    numbers = {}
+    shared = random.Random("%d:shared" % seed)
+    common = [shared.getrandbits(16) for _ in range(block)]
+    centres = [shared.getrandbits(12) for _ in range(block)]
+    edges = [(1 << shared.randrange(1, 17)) - shared.randrange(0, 2) for _ in range(block)]
+
+    def bus_numbers(bus):
+        if bus not in numbers:
+            generator = random.Random("%d:bus:%s" % (seed, bus))
+
+            def length():
+                return generator.randrange(1, 9)
+            small = [generator.randrange(1 << length()) for _ in range(block)]
+            negative = [-1 - generator.randrange(1 << length()) for _ in range(block)]
+            near = [centre + generator.randrange(-4, 5) for centre in centres]
+            edge = [(1 << generator.randrange(1, 17)) - generator.randrange(0, 2) for _ in range(block)]
+            shared_edge = [value - generator.randrange(0, 2) for value in edges]
+            numbers[bus] = (small, negative, common, near, edge, shared_edge)
+        return numbers[bus]
 
     def variable(name):
         if name not in cache:
             generator = random.Random("%d:%s" % (seed, name))
-            uniform = generator.getrandbits(2 * quarter)
-            low = generator.getrandbits(quarter) & generator.getrandbits(quarter) & generator.getrandbits(quarter)
-            high = generator.getrandbits(quarter) | generator.getrandbits(quarter) | generator.getrandbits(quarter)
-            cache[name] = uniform | (low << (2 * quarter)) | (high << (3 * quarter))
+            value = generator.getrandbits(2 * block)
+            value |= (generator.getrandbits(block) & generator.getrandbits(block) & generator.getrandbits(block)) << (2 * block)
+            value |= (generator.getrandbits(block) | generator.getrandbits(block) | generator.getrandbits(block)) << (3 * block)
+            match = BUS_BIT.match(name)
+            bus, index = (match.group(1), int(match.group(2))) if match else (name, 0)
+            for number, values in enumerate(bus_numbers(bus)):
+                word = 0
+                for pattern, number_value in enumerate(values):
+                    if (number_value >> index) & 1:
+                        word |= 1 << pattern
+                value |= word << ((4 + number) * block)
+            cache[name] = value
         return cache[name]
     return variable
 
@@ -253,23 +329,49 @@ class Patch:
         self.flops = []        # (name, master, d net, qn net, clock root)
         self.connects = []     # (instance, pin, net)
         self.realized = {}
+        self.strict = False
+        self.strict_realized = set()
+        self.made = {}
         self.base_used = set()
         self.flop_instances = set()
         self.counter = 0
+        self.reindex(base)
+
+    def exclude(self, instances):
+        """Nets that these cells drive may change, so they are not matched
+        until they are seen to keep their value."""
+        nets = {net for instance in instances for net in self.base.design.pins[instance].values()
+                if self.base.design.drivers.get(net, (None,))[0] == instance}
+        self.index = {signature: kept for signature, kept in
+                      ((signature, [net for net in nets_ if net not in nets]) for signature, nets_ in self.index.items())
+                      if kept}
+
+    def stable(self, net, value):
+        """A net of the changed cones, with the value that it carries once patched."""
+        ones = bin(value).count("1")
+        bits = self.mask.bit_length()
+        if self.sparse <= ones <= bits - self.sparse:
+            self.dynamic[value] = [net]
+
+    def reindex(self, circuit):
+        """Nets of the layout by signature, as a circuit computes them."""
+        self.base = circuit
         self.index = {}
-        loads = base.design.loads
-        for net, signature in base.value.items():
-            if net.startswith("1'b") or net not in base.design.drivers and net not in base.design.ports:
+        self.dynamic = {}
+        bits = self.mask.bit_length()
+        loads = circuit.design.loads
+        for net, signature in circuit.value.items():
+            if net.startswith("1'b") or net not in circuit.design.drivers and net not in circuit.design.ports:
                 continue
             ones = bin(signature).count("1")
-            if net not in base.design.ports and (ones < sparse or ones > bits - sparse):
+            if net not in circuit.design.ports and (ones < self.sparse or ones > bits - self.sparse):
                 continue
-            driver = base.design.drivers.get(net)
+            driver = circuit.design.drivers.get(net)
             if driver and odb_name(driver[0]).startswith("spare_"):
                 continue
             self.index.setdefault(signature, []).append(net)
         for signature, nets in self.index.items():
-            nets.sort(key=lambda net: (net not in base.design.ports, self.buffered(net), len(loads.get(net, [])), net))
+            nets.sort(key=lambda net: (net not in circuit.design.ports, self.buffered(net), len(loads.get(net, [])), net))
 
     def buffered(self, net):
         driver = self.base.design.drivers.get(net)
@@ -286,6 +388,14 @@ class Patch:
 
     def realize(self, net):
         """A net of the patched netlist as a net of the patched layout."""
+        result = self.realize_once(net)
+        if self.strict:
+            self.strict_realized.add(net)
+        return result
+
+    def realize_once(self, net):
+        if self.strict and net not in self.strict_realized:
+            self.realized.pop(net, None)
         if net in self.realized:
             return self.realized[net]
         new = self.new
@@ -297,17 +407,25 @@ class Patch:
             self.cells.append((cell, master, {"L" if net == "1'b0" else "H": result}))
             self.realized[net] = result
             return result
-        match = self.index.get(signature)
+        # In a strict copy only register, macro and port nets are matched,
+        # whose signatures are free variables and can't agree by chance.
+        driver = new.design.drivers.get(net)
+        if self.strict and driver and new.kind(driver[0]) == "logic":
+            match = complement = None
+        else:
+            match = self.index.get(signature) or self.dynamic.get(signature) or self.made.get(signature)
+            inverse = ~signature & self.mask
+            complement = self.index.get(inverse) or self.dynamic.get(inverse) or self.made.get(inverse)
         if match:
             self.base_used.add(match[0])
-            self.realized[net] = odb_name(match[0])
+            self.realized[net] = match[0]
             return self.realized[net]
-        complement = self.index.get(~signature & self.mask)
         if complement:
             self.base_used.add(complement[0])
             result = self.new_net()
-            self.cells.append((self.fresh("g"), "INVx2_ASAP7_75t_L", {"A": odb_name(complement[0]), "Y": result}))
+            self.cells.append((self.fresh("g"), "INVx2_ASAP7_75t_L", {"A": complement[0], "Y": result}))
             self.realized[net] = result
+            self.made[signature] = [result]
             return result
         driver = new.design.drivers.get(net)
         if driver is None:
@@ -331,8 +449,53 @@ class Patch:
             connections[input_pin] = self.realize(pins.get(input_pin, "1'b0"))
         for output, bit in outputs.items():
             connections[output] = self.realized[bit]
+            self.made.setdefault(new.value[bit], [self.realized[bit]])
         self.cells.append((self.fresh("g"), new.design.masters[instance], connections))
         return self.realized[net]
+
+    def inverter(self, net, signature):
+        if signature in self.made:
+            return self.made[signature][0]
+        result = self.new_net()
+        self.cells.append((self.fresh("g"), "INVx2_ASAP7_75t_L", {"A": net, "Y": result}))
+        self.made[signature] = [result]
+        return result
+
+    def connect(self, instance, pin, net):
+        self.connects = [entry for entry in self.connects if entry[:2] != (instance, pin)]
+        self.connects.append((instance, pin, net))
+
+    def patched(self, original, variable):
+        """The layout's netlist with the patch applied, evaluated."""
+        circuit = copy.copy(original)
+        design = copy.copy(original.design)
+        design.pins = dict(original.design.pins)
+        design.masters = dict(original.design.masters)
+        design.drivers = dict(original.design.drivers)
+        circuit.design = design
+        circuit.registers = dict(original.registers)
+        for name, master, pins in self.cells:
+            outputs = original.library[netlist.model_name(master)]
+            design.masters[name] = master
+            design.pins[name] = dict(pins)
+            for pin, net in pins.items():
+                if pin in outputs:
+                    design.drivers[net] = (name, pin)
+        gates = {odb_name(instance): instance for instance in original.design.masters}
+        for name, master, d_net, qn_net, clock in self.flops:
+            if clock in original.design.ports:
+                clock_net = clock
+            else:
+                clock_net = original.design.pins[gates[clock]]["GCLK"]
+            design.masters[name] = master
+            design.pins[name] = {"D": d_net, "QN": qn_net, "CLK": clock_net, "SE": "scan_en", "SI": "scan_en"}
+            design.drivers[qn_net] = (name, "QN")
+            circuit.registers[register_key(name)] = name
+        for instance, pin, net in self.connects:
+            design.pins[instance] = dict(design.pins[instance])
+            design.pins[instance][pin] = net
+        circuit.evaluate(variable, self.mask)
+        return circuit
 
     def add_flop(self, instance):
         new = self.new
@@ -345,7 +508,7 @@ class Patch:
         output = self.new_net()
         self.realized[pins["QN"]] = output
         clock = self.clock_root(pins["CLK"])
-        entry = [odb_name(instance), "SDFHx%s_ASAP7_75t_%s" % match.groups(), None, output, clock]
+        entry = [instance, "SDFHx%s_ASAP7_75t_%s" % match.groups(), None, output, clock]
         self.flops.append(entry)
         entry[2] = self.realize(pins["D"])
 
@@ -376,7 +539,7 @@ def main():
     parser.add_argument("--cells", nargs="+", required=True, help="Verilog models for the pin directions")
     parser.add_argument("--liberty", nargs="+", required=True, help="RVT Liberty files for the functions")
     parser.add_argument("--tag", default="eco")
-    parser.add_argument("--bits", type=int, default=1024)
+    parser.add_argument("--bits", type=int, default=10240)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--sparse", type=int, default=16,
                         help="nets with fewer ones or zeros in their signature are not matched")
@@ -384,13 +547,36 @@ def main():
     parser.add_argument("--clocks", nargs="*", default=["core_clk"])
     parser.add_argument("--scan-outputs", nargs="*", default=["scan_out"])
     parser.add_argument("--max-cells", type=int, default=300)
+    parser.add_argument("--strict-points", help="points, one a line, that a formal check found still differing; "
+                        "their cones are copied whole")
+    parser.add_argument("--write-netlist", help="the patched layout's netlist, for the formal check")
+    parser.add_argument("--no-rectify", dest="rectify", action="store_false",
+                        help="copy every changed cone whole, without rewiring base nets")
     parser.add_argument("--out", required=True, help="patch file, one Tcl list a line")
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
 
+    forced = set()
+    if args.strict_points:
+        for line in open(args.strict_points):
+            name = line.strip()
+            if name.endswith(":data"):
+                forced.add("reg:" + register_key(name[:-5]))
+            elif name:
+                print("ECO PATCH FAIL: a differing point that is not a register's data: %s" % name)
+                return 1
     try:
-        summary = run(args)
+        for _ in range(4):
+            try:
+                summary = run(args, forced)
+                break
+            except Retry as retry:
+                print("%d points differ on the second patterns, patched again: %s"
+                      % (len(retry.points), ", ".join(retry.points[:8])))
+                forced |= set(retry.points)
+        else:
+            raise PatchError("points still differ on the second patterns after four rounds")
     except (PatchError, ValueError, KeyError) as error:
         print("ECO PATCH FAIL: %s" % error)
         return 1
@@ -398,9 +584,9 @@ def main():
     return 0 if summary.startswith("ECO PATCH PASS") else 1
 
 
-def run(args):
-    if args.bits % 4 or args.bits < 64:
-        raise PatchError("--bits must be a multiple of 4, at least 64")
+def run(args, forced):
+    if args.bits % 10 or args.bits < 100:
+        raise PatchError("--bits must be a multiple of 10, at least 100")
     mask = (1 << args.bits) - 1
     held = {pair.split("=")[0]: (mask if int(pair.split("=")[1]) else 0) for pair in args.hold}
     held.update({clock: 0 for clock in args.clocks})
@@ -413,12 +599,21 @@ def run(args):
     new = Circuit(args.new, args.top, cells, library, held)
     variable = variables(args.seed, args.bits)
     base.evaluate(variable, mask)
-    new.evaluate(variable, mask)
 
     missing = sorted(set(base.registers) - set(new.registers))
     if missing:
         raise PatchError("%d registers of the layout are missing from the patched netlist: %s"
                          % (len(missing), ", ".join(missing[:8])))
+    added = sorted(set(new.registers) - set(base.registers))
+
+    # The patched netlist once with its new registers held at 0, where it
+    # mostly behaves as the base does, and once with all registers free
+    def neutral(name):
+        return 0 if name.startswith("reg:") and name[4:] in added else variable(name)
+    new.evaluate(neutral, mask)
+    held_values = new.value
+    new.evaluate(variable, mask)
+
     base_points = base.points(args.scan_outputs)
     new_points = new.points(args.scan_outputs)
     unknown = sorted(key for key in new_points if key not in base_points and not key.startswith("reg:"))
@@ -432,16 +627,131 @@ def run(args):
         return circuit.value.get(net, 0) if net is not None else 0
 
     changed = sorted(key for key, net in new_points.items()
-                     if key in base_points and signature(new, net) != signature(base, base_points[key]))
-    added = sorted(set(new.registers) - set(base.registers))
+                     if key in base_points and (key in forced or signature(new, net) != signature(base, base_points[key])))
 
     patch = Patch(base, new, args.tag, args.bits, args.sparse)
+    if forced:
+        patch.exclude(base.fanin([base_points[key] for key in forced]))
+
+    # Rectification. The base logic of the changed cones is evaluated again
+    # in order, on the values that the patched layout will carry. A base net
+    # that stands for a net of the patched synthesis (equal to it while the
+    # new registers are held, or else close to it in most patterns) and no
+    # longer carries that net's function is driven anew by a copy of that
+    # net's gate, for the loads inside the changed cones. Base gates after
+    # it are kept wherever they then give the new function.
+    region = set()
+    stack = [new_points[key] for key in changed] if args.rectify else []
+    while stack:
+        net = stack.pop()
+        if net in region or net is None:
+            continue
+        driver = new.design.drivers.get(net)
+        if not driver or new.kind(driver[0]) != "logic":
+            continue
+        region.add(net)
+        stack += [new.design.pins[driver[0]].get(pin, "1'b0") for pin in new.input_pins(driver[0])]
+
+    bits = args.bits
+    held_index = {}
+    for net in sorted(region):
+        held_index.setdefault(held_values.get(net, 0), (net, False))
+        held_index.setdefault(~held_values.get(net, 0) & mask, (net, True))
+    # Close nets are found through buckets keyed on a few sampled bits
+    dense = [net for net in sorted(region)
+             if args.sparse * 4 < bin(new.value[net]).count("1") < bits - args.sparse * 4]
+    sampler = random.Random(args.seed)
+    samples = [sampler.sample(range(bits), 20) for _ in range(12)]
+
+    def keys(value):
+        return [(table, tuple((value >> bit) & 1 for bit in sample)) for table, sample in enumerate(samples)]
+    buckets = {}
+    for net in dense:
+        for inverted in (False, True):
+            for key in keys(new.value[net] ^ (mask if inverted else 0)):
+                buckets.setdefault(key, []).append((net, inverted))
+
+    changed_cone = base.fanin([base_points[key] for key in changed])
+    kept_cone = base.fanin([net for key, net in base_points.items() if key not in changed])
+    zone = changed_cone - kept_cone
+    point_pins = set()
+    for key in changed:
+        kind, name = key.split(":", 1)
+        if kind == "reg":
+            point_pins.add((base.registers[name], "D"))
+        elif kind == "gate":
+            point_pins.add((base.clock_gates[name], "ENA"))
+    patch.exclude(zone)
+
+    def corresponding(net):
+        value = base.value.get(net, 0)
+        if value in held_index:
+            return held_index[value]
+        ones = bin(value).count("1")
+        if not args.sparse * 4 < ones < bits - args.sparse * 4:
+            return None
+        best, best_distance = None, bits // 16
+        for candidate, inverted in {entry for key in keys(value) for entry in buckets.get(key, [])}:
+            distance = bin(value ^ new.value[candidate] ^ (mask if inverted else 0)).count("1")
+            if distance < best_distance or distance == best_distance and best and (candidate, inverted) < best:
+                best, best_distance = (candidate, inverted), distance
+        return best
+
+    current = {}
+    redriven = {}
+    entries = 0
+    for instance in base.topological(changed_cone):
+        def read(net, instance=instance):
+            if net in redriven and instance in zone:
+                return redriven[net]
+            return current.get(net, base.value.get(net, 0))
+        pins = base.design.pins[instance]
+        inputs = {pin: read(pins.get(pin, "1'b0")) for pin in base.input_pins(instance)}
+        for pin, (names, code) in base.cell_function(instance).items():
+            net = pins.get(pin)
+            if net is None:
+                continue
+            value = eval(code, {}, {name: inputs[name] for name in names})
+            current[net] = value
+            if instance in zone:
+                patch.stable(net, value)
+            match = corresponding(net)
+            if match is None:
+                continue
+            target, inverted = match
+            wanted = new.value[target] ^ (mask if inverted else 0)
+            if value == wanted:
+                continue
+            loads = [(load, load_pin) for load, load_pin in base.design.loads.get(net, [])
+                     if load in zone or (load, load_pin) in point_pins]
+            if not loads:
+                continue
+            result = patch.realize(target)
+            if inverted:
+                result = patch.inverter(result, wanted)
+            for load, load_pin in loads:
+                patch.connect(load, load_pin, result)
+            patch.stable(result, wanted)
+            redriven[net] = wanted
+            entries += 1
+
     for key in added:
         if new.registers[key] not in patch.flop_instances:
             patch.add_flop(new.registers[key])
-    replaced = {}
-    for key in changed:
-        net = patch.realize(new_points[key])
+
+    rectified_cells = len(patch.cells) + len(patch.flops)
+
+    # Points that still differ take a copy of their cone
+    patched = patch.patched(base, variable)
+    patch.reindex(patched)
+    if forced:
+        patch.exclude(base.fanin([base_points[key] for key in forced]))
+    copied = []
+    for key, net in sorted(new_points.items()):
+        if key.startswith("reg:") and key[4:] in added:
+            continue
+        if key not in forced and signature(new, net) == signature(patched, patched.points(args.scan_outputs)[key]):
+            continue
         kind, name = key.split(":", 1)
         if kind == "reg":
             instance, pin = base.registers[name], "D"
@@ -453,11 +763,34 @@ def run(args):
                 instance = name.split("/")[0]
         else:
             raise PatchError("output %s changes; the patch reconnects only registers, gates and macros" % name)
-        replaced[(instance, pin)] = net
-        patch.connects.append((odb_name(instance), pin, net))
+        patch.strict = key in forced
+        patch.connect(instance, pin, patch.realize(net))
+        patch.strict = False
+        copied.append(key)
+
+    # The patched layout's netlist must now agree with the patched
+    # synthesis at every point
+    patched = patch.patched(base, variable)
+    final_points = patched.points(args.scan_outputs)
+    wrong = sorted(key for key, net in new_points.items() if signature(new, net) != signature(patched, final_points.get(key)))
+    if wrong:
+        raise PatchError("the patched layout still differs at %d points: %s" % (len(wrong), ", ".join(wrong[:8])))
+
+    # A second set of patterns checks the patch again. A point that differs
+    # only there was matched by chance, and it is patched in another round.
+    check = variables(args.seed + 1, args.bits)
+    new.evaluate(check, mask)
+    patched = patch.patched(base, check)
+    final_points = patched.points(args.scan_outputs)
+    wrong = sorted(key for key, net in new_points.items() if signature(new, net) != signature(patched, final_points.get(key)))
+    if wrong:
+        raise Retry(wrong)
+
+    if args.write_netlist:
+        write_netlist(patched, args.write_netlist)
 
     live_before = base.live()
-    live_after = base.live(replaced, extra=patch.base_used)
+    live_after = patched.live()
     dead = sorted(odb_name(instance) for instance in live_before - live_after if base.kind(instance) == "logic")
 
     added_cells = len(patch.cells) + len(patch.flops)
@@ -465,19 +798,20 @@ def run(args):
         file.write("# written by scripts/eco_patch.py from %s and %s\n" % (args.base, args.new))
         for net in patch.nets:
             file.write("%s\n" % tcl_list(["net", net]))
-        for entry in patch.flops:
-            file.write("%s\n" % tcl_list(["flop"] + entry))
+        for name, master, d_net, qn_net, clock in patch.flops:
+            file.write("%s\n" % tcl_list(["flop", odb_name(name), master, odb_name(d_net), odb_name(qn_net), clock]))
         for name, master, pins in patch.cells:
-            file.write("%s\n" % tcl_list(["cell", name, master, tcl_list(sum(pins.items(), ()))]))
+            pins = sum(((pin, odb_name(net)) for pin, net in pins.items()), ())
+            file.write("%s\n" % tcl_list(["cell", name, master, tcl_list(pins)]))
         for instance, pin, net in patch.connects:
-            file.write("%s\n" % tcl_list(["connect", instance, pin, net]))
+            file.write("%s\n" % tcl_list(["connect", odb_name(instance), pin, odb_name(net)]))
         for instance in dead:
             file.write("%s\n" % tcl_list(["remove", instance]))
         for key in changed:
             if key.startswith("reg:"):
                 file.write("%s\n" % tcl_list(["endpoint", odb_name(base.registers[key[4:]])]))
         for entry in patch.flops:
-            file.write("%s\n" % tcl_list(["endpoint", entry[0]]))
+            file.write("%s\n" % tcl_list(["endpoint", odb_name(entry[0])]))
 
     lines = []
     verdict = "PASS" if added_cells <= args.max_cells else "FAIL"
@@ -485,7 +819,9 @@ def run(args):
                  % (verdict, len(changed), len(patch.flops), added_cells, len(dead)))
     if verdict == "FAIL":
         lines.append("more than %d cells added" % args.max_cells)
-    lines.append("signatures: %d bits, seed %d; %d base nets indexed" % (args.bits, args.seed, len(patch.index)))
+    lines.append("signatures: %d bits, seed %d; %d nets indexed" % (args.bits, args.seed, len(patch.index)))
+    lines.append("%d entry nets rewired in the base logic with %d cells, %d points given a copy of their cone, "
+                 "%d pins reconnected" % (entries, rectified_cells, len(copied), len(patch.connects)))
     masters = {}
     for _, master, _ in patch.cells:
         masters[master] = masters.get(master, 0) + 1
@@ -493,13 +829,59 @@ def run(args):
     for key in changed:
         lines.append("changed %s" % key)
     for entry in patch.flops:
-        lines.append("new register %s (%s), clock %s" % (entry[0], entry[1], entry[4]))
+        lines.append("new register %s (%s), clock %s" % (odb_name(entry[0]), entry[1], entry[4]))
     for instance in dead:
         lines.append("removed %s" % instance)
     summary = "\n".join(lines)
     with open(args.summary, "w") as file:
         file.write(summary + "\n")
     return summary
+
+
+def write_netlist(circuit, path):
+    """A circuit's netlist as flat structural Verilog, for the formal check of the patch."""
+    module = circuit.module
+    design = circuit.design
+    lines = ["module %s(%s);" % (module.name, ", ".join(module.port_order))]
+    for name in module.port_order:
+        direction, msb, lsb = module.ports[name]
+        lines.append("  %s %s%s;" % (direction, "[%d:%d] " % (msb, lsb) if msb is not None else "", netlist.net_text(name)))
+    declared = set(module.ports)
+    for name, (msb, lsb) in module.vectors.items():
+        if name not in declared:
+            lines.append("  wire [%d:%d] %s;" % (msb, lsb, netlist.net_text(name)))
+            declared.add(name)
+    nets = set()
+    for pins in design.pins.values():
+        nets.update(pins.values())
+    for net in sorted(nets):
+        if net.startswith("1'b") or net in declared or BUS_BIT.match(net) and BUS_BIT.match(net).group(1) in declared:
+            continue
+        lines.append("  wire %s;" % netlist.net_text(net))
+    for left, right in module.aliases:
+        lines.append("  assign {%s} = {%s};" % (", ".join(map(netlist.net_text, left)), ", ".join(map(netlist.net_text, right))))
+    for instance, pins in design.pins.items():
+        master = design.masters[instance]
+        groups = {}
+        for pin, net in pins.items():
+            match = BUS_BIT.match(pin)
+            if match and master not in circuit.library and netlist.model_name(master) not in circuit.library:
+                groups.setdefault(match.group(1), []).append((int(match.group(2)), net))
+            else:
+                groups[pin] = net
+        connections = []
+        for pin, net in groups.items():
+            if isinstance(net, list):
+                net = "{%s}" % ", ".join(netlist.net_text(bit) for _, bit in sorted(net, reverse=True))
+            else:
+                net = netlist.net_text(net)
+            connections.append(".%s(%s)" % (pin, net))
+        lines.append("  %s %s (%s);" % (master, netlist.net_text(instance if instance.startswith("\\") or
+                                                                    re.match(r"^[A-Za-z_][\w$]*$", instance) else "\\" + instance),
+                                           ", ".join(connections)))
+    lines.append("endmodule")
+    with open(path, "w") as file:
+        file.write("\n".join(lines) + "\n")
 
 
 def tcl_list(words):

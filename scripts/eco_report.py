@@ -80,7 +80,7 @@ def main():
         patch_lines = open(args.patch).read().splitlines()
     except (OSError, ValueError, AttributeError) as error:
         print("ECO REPORT FAIL: %s" % error)
-        return 1
+        return 2
 
     base_cells = {name: component(text) for name, text in base["COMPONENTS"].items()}
     eco_cells = {name: component(text) for name, text in eco["COMPONENTS"].items()}

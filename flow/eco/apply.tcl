@@ -173,7 +173,7 @@ define_process_corner -ext_model_index 0 X
 extracted_timing
 set slack [worst_slack -max]
 puts [format "ECO setup after routing: %.1f ps" $slack]
-if {$slack < 0} {
+for {set round 1} {$round <= 3 && $slack < 0} {incr round} {
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -198,7 +198,8 @@ if {$slack < 0} {
   global_route -end_incremental
   eco_detailed_route $new_cells
   extracted_timing
-  puts [format "ECO setup after repair of %d cells: %.1f ps" $changed [worst_slack -max]]
+  set slack [worst_slack -max]
+  puts [format "ECO setup after repair round %d, %d cells changed: %.1f ps" $round $changed $slack]
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -94,19 +94,28 @@ foreach inst [$block getInsts] {
 }
 
 # New cells start at the middle of what they connect to, then legalize
-# into the free room
-foreach pass {1 2 3 4} {
+# into the free room. Deep copied cones take a pass for each level.
+set unplaced [llength $new_cells]
+for {set pass 1} {$pass <= 100 && $unplaced > 0 || $pass <= 4} {incr pass} {
+  set unplaced 0
   foreach inst $new_cells {
     lassign [neighbour_centre $inst $new_cells [expr {$pass > 1}]] x y
     if {$x ne ""} {
       $inst setLocation [expr {round($x)}] [expr {round($y)}]
       $inst setPlacementStatus PLACED
+    } elseif {[$inst getPlacementStatus] ne "PLACED"} {
+      incr unplaced
     }
   }
 }
 foreach inst $new_cells {
   if {[$inst getPlacementStatus] ne "PLACED"} {
-    error "[$inst getName] connects to nothing placed"
+    lassign [neighbour_centre $inst $new_cells 1 100000] x y
+    if {$x eq ""} {
+      error "[$inst getName] connects to nothing placed"
+    }
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
   }
 }
 detailed_placement
@@ -180,7 +189,19 @@ for {set round 1} {$round <= 3 && $slack < 0} {incr round} {
   }
   global_route -start_incremental
   repair_timing -setup -few_cells -setup_margin 0
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+        [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]

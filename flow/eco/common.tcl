@@ -146,13 +146,13 @@ proc chain_flops {net} {
 }
 
 # Centre of the placed cells that share a net with a cell, high-fanout nets aside
-proc neighbour_centre {inst others ignore_others} {
+proc neighbour_centre {inst others ignore_others {fanout 24}} {
   set x_sum 0.0
   set y_sum 0.0
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $fanout} {
       continue
     }
     foreach other [$net getITerms] {

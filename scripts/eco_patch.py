@@ -4,6 +4,7 @@
 import argparse
 import copy
 import gzip
+import importlib.util
 import random
 import re
 import sys
@@ -494,6 +495,11 @@ class Patch:
         for instance, pin, net in self.connects:
             design.pins[instance] = dict(design.pins[instance])
             design.pins[instance][pin] = net
+        design.loads = {}
+        for instance, pins in design.pins.items():
+            for pin, net in pins.items():
+                if design.drivers.get(net) != (instance, pin):
+                    design.loads.setdefault(net, []).append((instance, pin))
         circuit.evaluate(variable, self.mask)
         return circuit
 
@@ -549,7 +555,11 @@ def main():
     parser.add_argument("--max-cells", type=int, default=300)
     parser.add_argument("--strict-points", help="points, one a line, that a formal check found still differing; "
                         "their cones are copied whole")
+    parser.add_argument("--prepatch", help="Python file whose prepatch(patch, base, new, mask) makes edits "
+                        "written for the change, ahead of the search")
     parser.add_argument("--write-netlist", help="the patched layout's netlist, for the formal check")
+    parser.add_argument("--no-close-matches", dest="close_matches", action="store_false",
+                        help="rewire only base nets that equal a new net while the new registers are held")
     parser.add_argument("--no-rectify", dest="rectify", action="store_false",
                         help="copy every changed cone whole, without rewiring base nets")
     parser.add_argument("--out", required=True, help="patch file, one Tcl list a line")
@@ -630,6 +640,20 @@ def run(args, forced):
                      if key in base_points and (key in forced or signature(new, net) != signature(base, base_points[key])))
 
     patch = Patch(base, new, args.tag, args.bits, args.sparse)
+    original = base
+    if args.prepatch:
+        # Edits written for this change go first; the rest of the patch is
+        # found on the layout as they leave it.
+        spec = importlib.util.spec_from_file_location("prepatch", args.prepatch)
+        module = importlib.util.module_from_spec(spec)
+        spec.loader.exec_module(module)
+        module.prepatch(patch, base, new, mask)
+        base = patch.patched(original, variable)
+        patch.reindex(base)
+        base_points = base.points(args.scan_outputs)
+        changed = sorted(key for key, net in new_points.items()
+                         if key in base_points and key[4:] not in added and key not in forced
+                         and signature(new, net) != signature(base, base_points[key]) or key in forced)
     if forced:
         patch.exclude(base.fanin([base_points[key] for key in forced]))
 
@@ -688,7 +712,7 @@ def run(args, forced):
         if value in held_index:
             return held_index[value]
         ones = bin(value).count("1")
-        if not args.sparse * 4 < ones < bits - args.sparse * 4:
+        if not args.close_matches or not args.sparse * 4 < ones < bits - args.sparse * 4:
             return None
         best, best_distance = None, bits // 16
         for candidate, inverted in {entry for key in keys(value) for entry in buckets.get(key, [])}:
@@ -789,9 +813,9 @@ def run(args, forced):
     if args.write_netlist:
         write_netlist(patched, args.write_netlist)
 
-    live_before = base.live()
+    live_before = original.live()
     live_after = patched.live()
-    dead = sorted(odb_name(instance) for instance in live_before - live_after if base.kind(instance) == "logic")
+    dead = sorted(odb_name(instance) for instance in live_before - live_after if original.kind(instance) == "logic")
 
     added_cells = len(patch.cells) + len(patch.flops)
     with open(args.out, "w") as file:

@@ -105,22 +105,31 @@ Plane disable in the grant partition
 
 The base was synthesized with ``plane_enable`` tied to all ones, so the
 plane tournament was folded around constant leaves. With the enables back,
-the synthesis of the patched RTL differs in 424 register functions (all 256
-plane-load bits, the 120 stored order bits, both choice registers and the
-configuration read data), and it adds 25 registers::
-
-    ECO PATCH PASS: 424 points changed, 25 new registers, 5475 cells added, 2222 removed
-    [eqcheck] Verdict: EQUIVALENT (exit 0): ... mode strict, register by register  (round 2)
-
-Rewiring the base nets that stand for nets of the new synthesis (equal to
-them while the new registers are held at 0) kept 843 entry points, but the
-folded tournament has no nets to rewire, and its copies made up most of the
-5,475 cells. The layout step placed them (84.8% utilization, 2,837 cells
-legalized more than 12 rows away) and then stopped in global routing::
+the synthesis of the patched RTL differs in 409 register functions (all 256
+plane-load bits, the 120 stored order bits, the choice registers and the
+configuration read data), and it adds 25 registers. Searched from the
+netlists alone, the patch needed 5,475 cells (commit 5de5ca7). The layout
+step placed them and stopped in global routing::
 
     [ERROR GRT-0232] Routing congestion too high.
 
-So there is no grant ECO layout, and its sign-off was not run.
+Commit 2bd1de2 writes the change against the base first
+(scripts/eco_grant_order.py). The stored order bits of each plane pair are
+rewired through one OA21 cell so that a disabled plane falls behind every
+enabled one, and the base tournament, fed that order, picks the first
+enabled plane. The search then rewires only base nets that equal a net of
+the new synthesis while the new registers are held at 0::
+
+    ECO PATCH PASS: 409 points changed, 25 new registers, 919 cells added, 210 removed
+    [eqcheck] Verdict: EQUIVALENT (exit 0): ... mode strict, register by register  (round 1)
+
+Most of the rest are the plane windows (170 AO32 cells), which the new
+synthesis built with the shared-window term folded into each plane's mux,
+and 166 inverters for nets that the base carries only in the other
+polarity. Laid out, the 919 cells filled the logic column to 80.9%, 234 of
+them legalized more than 12 rows from their place, and detailed routing
+ended with 21,903 violations, after which extraction refused the layout
+(RCX-0577). There is no grant ECO layout, and its sign-off was not run.
 
 What is open
 ------------
@@ -129,12 +138,13 @@ What is open
   Rewiring its base nets instead gave 465 before the formal check, but an
   earlier rewired patch missed setup by 411 ps once laid out, so the slice
   copies its cones whole (``ECO_PATCH_ARGS_csch_slice``). The grant patch
-  needs about 5,500 cells and does not route.
-- The grant change needs a structural patch written against the base
-  netlist, for example with the enables folded into the stored order bits
-  and the runner-up masked, with the register-by-register check as its
-  proof. A later base could keep ``plane_enable`` as a net that synthesis
-  does not fold.
+  needs 919 cells and does not route.
+- In the grant partition the next step is to write the shared window by
+  hand as well: gating lane 1's seven window bits once, ahead of the
+  sixteen plane muxes, would replace about 170 copied muxes and many of
+  the inverters. Whether the partition then routes is open, since the base
+  already had global-route overflow where the logic sits. A later base
+  could keep ``plane_enable`` as a net that synthesis does not fold.
 - The bench's release test fails on the patched RTL. The sign-off of the
   slice ECO has to run again once the bench patches are in eco/series.
 - The DRT-1231 retry in flow/eco/common.tcl has not been triggered.

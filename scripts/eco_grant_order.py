@@ -3,8 +3,8 @@
 The base was synthesized with every plane enabled, so its tournament has no
 leaves to disable. Instead the stored order is changed: a disabled plane
 falls behind every enabled one, and the base tournament, fed the new order,
-gives the first enabled plane. The runner-up is masked with the enables,
-since with one plane enabled it would otherwise be a disabled one.
+gives the first enabled plane. The search of eco_patch.py does the rest (the
+runner-up choice, the shared window, the register read).
 """
 
 import eco_patch

@@ -66,9 +66,9 @@ ECO_CELL_PINS = $(KIT_MODELS) $(ECO_KIT_CELLS)
 ECO_LIBERTY = $(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib.gz,$(CELL_LIBS))
 ECO_TAG_csch_slice := throttle
 ECO_TAG_csch_grant := plane_disable
-# The throttle's rewired base nets sit deep in the compute stage, and the
-# logic copied after them missed setup by 411 ps, so its cones are copied
-# whole.
+# Rewired base nets of an earlier throttle patch sat deep in the compute
+# stage, and the logic copied after them missed setup by 411 ps, so the
+# slice's cones are copied whole.
 ECO_PATCH_ARGS_csch_slice := --no-rectify
 # The grant partition's base folded the plane tournament around constant
 # enables, so its change is written against the stored order first. Close

@@ -7,7 +7,8 @@ import sys
 
 
 def moved(value, prefix):
-    if isinstance(value, str) and os.path.exists(os.path.join(prefix, value)) and "/" in value:
+    if isinstance(value, str) and os.path.exists(os.path.join(prefix, value)) and \
+            ("/" in value or os.path.isdir(os.path.join(prefix, value))):
         return os.path.join(prefix, value)
     if isinstance(value, list):
         return [moved(item, prefix) for item in value]

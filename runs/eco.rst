@@ -31,74 +31,86 @@ the grant partition's 16 inserted flops shifted through its chains in
 Throttle in the slice
 ---------------------
 
-The layout was made with the scripts of commit 5de5ca7. The patch found 76
-registers whose next state changed and 7 new ones (``refresh_pending``).
-The pending window now depends on the budget compare, and the window feeds
-the write-back sums of backlog, granted and in-flight counts and the pick
-data, so the patch holds all of those cones::
+The throttle patch that takes the 8-cell reserve off the compute stage's
+budget register leaves the window and write-back sums with their base
+functions. The patch found 15 registers whose next state changed (the 13
+upper bits of ``compute_budget`` and both eligibility bits) and 7 new ones
+(``refresh_backlog_low``, ``refresh_backlog_large``), and the formal check
+passed in the first round::
 
-    ECO PATCH PASS: 76 points changed, 7 new registers, 555 cells added, 187 removed
-    [eqcheck] Verdict: EQUIVALENT (exit 0): ... mode strict, register by register  (round 2)
+    ECO PATCH PASS: 15 points changed, 7 new registers, 155 cells added, 83 removed
+    [eqcheck] Verdict: EQUIVALENT (exit 0): ... mode strict, register by register
 
-The first round matched the top bits of four write-back sums to base nets
-that agree on every pattern but carry a different function. The
-register-by-register check found them, and the second round copied their
-cones whole.
+The layout was made with the scripts of commit 6263f25
+(``make final-eco-csch_slice``).
 
 ========================  ========  ==========  =====
 figure                    eco.rpt   sign-off    limit
 ========================  ========  ==========  =====
-cells added               556       556         300
-cells resized             26        26          see below
-cells moved               0         15          224
-cells removed             187       187
+cells added               155       155         300
+cells resized             5         5           300 with the added
+cells moved               0         0           224
+cells removed             83        83
 macros or pins moved      0         0           0
-nets rerouted             619       1,416
+nets rerouted             253       495
 ========================  ========  ==========  =====
 
-Sign-off counts added and resized cells against 300 together with the
-project's target check, so the throttle ECO misses its limit by 282 cells.
-Sign-off counted 15 moved cells where eco.rpt found none, and the
-difference was not traced. The detailed placement after setup repair ran
-with every cell free, which is the likely source; commit dccbe1c locks the
-unchanged cells there too, and was not run on this layout. eco.rpt counts a
-net as rerouted when its DEF wiring changed, sign-off by its own rule.
-
-Setup at SS on the patched registers, from the flow's extraction:
+eco.rpt counts a net as rerouted when its DEF wiring changed, sign-off by
+its own rule. Routed, the copied cones missed setup by 44 ps; one round of
+repair on the failing paths changed 5 cells and left +6.3 ps.
 
 =============================================  ======  =====
-register (ps)                                  before  after
+setup at SS (ps), flow extraction              before  after
 =============================================  ======  =====
-u_admission.writeback_backlog[10]              291.4   3.0
-u_admission.refresh_update_eligible            340.2   9.0
-u_admission.update_eligible                    238.5   11.4
-worst of the 83                                182.2   2.6
+u_admission.compute_budget[15]                 141.1   6.1
+u_admission.compute_budget[14]                 155.2   6.7
+u_admission.refresh_update_eligible            340.2   81.8
+u_admission.update_eligible                    238.5   627.1
+new registers (7), worst                       new     493.4
 =============================================  ======  =====
 
-Routed, the copied cones first missed setup by 284 ps. Two rounds of repair
-on the failing paths (100 and 5 cells changed) brought the layout to +3.2 ps.
-Sign-off reads 26 ps at SS against the base's 80 ps, and hold 7.6 ps at FF.
+Sign-off reads 12.6 ps of setup at SS (the base read 80 ps) and 8.0 ps of
+hold at FF.
 
 The ECO netlist is equivalent to the patched RTL (``make equiv-eco-csch_slice``,
-mode replace, scan_en held at 0). The four chains that took the new flops
-grew to 207 to 209 flops in build/eco/csch_slice/reports/scan_chains.rpt, and
-``make scan-flush-csch_slice`` with that report and the ECO netlist passed::
+mode replace, scan_en held at 0). The new flops went into chains 4, 7 and 9,
+which grew to 208, 207 and 210 flops in
+build/eco/csch_slice/reports/scan_chains.rpt, and ``make scan-flush-csch_slice``
+with that report and the ECO netlist passed::
 
-    SCAN FLUSH PASS: 12 chains of csch_slice shifted through in 273 cycles
+    SCAN FLUSH PASS: 12 chains of csch_slice shifted through in 274 cycles
 
 ``flock /work/signoff.lock signoff run signoff/csch_slice_eco.toml -j 4``::
 
-    SIGNOFF FAIL csch_slice_eco (not signed off): 23 passed; failed: bench,
-      coverage, mutants, gatesim, goals, record
-    fail cells_added: 556 (at most 300)
-    fail run/test=release,seed=1: BENCH FAIL: 18 errors, after: ERROR cycle 1552:
-      release run: destination 0x465 granted 64, arrived 64, expected 128
+    SIGNOFF FAIL csch_slice_eco (not signed off): 22 passed; failed: bench, coverage,
+      mutants, gatesim, power, ir, record
+    error run: the bench does not build: %Error: build/eco/src/tb/csch_tb.sv:517:5:
+      Can't find definition of task/function: 'run_tests'
 
-Every layout, timing, equivalence, RTL and deck check passed, frozen
-included. The release test fails the same way on the patched RTL, its
-synthesis and the ECO netlist, so it comes from the bench, whose patches for
-the revision are not yet in eco/series. Coverage and mutants stop on the same
-test. No row was recorded.
+Every layout, timing, equivalence, RTL and deck check passed, and so did
+frozen and the goals (cells added, resized and moved). The six checks that
+run the bench stopped because the bench did not build: the ECO design files
+still took the testbench's include folder from the base sources, which lack
+the patched tests. Commit 76a6bd8 points the folder at the patched copy.
+With that, ``signoff run ... --only bench,coverage,mutants,power,ir,gatesim``
+passed all six::
+
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  power        3 of 3 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+
+Between the two runs every check but ``record`` passed on the same layout.
+
+An earlier throttle patch, which also changed the window, needed 556 cells
+for 76 changed registers. Its layout passed every layout, timing and
+equivalence check of sign-off but failed ``cells_added`` (556, at most 300).
+Its first search had matched the top bits of four write-back sums to base
+nets that agree on every pattern but carry another function; the
+register-by-register check found them, and the second round copied their
+cones whole.
 
 Plane disable in the grant partition
 ------------------------------------
@@ -134,17 +146,14 @@ ended with 21,903 violations, after which extraction refused the layout
 What is open
 ------------
 
-- Neither ECO meets the 300-cell limit. The slice patch needs 556 cells.
-  Rewiring its base nets instead gave 465 before the formal check, but an
-  earlier rewired patch missed setup by 411 ps once laid out, so the slice
-  copies its cones whole (``ECO_PATCH_ARGS_csch_slice``). The grant patch
-  needs 919 cells and does not route.
+- The grant patch needs 919 cells, over the limit of 300, and does not
+  route.
 - In the grant partition the next step is to write the shared window by
   hand as well: gating lane 1's seven window bits once, ahead of the
   sixteen plane muxes, would replace about 170 copied muxes and many of
   the inverters. Whether the partition then routes is open, since the base
   already had global-route overflow where the logic sits. A later base
   could keep ``plane_enable`` as a net that synthesis does not fold.
-- The bench's release test fails on the patched RTL. The sign-off of the
-  slice ECO has to run again once the bench patches are in eco/series.
+- The throttle ECO has no whole sign-off run that passed at once, and no
+  row in runs/signoff.csv, since the bench fix came after the first run.
 - The DRT-1231 retry in flow/eco/common.tcl has not been triggered.

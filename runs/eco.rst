@@ -23,7 +23,7 @@ partition, as ``make final-eco-LEVEL`` runs it:
 4. ``make equiv-eco-LEVEL`` proves the ECO netlist against the patched RTL.
 
 Before the RTL patches existed, the flow ran end to end on a trial change
-(a shifted bound compare in the slice, a 16-flop enable register in the grant
+(a changed bound compare in the slice, a 16-flop enable register in the grant
 partition). Both layouts were proved equivalent to their changed RTL, and
 the grant partition's 16 inserted flops shifted through its chains in
 ``make scan-flush``. The trial patches were not committed.
@@ -138,7 +138,7 @@ the new synthesis while the new registers are held at 0::
 Most of the rest are the plane windows (170 AO32 cells), which the new
 synthesis built with the shared-window term folded into each plane's mux,
 and 166 inverters for nets that the base carries only in the other
-polarity. Laid out, the 919 cells filled the logic column to 80.9%, 234 of
+polarity. Laid out, the 919 cells raised the core's utilization to 80.9%, 234 of
 them legalized more than 12 rows from their place, and detailed routing
 ended with 21,903 violations, after which extraction refused the layout
 (RCX-0577). There is no grant ECO layout, and its sign-off was not run.

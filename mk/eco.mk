@@ -70,10 +70,9 @@ ECO_TAG_csch_grant := plane_disable
 # stage, and the logic copied after them missed setup by 411 ps, so the
 # slice's cones are copied whole.
 ECO_PATCH_ARGS_csch_slice := --no-rectify
-# The grant partition's base folded the plane tournament around constant
-# enables, so its change is written against the stored order first. Close
-# matches rewired the plane windows one by one, at four times the cells.
-ECO_PATCH_ARGS_csch_grant := --prepatch scripts/eco_grant_order.py --no-close-matches
+# Close matches rewired the grant's plane logic net by net, at 17 times the
+# cells (4,667 against 272).
+ECO_PATCH_ARGS_csch_grant := --no-close-matches
 # The limit on added cells; a trial run may raise ECO_MAX_CELLS to carry a
 # larger patch through, and its report still holds it to the limit.
 ECO_LIMIT_ADDED := 300
@@ -101,7 +100,7 @@ final-eco-$(1): $(ECO_BUILD)/$(1)/final.def $(ECO_BUILD)/$(1)/final.gds $(ECO_BU
 
 $(ECO_BUILD)/$(1)/stamps/patch: $(ECO_BUILD)/$(1)/synth.v flow-force
 	$$(call flow_stamp,$(ECO_BUILD)/$(1)/synth.v build/$(1)/final.v scripts/eco_patch.py scripts/netlist.py \
-	  tools/pair_check.sh scripts/drop_ports.py $(wildcard scripts/eco_grant_order.py) $(ECO_CELL_PINS) $(ECO_LIBERTY),$(ECO_TAG_$(1)) $(ECO_MAX_CELLS) $(ECO_PATCH_ARGS_$(1)))
+	  tools/pair_check.sh scripts/drop_ports.py $(ECO_CELL_PINS) $(ECO_LIBERTY),$(ECO_TAG_$(1)) $(ECO_MAX_CELLS) $(ECO_PATCH_ARGS_$(1)))
 
 # Signatures can agree by chance, so the patched netlist is checked
 # register by register against the synthesis, and the points that still

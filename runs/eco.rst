@@ -115,45 +115,68 @@ cones whole.
 Plane disable in the grant partition
 ------------------------------------
 
-The base was synthesized with ``plane_enable`` tied to all ones, so the
-plane tournament was folded around constant leaves. With the enables back,
-the synthesis of the patched RTL differs in 409 register functions (all 256
-plane-load bits, the 120 stored order bits, the choice registers and the
-configuration read data), and it adds 25 registers. Searched from the
-netlists alone, the patch needed 5,475 cells (commit 5de5ca7). The layout
-step placed them and stopped in global routing::
+The revised plane-disable patch keeps ``plane_enable`` tied high, as the
+base was synthesized, and brings the disables in through the stored order
+bits, with a ``single`` flag and a ``shared`` flop for the case of one
+enabled plane. No plane-load bit changes function. The patch found 180
+registers whose next state changed (the 120 stored order bits, the lane 1
+choice, the configuration read data and 28 bits of lane 1's grant buffer)
+and 26 new registers, and the formal check passed in the first round::
 
-    [ERROR GRT-0232] Routing congestion too high.
+    ECO PATCH PASS: 180 points changed, 26 new registers, 272 cells added, 5 removed
+    [eqcheck] Verdict: EQUIVALENT (exit 0): ... mode strict, register by register
 
-Commit 2bd1de2 writes the change against the base first
-(scripts/eco_grant_order.py). The stored order bits of each plane pair are
-rewired through one OA21 cell so that a disabled plane falls behind every
-enabled one, and the base tournament, fed that order, picks the first
-enabled plane. The search then rewires only base nets that equal a net of
-the new synthesis while the new registers are held at 0::
+Rewiring also base nets that are only close to a net of the new synthesis
+would have taken 4,667 cells, so the grant partition runs with
+``--no-close-matches`` (commit c280e1f, whose scripts made this layout).
 
-    ECO PATCH PASS: 409 points changed, 25 new registers, 919 cells added, 210 removed
-    [eqcheck] Verdict: EQUIVALENT (exit 0): ... mode strict, register by register  (round 1)
+========================  ========  ==========  =====
+figure                    eco.rpt   sign-off    limit
+========================  ========  ==========  =====
+cells added               275       SG_ADDED    300
+cells resized             241       SG_RESIZED  300 with the added
+cells moved               0         SG_MOVED    139
+cells removed             5         SG_REMOVED
+macros or pins moved      0         0           0
+nets rerouted             4,868     SG_NETS
+========================  ========  ==========  =====
 
-Most of the rest are the plane windows (170 AO32 cells), which the new
-synthesis built with the shared-window term folded into each plane's mux,
-and 166 inverters for nets that the base carries only in the other
-polarity. Laid out, the 919 cells raised the core's utilization to 80.9%, 234 of
-them legalized more than 12 rows from their place, and detailed routing
-ended with 21,903 violations, after which extraction refused the layout
-(RCX-0577). There is no grant ECO layout, and its sign-off was not run.
+Routed, the new order logic missed setup by 601 ps. Three rounds of repair
+on the failing paths resized 241 cells and added 3, and left -4.9 ps:
+
+=============================================  ======  =====
+setup at SS (ps), flow extraction              before  after
+=============================================  ======  =====
+u_select.row[4].column[14].stored.leads        156.5   -5.3
+u_select.row[5].column[10].stored.leads        156.6   -2.5
+u_select.row[2].column[3].stored.leads         95.5    -1.9
+worst of the 206                               79.1    -5.3
+=============================================  ======  =====
+
+The ECO netlist is equivalent to the patched RTL (``make equiv-eco-csch_grant``).
+The 26 new flops went into six chains, now 209 to 221 flops long, and
+``make scan-flush-csch_grant`` with the ECO's chain report passed::
+
+    SCAN FLUSH PASS: 8 chains of csch_grant shifted through in 285 cycles
+
+SG_LINES
+
+Two earlier attempts, on the first plane-disable patch, which enabled the
+tournament's leaves, could not be laid out. Searched from the netlists
+alone, that change needed 5,475 cells and stopped in global routing
+(GRT-0232). Written against the stored order first (a script removed again
+in commit c280e1f), it needed 919 cells, and detailed routing ended with
+21,903 violations.
 
 What is open
 ------------
 
-- The grant patch needs 919 cells, over the limit of 300, and does not
-  route.
-- In the grant partition the next step is to write the shared window by
-  hand as well: gating lane 1's seven window bits once, ahead of the
-  sixteen plane muxes, would replace about 170 copied muxes and many of
-  the inverters. Whether the partition then routes is open, since the base
-  already had global-route overflow where the logic sits. A later base
-  could keep ``plane_enable`` as a net that synthesis does not fold.
+- The grant ECO misses setup by 5.3 ps at SS in the flow's extraction, and
+  its 241 resized cells take it over the limit (516 added or resized
+  against 300). Legalization put 150 of the new cells more than 12 rows
+  from their pins (up to 14.2 um), since the free room lay elsewhere;
+  placing them beside the stored order flops, or upsizing the 120 order
+  cells up front, is the next step.
 - The throttle ECO has no whole sign-off run that passed at once, and no
   row in runs/signoff.csv, since the bench fix came after the first run.
 - The DRT-1231 retry in flow/eco/common.tcl has not been triggered.

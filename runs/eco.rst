@@ -133,12 +133,12 @@ would have taken 4,667 cells, so the grant partition runs with
 ========================  ========  ==========  =====
 figure                    eco.rpt   sign-off    limit
 ========================  ========  ==========  =====
-cells added               275       SG_ADDED    300
-cells resized             241       SG_RESIZED  300 with the added
-cells moved               0         SG_MOVED    139
-cells removed             5         SG_REMOVED
+cells added               275       275         300
+cells resized             241       241         300 with the added
+cells moved               0         75          139
+cells removed             5         5
 macros or pins moved      0         0           0
-nets rerouted             4,868     SG_NETS
+nets rerouted             4,868     5,148
 ========================  ========  ==========  =====
 
 Routed, the new order logic missed setup by 601 ps. Three rounds of repair
@@ -159,7 +159,22 @@ The 26 new flops went into six chains, now 209 to 221 flops long, and
 
     SCAN FLUSH PASS: 8 chains of csch_grant shifted through in 285 cycles
 
-SG_LINES
+``flock /work/signoff.lock signoff run signoff/csch_grant_eco.toml -j 4``::
+
+    SIGNOFF FAIL csch_grant_eco (not signed off): 27 passed; failed: electrical, record
+    fail slew/func/SS: 27 pins over; worst eco_plane_disable_g178/A1 0.4305 ns (at most 0.32)
+    fail port_buffers: 8 ports meet logic with no buffer or pad between: cfg_wdata[10],
+      cfg_wdata[11], cfg_wdata[12], cfg_wdata[13], cfg_wdata[14] and 3 more
+
+Every other check passed, slack, frozen and the goals included: sign-off
+reads +14.7 ps of setup at SS and 7.9 ps of hold at FF, where the flow's own
+extraction read -5.3 ps. The goals hold added and resized cells to 300 each;
+the project's target check holds their sum, which is 516. Sign-off counted
+75 moved cells where eco.rpt found none (the resized cells, legalized after
+repair, are the likely ones). The slew misses are the new order cells'
+inputs from the disable flops, each of which drives up to 15 cells with no
+buffer, and the port misses are the upper write-data bits that now go
+straight into the new ``request_data_upper`` flops.
 
 Two earlier attempts, on the first plane-disable patch, which enabled the
 tournament's leaves, could not be laid out. Searched from the netlists
@@ -171,9 +186,12 @@ in commit c280e1f), it needed 919 cells, and detailed routing ended with
 What is open
 ------------
 
-- The grant ECO misses setup by 5.3 ps at SS in the flow's extraction, and
-  its 241 resized cells take it over the limit (516 added or resized
-  against 300). Legalization put 150 of the new cells more than 12 rows
+- The grant ECO fails sign-off on slew (27 pins) and on port buffers (8
+  write-data inputs): repair_design and an input buffer on each of the 8
+  bits have to be added to the ECO script, at about 30 cells. Its 241
+  resized cells take it over the limit (516 added or resized against 300),
+  and the flow's extraction reads 5.3 ps short of setup where sign-off
+  reads +14.7 ps. Legalization put 150 of the new cells more than 12 rows
   from their pins (up to 14.2 um), since the free room lay elsewhere;
   placing them beside the stored order flops, or upsizing the 120 order
   cells up front, is the next step.

@@ -171,9 +171,8 @@ reads +14.7 ps of setup at SS and 7.9 ps of hold at FF, where the flow's own
 extraction read -5.3 ps. The goals hold added and resized cells to 300 each;
 the project's target check holds their sum, which is 516. Sign-off counted
 75 moved cells where eco.rpt found none (the resized cells, legalized after
-repair, are the likely ones). The slew misses are the new order cells'
-inputs from the disable flops, each of which drives up to 15 cells with no
-buffer, and the port misses are the upper write-data bits that now go
+repair, are the likely ones). The slew misses are at inputs of the new
+cells, whose nets the ECO script did not buffer, and the port misses are the upper write-data bits that now go
 straight into the new ``request_data_upper`` flops.
 
 Two earlier attempts, on the first plane-disable patch, which enabled the

@@ -52,6 +52,7 @@
       "tb/csch_reference.sv",
       "tb/csch_fabric.sv",
       "tb/csch_ring_master.sv",
+      "tb/csch_ring_timing.sv",
       "tb/csch_tb.sv"
     ],
     "inc": ["tb"],
@@ -68,7 +69,8 @@
       "+test=single_lane +seed=1",
       "+test=resets +seed=1",
       "+test=reset_ring +seed=1",
-      "+test=ring +seed=1"
+      "+test=ring +seed=1",
+      "+test=corners +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

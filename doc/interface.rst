@@ -310,6 +310,52 @@ An access ends with an abort frame (kind 11) when a core reset overlaps it.
 A write that ends in abort may or may not have taken effect before the
 reset cleared the register.
 
+Access time. We count an access in ring_clk edges from the one that takes
+the request off ``ring_in`` to the one that takes the response off
+``ring_out``, so a frame that no node takes counts 6. A node at ring position
+p (top 0, slice 0 1, slice 1 2, grant partition 3, slice 2 4, slice 3 5) takes
+the request at edge p and puts its response into its own frame register at
+edge p + 6 or later, after which the response passes the remaining 5 - p
+stages. Every access therefore takes 12 cycles, at every node, whenever the
+slot that passes the node at edge p + 6 is empty. Each frame that occupies
+the node's slot from that edge on delays the response by one cycle, because
+it takes the first empty slot. The handshake fixes the six edges:
+
+=====  =============================================================================
+edge   step at the node
+=====  =============================================================================
+p      request frame taken, request raised to the core side
+p      core side: two synchronizer stages, access issued, configuration port
+to     acknowledges after one core cycle (top) or two (slices, grant partition),
+p + 1  acknowledge raised. That is at most 6 core cycles (7.06 ns) after edge p,
+       so before edge p + 1.
+p + 3  acknowledge through the ring side's two stages, response captured,
+       request dropped
+p + 5  acknowledge dropped by the core side within 3 core cycles (3.53 ns), seen
+       low through the two stages
+p + 6  response put into the first empty slot
+=====  =============================================================================
+
+The time does not depend on core traffic, because the configuration ports
+answer in a fixed number of cycles and share no slot with the pipelines. A
+core reset does not lengthen it either: the core side ends the access with
+an abort at the first edge at which it sees the level's reset, which is never
+later than the acknowledge would have come. The derivation holds while seven
+core_clk periods fit into one ring_clk period (8.23 ns against 10 ns at
+sign-off). The seventh covers the cycle that the request's synchronizer may
+lose when the request rises next to a core edge. The acknowledge changes at
+least 2.9 ns away from every ring_clk edge, so its synchronizer loses none.
+
+============================  ==========  ===================================
+access                        earliest    latest
+============================  ==========  ===================================
+read, write or abort, any     12 cycles   12 cycles plus one for each frame
+node, with or without core                that occupies the node's slot from
+traffic                                   edge p + 6 on
+============================  ==========  ===================================
+
+A ring reset loses the access, as described under Resets.
+
 Registers are 16 bits. A write takes effect in the cycle in which its
 node's configuration port acknowledges it. A read of an address that the table doesn't list
 returns 0, and a write to it is ignored and answered with write done.

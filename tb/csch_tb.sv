@@ -93,6 +93,18 @@ module csch_tb;
     .ring_out_data  (ring_out_data)
   );
 
+  csch_ring_timing ring_timing (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .core_traffic   (enq_valid || gnt_valid[0] === 1'b1 || gnt_valid[1] === 1'b1),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
   csch_reference model = new();
   csch_fabric fabric = new();
 
@@ -504,6 +516,7 @@ module csch_tb;
   end
 
   `include "csch_tests.svh"
+  `include "csch_tests_corners.svh"
 
   initial begin
     void'($value$plusargs("seed=%d", seed));

@@ -363,6 +363,7 @@
              port_stalled[2]);
     $display("NOTE ring answers %0d, aborts %0d, busy %0d, passed %0d, lost to ring resets %0d",
              ring.answers, ring.aborts, ring.busy_frames, ring.passed_frames, ring.lost_accesses);
+    ring_timing.report();
     $display("NOTE fabric cells %0d, dropped from before a reset %0d", fabric.cells_sent,
              fabric.cells_discarded);
     $display("FIGURE cycles %0d", cycle_now);
@@ -1493,6 +1494,7 @@
       "resets": run_resets();
       "reset_ring": run_reset_during_ring();
       "ring": run_ring();
+      "corners": run_corners();
       default: bench_error($sformatf("no run named %s", name));
     endcase
   endtask

@@ -44,7 +44,7 @@ equiv_cmd = EQ_RTL='$(RTL_$(1))' \
 	tools/equiv.sh $(1) $(2) $(3)
 
 # Four-state simulation of the testbench: $(1) sources, $(2) plusargs, $(3) seed
-sim_cmd = $(POPPY) sim $(1) --top $(BENCH_TOP) --seed $(3) $(2)
+sim_cmd = $(POPPY) sim $(1) --threads $(THREADS) --build-threads $(THREADS) --top $(BENCH_TOP) --seed $(3) $(2)
 
 # Gate-level simulation of a netlist from an unknown state, without timing:
 # $(1) sources, $(2) library files, whose modules are taken only where the

@@ -185,11 +185,13 @@ model:
 include mk/gatesim.mk
 include mk/flat.mk
 include mk/targets.mk
+include mk/rtl_checks.mk
 
 # Landing checks: the README's test command, run by .ci/run
 .PHONY: ci
 ci:
 	signoff run signoff/csch_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/ci/function
+	$(MAKE) rtl-checks rtl-checks-selftest
 	$(MAKE) place-csch_slice place-csch_grant
 	$(MAKE) check-floorplan-csch_slice check-floorplan-csch_grant
 	$(MAKE) equiv-csch_slice NETLIST_csch_slice=$(BUILD)/csch_slice/placed.v

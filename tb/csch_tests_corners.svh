@@ -104,6 +104,140 @@
     wait_queued(20 * count);
   endtask
 
+  // Exact order under a one-parity report stream. With reports always waiting
+  // for one parity the picks alternate between masked and open, so the
+  // interface's pointer rule fixes every winner once the mask's phase, the
+  // starting pointer and how many picks a winner stays in flight are known.
+  // A winner is out of the vector for the next two picks, or three when its
+  // bank's parity makes its read wait a cycle for its slot. Which parity
+  // waits depends on the cycle in which picks were enabled, so both are
+  // tried.
+  // The check tries every combination of those and fails when none gives the
+  // granted sequence.
+  function automatic int first_after(int set[$], bit excluded[$], int pointer, int skip_parity);
+    int best;
+    int lowest;
+    best = -1;
+    lowest = -1;
+    foreach (set[i]) begin
+      if (excluded[i] || (skip_parity >= 0 && set[i] % 2 == skip_parity)) continue;
+      if (set[i] > pointer && (best < 0 || set[i] < set[best])) best = i;
+      if (lowest < 0 || set[i] < set[lowest]) lowest = i;
+    end
+    return best >= 0 ? best : lowest;
+  endfunction
+
+  function automatic bit order_fits(int set[$], int granted[$], int parity, int start,
+                                    bit masked_first, int in_flight_even, int in_flight_odd);
+    int pointer;
+    int position;
+    bit masked_before;
+    int busy_until[$];
+    pointer = set[start];
+    position = 0;
+    masked_before = !masked_first;
+    foreach (set[i]) busy_until.push_back(-1);
+    for (int pick = 0; pick < 4 * granted.size() && position < granted.size(); pick++) begin
+      bit excluded[$];
+      bit masked;
+      int turn;
+      int winner;
+      masked = !masked_before;
+      foreach (set[i]) excluded.push_back(busy_until[i] >= pick);
+      turn = first_after(set, excluded, pointer, -1);
+      winner = first_after(set, excluded, pointer, masked ? parity : -1);
+      if (winner < 0) begin
+        masked_before = 1;
+        continue;
+      end
+      if (set[winner] != granted[position]) return 0;
+      position++;
+      busy_until[winner] = pick + (set[winner] % 2 == 1 ? in_flight_odd : in_flight_even);
+      if (!(masked && set[turn] % 2 == parity)) pointer = set[winner];
+      masked_before = masked;
+    end
+    return position == granted.size();
+  endfunction
+
+  task automatic exact_turns(int base, int offsets[4], int report_index, int picks);
+    int set[$];
+    int granted[$];
+    int waited;
+    string fits;
+    int fitting;
+    foreach (offsets[i]) set.push_back(base + offsets[i]);
+    set_control(0, 0);
+    foreach (set[i]) begin
+      fabric.manual[make_dest(0, set[i])] = 1;
+      queue_enqueue(make_dest(0, set[i]), 3000);
+    end
+    wait_streams_idle(1000);
+
+    bank_reports_on = 1;
+    fork
+      bank_reports(make_dest(0, report_index));
+    join_none
+    wait_cycles(40);
+
+    // The picks start before the enabling write's answer is back
+    fork
+      set_control(0, 1);
+    join_none
+    waited = 0;
+    while (granted.size() < picks && waited < 4 * picks + 400) begin
+      @(posedge core_clk);
+      waited++;
+      if (gnt_valid[0] === 1'b1 && gnt_ready[0] && gnt_data[0][11:10] == 2'd0) begin
+        granted.push_back(int'(gnt_data[0][9:0]));
+      end
+    end
+    set_control(0, 0);
+    bank_reports_on = 0;
+    wait_streams_idle(1000);
+    set_control(0, 1);
+    drain(3000);
+
+    fits = "";
+    fitting = 0;
+    for (int start = 0; start < 4; start++) begin
+      for (int masked_first = 0; masked_first < 2; masked_first++) begin
+        for (int odd_later = 0; odd_later < 2; odd_later++) begin
+          if (order_fits(set, granted, report_index % 2, start, masked_first, 3 - odd_later,
+                         2 + odd_later)) begin
+            fitting++;
+            if (fits == "") begin
+              fits = $sformatf(" (pointer %0d, %0s first, %0s winners out for three picks)",
+                               set[start], masked_first ? "masked" : "open",
+                               odd_later ? "odd" : "even");
+            end
+          end
+        end
+      end
+    end
+    if (granted.size() < picks) begin
+      bench_error($sformatf("slice 0 granted %0d of %0d picks under the bank mask", granted.size(),
+                            picks));
+    end else if (fits == "") begin
+      string text;
+      text = "";
+      for (int i = 0; i < 24; i++) text = {text, $sformatf(" %0d", granted[i])};
+      bench_error($sformatf("slice 0 order under reports to index %0d fits no pointer, phase or delay:%s ...",
+                            report_index, text));
+    end else begin
+      bench_note($sformatf("slice 0 order of %0d picks of %0d, %0d, %0d, %0d under reports to index %0d fits %0d of 16 starts, first%s",
+                           granted.size(), set[0], set[1], set[2], set[3], report_index, fitting,
+                           fits));
+    end
+  endtask
+
+  task automatic exact_turn_rounds();
+    set_bound(0, 16'h7FFF);
+    exact_turns(0, '{4, 32, 33, 35}, 8, 120);
+    exact_turns(294, '{0, 1, 3, 4}, 8, 120);
+    exact_turns(294, '{0, 1, 3, 4}, 9, 120);
+    exact_turns(0, '{4, 32, 33, 35}, 9, 120);
+  endtask
+
   task automatic run_corners();
     int dests[$];
     watchdog_cycles = 30000;
@@ -127,5 +261,6 @@
     wait_first_grant(1000);
     occupancy_flood(200);
     drain(4000);
+    exact_turn_rounds();
     check_registers();
   endtask

@@ -135,6 +135,12 @@ each destination it keeps
 * ``inflight = granted - arrived`` and ``credit``, the budget found at the
   destination's last update.
 
+Only ``backlog``, ``granted``, ``released`` and the bound decide a grant.
+``arrived``, ``inflight`` and ``credit`` are stored with each update and read
+by no decision, port or register of this revision, so they can't be seen from
+outside and carry no requirement. ``arrived`` is read back only to compute
+``inflight`` and to keep the newer of two arrived counts.
+
 With ``bound`` the slice's ``BOUND`` register, the destination's budget is
 ``budget = bound - (granted - released)``, taken as a signed 16-bit number and
 as 0 when negative. The destination is eligible while ``backlog > 0`` and

@@ -65,6 +65,13 @@ fakeram7_256x32    15:0              arrived, cumulative
                    31:16             released, cumulative
 =================  ================  =========================================
 
+Every update writes both words whole. The admission reads back backlog,
+granted and released, and arrived only to derive in-flight. In-flight and
+credit are written and never read, and no register shows them, so we keep
+them as fields of the word that this revision does not use. Verification
+can't see them either: a fault confined to arrived, in-flight or credit
+changes no port and no register.
+
 Banks 0 and 2 are read on even cycles and written on odd ones, banks 1 and 3
 the reverse, so a read never meets a write and each bank takes one
 read-modify-write every two cycles. The pipeline issues at most one operation
@@ -178,6 +185,36 @@ core-side halves are reset by the ring reset brought into the core domain,
 not by the core reset, so that a core reset alone cannot clear data that the
 ring has not yet taken. The minimum lengths and what each reset clears are in
 the interface page.
+
+In the grant partition the reset port also holds off the sequence macros'
+reads directly, so that no power-up state can put a read beside a sweep
+write before the partition's own reset register has taken the reset. The
+port therefore reaches every macro's ``ce_in`` through gates alone. That is
+an ordinary synchronous path on core_clk and needs no exception: at the top
+the port is driven by the grant partition's register of the core reset
+pipeline, a core_clk flop in both modes (``test_mode`` bypasses only the
+synchronizer ahead of the pipeline). Sign-off times it in the functional and
+the shift mode with the partition's port budget, which leaves 70% of the
+period to the top for setup and takes the port at the clock edge for hold.
+The path is the partition's worst for setup at SS and for hold at FF:
+
+==============  ==========================  ==========================
+corner          setup, func / shift (ps)    hold, both modes (ps)
+==============  ==========================  ==========================
+SS              +22.1 / +2,669.3            +31.7
+TT              +92.1 / +2,739.3            +13.4
+FF              +131.5 / +2,778.7           +4.9
+==============  ==========================  ==========================
+
+The figures come from sign-off's timing alone
+(``signoff run signoff/csch_grant.toml --only slack``, all 36 items pass) on
+the layout that ``make final-csch_grant`` built at commit 6ec47af, which is
+bit for bit the signed-off one. The worst setup path ends at the ``ce_in`` of
+slice 0's macro, the worst hold path at slice 3's. Hold is the tight side,
+because the macros ask 50 ps of hold at FF, and route-4 to route-6 raised
+the partition's hold margin for that reason (run record Hold at the grant
+partition's SRAM enables). Registering the port at the partition's edge would remove the
+conflict, but that is an RTL change and the RTL is frozen.
 
 Scan and clock gating
 ---------------------

@@ -159,12 +159,17 @@
     return position == granted.size();
   endfunction
 
-  task automatic exact_turns(int base, int offsets[4], int report_index, int picks);
+  // A round with enable_parity below 0 is the reference for the others, which
+  // are enabled an even or odd number of core periods after it, so that their
+  // picks start on either slot parity
+  task automatic exact_turns(int base, int offsets[4], int report_index, int picks,
+                             int enable_parity, int lean);
     int set[$];
     int granted[$];
     int waited;
     string fits;
     int fitting;
+    realtime enable_time;
     foreach (offsets[i]) set.push_back(base + offsets[i]);
     set_control(0, 0);
     foreach (set[i]) begin
@@ -180,9 +185,13 @@
     wait_cycles(40);
 
     // The picks start before the enabling write's answer is back
+    if (enable_parity >= 0) wait_enable_edge(enable_parity == 1, lean);
     fork
       set_control(0, 1);
     join_none
+    while (ring.state[slice_node(0)] != 3) @(posedge ring_clk);
+    enable_time = ring.sent_time[slice_node(0)];
+    if (enable_parity < 0) first_enable_time = enable_time;
     waited = 0;
     while (granted.size() < picks && waited < 4 * picks + 400) begin
       @(posedge core_clk);
@@ -224,18 +233,23 @@
       bench_error($sformatf("slice 0 order under reports to index %0d fits no pointer, phase or delay:%s ...",
                             report_index, text));
     end else begin
-      bench_note($sformatf("slice 0 order of %0d picks of %0d, %0d, %0d, %0d under reports to index %0d fits %0d of 16 starts, first%s",
-                           granted.size(), set[0], set[1], set[2], set[3], report_index, fitting,
-                           fits));
+      bench_note($sformatf("slice 0 order of %0d picks of %0d, %0d, %0d, %0d under reports to index %0d, enabled %0.2f core periods after the first, fits %0d of 16 starts, first%s",
+                           granted.size(), set[0], set[1], set[2], set[3], report_index,
+                           (enable_time - first_enable_time) / core_period_ns,
+                           fitting, fits));
     end
   endtask
 
   task automatic exact_turn_rounds();
     set_bound(0, 16'h7FFF);
-    exact_turns(0, '{4, 32, 33, 35}, 8, 120);
-    exact_turns(294, '{0, 1, 3, 4}, 8, 120);
-    exact_turns(294, '{0, 1, 3, 4}, 9, 120);
-    exact_turns(0, '{4, 32, 33, 35}, 9, 120);
+    exact_turns(0, '{4, 32, 33, 35}, 8, 120, -1, 0);
+    exact_turns(0, '{4, 32, 33, 35}, 8, 120, 1, 1);
+    exact_turns(0, '{4, 32, 33, 35}, 8, 120, 1, -1);
+    exact_turns(294, '{0, 1, 3, 4}, 8, 120, 1, 1);
+    exact_turns(294, '{0, 1, 3, 4}, 8, 120, 1, -1);
+    exact_turns(294, '{0, 1, 3, 4}, 9, 120, 0, 0);
+    exact_turns(0, '{4, 32, 33, 35}, 9, 120, 1, 1);
+    exact_turns(0, '{4, 32, 33, 35}, 9, 120, 1, -1);
   endtask
 
   task automatic run_corners();

@@ -349,8 +349,9 @@ an abort at the first edge at which it sees the level's reset, which is never
 later than the acknowledge would have come. The derivation holds while seven
 core_clk periods fit into one ring_clk period (8.23 ns against 10 ns at
 sign-off). The seventh covers the cycle that the request's synchronizer may
-lose when the request rises next to a core edge. The acknowledge changes at
-least 2.9 ns away from every ring_clk edge, so its synchronizer loses none.
+lose when the request rises next to a core edge. Even then the acknowledge
+changes at least 1.7 ns away from every ring_clk edge, so its synchronizer
+loses none.
 
 ============================  ==========  ===================================
 access                        earliest    latest

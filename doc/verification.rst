@@ -12,25 +12,25 @@ fabric receive, and a ring master. Each run is chosen with ``+test=NAME`` and
 Testbench
 ---------
 
-============================  ===============================================
-file                          contents
-============================  ===============================================
-``tb/csch_tb.sv``             clocks, resets, the design, neighbour drivers
-                              and the port monitors, pass-through assertion
-``tb/csch_tests.svh``         the runs and the tasks they use, included by the
-                              top
-``tb/csch_reference.sv``      reference model: admission, sequence numbers,
-                              counters, plane choice
-``tb/csch_fabric.sv``         fabric, reorder buffer and fabric receive
-``tb/csch_ring_master.sv``    ring master on ``ring_clk``
-``tb/csch_ring_timing.sv``    access time of every ring access, judged from
-                              the ring ports
-``tb/csch_tests_corners.svh`` the ``corners`` run, included by the top
-``tb/csch_rtl_checks.sv``     state checks bound into the RTL and the faults
-                              planted for them, for RTL runs only
-``tb/csch_tb_pkg.sv``         field layouts, register map, random numbers and
-                              error reporting
-============================  ===============================================
+================================  ===============================================
+file                              contents
+================================  ===============================================
+``tb/csch_tb.sv``                 clocks, resets, the design, neighbour drivers
+                                  and the port monitors, pass-through assertion
+``tb/csch_tests.svh``             the runs and the tasks they use, included by the
+                                  top
+``tb/csch_reference.sv``          reference model: admission, sequence numbers,
+                                  counters, plane choice
+``tb/csch_fabric.sv``             fabric, reorder buffer and fabric receive
+``tb/csch_ring_master.sv``        ring master on ``ring_clk``
+``tb/csch_ring_timing.sv``        access time of every ring access, judged from
+                                  the ring ports
+``tb/csch_tests_corners.svh``     the ``corners`` run, included by the top
+``tb/csch_rtl_checks.sv``         state checks bound into the RTL and the faults
+                                  planted for them, for RTL runs only
+``tb/csch_tb_pkg.sv``             field layouts, register map, random numbers and
+                                  error reporting
+================================  ===============================================
 
 The core clock period comes from ``+period_ns``. The ring clock is 10 ns and
 starts at a phase taken from the seed. Since 10 ns is not a multiple of
@@ -234,13 +234,14 @@ and the latest time together. A ring reset clears the monitor, and judging
 starts again with the slots that enter from the fifth edge after release.
 
 ``+ring_earliest_cycles=N`` (12 by default) and ``+ring_latest_extra=N`` (0)
-move the two bounds. Run once with either bound one cycle tighter, the check
-fails on every access: ``ring`` with ``+ring_earliest_cycles=13`` gave 201
-errors (``ring node 0 answered after 12 cycles, at least 13 expected``, and
-on), and ``resets`` with ``+ring_latest_extra=-1`` gave 119 (``ring node 1
-answered after 12 cycles, at most 11 expected``).
+move the two bounds. Run once at commit 8a7a895 with either bound one cycle
+tighter, the check fails on every access it judges: ``ring`` with
+``+ring_earliest_cycles=13`` stopped at the bench's limit of 200 errors
+(``ring node 0 answered after 12 cycles, at least 13 expected``, and on), and
+``resets`` with ``+ring_latest_extra=-1`` failed all 119 accesses (``ring
+node 1 answered after 12 cycles, at most 11 expected``).
 
-Over the twelve runs of seed 1 at commit 5fa0194 the monitor timed 1,680
+Over the twelve runs of seed 1 at commit 8a7a895 the monitor timed 1,696
 accesses and found none outside the bounds. Every access whose slot was free
 took exactly 12 cycles. Core traffic means that a report or grant was valid
 during the access, and an access across a core reset is one that a core
@@ -250,7 +251,7 @@ reset overlapped.
 node    read            read, traffic   write           write, traffic  abort
 ======  ==============  ==============  ==============  ==============  ===========
 0       12 (58)         12 to 61 (22)   12 (1)          none            12 (1)
-1       12 (361)        12 to 53 (22)   12 (122)        12 (30)         12 to 26
+1       12 (361)        12 to 53 (22)   12 (126)        12 (42)         12 to 26
                                                                         (29)
 2       12 (127)        12 to 44 (9)    12 (14)         12 (41)         25 (1)
 3       12 (125)        12 to 34 (7)    12 (4)          12 (18)         15 (1)
@@ -270,31 +271,39 @@ Pick order under a one-parity report stream
 
 When reports wait for one parity at every pick, the masking rule makes picks
 alternate between masked and open, and the pointer rule then fixes every
-winner. ``corners`` runs four such rounds on slice 0, each of 120 picks of
+winner. ``corners`` runs eight such rounds on slice 0, each of 120 picks of
 four destinations that never run dry, under 0-cell reports to index 8 (bank
 0) or 9 (bank 1):
 
-======================  ================  =====================================
-destinations            reports to        what it reaches
-======================  ================  =====================================
-4, 32, 33, 35           8, then 9         turn holder in the next group while
-                                          the pointer's group is empty above it
-294, 295, 297, 298      8, then 9         group 9 of the vector, turn holder
-                                          next to the pointer
-======================  ================  =====================================
+======================  ==========  ===========  ==================================
+destinations            reports to  rounds       what it reaches
+======================  ==========  ===========  ==================================
+4, 32, 33, 35           8           3            turn holder in the next group
+                                                 while the pointer's group is
+                                                 empty above the pointer
+294, 295, 297, 298      8           2            group 9 of the vector, turn holder
+                                                 next to the pointer
+294, 295, 297, 298      9           1            the same with odd banks masked
+4, 32, 33, 35           9           2            the same with odd banks masked
+======================  ==========  ===========  ==================================
+
+Picks start every other cycle from the cycle in which ``CONTROL`` enables
+them, so the first round is the reference for the others. Each later round
+is enabled an even or an odd number of core periods after it, the odd ones
+leaning to both sides of the whole period in pairs, as in ``hot_bank``, so
+that picks start on both slot parities.
 
 Three things are not visible at the ports: the pointer at the start, the
 phase of the mask, and how long a winner stays out of the vector. A winner is
 out for the next two picks, or for three when its bank's parity makes its
-read wait a cycle for its slot, and which parity waits depends on the cycle
-in which picks were enabled. The check replays the interface's rules for all
-16 combinations (four start pointers, two phases, two alignments) and fails
-unless one gives the granted order exactly. Over seeds 1 to 10 ``corners``
-passes, and exactly one combination fits each round but the last (reports to
-index 9 on 4, 32, 33 and 35), where two fit in eight of the ten seeds. Two other sets that we tried, 2, 16, 17 and 20,
-and 294, 297, 298 and 300, fit no combination on the RTL: there the time out
-of the vector varies from pick to pick. We left them out rather than widen
-the model.
+read wait a cycle for its slot, and which parity waits depends on the slot
+parity on which picks started. The check replays the interface's rules for
+all 16 combinations (four start pointers, two phases, two alignments) and
+fails unless one gives the granted order exactly. Over seeds 1 to 10
+``corners`` passes, and one or two combinations fit each round. Two other
+sets that we tried, 2, 16, 17 and 20, and 294, 297, 298 and 300, fit no
+combination on the RTL: there the time out of the vector varies from pick to
+pick. We left them out rather than widen the model.
 
 Runs
 ----
@@ -419,8 +428,8 @@ findings named below are those of the design review.
        destinations of slice 3 on stream 0. Occupancy drops one at a time,
        with idle cycles between them, from 0x0FA to 0x103, and in pairs from
        0x1FB to 0x203. A core reset of 400 cycles with a read in flight at
-       every node. Then the four rounds of slice 0 under a one-parity report
-       stream.
+       every node. Then the eight rounds of slice 0 under a one-parity
+       report stream.
      - Ring access time with slot waits, ``OCC_DROPPED`` read after every
        drop near a carry, every read during the reset aborted, the exact
        pick order of each round.
@@ -433,10 +442,10 @@ Results
 -------
 
 The table gives seed 1 on the RTL in the tree at the time of writing, built
-and run in Verilator as shown under Running the bench. The eleven runs took
-about 13 s of simulation together, single-threaded, and ``corners`` adds
-1.3 s. The four-state simulator
-passes the same runs, with cycle counts within 2.1% of these.
+and run in Verilator as shown under Running the bench. The first eleven runs
+took about 13 s of simulation together, single-threaded, and ``corners`` adds
+1.7 s. The four-state simulator passes the same runs, with cycle counts
+within 2.1% of these for the first eleven.
 
 ==================  =======  ======  =========  ===========================================
 run                 result   cycles  time (s)   note
@@ -456,16 +465,16 @@ run                 result   cycles  time (s)   note
 ``resets``          pass     10,004  1.0
 ``reset_ring``      pass     49,468  3.2
 ``ring``            pass     14,630  1.0
-``corners``         pass     18,108  1.3        at commit 5fa0194; longest wait of a ring
+``corners``         pass     24,180  1.7        at commit 8a7a895; longest wait of a ring
                                                 answer for a slot 49 cycles
 ==================  =======  ======  =========  ===========================================
 
-Over seeds 1 to 10 all 110 runs pass. An earlier version of the bench
-modelled contention as reports to the same slice and parity only, and then
-flagged six runs (``single_lane`` seeds 3, 5 and 8, ``resets`` seeds 3 and 7,
-``workload`` seed 10) in which an enqueue report had arrived a few cycles
-after other reports of its slice, to the other parity, and was missing from a
-grant 16 to 36 cycles later. The interface's definition counts those as
+Over seeds 1 to 10 all 120 runs pass at commit 8a7a895. An earlier version
+of the bench modelled contention as reports to the same slice and parity
+only, and then flagged six runs (``single_lane`` seeds 3, 5 and 8,
+``resets`` seeds 3 and 7, ``workload`` seed 10) in which an enqueue report
+had arrived a few cycles after other reports of its slice, to the other
+parity, and was missing from a grant 16 to 36 cycles later. The interface's definition counts those as
 contended, so they are not faults of the RTL. They do show that a report
 can wait well beyond the 16 cycles behind a burst to its slice.
 
@@ -488,28 +497,113 @@ with the pointer rule       pass                    3 3 3 3, 6 3 3 3,
 Mutants
 ~~~~~~~
 
-At commit 6fbb876 the landing checks' mutant run at the top caught 27 of the
-30 mutants drawn over all modules (one more was proved equivalent) and 16 of
-the 20 in control logic (four more proved equivalent). The slice's whole
-sign-off at the same RTL caught 26 of 30 and 16 of 20 in the slice's own
-modules, and measured 100% of its lines and branches. The draw moves with
-the RTL's text, so these survivors differ from the earlier ones below.
+The draw comes from the RTL's text alone, so it has been the same at every
+level since the RTL froze at 06dd815. At commit 8a7a895 each level's mutant
+run (``signoff run signoff/LEVEL.toml --only mutants``) gave these counts, next
+to those of ``make signoff`` from a clean clone at 7c79aa2, whose bench had
+neither ``corners`` nor the ring access time check:
 
-======================================================  ====================================
-survivor (landing checks, top)                          why no run shows it
-======================================================  ====================================
-bit 2 of a distribution queue's credit count inverted   not analysed
-in the have-credit test (occupancy stream 0, slice 3)
-drop counter's clock-gate enable stuck at 1             not analysed at this draw (an earlier
-                                                        form was caught by ``invalid``)
-first flop of node 3's acknowledge synchronizer         answer only comes back earlier; the
-inverted                                                interface bounds no access time
-======================================================  ====================================
+==================  ==============  ==============  ==============  ==============
+level               all, 7c79aa2    all, now        control,        control, now
+                                                    7c79aa2
+==================  ==============  ==============  ==============  ==============
+top                 27 of 30        29 of 30        16 of 20        18 of 20
+slice               26 of 30        26 of 30        16 of 20        16 of 20
+grant partition     30 of 30        30 of 30        19 of 20        19 of 20
+==================  ==============  ==============  ==============  ==============
 
-The slice's survivors are the stale-arrived test (in-flight is not seen at
-any port), a bit of the refresh's outstanding count above 16,384, the
-turn-holder search in group 9, and three terms of the ingress's
-reports-waiting flags, which change only the mask's timing.
+Every survivor of the 7c79aa2 runs is listed here with what now answers it.
+The letters refer to the analyses below the table.
+
+==================================================  ==========  ===================================
+survivor                                            level, no.  answer
+==================================================  ==========  ===================================
+drop counter's clock-gate enable stuck at 1         top 23      caught by ``corners``:
+(occupancy drops)                                               ``OCC_DROPPED`` reads 0x01FE for
+                                                                0x00FE after a single drop that
+                                                                follows idle cycles at 0x0FD
+first flop of node 3's acknowledge synchronizer     top 30      caught by the ring access time
+inverted                                                        check, first in ``backpressure``:
+                                                                the answer leaves after 9 cycles,
+                                                                not 12
+pointer-turn search of slice 0, bits 8 and 9        top 99      caught by ``corners``: the order
+taken as set                                                    of 4, 32, 33 and 35 fits no start
+``odd_two`` term of slice 0's ingress inverted      top 109     caught by ``corners``: an order
+                                                                round that started on the other
+                                                                slot parity fits no start
+bit 2 of a distribution queue's credit count        top 17      survives (A)
+inverted in the have-credit test (occupancy
+stream 0, slice 3)
+``mask_even`` term for reports of both parities     top 92      survives (B)
+inverted, slice 0
+``odd_two`` of slice 1's ingress stuck at 0         top 104     survives (B)
+stale-arrived test stuck at 1                       slice 2     survives (C)
+``slot_held`` taken as 0 in the reports-waiting     slice 16    survives (B)
+flag
+bit 14 of the refresh's outstanding count stuck     slice 17    survives (D)
+at 0
+``even_two`` term stuck at 1 / stuck at 0           slice 107,  survive (B)
+                                                    108
+turn-holder search of group 9, bit 6 stuck at 0     slice 20    survives (E), open
+pointer-turn search, bit 1 stuck at 0               slice 105   survives (E), open
+pointer-turn search, ``index1[8]`` inverted         slice 109   survives (E), open
+read enable stuck at 1 in the enable of slice 1's   grant 103   survives (F)
+sequence macro
+==================================================  ==========  ===================================
+
+(A) The inverted bit makes the queue drop its credit flag after a send at
+four or five credits, and a returned credit raises it again. Every report
+still reaches the slice, in order and once, but the stream for that slice
+then moves one report per credit round trip. In a separate simulation of
+``corners`` with this change the flood never took the count below 3, so the
+flag was only ever dropped too early, never raised without a credit. The
+interface sets a time only for reports that nothing contends, and a second
+report of the same slice within the credit round trip is contended, so no
+port rule can fail on it.
+
+(B) These change which picks are masked: the choice between parities when
+both wait, and whether one waiting report or two count as waiting in the
+cycle of the slot. Every grant is still admitted by the same compute, so the
+checks on windows, counts and sequence numbers hold. What moves is the place
+of a report between picks and, with it, the order of some grants. The
+interface ties the mask to when a report starts to wait inside the slice,
+and the ports fix that only within the report path's bounds. Under a
+steady stream to one parity, where the exact order check runs, at least two
+reports always wait and these terms make no difference, except when they
+flip the mask outright: the same class caught ``odd_two`` of slice 0 in
+``corners``. Two reports of one slice are contended, which leaves the
+16-cycle rule out. Under mutant 16 of the slice a lone report whose slot is
+held by a pick could wait one pick longer and so miss the 16-cycle rule by
+two cycles, but we have not found a way to set up that cycle from the ports.
+
+(C) The arrived count feeds only in-flight and its own newer-than test. The
+interface (Admission) states that neither is read by any decision, port or
+register, so no run can show this mutant.
+
+(D) With the bit stuck, a refresh can only take a destination as within the
+bound when it is not, and only when granted less released is 16,384 or
+more. The pick that follows reads the counts again and grants nothing, as
+the interface allows after a lowered bound. The only effect is a pick slot
+lost after a ``BOUND`` write, where no run checks lost slots.
+
+(E) These change the turn holder's parity for particular places of the
+pointer and the turn holder (bit 6 of group 9 with bit 7 clear, bit 1 of the
+pointer's group with the pointer at bit 0, bits 16 and 17 of the pointer's
+group), and with it whether the pointer stays after a masked pick. The order
+at the grant ports changes, so a port can show them, but only under a mask
+and only from those places. A model of the rules found sets of four
+destinations that would expose mutants 20 and 109 from every start state
+(294, 297, 298 and 300, and 2, 16, 17 and 20). On the RTL those sets fit no
+combination of our order model, because the time a winner stays out of the
+vector varies there, so they are not in ``corners``. For mutant 105 we found
+no set whose order differs from every order that another start state gives.
+A test for these three stays open.
+
+(F) With the read enable stuck the macro reads in every cycle in which it
+does not write. The lane takes the read data only in the cycle after its own
+read, and a later read changes the data only after that, so the extra reads
+use power and nothing else. Sign-off sets such a mutant aside when it can
+prove that no output uses the reads, and here it did not finish.
 
 An earlier draw, on the RTL before the round-robin change, caught 29 of 30
 and 19 of 20. Each mutant runs in the netlist from an all-ones start. The
@@ -533,25 +627,28 @@ round-robin pointer of slice 2                 ``bound``        round-robin orde
 In ``release`` the window mutant showed through the 16-cycle check under the
 bench's earlier contention model; ``bound`` catches it by design.
 
-Two mutants survive, and we found no output that can show either of them.
-
-* Inverting the first flop of node 3's acknowledge synchronizer on the ring
-  side makes the node take its response one ring cycle after it takes the
-  request. At 1.176 ns and 10 ns the core side ends a slice access within
-  about seven core cycles, well inside that ring cycle, so the data is still
-  right and only the answer comes early. The interface does not bound the
-  time of an access.
-* Letting the grant partition's acknowledge load node 5's read data in any
-  state changes the read data only for an acknowledge that arrives after the
-  core reset has aborted the access. The abort frame carries the request's
-  data, and the next access loads the read data again before the ring side
-  takes it.
+Two mutants of that draw survived. Inverting the first flop of node 3's
+acknowledge synchronizer on the ring side made the answer come early with
+the right data, and the interface then bounded no access time. The current
+draw has the same mutant, and the ring access time check now catches it.
+Letting the grant partition's acknowledge load node 5's read data in any
+state changes the read data only for an acknowledge that arrives after the
+core reset has aborted the access. The abort frame carries the request's
+data, and the next access loads the read data again before the ring side
+takes it.
 
 Limits
 ------
 
 * With ``DESTS_PER_SLICE`` at 1,024 no local index is invalid, so the drop of
   such reports is not exercised.
+* ``arrived``, in-flight and ``credit`` are stored in every update and read by
+  nothing that reaches a port or register (interface, Admission), so no
+  check covers them and faults confined to them survive.
+* The grant partition's reset port reaches the sequence macros' enables
+  through gates alone. That is a plain core_clk path with no exception, so
+  it needs no assertion here. Its setup and hold slack from sign-off's
+  timing are in the plan (Resets).
 * ``PICKS``, ``ENQ_REPORTS``, ``OCC_REPORTS``, the lane counters and the drop
   counters count in units of one report or grant and do not wrap within a
   run.
@@ -559,7 +656,8 @@ Limits
   while reports keep a slot parity busy. That wait is checked only in
   ``hot_bank``, where all destinations of the slice share a bank or, in the
   masked rounds, where reports wait for one parity only. The round-robin
-  order is checked only where no report reaches the slice.
+  order is checked only where no report reaches the slice and, in
+  ``corners``, under a steady stream to one parity.
 * The parity on which the masked rounds start is set through the timing of
   the ``CONTROL`` writes alone. Each write needs a ring edge, among the next
   200, that falls within 0.1 of a core period of the planned whole number of
@@ -606,7 +704,7 @@ check                       bound into                   fault planted, and wher
                                                          8 cycles (fired in lane 0)
 ==========================  ===========================  ==========================================
 
-At commit 5fa0194 all twelve runs pass with the checks bound in, and each of
+At commit 8a7a895 all twelve runs pass with the checks bound in, and each of
 the ten planted faults is caught by its own check in the instance where it
 was planted, in about 21 s for each target with three threads.
 
@@ -667,7 +765,8 @@ Verilator builds the bench with the RTL and the macro models::
 
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --assert \
         --top-module csch_tb -Itb rtl/*.v models/*.v tb/csch_tb_pkg.sv \
-        tb/csch_reference.sv tb/csch_fabric.sv tb/csch_ring_master.sv tb/csch_tb.sv
+        tb/csch_reference.sv tb/csch_fabric.sv tb/csch_ring_master.sv \
+        tb/csch_ring_timing.sv tb/csch_tb.sv
     obj_dir/Vcsch_tb +test=workload +seed=1 +period_ns=1.176
 
 The same sources run unchanged in the four-state simulator (see tools/). A run

@@ -445,7 +445,9 @@ The table gives seed 1 on the RTL in the tree at the time of writing, built
 and run in Verilator as shown under Running the bench. The first eleven runs
 took about 13 s of simulation together, single-threaded, and ``corners`` adds
 1.7 s. The four-state simulator passes the same runs, with cycle counts
-within 2.1% of these for the first eleven.
+within 2.1% of these for the first eleven. ``make bench`` at commit bcaac83, the sign-off
+bench in Verilator, passes all twelve runs and reports ``FIGURE
+grant_rate_gps 1.7007``.
 
 ==================  =======  ======  =========  ===========================================
 run                 result   cycles  time (s)   note

@@ -70,13 +70,17 @@ ECO_TAG_csch_grant := plane_disable
 # stage, and the logic copied after them missed setup by 411 ps, so the
 # slice's cones are copied whole.
 ECO_PATCH_ARGS_csch_slice := --no-rectify
-# Close matches rewired the grant's plane logic net by net, at 17 times the
-# cells (4,667 against 272).
-ECO_PATCH_ARGS_csch_grant := --no-close-matches
+# The grant partition's base folded the plane tournament around constant
+# enables, so the gate between the stored order and the tournament is
+# written first, and the search keeps the base tournament. Close matches
+# rewired the grant's plane logic net by net, at 17 times the cells.
+ECO_PATCH_ARGS_csch_grant := --prepatch scripts/eco_grant_order.py --no-close-matches
 # The limit on added cells; a trial run may raise ECO_MAX_CELLS to carry a
 # larger patch through, and its report still holds it to the limit.
 ECO_LIMIT_ADDED := 300
 ECO_MAX_CELLS := $(ECO_LIMIT_ADDED)
+# Input ports that the patch makes read get this buffer, as the base's ports have
+ECO_PORT_BUFFER := BUFx2_ASAP7_75t_R
 ECO_SCRIPTS = flow/eco/apply.tcl flow/eco/common.tcl flow/eco/timing.tcl
 ECO_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 
@@ -100,7 +104,7 @@ final-eco-$(1): $(ECO_BUILD)/$(1)/final.def $(ECO_BUILD)/$(1)/final.gds $(ECO_BU
 
 $(ECO_BUILD)/$(1)/stamps/patch: $(ECO_BUILD)/$(1)/synth.v flow-force
 	$$(call flow_stamp,$(ECO_BUILD)/$(1)/synth.v build/$(1)/final.v scripts/eco_patch.py scripts/netlist.py \
-	  tools/pair_check.sh scripts/drop_ports.py $(ECO_CELL_PINS) $(ECO_LIBERTY),$(ECO_TAG_$(1)) $(ECO_MAX_CELLS) $(ECO_PATCH_ARGS_$(1)))
+	  tools/pair_check.sh scripts/drop_ports.py $(wildcard scripts/eco_grant_order.py) $(ECO_CELL_PINS) $(ECO_LIBERTY),$(ECO_TAG_$(1)) $(ECO_MAX_CELLS) $(ECO_PATCH_ARGS_$(1)))
 
 # Signatures can agree by chance, so the patched netlist is checked
 # register by register against the synthesis, and the points that still
@@ -125,7 +129,7 @@ $(ECO_BUILD)/$(1)/patch.tcl: $(ECO_BUILD)/$(1)/stamps/patch
 $(ECO_BUILD)/$(1)/stamps/layout: $(ECO_BUILD)/$(1)/patch.tcl flow-force
 	$$(call flow_stamp,$(ECO_BUILD)/$(1)/patch.tcl build/$(1)/final.odb $$($(1)_RESULTS)/6_final.spef \
 	  $$($(1)_SDC_SOURCES) $(SCAN_REPORT_$(1)) $(ECO_SCRIPTS) flow/scripts/write_def.tcl \
-	  flow/partition.mk flow/$(1)/config.mk,$$(FLOW_SETTINGS))
+	  flow/partition.mk flow/$(1)/config.mk,$$(FLOW_SETTINGS) $(ECO_PORT_BUFFER))
 
 # The stock final step extracts the patched layout and writes its DEF,
 # netlist, SPEF and GDS, as in the base flow.
@@ -134,7 +138,7 @@ $(ECO_BUILD)/$(1)/final.def: $(ECO_BUILD)/$(1)/stamps/layout $(ECO_BUILD)/$(1)/p
 	cp build/$(1)/final.odb $$($(1)_ECO_RESULTS)/base.odb
 	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_ECO_RESULTS)/base.sdc
 	cp $$($(1)_RESULTS)/5_route.sdc $$($(1)_ECO_RESULTS)/5_route.sdc
-	ECO_PATCH=$$(CURDIR)/$(ECO_BUILD)/$(1)/patch.tcl \
+	ECO_PATCH=$$(CURDIR)/$(ECO_BUILD)/$(1)/patch.tcl ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
 	  ECO_BASE_SCAN_REPORT=$$(CURDIR)/$(SCAN_REPORT_$(1)) \
 	  ECO_SCAN_REPORT=$$(CURDIR)/$(ECO_BUILD)/$(1)/reports/scan_chains.rpt \
 	  $$($(1)_ECO_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/eco/apply.tcl RUN_LOG_NAME_STEM=eco_apply > /dev/null

@@ -1,21 +1,17 @@
-diff --git a/design.json b/design.json
-index 93b26a3..b04aa4a 100644
 --- a/design.json
 +++ b/design.json
-@@ -72,7 +72,7 @@
+@@ -73,7 +73,7 @@
        "+test=resets +seed=1",
        "+test=reset_ring +seed=1",
        "+test=ring +seed=1",
--      "+test=throttle +seed=1"
-+      "+test=throttle,planes +seed=1"
+-      "+test=corners +seed=1"
++      "+test=corners,throttle,planes +seed=1"
      ]
    },
    "spec": "doc/interface.rst",
-diff --git a/doc/verification.rst b/doc/verification.rst
-index a70044d..13be8e8 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -102,8 +102,10 @@ window lower limit (16-cycle rule)     at least min(backlog, 64, budget - 8) fro
+@@ -107,8 +107,10 @@
                                         reports accepted 16 or more cycles before it, when
                                         nothing contends (see below)
  plane choice                           the model's choice for the cycle three before the
@@ -28,7 +24,7 @@ index a70044d..13be8e8 100644
  round-robin order                      while a slice has a fixed set of destinations and
                                         no report competes for its slots, each winner is
                                         the first destination after the previous winner,
-@@ -339,6 +341,17 @@ findings named below are those of the design review.
+@@ -448,6 +450,17 @@
         16-cycle rule on the uncontended reports, 20, 62 or no cells in a
         race.
       -
@@ -46,7 +42,7 @@ index a70044d..13be8e8 100644
  
  R3 is also covered by the assertion ``read_write_apart`` in both SRAM
  wrappers, which every run exercises.
-@@ -575,6 +588,128 @@ destinations are granted 128 cells where 64 are expected, and in
+@@ -811,6 +824,128 @@
  ``throttle`` a destination with 64 cells outstanding at a bound of 100 is
  granted 36.
  
@@ -175,11 +171,9 @@ index a70044d..13be8e8 100644
  Gate-level and sign-off checks
  ------------------------------
  
-diff --git a/tb/csch_reference.sv b/tb/csch_reference.sv
-index 8a6595e..ea67cb3 100644
 --- a/tb/csch_reference.sv
 +++ b/tb/csch_reference.sv
-@@ -24,6 +24,10 @@ package csch_reference_pkg;
+@@ -24,6 +24,10 @@
      bit enqueue;
    } probe_record_t;
  
@@ -190,7 +184,7 @@ index 8a6595e..ea67cb3 100644
    class csch_reference;
  
      // A contended report is taken as applied this long after it was accepted.
-@@ -126,6 +130,26 @@ package csch_reference_pkg;
+@@ -126,6 +130,26 @@
      longint plane_cycle;
      bit plane_tracking;
      bit plane_started;
@@ -217,13 +211,12 @@ index 8a6595e..ea67cb3 100644
  
      function new();
        foreach (touched[d]) begin
-@@ -140,7 +164,15 @@ package csch_reference_pkg;
+@@ -140,7 +164,15 @@
        foreach (drain[p]) begin
          drain[p] = DRAIN_RESET;
          drain_pending[p] = 0;
--      end
 +        plane_grants[p] = 0;
-+      end
+       end
 +      shared_choices = 0;
 +      plane_misses = 0;
 +      disable_checks = 0;
@@ -234,7 +227,7 @@ index 8a6595e..ea67cb3 100644
        foreach (bound_pending[k]) begin
          bound_pending[k] = 0;
          picks_pending[k] = 0;
-@@ -204,6 +236,12 @@ package csch_reference_pkg;
+@@ -204,6 +236,12 @@
        pointer = 0;
        plane_started = 0;
        plane_tracking = 1;
@@ -247,7 +240,7 @@ index 8a6595e..ea67cb3 100644
      endfunction
  
      function void touch(int dest);
-@@ -438,6 +476,7 @@ package csch_reference_pkg;
+@@ -438,6 +476,7 @@
            plane_lost($sformatf("DRAIN[%0d] written while plane %0d was loaded", p, p));
          end
          next = load[p] - drain[p];
@@ -255,7 +248,7 @@ index 8a6595e..ea67cb3 100644
          if (next < 0) next = 0;
          next += 16 * window_last[p];
          if (next > 65535) next = 65535;
-@@ -458,23 +497,49 @@ package csch_reference_pkg;
+@@ -458,23 +497,49 @@
        while (plane_cycle < cycle) plane_step(0, none);
      endfunction
  
@@ -308,7 +301,7 @@ index 8a6595e..ea67cb3 100644
        if (!(has0 || has1) || !plane_tracking) return;
        choice_cycle = cycle - 3;
        if (plane_started && plane_cycle > choice_cycle) begin
-@@ -482,31 +547,118 @@ package csch_reference_pkg;
+@@ -482,31 +547,118 @@
          return;
        end
        plane_advance(choice_cycle);
@@ -335,13 +328,20 @@ index 8a6595e..ea67cb3 100644
 +        end
 +        if (!new_fits && (disable_switched || !old_fits)) begin
 +          plane_misses++;
-           bench_error($sformatf(
--              "lane 0 grant of destination 0x%03h took plane %0d, model chose %0d (L=%s P=%0d)",
--              word0[11:0], word0[15:12], expected, load_text(), pointer));
++          bench_error($sformatf(
 +              "lanes took planes %0d/%0d while PLANE_DISABLE went from 0x%04h (%0d/%0d) to 0x%04h (%0d/%0d)%0s (L=%s P=%0d)",
 +              has0 ? plane0 : -1, has1 ? plane1 : -1, disable_value, old0, old1, disable_target,
 +              expected0, expected1, disable_switched ? ", after choices that fit only the new value" : "",
 +              load_text(), pointer));
++        end
++      end else if (!plane_fits(disable_value, has0, plane0, has1, plane1, expected0, expected1)) begin
++        plane_misses++;
++        if (has0 && plane0 != expected0) begin
+           bench_error($sformatf(
+-              "lane 0 grant of destination 0x%03h took plane %0d, model chose %0d (L=%s P=%0d)",
+-              word0[11:0], word0[15:12], expected, load_text(), pointer));
++              "lane 0 grant of destination 0x%03h took plane %0d, model chose %0d (L=%s P=%0d, disabled 0x%04h)",
++              word0[11:0], plane0, expected0, load_text(), pointer, disable_value));
          end
 -        windows[word0[15:12]] += word0[22:16];
 -      end
@@ -349,13 +349,6 @@ index 8a6595e..ea67cb3 100644
 -        expected = plane_pick(has0 ? int'(word0[15:12]) : -1);
 -        plane_checks++;
 -        if (word1[15:12] != expected) begin
-+      end else if (!plane_fits(disable_value, has0, plane0, has1, plane1, expected0, expected1)) begin
-+        plane_misses++;
-+        if (has0 && plane0 != expected0) begin
-+          bench_error($sformatf(
-+              "lane 0 grant of destination 0x%03h took plane %0d, model chose %0d (L=%s P=%0d, disabled 0x%04h)",
-+              word0[11:0], plane0, expected0, load_text(), pointer, disable_value));
-+        end
 +        if (has1 && plane1 != expected1) begin
            bench_error($sformatf(
 -              "lane 1 grant of destination 0x%03h took plane %0d, model chose %0d (lane 0 %s, L=%s P=%0d)",
@@ -444,7 +437,7 @@ index 8a6595e..ea67cb3 100644
      function string load_text();
        string text;
        text = "";
-@@ -526,6 +678,8 @@ package csch_reference_pkg;
+@@ -526,6 +678,8 @@
        index = word[9:0];
        window = word[22:16];
        grants_total++;
@@ -453,7 +446,7 @@ index 8a6595e..ea67cb3 100644
  
        if (word[63:39] != 0) begin
          bench_error($sformatf("grant on lane %0d has reserved bits 0x%07h", lane, word[63:39]));
-@@ -826,6 +980,9 @@ package csch_reference_pkg;
+@@ -826,6 +980,9 @@
            value = 16'(lane_grants[0]);
          end else if (addr == GRANT_LANE1_GRANTS) begin
            value = 16'(lane_grants[1]);
@@ -463,11 +456,9 @@ index 8a6595e..ea67cb3 100644
          end else if (addr >= GRANT_LOAD && addr < GRANT_LOAD + PLANES) begin
            known = plane_tracking;
            value = 16'(load[addr - GRANT_LOAD]);
-diff --git a/tb/csch_tb.sv b/tb/csch_tb.sv
-index fad2259..fcd16e4 100644
 --- a/tb/csch_tb.sv
 +++ b/tb/csch_tb.sv
-@@ -416,6 +416,7 @@ module csch_tb;
+@@ -428,6 +428,7 @@
  
        // Grants first, since none of them can have seen this edge's reports
        model.advance(cycle_now, ready_run);
@@ -475,7 +466,7 @@ index fad2259..fcd16e4 100644
        fresh[0] = phase != PHASE_CLOSED && watch_lane(0);
        fresh[1] = phase != PHASE_CLOSED && watch_lane(1);
        for (int l = 0; l < 2; l++) begin
-@@ -513,7 +514,7 @@ module csch_tb;
+@@ -526,7 +527,7 @@
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      foreach (manager_outstanding[d]) manager_outstanding[d] = 0;
      $display("NOTE run %s, seed %0d", test_name, seed);
@@ -484,11 +475,9 @@ index fad2259..fcd16e4 100644
      finish_run();
    end
  
-diff --git a/tb/csch_tests.svh b/tb/csch_tests.svh
-index a531d49..52612f0 100644
 --- a/tb/csch_tests.svh
 +++ b/tb/csch_tests.svh
-@@ -1760,6 +1760,230 @@
+@@ -1761,6 +1761,230 @@
      check_registers();
    endtask
  
@@ -719,9 +708,9 @@ index a531d49..52612f0 100644
    task automatic run_test(string name);
      case (name)
        "workload": run_workload();
-@@ -1774,6 +1998,7 @@
-       "reset_ring": run_reset_during_ring();
+@@ -1776,6 +2000,7 @@
        "ring": run_ring();
+       "corners": run_corners();
        "throttle": run_throttle();
 +      "planes": run_planes();
        default: bench_error($sformatf("no run named %s", name));

@@ -1,22 +1,6 @@
-diff --git a/design.json b/design.json
-index 6f53dd7..93b26a3 100644
---- a/design.json
-+++ b/design.json
-@@ -71,7 +71,8 @@
-       "+test=single_lane +seed=1",
-       "+test=resets +seed=1",
-       "+test=reset_ring +seed=1",
--      "+test=ring +seed=1"
-+      "+test=ring +seed=1",
-+      "+test=throttle +seed=1"
-     ]
-   },
-   "spec": "doc/interface.rst",
-diff --git a/doc/verification.rst b/doc/verification.rst
-index 157c923..a70044d 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -90,13 +90,17 @@ grant fields                           destination owned by the lane's slices, l
+@@ -95,13 +95,17 @@
                                         bits 0, no unknown bits while valid
  sequence numbers                       each grant starts where the destination's last one
                                         ended, from 0 after every core reset
@@ -41,7 +25,7 @@ index 157c923..a70044d 100644
  plane choice                           the model's choice for the cycle three before the
                                         grant, while both lanes have been ready since the
                                         last core reset; otherwise only that it is known
-@@ -245,9 +249,10 @@ findings named below are those of the design review.
+@@ -343,9 +347,10 @@
         report after it, or a newer release before an older one. One
         destination each in slices 0, 2 and 3 (bound 512) held at its bound
         and then released in 12 steps of 1 to 7 cells.
@@ -55,10 +39,10 @@ index 157c923..a70044d 100644
       - R1
     * - ``hot_bank``
       - 48 destinations of slice 1, all in bank 0, with a report to that bank
-@@ -324,6 +329,16 @@ findings named below are those of the design review.
-        frames unchanged after six cycles, masked bits of ``BOUND`` and
-        ``DRAIN``.
-      - R8
+@@ -433,6 +438,15 @@
+      - Ring access time with slot waits, ``OCC_DROPPED`` read after every
+        drop near a carry, every read during the reset aborted, the exact
+        pick order of each round.
 +   * - ``throttle``
 +     - Destinations of slice 1 brought to a margin of 0, -1 and +1 by an
 +       enqueue report and by a release, small reports to one more, all
@@ -68,13 +52,12 @@ index 157c923..a70044d 100644
 +     - Each destination granted exactly what the throttle allows, the
 +       16-cycle rule on the uncontended reports, 20, 62 or no cells in a
 +       race.
-+     -
+      -
  
  R3 is also covered by the assertion ``read_write_apart`` in both SRAM
- wrappers, which every run exercises.
-@@ -473,6 +488,93 @@ Limits
-   yet. We check the bench from such starts with the simulator's assertions
-   turned off, and the netlists, which carry no assertions, are not affected.
+@@ -710,6 +724,93 @@
+ the ten planted faults is caught by its own check in the instance where it
+ was planted, in about 21 s for each target with three threads.
  
 +ECO revision
 +------------
@@ -166,11 +149,9 @@ index 157c923..a70044d 100644
  Gate-level and sign-off checks
  ------------------------------
  
-diff --git a/tb/csch_reference.sv b/tb/csch_reference.sv
-index af440c7..8a6595e 100644
 --- a/tb/csch_reference.sv
 +++ b/tb/csch_reference.sv
-@@ -8,9 +8,16 @@ package csch_reference_pkg;
+@@ -8,9 +8,16 @@
      int dest;
      bit enqueue;
      int cells;
@@ -187,7 +168,7 @@ index af440c7..8a6595e 100644
    typedef struct {
      int slice;
      int index;
-@@ -31,13 +38,19 @@ package csch_reference_pkg;
+@@ -31,13 +38,19 @@
      // every grant, and 4097 every grant and report
      int trace_dest = -1;
  
@@ -208,7 +189,7 @@ index af440c7..8a6595e 100644
      int granted[DEST_SPAN];
      int released[DEST_SPAN];
      int released_settled[DEST_SPAN];
-@@ -46,6 +59,10 @@ package csch_reference_pkg;
+@@ -46,6 +59,10 @@
      bit touched[DEST_SPAN];
      int touched_list[$];
  
@@ -219,7 +200,7 @@ index af440c7..8a6595e 100644
      report_record_t young[$];
      report_record_t late[$];
      longint bank_accepts[SLICES * 4][$];
-@@ -81,6 +98,7 @@ package csch_reference_pkg;
+@@ -81,6 +98,7 @@
      longint exact_by_slice[SLICES];
      longint plane_checks;
      longint grants_total;
@@ -227,7 +208,7 @@ index af440c7..8a6595e 100644
  
      // Round-robin order, checked while a slice has a fixed set of destinations
      // and no report competes for its slots
-@@ -112,7 +130,6 @@ package csch_reference_pkg;
+@@ -112,7 +130,6 @@
      function new();
        foreach (touched[d]) begin
          enqueued[d] = 0;
@@ -235,7 +216,7 @@ index af440c7..8a6595e 100644
          granted[d] = 0;
          released[d] = 0;
          released_settled[d] = 0;
-@@ -131,6 +148,10 @@ package csch_reference_pkg;
+@@ -131,6 +148,10 @@
        exact_checks = 0;
        plane_checks = 0;
        grants_total = 0;
@@ -246,7 +227,7 @@ index af440c7..8a6595e 100644
        foreach (exact_by_slice[k]) exact_by_slice[k] = 0;
        core_reset();
      endfunction
-@@ -141,13 +162,13 @@ package csch_reference_pkg;
+@@ -141,13 +162,13 @@
          int dest;
          dest = touched_list[i];
          enqueued[dest] = 0;
@@ -261,7 +242,7 @@ index af440c7..8a6595e 100644
        end
        touched_list.delete();
        young.delete();
-@@ -225,8 +246,9 @@ package csch_reference_pkg;
+@@ -225,8 +246,9 @@
        if (dest == trace_dest || trace_dest == 4097) begin
          $display("TRACE cycle %0d enqueue 0x%03h %0d cells", cycle, dest, word[27:12]);
        end
@@ -272,7 +253,7 @@ index af440c7..8a6595e 100644
        bank_accepts[slice * 4 + index % 4].push_back(cycle);
      endfunction
  
-@@ -261,7 +283,7 @@ package csch_reference_pkg;
+@@ -261,7 +283,7 @@
          $display("TRACE cycle %0d occupancy 0x%03h arrived %0d released %0d", cycle, dest,
                   word[27:12], value);
        end
@@ -281,7 +262,7 @@ index af440c7..8a6595e 100644
        young.push_back(record);
        bank_accepts[slice * 4 + index % 4].push_back(cycle);
      endfunction
-@@ -302,7 +324,13 @@ package csch_reference_pkg;
+@@ -302,7 +324,13 @@
  
      function void fold(report_record_t record);
        if (record.enqueue) begin
@@ -296,7 +277,7 @@ index af440c7..8a6595e 100644
        end else if (newer16(record.released, 16'(released_settled[record.dest]))) begin
          released_settled[record.dest] +=
              int'(16'(record.released - 16'(released_settled[record.dest])));
-@@ -492,9 +520,6 @@ package csch_reference_pkg;
+@@ -492,9 +520,6 @@
        int slice;
        int index;
        int window;
@@ -306,7 +287,7 @@ index af440c7..8a6595e 100644
        logic [15:0] sequence_expected;
        dest = word[11:0];
        slice = word[11:10];
-@@ -528,47 +553,102 @@ package csch_reference_pkg;
+@@ -528,47 +553,102 @@
        if (order_tracking[slice]) check_order(slice, dest);
        if (turn_tracking[slice]) check_turns(slice, dest);
  
@@ -438,7 +419,7 @@ index af440c7..8a6595e 100644
      endfunction
  
      // The winner must be the first destination after the previous winner, in
-@@ -642,17 +722,31 @@ package csch_reference_pkg;
+@@ -642,17 +722,31 @@
        turn_tracking[slice] = 1;
      endfunction
  
@@ -478,11 +459,9 @@ index af440c7..8a6595e 100644
      endfunction
  
      // A destination that stays eligible must be picked within a round of its
-diff --git a/tb/csch_tests.svh b/tb/csch_tests.svh
-index d381dc9..a531d49 100644
 --- a/tb/csch_tests.svh
 +++ b/tb/csch_tests.svh
-@@ -459,15 +459,45 @@
+@@ -460,15 +460,45 @@
      check_registers();
    endtask
  
@@ -531,7 +510,7 @@ index d381dc9..a531d49 100644
  
      waited = 0;
      while (model.granted[dest] < filled && waited < 600) begin
-@@ -527,28 +557,36 @@
+@@ -528,28 +558,36 @@
    endtask
  
    task automatic release_destination(int variant, int dest);
@@ -575,7 +554,7 @@ index d381dc9..a531d49 100644
        return;
      end
  
-@@ -556,15 +594,16 @@
+@@ -557,15 +595,16 @@
      for (int step = 0; step < 12; step++) begin
        released += random_range(1, 7);
        queue_occupancy(step % 2, occupancy_word(dest, fabric.arrived[dest], released));
@@ -596,7 +575,7 @@ index d381dc9..a531d49 100644
          return;
        end
      end
-@@ -1480,6 +1519,247 @@
+@@ -1481,6 +1520,247 @@
      check_registers();
    endtask
  
@@ -844,10 +823,10 @@ index d381dc9..a531d49 100644
    task automatic run_test(string name);
      case (name)
        "workload": run_workload();
-@@ -1493,6 +1773,7 @@
-       "resets": run_resets();
+@@ -1495,6 +1775,7 @@
        "reset_ring": run_reset_during_ring();
        "ring": run_ring();
+       "corners": run_corners();
 +      "throttle": run_throttle();
        default: bench_error($sformatf("no run named %s", name));
      endcase

@@ -19,6 +19,15 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Input ports that nothing reads in the base
+set unread_inputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [llength [$net getITerms]] == 0} {
+    lappend unread_inputs $net
+  }
+}
+
 remove_fillers
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(FASTROUTE_TCL)
@@ -83,6 +92,31 @@ foreach inst_name [dict get $patch remove] {
   incr removed
 }
 global_connect
+
+# An input port that the patch makes read gets a buffer of its own, as
+# every read port has in the base.
+set port_buffers 0
+foreach net $unread_inputs {
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set buffered [odb::dbNet_create $block eco_port_net_$port_buffers]
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$inst findITerm $pin] connect $buffered
+  }
+  set buffer [odb::dbInst_create $block [find_master $::env(ECO_PORT_BUFFER)] eco_port_buffer_$port_buffers]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  dict set touched $net 1
+  dict set touched $buffered 1
+  lappend new_cells $buffer
+  incr port_buffers
+}
+puts "ECO: $port_buffers port buffers"
 
 # Unchanged cells are locked while the new ones are legalized
 set placed {}
@@ -181,14 +215,20 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extracted_timing
 set slack [worst_slack -max]
-puts [format "ECO setup after routing: %.1f ps" $slack]
-for {set round 1} {$round <= 3 && $slack < 0} {incr round} {
+set slews [sta::max_slew_violation_count]
+puts [format "ECO setup after routing: %.1f ps, %d slew violations" $slack $slews]
+for {set round 1} {$round <= 3 && ($slack < 0 || $slews > 0)} {incr round} {
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
-  repair_timing -setup -few_cells -setup_margin 0
+  if {$slews > 0} {
+    repair_design
+  }
+  if {$slack < 0} {
+    repair_timing -setup -few_cells -setup_margin 0
+  }
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -220,7 +260,9 @@ for {set round 1} {$round <= 3 && $slack < 0} {incr round} {
   eco_detailed_route $new_cells
   extracted_timing
   set slack [worst_slack -max]
-  puts [format "ECO setup after repair round %d, %d cells changed: %.1f ps" $round $changed $slack]
+  set slews [sta::max_slew_violation_count]
+  puts [format "ECO setup after repair round %d, %d cells changed: %.1f ps, %d slew violations" \
+    $round $changed $slack $slews]
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

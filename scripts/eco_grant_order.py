@@ -1,0 +1,47 @@
+"""Plane disable in the grant partition, written against the base layout.
+
+The base was synthesized with every plane enabled, so its tournament has no
+leaves to disable. The patched RTL puts a disabled plane behind every
+enabled one where the tournament reads the stored order, and this writes
+that gate behind each stored order flop first, so that the base tournament
+is kept and the search finds the rest.
+"""
+
+import eco_patch
+
+PLANES = 16
+
+
+def prepatch(patch, base, new, mask):
+    enabled, disabled = {}, {}
+    for plane in range(PLANES):
+        instance = new.registers["u_config.plane_disable[%d]" % plane]
+        if instance not in patch.flop_instances:
+            patch.add_flop(instance)
+        output = new.design.pins[instance]["QN"]
+        enabled[plane] = patch.realized[output]
+        disabled[plane] = patch.inverter(enabled[plane], ~new.value[output] & mask)
+
+    # Each enable and disable reaches 15 gates across the order bits, so the
+    # flops and inverters that drive them are of the strongest size.
+    for entry in patch.flops:
+        if entry[0].startswith("u_config.plane_disable["):
+            entry[1] = "SDFHx4_ASAP7_75t_R"
+    made = {disabled[plane] for plane in range(PLANES)}
+    patch.cells = [(name, "INVx4_ASAP7_75t_R" if master.startswith("INV") and pins.get("Y") in made else master, pins)
+                   for name, master, pins in patch.cells]
+
+    # Row i, column j holds 'plane i is ahead of plane j' for i < j, and the
+    # base reads its complement from QN. Ahead of j is now also every
+    # enabled i when j is disabled, and no disabled i when j is enabled.
+    for row in range(PLANES):
+        for column in range(row + 1, PLANES):
+            instance = base.registers["u_select.row[%d].column[%d].stored.leads" % (row, column)]
+            output = base.design.pins[instance]["QN"]
+            loads = [(load, pin) for load, pin in base.design.loads.get(output, [])
+                     if not (pin == "SI" and eco_patch.FLOP.match(base.design.masters[load]))]
+            result = patch.new_net()
+            patch.cells.append((patch.fresh("g"), "OA21x2_ASAP7_75t_R",
+                                {"A1": output, "A2": disabled[row], "B": enabled[column], "Y": result}))
+            for load, pin in loads:
+                patch.connect(load, pin, result)

@@ -268,10 +268,9 @@ $(ECO_TOP)/stamps/final: $(TOP_BUILD)/stamps/final $(ECO_TOP_VIEW_FILES) flow-fo
 
 final-eco-csch_top: $(ECO_TOP)/final.def $(ECO_TOP)/final.gds
 
-$(ECO_TOP)/final.def: $(ECO_TOP)/stamps/final $(TOP_BUILD)/final.def
+$(ECO_TOP)/final.def: $(ECO_TOP)/stamps/final $(TOP_BUILD)/final.def scripts/eco_abstract_check.py
 	@for partition in $(TOP_PARTITIONS); do \
-	  cmp -s $(ECO_TOP_VIEWS)/$$partition.lef $(TOP_VIEWS)/$$partition.lef \
-	    || { echo "the ECO abstract of $$partition differs from the base one"; exit 1; }; done
+	  python3 scripts/eco_abstract_check.py $(TOP_VIEWS)/$$partition.lef $(ECO_TOP_VIEWS)/$$partition.lef || exit 1; done
 	rm -rf $(ECO_TOP)/orfs && mkdir -p $(ECO_TOP) && cp -a $(TOP_BUILD)/orfs $(ECO_TOP)/orfs
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/csch_top/config.mk WORK_HOME=$(CURDIR)/$(ECO_TOP)/orfs \

@@ -129,11 +129,22 @@ foreach inst [$block getInsts] {
 
 # New cells start at the middle of what they connect to, then legalize
 # into the free room. Deep copied cones take a pass for each level.
+set flop_insts {}
+foreach entry $new_flops {
+  lappend flop_insts [lindex $entry 0]
+}
 set unplaced [llength $new_cells]
 for {set pass 1} {$pass <= 100 && $unplaced > 0 || $pass <= 4} {incr pass} {
   set unplaced 0
   foreach inst $new_cells {
     lassign [neighbour_centre $inst $new_cells [expr {$pass > 1}]] x y
+    if {$pass > 1 && [lsearch -exact $flop_insts $inst] >= 0} {
+      lassign [driver_place $inst] driver_x driver_y
+      if {$driver_x ne ""} {
+        set x $driver_x
+        set y $driver_y
+      }
+    }
     if {$x ne ""} {
       $inst setLocation [expr {round($x)}] [expr {round($y)}]
       $inst setPlacementStatus PLACED
@@ -223,11 +234,30 @@ for {set round 1} {$round <= 3 && ($slack < 0 || $slews > 0)} {incr round} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+  # The first round may only size the new cells, which count as added
+  # whatever their size; base cells are held until a later round.
+  if {$round == 1} {
+    foreach inst [$block getInsts] {
+      set_dont_touch [sta::find_instance [$inst getName]]
+    }
+    foreach inst $new_cells {
+      unset_dont_touch [sta::find_instance [$inst getName]]
+    }
+  }
   if {$slews > 0} {
     repair_design
   }
   if {$slack < 0} {
-    repair_timing -setup -few_cells -setup_margin 0
+    if {$round == 1} {
+      repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_pin_swap
+    } else {
+      repair_timing -setup -few_cells -setup_margin 0
+    }
+  }
+  if {$round == 1} {
+    foreach inst [$block getInsts] {
+      unset_dont_touch [sta::find_instance [$inst getName]]
+    }
   }
   set locked {}
   foreach inst [$block getInsts] {

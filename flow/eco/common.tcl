@@ -168,6 +168,14 @@ proc neighbour_centre {inst others ignore_others {fanout 24}} {
       set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
       incr count
     }
+    # A port's pin weighs as four cells, so that a cell on a port's net
+    # stays near the port.
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set x_sum [expr {$x_sum + 4 * ([$box xMin] + [$box xMax]) / 2.0}]
+      set y_sum [expr {$y_sum + 4 * ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count 4
+    }
   }
   if {$count == 0} {
     return {"" ""}
@@ -279,4 +287,21 @@ proc detailed_route_once {} {
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log {*}$arguments -verbose 1
+}
+
+# Place of the cell that drives a flop's D pin, where it is placed. A new
+# flop stands beside the logic that feeds it, and its own output carries
+# the long way to its loads.
+proc driver_place {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return {"" ""}
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] getPlacementStatus] ne "NONE"} {
+      set box [[$iterm getInst] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+  }
+  return {"" ""}
 }

@@ -24,11 +24,12 @@ def prepatch(patch, base, new, mask):
 
     # Each enable and disable reaches 15 gates across the order bits, so the
     # flops and inverters that drive them are of the strongest size.
+    strong = {new.registers["u_config.plane_disable[%d]" % plane] for plane in range(PLANES)}
     for entry in patch.flops:
-        if entry[0].startswith("u_config.plane_disable["):
-            entry[1] = "SDFHx4_ASAP7_75t_R"
+        if entry[0] in strong:
+            entry[1] = "SDFHx4_ASAP7_75t_L"
     made = {disabled[plane] for plane in range(PLANES)}
-    patch.cells = [(name, "INVx4_ASAP7_75t_R" if master.startswith("INV") and pins.get("Y") in made else master, pins)
+    patch.cells = [(name, "INVx8_ASAP7_75t_L" if master.startswith("INV") and pins.get("Y") in made else master, pins)
                    for name, master, pins in patch.cells]
 
     # Row i, column j holds 'plane i is ahead of plane j' for i < j, and the

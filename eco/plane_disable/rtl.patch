@@ -188,26 +188,34 @@
          end else if (i > j) begin : mirrored
            assign ahead[16 * i + j] = ~ahead[16 * j + i];
          end else begin : diagonal
-@@ -143,25 +155,58 @@
+@@ -143,25 +155,66 @@
    assign winner = first[4];
    assign runner_up = second[4];
  
 -  // Choices
-+  // One plane enabled in the next cycle. The register never disables all 16,
-+  // so no second enabled plane is enough.
++  // One plane enabled in the next cycle, found by halves: at each level a
++  // group has some enabled plane, or more than one. The register never
++  // disables all 16, so one and no more is enough.
 +  wire [15:0] next_enable = ~next_disable;
-+  reg next_single;
++  wire [30:0] some;
++  wire [30:0] several;
++  wire        next_single;
 +
-+  integer k;
-+  always @(*) begin : count
-+    reg seen;
-+    seen = 1'b0;
-+    next_single = 1'b1;
-+    for (k = 0; k < 16; k = k + 1) begin
-+      next_single = next_single & ~(seen & next_enable[k]);
-+      seen = seen | next_enable[k];
++  genvar node;
++  generate
++    for (node = 0; node < 31; node = node + 1) begin : count
++      if (node >= 15) begin : leaf
++        assign some[node] = next_enable[node - 15];
++        assign several[node] = 1'b0;
++      end else begin : pair
++        assign some[node] = some[2 * node + 1] | some[2 * node + 2];
++        assign several[node] = several[2 * node + 1] | several[2 * node + 2] |
++                               (some[2 * node + 1] & some[2 * node + 2]);
++      end
 +    end
-+  end
++  endgenerate
++
++  assign next_single = ~several[0];
 +
 +  always @(posedge core_clk) begin
 +    if (!core_rst_n) begin

@@ -294,6 +294,52 @@ for {set round 1} {$round <= 3 && ($slack < 0 || $slews > 0)} {incr round} {
   puts [format "ECO setup after repair round %d, %d cells changed: %.1f ps, %d slew violations" \
     $round $changed $slack $slews]
 }
+# Hold repair where the patch left a miss, such as a port that it made
+# read straight into a new flop
+set hold [worst_slack -min]
+puts [format "ECO hold after setup repair: %.1f ps" $hold]
+if {$hold < 0} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+        [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    incr changed
+    lappend new_cells $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  eco_detailed_route $new_cells
+  extracted_timing
+  puts [format "ECO after hold repair, %d cells changed: setup %.1f ps, hold %.1f ps" \
+    $changed [worst_slack -max] [worst_slack -min]]
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

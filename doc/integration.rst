@@ -243,16 +243,22 @@ The block has two revisions. ``base`` is the design as frozen and signed
 off. ``eco`` is the same design with two functional changes applied by
 scripts to the routed partitions:
 
-* The slice's throttle. A destination is eligible only while
-  ``(granted - released) + min(backlog, 64) + 8 <= bound``, and a pick grants
-  its whole pending window or nothing.
+* The slice's throttle. Eight cells of every bound are held in reserve: a
+  destination is eligible only while its budget covers
+  ``min(backlog, 64) + 8``, or while it has no cells outstanding, and a pick
+  grants ``min(backlog, 64, budget - 8)``. The interface of the ECO
+  revision (``build/eco/src/doc/interface.rst``, section Admission) gives
+  the rule in full.
 * The grant partition's register 0x10, ``PLANE_DISABLE``, becomes
   read-write. Bit p set removes plane p from both lanes' choice and from the
-  tie-break.
+  tie-break; a write of 0xFFFF is ignored. After a core reset, software
+  writes it before the first ``BOUND`` write.
 
 The ports, the pins and their order, the outlines and the port lists of the
 timing views are the same in both revisions, so the chip's floorplan and
-routing serve both. ``make handoff REV=eco`` holds the ECO layouts to the
+routing serve both. In the grant partition's ECO abstract the wires that
+now leave ``cfg_wdata[15:8]`` and a rerouted clock leaf beside ``core_clk``
+change shapes inside the pin windows, not the pins. ``make handoff REV=eco`` holds the ECO layouts to the
 same pin tables and port checks. The ECO revision's sources are in
 ``build/eco/src/``, and its constraints are the base's files.
 

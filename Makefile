@@ -208,16 +208,19 @@ ci:
 
 # Sign-off, outside CI. Every level of both revisions is built to GDS, the
 # sign-off command runs on the six configurations, SIGNOFF_PARALLEL at a
-# time (a whole run of a level here takes under 8 GB), and the project's own
-# checks follow on both revisions. Every step runs, each one's verdict goes
+# time and the partitions before the tops (a whole run of a level here takes
+# under 8 GB), and the project's own checks follow on both revisions. Every step runs, each one's verdict goes
 # to the summary, and the target fails at the end if any step failed.
 SIGNOFF_JOBS := 4
 SIGNOFF_PARALLEL := 4
 SIGNOFF_ARGS ?=
 SIGNOFF_SUMMARY := $(BUILD)/signoff-summary.txt
 SIGNOFF_CHECKS := scan-flush reset-x flat-timing targets
-# The tops take longest, so they start first.
-SIGNOFF_CONFIGS := csch_top csch_top_eco $(PARTITIONS) $(addsuffix _eco,$(PARTITIONS))
+# A top's check 'levels' needs its partitions' own runs to have passed on
+# the same GDS, so the partitions run first and the tops after them.
+SIGNOFF_PARTITION_CONFIGS := $(PARTITIONS) $(addsuffix _eco,$(PARTITIONS))
+SIGNOFF_TOP_CONFIGS := csch_top csch_top_eco
+SIGNOFF_CONFIGS := $(SIGNOFF_PARTITION_CONFIGS) $(SIGNOFF_TOP_CONFIGS)
 SIGNOFF_ECO_CHECKS := $(addsuffix -eco,$(SIGNOFF_CHECKS))
 
 # Only SIGNOFF PASS, the last line, passes; OPEN and PARTIAL exit 0 too.
@@ -233,7 +236,8 @@ signoff:
 	$(MAKE) $(addprefix final-,$(LEVELS)) $(addprefix final-eco-,$(LEVELS)) \
 	  $(addprefix synth-eco-,$(LEVELS)) $(addprefix equiv-eco-,$(PARTITIONS))
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_SUMMARY)
-	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_PARTITION_CONFIGS))
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_TOP_CONFIGS))
 	@$(foreach check,$(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS),\
 	  $(call signoff_step,$(check),$(MAKE) --no-print-directory $(check),$(SIGNOFF_SUMMARY)) &&) true
 	@echo "Summary of make signoff:" && cat $(SIGNOFF_SUMMARY)
@@ -248,7 +252,8 @@ RELEASE_SUMMARY := $(BUILD)/release-summary.txt
 
 release:
 	@mkdir -p $(BUILD) && rm -f $(RELEASE_SUMMARY)
-	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(addprefix release-run-,$(SIGNOFF_CONFIGS))
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(addprefix release-run-,$(SIGNOFF_PARTITION_CONFIGS))
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(addprefix release-run-,$(SIGNOFF_TOP_CONFIGS))
 	@echo "Summary of make release:" && cat $(RELEASE_SUMMARY)
 	@! grep -q FAIL $(RELEASE_SUMMARY)
 

@@ -553,6 +553,18 @@ read enable stuck at 1 in the enable of slice 1's   grant 103   survives (F)
 sequence macro
 ==================================================  ==========  ===================================
 
+The ECO revision's partitions draw their mutants from the patched RTL.
+In the clean-clone run of commit 894e27c (runs/make-signoff.rst) the slice's
+ECO run left the same eight survivors as its base run (2, 16, 17, 20, 105,
+107, 108 and 109, at the same sites; survivor 17's line moved from 341 to
+345 with the patch), and the grant partition's ECO run the same survivor
+103. None of them lies in logic that the patches added. In the ECO slice
+the refresh's outstanding count (survivor 17) also feeds the throttle's
+test for no cells outstanding; with bit 14 stuck that test can only differ
+where the count is 16,384 or more, which (D) shows is a lost pick slot
+after a ``BOUND`` write. This was reasoned from the patched RTL, not
+simulated. The other answers hold unchanged.
+
 (A) The inverted bit makes the queue drop its credit flag after a send at
 four or five credits, and a returned credit raises it again. Every report
 still reaches the slice, in order and once, but the stream for that slice

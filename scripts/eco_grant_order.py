@@ -46,3 +46,32 @@ def prepatch(patch, base, new, mask):
                                 {"A1": output, "A2": disabled[row], "B": enabled[column], "Y": result}))
             for load, pin in loads:
                 patch.connect(load, pin, result)
+            # A moved buffer may also feed the next flop's scan input. That
+            # input keeps the stored value, ungated, straight from the flop.
+            for load, pin in loads:
+                for flop, inverted in scan_inputs(base.design, load):
+                    if inverted:
+                        raise eco_patch.PatchError("scan input of %s reaches %s through an inverter"
+                                                   % (flop, instance))
+                    patch.connect(flop, "SI", output)
+
+
+def scan_inputs(design, instance):
+    """Scan inputs that a buffer or inverter reaches through buffers and
+    inverters, each with whether the way there inverts."""
+    found = []
+    stack = [(instance, False)]
+    seen = set()
+    while stack:
+        cell, inverted = stack.pop()
+        master = design.masters[cell]
+        if cell in seen or not (eco_patch.BUFFER.match(master) or eco_patch.INVERTER.match(master)):
+            continue
+        seen.add(cell)
+        inverted ^= bool(eco_patch.INVERTER.match(master))
+        for load, pin in design.loads.get(design.pins[cell]["Y"], []):
+            if pin == "SI" and eco_patch.FLOP.match(design.masters[load]):
+                found.append((load, inverted))
+            else:
+                stack.append((load, inverted))
+    return found

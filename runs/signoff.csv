@@ -13,6 +13,20 @@ csch_grant,setup_slack_ns,0.022052
 csch_grant,synth_cells,11255
 csch_grant,timed_endpoints,7580
 csch_grant,wire_length_um,118330
+csch_grant_eco,bench_cycles,9605
+csch_grant_eco,bench_grant_rate_gps,1.7007
+csch_grant_eco,cell_area_um2,1877.87
+csch_grant_eco,core_area_um2,2663.55
+csch_grant_eco,die_area_um2,5906.53
+csch_grant_eco,excepted_endpoints,0
+csch_grant_eco,exceptions,2
+csch_grant_eco,hold_slack_ns,0.014393
+csch_grant_eco,period_ns,1.176
+csch_grant_eco,power_mw,18.4955
+csch_grant_eco,setup_slack_ns,0.01916
+csch_grant_eco,synth_cells,11575
+csch_grant_eco,timed_endpoints,7684
+csch_grant_eco,wire_length_um,138135
 csch_slice,bench_cycles,9605
 csch_slice,bench_grant_rate_gps,1.7007
 csch_slice,cell_area_um2,2860.46
@@ -27,18 +41,32 @@ csch_slice,setup_slack_ns,0.080318
 csch_slice,synth_cells,18441
 csch_slice,timed_endpoints,11004
 csch_slice,wire_length_um,169786
+csch_slice_eco,bench_cycles,9605
+csch_slice_eco,bench_grant_rate_gps,1.7007
+csch_slice_eco,cell_area_um2,2868.83
+csch_slice_eco,core_area_um2,4616.82
+csch_slice_eco,die_area_um2,9654.19
+csch_slice_eco,excepted_endpoints,0
+csch_slice_eco,exceptions,2
+csch_slice_eco,hold_slack_ns,0.008112
+csch_slice_eco,period_ns,1.176
+csch_slice_eco,power_mw,29.0378
+csch_slice_eco,setup_slack_ns,0.01016
+csch_slice_eco,synth_cells,16995
+csch_slice_eco,timed_endpoints,11032
+csch_slice_eco,wire_length_um,171283
 csch_top,bench_cycles,9605
 csch_top,bench_grant_rate_gps,1.7007
-csch_top,cell_area_um2,3819.76
+csch_top,cell_area_um2,3677.47
 csch_top,core_area_um2,76586.4
 csch_top,die_area_um2,77828.9
 csch_top,excepted_endpoints,1208
 csch_top,exceptions,16
-csch_top,hold_slack_ns,0.009565
+csch_top,hold_slack_ns,0.007606
 csch_top,max_delays_ns,1.176
 csch_top,period_ns,1.176
-csch_top,power_mw,142.865
-csch_top,setup_slack_ns,0.165434
+csch_top,power_mw,142.7
+csch_top,setup_slack_ns,0.096738
 csch_top,synth_cells,15131
 csch_top,timed_endpoints,26256
-csch_top,wire_length_um,359088
+csch_top,wire_length_um,359228

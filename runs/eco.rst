@@ -44,7 +44,8 @@ base's size and pins.
 
 Every figure below comes from ``make signoff SIGNOFF_ARGS=--record`` on a
 clean clone of commit 894e27c (runs/make-signoff.rst), which built the base
-databases and both ECOs from the committed files.
+databases and both ECOs from the committed files; the grant partition's
+ECO was built again in that clone at commit 5ce4be5, as its section says.
 
 Throttle in the slice
 ---------------------
@@ -121,54 +122,70 @@ buffer) and 26 new registers (``plane_disable``, ``request_data_upper``,
 ``single`` and ``shared``), and the formal check passed in the first
 round::
 
-    ECO PATCH PASS: 60 points changed, 26 new registers, 282 cells added, 4 removed
+    ECO PATCH PASS: 60 points changed, 26 new registers, 282 cells added, 14 removed
+
+The first layout of this design (the clean-clone build of 894e27c) passed
+every sign-off check but ``cells_added``, and then failed the ECO
+revision's scan flush (``make scan-flush-eco``): eight of the grant
+partition's chains stopped after a stored order flop. Where the base
+routes a flop's output to the next flop's scan input through a buffer that
+also drives logic, the prepatch had moved that buffer behind the new gate,
+so the chain would shift the gated value. Sign-off does not trace chains,
+and its equivalence holds ``scan_en`` at 0, so only the flush could show
+it. ``scripts/eco_grant_order.py`` now ties each such scan input to the
+flop's own output (19 inputs, commit 5ce4be5), and the 10 buffers that fed
+only a scan input are swept. The figures below are from that rebuild, with
+every other input of the clean clone unchanged.
 
 ========================  ========  ==========  =====
 figure                    eco.rpt   sign-off    limit
 ========================  ========  ==========  =====
-cells added               372       372         300
-cells resized             13        13          300 with the added
-cells moved               0         107         139
-cells removed             4         4
+cells added               370       370         300
+cells resized             8         8           300 with the added
+cells moved               0         88          139
+cells removed             14        14
 macros or pins moved      0         0           0
-nets rerouted             5,180     5,553
+nets rerouted             5,030     5,413
 ========================  ========  ==========  =====
 
-The 372 added cells are 282 from the patch (the 120 gates, 16 inverters,
+The 370 added cells are 282 from the patch (the 120 gates, 16 inverters,
 26 flops and the read-back and lane 1 logic), 8 port buffers on the upper
-write-data bits, and 82 cells from the repair rounds. Sign-off counts 107
+write-data bits, and 80 cells from the repair rounds. Sign-off counts 88
 cells as moved where eco.rpt, which compares the locations of the base
 cells that the patch kept, finds none; the difference was not traced.
 
-Routed, the new logic missed setup by 479.4 ps with 258 slew misses on the
-nets to the order array. Round 1 changed 96 cells (-15.5 ps, 14 slew
-misses), round 2 six (-7.2 ps, none), round 3 one (+7.8 ps). Hold then read
--26.7 ps on the write data into ``request_data_upper``, and hold repair
-changed 30 cells: setup +8.2 ps, hold +15.0 ps.
+Routed, the new logic missed setup by 472.8 ps with 292 slew misses on the
+nets to the order array. Round 1 changed 105 cells (-1.9 ps, 5 slew
+misses), round 2 four (+6.2 ps, none). Hold then read -26.9 ps on the write
+data into ``request_data_upper``, and hold repair changed 21 cells: setup
++6.2 ps, hold +15.1 ps.
 
 =============================================  ======  =====
 setup at SS (ps), flow extraction              before  after
 =============================================  ======  =====
-u_select.chosen1[15]                           284.3   8.1
-u_config.cfg_rdata[15]                         294.3   8.2
-u_select.single                                new     8.4
-u_select.chosen1[4]                            244.4   16.7
-plane_disable (16), worst                      new     215.0
-new registers (26), worst                      new     8.4
+u_select.chosen1[15]                           284.3   5.9
+u_select.chosen1[4]                            244.4   18.1
+u_config.cfg_rdata[15]                         294.3   71.5
+u_select.single                                new     51.5
+plane_disable (16), worst                      new     190.8
+new registers (26), worst                      new     51.5
 =============================================  ======  =====
 
-Sign-off reads +16.6 ps of setup at SS (the base reads +22.1 ps) and
-+14.3 ps of hold at FF. ``make equiv-eco-csch_grant`` proves the ECO netlist
-equivalent to the patched RTL. The 26 new flops went into chains 2, 6 and 7.
+Sign-off reads +19.2 ps of setup at SS (the base reads +22.1 ps) and
++14.4 ps of hold at FF. ``make equiv-eco-csch_grant`` proves the ECO netlist
+equivalent to the patched RTL. The 26 new flops went into chains 2, 6 and 7
+(8, 3 and 15 flops), and ``make scan-flush-eco`` then passed::
+
+    SCAN FLUSH PASS: 8 chains of csch_grant shifted through in 288 cycles
 
 ``signoff run signoff/csch_grant_eco.toml --record``::
 
     SIGNOFF OPEN csch_grant_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
-    fail cells_added: 372 (at most 300) [open: ...]
+    fail cells_added: 370 (at most 300) [open: ...]
 
 Every check passed but the goal on added cells, which stands in
 signoff/pending with its reason; the project's target check on the ECO
-revision (``make targets-eco``) fails on the same count (385 added or
+revision (``make targets-eco``) fails on the same count (378 added or
 resized against 300) and stands there too.
 
 Three designs of the change were laid out:
@@ -181,21 +198,21 @@ enables at the tournament's leaves           5,475 (searched), 919    global rou
                                              stored order)
 disable in the stored order registers        272 added, 241 resized   27 slew misses, 8 ports without
                                                                       a buffer, 513 against 300
-gate behind each stored order flop (this)    372 added, 13 resized    every check but cells_added
+gate behind each stored order flop (this)    370 added, 8 resized     every check but cells_added
 ===========================================  =======================  ================================
 
 The third is the smallest change that met every other check: the 120 gates
 and 26 flops are set by the function (one gate per stored order pair), and
-the repair's 82 cells by the wires from 16 flops to 120 gates spread over
+the repair's 80 cells by the wires from 16 flops to 120 gates spread over
 the order array. Fewer cells need the enables in the base synthesis, which
 netlist freeze excludes.
 
 What is open
 ------------
 
-- The grant ECO adds 372 cells against 300 (signoff/pending rows
+- The grant ECO adds 370 cells against 300 (signoff/pending rows
   ``csch_grant_eco:goals:cells_added`` and ``targets-eco``).
 - The DRT-1231 retry in flow/eco/common.tcl has not been triggered.
-- Both ECOs leave thin setup on their worst paths (+10.2 ps slice, +16.6 ps
+- Both ECOs leave thin setup on their worst paths (+10.2 ps slice, +19.2 ps
   grant partition at sign-off), so a third change through the same compare
   or selection logic has little room.

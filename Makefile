@@ -221,7 +221,7 @@ SIGNOFF_CHECKS := scan-flush reset-x flat-timing targets
 SIGNOFF_PARTITION_CONFIGS := $(PARTITIONS) $(addsuffix _eco,$(PARTITIONS))
 SIGNOFF_TOP_CONFIGS := csch_top csch_top_eco
 SIGNOFF_CONFIGS := $(SIGNOFF_PARTITION_CONFIGS) $(SIGNOFF_TOP_CONFIGS)
-SIGNOFF_ECO_CHECKS := $(addsuffix -eco,$(SIGNOFF_CHECKS))
+SIGNOFF_ECO_CHECKS := $(addsuffix -eco,$(SIGNOFF_CHECKS)) check-eco-top-frozen
 
 # Only SIGNOFF PASS, the last line, passes; OPEN and PARTIAL exit 0 too.
 signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(2) > $(BUILD)/signoff-$(1)$(3).log 2>&1; \

@@ -285,6 +285,30 @@ $(ECO_TOP)/final.def: $(ECO_TOP)/stamps/final $(TOP_BUILD)/final.def scripts/eco
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def
 	test -s $@
 
+# The ECO top's layout and netlist are the base top's, byte for byte.
+# Sign-off's check 'frozen' stops on a layout that equals its start
+# (signoff/pending), so this stands in for it; its self-test changes one
+# placement in a copy and must fail.
+ECO_TOP_FROZEN_FILES := final.def final.v
+ECO_TOP_FROZEN_DIR ?= $(ECO_TOP)
+
+.PHONY: check-eco-top-frozen check-eco-top-frozen-selftest
+check-eco-top-frozen:
+	@for file in $(ECO_TOP_FROZEN_FILES); do \
+	  test -s $(TOP_BUILD)/$$file || { echo "ECO TOP FROZEN FAIL: $(TOP_BUILD)/$$file is missing"; exit 1; }; \
+	  cmp -s $(TOP_BUILD)/$$file $(ECO_TOP_FROZEN_DIR)/$$file || \
+	    { echo "ECO TOP FROZEN FAIL: $(ECO_TOP_FROZEN_DIR)/$$file is not the base top's"; exit 1; }; done
+	@echo "ECO TOP FROZEN PASS: $(ECO_TOP_FROZEN_FILES) of $(ECO_TOP_FROZEN_DIR) equal the base top's"
+
+check-eco-top-frozen-selftest:
+	@rm -rf $(ECO_BUILD)/frozen-selftest && mkdir -p $(ECO_BUILD)/frozen-selftest
+	@cp $(ECO_TOP)/final.v $(ECO_BUILD)/frozen-selftest/
+	@sed -E '0,/ PLACED \( [0-9]+ /s// PLACED ( 7 /' $(ECO_TOP)/final.def > $(ECO_BUILD)/frozen-selftest/final.def
+	@! cmp -s $(ECO_TOP)/final.def $(ECO_BUILD)/frozen-selftest/final.def || { echo "ECO TOP FROZEN SELFTEST FAIL: the copy was not changed"; exit 1; }
+	@if $(MAKE) --no-print-directory check-eco-top-frozen ECO_TOP_FROZEN_DIR=$(ECO_BUILD)/frozen-selftest; then \
+	  echo "ECO TOP FROZEN SELFTEST FAIL: a moved cell passed"; exit 1; fi
+	@echo "ECO TOP FROZEN SELFTEST PASS: a moved cell was caught"
+
 # The project's own checks on the ECO revision. The ECO writes each
 # partition's chains, with the new flops, in the form of the flow's report.
 ECO_GATESIM_ARGS = GATESIM=$(ECO_BUILD)/gatesim \

@@ -70,3 +70,18 @@ csch_top,setup_slack_ns,0.096738
 csch_top,synth_cells,15131
 csch_top,timed_endpoints,26256
 csch_top,wire_length_um,359228
+csch_top_eco,bench_cycles,9605
+csch_top_eco,bench_grant_rate_gps,1.7007
+csch_top_eco,cell_area_um2,3677.47
+csch_top_eco,core_area_um2,76586.4
+csch_top_eco,die_area_um2,77828.9
+csch_top_eco,excepted_endpoints,1208
+csch_top_eco,exceptions,16
+csch_top_eco,hold_slack_ns,0.007606
+csch_top_eco,max_delays_ns,1.176
+csch_top_eco,period_ns,1.176
+csch_top_eco,power_mw,142.94
+csch_top_eco,setup_slack_ns,0.096738
+csch_top_eco,synth_cells,15131
+csch_top_eco,timed_endpoints,26272
+csch_top_eco,wire_length_um,359228

@@ -31,17 +31,21 @@ ECO_RTL_csch_top := $(addprefix $(ECO_SRC)/,$(RTL_csch_top))
 ECO_RTL_csch_slice := $(addprefix $(ECO_SRC)/,$(RTL_csch_slice))
 ECO_RTL_csch_grant := $(addprefix $(ECO_SRC)/,$(RTL_csch_grant))
 
+# The patched RTL is made with the copy, and synthesis runs again only when
+# its content or a setting changes, not when the copy is made again.
+$(sort $(foreach level,$(LEVELS),$(ECO_RTL_$(level)))): $(ECO_SRC)/stamp ;
+
 define eco_synth
 
 $(ECO_BUILD)/synth/$(1)/synth.key: $(ECO_SRC)/stamp
 $$(eval $$(call stage_key,$(ECO_BUILD)/synth/$(1)/synth.key,\
-  $(SDC_$(1)_func) $(SDC_HELPER) $(SYNTH_LIBS) tools/synth.tcl,\
+  $(ECO_RTL_$(1)) $(SDC_$(1)_func) $(SDC_HELPER) $(SYNTH_LIBS) tools/synth.tcl,\
   $(SYNTH_VERSION) $(DONT_USE) $(BLACKBOXES_$(1)) $$(ECO_SERIES)))
 
 synth-eco-$(1): $(ECO_BUILD)/$(1)/synth.v
 
 $(ECO_BUILD)/$(1)/synth.v: RTL_$(1) = $(ECO_RTL_$(1))
-$(ECO_BUILD)/$(1)/synth.v: $(ECO_BUILD)/synth/$(1)/synth.key $(ECO_SRC)/stamp
+$(ECO_BUILD)/$(1)/synth.v: $(ECO_BUILD)/synth/$(1)/synth.key | $(ECO_SRC)/stamp
 	@mkdir -p $$(@D) $(ECO_BUILD)/synth/$(1)
 	@echo "synthesis of the ECO revision of $(1), log in $(ECO_BUILD)/synth/$(1)/synth.log"
 	@$$(call synth_cmd,$(1),$(ECO_BUILD)/synth/$(1),$$@)
@@ -74,7 +78,8 @@ ECO_PATCH_ARGS_csch_slice := --no-rectify
 # enables, so the gate between the stored order and the tournament is
 # written first, and the search keeps the base tournament. Close matches
 # rewired the grant's plane logic net by net, at 17 times the cells.
-ECO_PATCH_ARGS_csch_grant := --prepatch scripts/eco_grant_order.py --no-close-matches
+ECO_PREPATCH_csch_grant := scripts/eco_grant_order.py
+ECO_PATCH_ARGS_csch_grant := --prepatch $(ECO_PREPATCH_csch_grant) --no-close-matches
 # The limit on added cells; a trial run may raise ECO_MAX_CELLS to carry a
 # larger patch through, and its report still holds it to the limit.
 ECO_LIMIT_ADDED := 300
@@ -104,7 +109,7 @@ final-eco-$(1): $(ECO_BUILD)/$(1)/final.def $(ECO_BUILD)/$(1)/final.gds $(ECO_BU
 
 $(ECO_BUILD)/$(1)/stamps/patch: $(ECO_BUILD)/$(1)/synth.v flow-force
 	$$(call flow_stamp,$(ECO_BUILD)/$(1)/synth.v build/$(1)/final.v scripts/eco_patch.py scripts/netlist.py \
-	  tools/pair_check.sh scripts/drop_ports.py $(wildcard scripts/eco_grant_order.py) $(ECO_CELL_PINS) $(ECO_LIBERTY),$(ECO_TAG_$(1)) $(ECO_MAX_CELLS) $(ECO_PATCH_ARGS_$(1)))
+	  tools/pair_check.sh scripts/drop_ports.py $(ECO_PREPATCH_$(1)) $(ECO_CELL_PINS) $(ECO_LIBERTY),$(ECO_TAG_$(1)) $(ECO_MAX_CELLS) $(ECO_PATCH_ARGS_$(1)))
 
 # Signatures can agree by chance, so the patched netlist is checked
 # register by register against the synthesis, and the points that still
@@ -263,7 +268,7 @@ $(foreach partition,$(TOP_PARTITIONS),$(eval $(call eco_top_views,$(partition)))
 # merged again with the ECO partitions' GDS.
 ECO_TOP_PARTITION_GDS := $(foreach partition,$(TOP_PARTITIONS),$(ECO_BUILD)/$(partition)/final.gds)
 
-$(ECO_TOP)/stamps/final: $(TOP_BUILD)/stamps/final $(ECO_TOP_VIEW_FILES) flow-force
+$(ECO_TOP)/stamps/final: $(TOP_BUILD)/stamps/final $(ECO_TOP_VIEW_FILES) $(ECO_TOP_PARTITION_GDS) flow-force
 	$(call flow_stamp,$(TOP_BUILD)/final.def $(ECO_TOP_PARTITION_GDS) $(ECO_TOP_VIEW_FILES),$(TOP_SETTINGS))
 
 final-eco-csch_top: $(ECO_TOP)/final.def $(ECO_TOP)/final.gds

@@ -221,16 +221,25 @@ and netlist have the same ports, and compares each layout's outline and pin
 order with the tables below. From up-to-date base layouts it took 54 s on
 four threads at commit 5d7788a, and 17 s at commit 25f2b90 when nothing had
 changed. The first run and one at commit 3e8c6ce wrote every file with the
-same sha256. In those runs the loaded netlist, SPEF and SDC gave an SS
-setup slack within 2 ps of the sign-off's:
+same sha256. In the clean clone of release 1.0 (runs/make-signoff.rst),
+``make handoff`` and ``make handoff REV=eco`` both passed at commit 84043d3,
+and the loaded netlist, SPEF and SDC gave these worst SS setup slacks on
+``core_clk``:
 
-===========  ===================  ======================
-level        sign-off, SS setup   hand-off views, SS
-===========  ===================  ======================
-csch_slice   +80.3 ps             +78.78 ps
-csch_grant   +22.1 ps             +20.52 ps
-csch_top     +165.4 ps            +165.45 ps
-===========  ===================  ======================
+===============  ===================  ======================
+level            sign-off, SS setup   hand-off views, SS
+===============  ===================  ======================
+csch_slice       +80.3 ps             +78.78 ps
+csch_grant       +22.1 ps             +20.52 ps
+csch_top         +96.7 ps             +93.81 ps
+csch_slice, eco  +10.2 ps             +1.70 ps
+csch_grant, eco  +19.2 ps             +5.89 ps
+===============  ===================  ======================
+
+The base views read within 3 ps of sign-off. The ECO views read 8.5 and
+13.3 ps less than sign-off, on the ECO paths (``compute_budget[15]`` and
+``chosen1[15]``), where the ECO script's own extraction read +1.7 and
++5.9 ps. The cause of the difference was not traced.
 
 The partitions' views are written the same way as those that the top's own
 flow builds for it (``make views-csch_top``), and the abstracts are the same
@@ -258,8 +267,8 @@ The ports, the pins and their order, the outlines and the port lists of the
 timing views are the same in both revisions, so the chip's floorplan and
 routing serve both. In the grant partition's ECO abstract the wires that
 now leave ``cfg_wdata[15:8]`` and a rerouted clock leaf beside ``core_clk``
-change shapes inside the pin windows, not the pins. ``make handoff REV=eco`` holds the ECO layouts to the
-same pin tables and port checks. The ECO revision's sources are in
+change shapes inside the pin windows, not the pins. ``make handoff REV=eco``
+holds the ECO layouts to the same pin tables and port checks. The ECO revision's sources are in
 ``build/eco/src/``, and its constraints are the base's files.
 
 Pin order

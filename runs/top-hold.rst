@@ -179,5 +179,7 @@ estimates, which routing then relaxed. Repairing hold only on the global
 routes left 429 of them but cost margin elsewhere (above). Stitching the
 chains in the tree's order is untried.
 
-Only slack, electrical and clocks were run at sign-off on the new layout.
-Its whole sign-off (routing, IR drop, DRC and the rest) has not been run.
+Only slack, electrical and clocks were run at sign-off on the new layout
+here. Its whole sign-off came with the clean-clone run of commit 894e27c
+(runs/make-signoff.rst), which rebuilt this layout (23,322 placed cells
+there, setup +96.7 ps, hold +7.6 ps) and gave SIGNOFF PASS.

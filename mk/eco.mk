@@ -334,9 +334,12 @@ reset-x-eco:
 flat-timing-eco:
 	$(MAKE) --no-print-directory flat-timing FLAT_REVISION=_eco
 
+# The ECO layouts start from the base's placement, so the starting
+# utilization is read from the base's netlists; the ECO synthesis serves
+# only equivalence.
 targets-eco:
 	python3 scripts/targets.py all --revision eco --out $(ECO_BUILD)/targets \
 	  $(foreach level,$(LEVELS),--def $(level)=$(ECO_BUILD)/$(level)/final.def \
 	    --signoff $(level)=$(BUILD)/signoff/$(level)_eco) \
-	  $(foreach level,$(PARTITIONS),--netlist $(level)=$(ECO_BUILD)/$(level)/synth.v \
+	  $(foreach level,$(PARTITIONS),--netlist $(level)=$(NETLIST_$(level)) \
 	    --view $(level)=$(ECO_TOP_VIEWS)/$(level).lef)

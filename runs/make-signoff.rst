@@ -1,43 +1,148 @@
-make signoff from a clean clone at commit 7c79aa2
-=================================================
+make signoff and make release from a clean clone (release-1)
+============================================================
 
-A fresh clone of commit 7c79aa2, with ``build/`` an empty cache folder, was
-taken from synthesis to GDS at every level (``make final-csch_slice
-final-csch_grant final-csch_top``, about 5.5 minutes on four threads) and
-then through ``make signoff`` (41 minutes). The first try of the top's
-flow stopped for want of the top's synthesized netlist, which nothing asked
-for. The top's floorplan now depends on it (commit 7b47e4b), and the clone
-was brought to 7c79aa2 before ``make signoff`` ran.
+A fresh clone of commit 894e27c, with ``build/`` an empty cache folder on a
+new machine, ran ``make signoff SIGNOFF_ARGS=--record``. It built every
+level of both revisions from synthesis to GDS (base layouts, both partition
+ECOs with their equivalence proofs, and the ECO top), which took about 15
+minutes on four threads, and then ran the sign-off command on the six
+configurations, four at a time with four threads each.
 
-Both partitions rebuilt bit for bit the layouts of their earlier sign-offs,
-and the top rebuilt bit for bit the layout of its own (the final DEFs have
-the same digests). The summary::
+Four faults showed in that run, and each was fixed at its cause:
 
-    csch_slice PASS
+* Both tops failed the check ``levels``: "no run of its own has judged this
+  GDS". The Makefile had started the tops first, beside their partitions,
+  and a top's check needs the partitions' own runs to have passed on the
+  same GDS. The partitions now run first and the tops after them (commit
+  a29dc23). The top's run and the ECO top's run were stopped and run again
+  in the same clone, after the partitions.
+* ``make scan-flush-eco`` failed: eight of the grant partition's ECO chains
+  stopped after a stored order flop, whose buffered output the ECO had put
+  behind its new gate (runs/eco.rst, Plane disable). The grant ECO now keeps
+  those scan inputs on the flop's own output (commit 5ce4be5). The grant
+  ECO, the ECO top and the ECO revision's own checks were built and run
+  again in the same clone, and the grant ECO's pending row was brought to
+  the new count (commit 2ebe741).
+* The ECO top's check ``frozen`` stopped with "error run: frozen.start is
+  the final layout itself": the ECO top's layout is the base top's, byte
+  for byte, and sign-off does not judge a layout against itself. That item
+  now stands in signoff/pending as a 'tool:' row, and ``make
+  check-eco-top-frozen`` stands in for it (the ECO top's DEF and netlist
+  equal the base top's; its self-test moves one cell in a copy and fails).
+  ``make signoff`` runs it (commit 0799b81).
+* The ECO build redid more than its inputs asked. The slice ECO's patch key
+  listed the grant's prepatch script, so the grant fix rebuilt the slice
+  ECO too, and pulling documents into the clone rebuilt the ECO sources
+  and, by date, the slice ECO's synthesis and the copy of its GDS. The GDS
+  that sign-off had judged was replaced by one with another digest while
+  the ECO top's runs went on, so the slice ECO's runs and the ECO top's runs
+  were made again on the new GDS. The ECO synthesis and patch now run again
+  only when their own inputs change, and the ECO partitions' GDS are built
+  before the ECO top (commit 721a52c, which the clone did not take before
+  these runs ended).
+
+The base layouts were not rebuilt after the first pass, and their sign-off
+runs are those of the first pass.
+
+Verdicts
+--------
+
+The summary, gathered from the runs that stand (the tops, the grant ECO
+and the slice ECO from their last runs, as above); ``make signoff`` marks
+every verdict other than SIGNOFF PASS as a failure::
+
     csch_grant PASS
+    csch_slice PASS
+    csch_grant_eco FAIL (exit 1)        SIGNOFF OPEN: goals
     csch_top PASS
+    csch_slice_eco PASS
+    csch_top_eco FAIL (exit 1)          SIGNOFF OPEN: frozen, levels
     scan-flush PASS
     reset-x PASS
     flat-timing PASS
     targets PASS
+    scan-flush-eco PASS
+    reset-x-eco PASS
+    flat-timing-eco FAIL (exit 2)
+    targets-eco FAIL                    the grant ECO's cells only, with the utilization input fixed
+    check-eco-top-frozen PASS
 
 Lines from the sign-off command::
 
-    SIGNOFF PASS csch_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
-    SIGNOFF PASS csch_grant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
-    figures: ... cell_area_um2=3819.8 wire_length_um=3.5909e+05 power_mw=142.86 period_ns=1.176
-      setup_slack_ns=0.16543 hold_slack_ns=0.009565 timed_endpoints=26256
-    SIGNOFF PASS csch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS csch_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csch_grant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csch_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS csch_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN csch_grant_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+      fail cells_added: 370 (at most 300) [open: 370 cells added (and 8 resized) against at most 300. ...]
+    SIGNOFF OPEN csch_top_eco (not signed off): 29 passed; open: frozen, levels; not applicable: antenna, rebuilt, faults
+      open frozen: error run: frozen.start is the final layout itself
+      open levels: csch_grant: build/signoff/csch_grant_eco/report.json says OPEN
 
-and from the project's own scripts::
+``record`` is not applicable in a run with ``--record``, which writes the
+figures into runs/signoff.csv instead of comparing them; the file from this
+run is committed (commits 492be10 and 84043d3). The last runs of the slice
+ECO and the ECO top ran without ``--record`` and passed ``record`` against
+that file.
+
+The base partitions rebuilt bit for bit the figures of their earlier
+whole runs (setup +80.3 and +22.1 ps, hold +8.0 and +4.9 ps). The top's
+figures are those of the top-hold layout: setup +96.7 ps at SS, hold
++7.6 ps at FF, 23,322 placed cells.
+
+From the project's own scripts, on the base::
 
     SCAN FLUSH PASS: 78 chains of csch_top shifted through in 349 cycles
     RESET-X PASS csch_top: 2440 samples over 400 core_clk cycles and 40 ring_clk cycles after the reset, none x or z
-    FLAT TIMING PASS
-    PASS ir VDD: 1.194% (8.360 mV at u_slice0: top 7.259 mV + csch_slice 1.101 mV, of 700 mV) vs at most 3%
-    PASS cells: 129,264 placed cells (4 x 22,402 csch_slice + 1 x 13,968 csch_grant + 1 x 25,688 csch_top;
+    FLAT TIMING PASS   (setup +77.6 ps func SS, hold +7.6 ps func FF; port register skew 52.2 ps at worst)
+    PASS ir VDD: 1.194% (8.359 mV at u_slice0: top 7.258 mV + csch_slice 1.101 mV, of 700 mV) vs at most 3%
+    PASS cells: 126,898 placed cells (4 x 22,402 csch_slice + 1 x 13,968 csch_grant + 1 x 23,322 csch_top;
       tap, filler and decap cells and macros aside) vs 118,000 +- 10% (106,200 to 129,800)
 
-This run compared its figures with runs/signoff.csv (the check ``record``)
-and passed at every level. Not run here: the ECOs, which have not started,
-and ``--release``.
+and on the ECO revision::
+
+    SCAN FLUSH PASS: 78 chains of csch_top shifted through in 349 cycles
+    RESET-X PASS csch_top: 2440 samples over 400 core_clk cycles and 40 ring_clk cycles after the reset, none x or z
+    FLAT TIMING FAIL   (setup +9.9 ps func SS, hold +7.6 ps func FF)
+      FAIL func SS: skew across u_grant's ports reaches -59.7 ps at u_grant/lane1_credit (1 ports over 58.8 ps)
+    PASS cells: 127,542 placed cells (4 x 22,474 csch_slice + 1 x 14,324 csch_grant + 1 x 23,322 csch_top;
+      tap, filler and decap cells and macros aside) vs 118,000 +- 10% (106,200 to 129,800)
+    FAIL eco csch_grant cells: 370 added + 8 resized = 378 vs at most 300
+    ECO TOP FROZEN PASS: final.def final.v of build/eco/csch_top equal the base top's
+
+The first ``targets-eco`` also failed the slice's starting utilization
+(43.21% against 46% +- 1), since it read the ECO synthesis, which no layout
+starts from. It now reads the base's netlists, which the ECO layouts start
+from (commit 0d086ff), and with that input it gave 45.95% and 51.92% and
+failed only on the grant ECO's cells. The flat port skew and the grant
+ECO's cells stand in signoff/pending (``flat-timing-eco``, ``targets-eco``).
+
+Release
+-------
+
+``make release`` ran ``signoff run --release`` on each configuration
+with ``--out build/release/NAME``, the partitions before the tops: the base
+configurations and the slice ECO at commit 492be10 (the slice ECO again at
+84043d3 on its rebuilt GDS), the grant ECO and the ECO top at 84043d3, after
+their record rows::
+
+    SIGNOFF PASS csch_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_grant: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS csch_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL csch_grant_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL csch_top_eco (not signed off): 29 passed; failed: frozen, levels; not applicable: antenna, rebuilt, faults
+
+``record`` passed in all six. The release bars allow nothing open, so the
+ECO revision's open items fail there.
+
+Hand-off
+--------
+
+``make handoff`` and ``make handoff REV=eco`` passed in the clone at commit
+84043d3, each writing 33 files with a manifest; doc/integration.rst gives
+their setup against sign-off. The ECO run rebuilt the ECO sources first,
+which is the rebuild described above.
+
+CI (``.ci/run``) passed on a clean clone of commit 894e27c with an empty
+HOME, beside the first sign-off runs (about 30 minutes).

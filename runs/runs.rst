@@ -46,5 +46,10 @@ correl-1         csch_grant  final  +21.9   0       +3.9   0 (78)    0    1,835.
 correl-2         csch_top    final  +166.3  0       +9.6   0 (1)     0    3,814.3
 correl-3         csch_top    final  +102.8  0       +10.7  not read  0    3,879.3
 top-hold         csch_top    final  +95.2   0       +7.8   0 (0)     0    3,685.5
+eco-2            csch_slice  eco    +1.8    0       +9.8   not read  0    2,868.8
+eco-2            csch_grant  eco    +6.2    0       +15.1  not read  0    1,877.9
 ===============  ==========  =====  ======  ======  =====  ========  ===  ========
 
+The eco-2 rows are the ECO layouts on the routed partitions (runs/eco.rst):
+slack from the ECO script's last extraction, router markers and area from
+sign-off's runs, since the ECO script reads no overflow.

@@ -145,4 +145,6 @@ their setup against sign-off. The ECO run rebuilt the ECO sources first,
 which is the rebuild described above.
 
 CI (``.ci/run``) passed on a clean clone of commit 894e27c with an empty
-HOME, beside the first sign-off runs (about 30 minutes).
+HOME, beside the first sign-off runs (about 30 minutes), and again on a
+clean clone of commit 44714fd, which has every fix above (about 23
+minutes).

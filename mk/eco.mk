@@ -84,9 +84,25 @@ ECO_PATCH_ARGS_csch_grant := --prepatch $(ECO_PREPATCH_csch_grant) --no-close-ma
 # larger patch through, and its report still holds it to the limit.
 ECO_LIMIT_ADDED := 300
 ECO_MAX_CELLS := $(ECO_LIMIT_ADDED)
-# Input ports that the patch makes read get this buffer, as the base's ports have
+# Input ports that the patch makes read get this buffer, as the base's ports
+# have. The grant partition's new ports feed registers straight away, and a
+# plain buffer left them 27 ps short of hold at FF, so there the buffer is a
+# delay cell, which also holds the port.
 ECO_PORT_BUFFER := BUFx2_ASAP7_75t_R
+ECO_PORT_BUFFER_csch_grant := HB4xp67_ASAP7_75t_R
 ECO_SCRIPTS = flow/eco/apply.tcl flow/eco/common.tcl flow/eco/timing.tcl
+# Settings of the ECO layout of a level (flow/eco/apply.tcl). They stand here
+# and not in the level's flow configuration, which keys the base layout.
+# The grant partition's new gates lie between the configuration registers
+# at its south edge and the order array and lane 1 far north of them.
+# Placed at the mean of their pins, they sat by their widest nets, and weak
+# base drivers then needed 64 slew buffers; placed by nets, at the base
+# drivers, and sized up where their own output runs far, they need few.
+# Spare cells within 20 um make gates of their kind. New flops join only
+# clock leaves with 25 ps of hold and no port register: leaves 14 and 15
+# lost hold at ten scan inputs once they took new flops.
+ECO_LAYOUT_SETTINGS_csch_grant := ECO_PLACEMENT=nets ECO_STRONG_SPAN=20 ECO_SPARE_RADIUS=20 \
+  ECO_LEAF_HOLD_PS=25 ECO_LEAF_PORTS_ASIDE="core_clk core_rst_n scan_en"
 ECO_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 
 define eco_layout
@@ -134,7 +150,8 @@ $(ECO_BUILD)/$(1)/patch.tcl: $(ECO_BUILD)/$(1)/stamps/patch
 $(ECO_BUILD)/$(1)/stamps/layout: $(ECO_BUILD)/$(1)/patch.tcl flow-force
 	$$(call flow_stamp,$(ECO_BUILD)/$(1)/patch.tcl build/$(1)/final.odb $$($(1)_RESULTS)/6_final.spef \
 	  $$($(1)_SDC_SOURCES) $(SCAN_REPORT_$(1)) $(ECO_SCRIPTS) flow/scripts/write_def.tcl \
-	  flow/partition.mk flow/$(1)/config.mk,$$(FLOW_SETTINGS) $(ECO_PORT_BUFFER))
+	  flow/partition.mk flow/$(1)/config.mk,$$(FLOW_SETTINGS) $(or $(ECO_PORT_BUFFER_$(1)),$(ECO_PORT_BUFFER)) \
+	  $$(ECO_LAYOUT_SETTINGS_$(1)))
 
 # The stock final step extracts the patched layout and writes its DEF,
 # netlist, SPEF and GDS, as in the base flow.
@@ -143,7 +160,8 @@ $(ECO_BUILD)/$(1)/final.def: $(ECO_BUILD)/$(1)/stamps/layout $(ECO_BUILD)/$(1)/p
 	cp build/$(1)/final.odb $$($(1)_ECO_RESULTS)/base.odb
 	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_ECO_RESULTS)/base.sdc
 	cp $$($(1)_RESULTS)/5_route.sdc $$($(1)_ECO_RESULTS)/5_route.sdc
-	ECO_PATCH=$$(CURDIR)/$(ECO_BUILD)/$(1)/patch.tcl ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
+	ECO_PATCH=$$(CURDIR)/$(ECO_BUILD)/$(1)/patch.tcl ECO_PORT_BUFFER=$(or $(ECO_PORT_BUFFER_$(1)),$(ECO_PORT_BUFFER)) \
+	  ECO_BASE_SPEF=$$(CURDIR)/$$($(1)_RESULTS)/6_final.spef $$(ECO_LAYOUT_SETTINGS_$(1)) \
 	  ECO_BASE_SCAN_REPORT=$$(CURDIR)/$(SCAN_REPORT_$(1)) \
 	  ECO_SCAN_REPORT=$$(CURDIR)/$(ECO_BUILD)/$(1)/reports/scan_chains.rpt \
 	  $$($(1)_ECO_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/eco/apply.tcl RUN_LOG_NAME_STEM=eco_apply > /dev/null

@@ -19,6 +19,66 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Clock leaves that take no new flop. With ECO_LEAF_HOLD_PS set, a new flop
+# joins only a leaf that carries no port register and on which every scan
+# flop has that much hold slack at D and SI in the base's timing: a new
+# load on a leaf delays its registers' clock, which takes from the hold of
+# the paths that they capture and moves the port registers' arrival.
+set barred_leaves {}
+if {[env_var_exists_and_non_empty ECO_LEAF_HOLD_PS]} {
+  annotate_timing $::env(ECO_BASE_SPEF)
+  # The clock, the reset and the scan enable reach every register.
+  set from_ports {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set kept 1
+    foreach pattern $::env(ECO_LEAF_PORTS_ASIDE) {
+      if {[string match $pattern $name]} {
+        set kept 0
+      }
+    }
+    if {$kept} {
+      lappend from_ports $port
+    }
+  }
+  set port_registers [dict create]
+  foreach pin [get_fanout -from $from_ports -endpoints_only -flat] {
+    dict set port_registers [get_full_name [$pin instance]] 1
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![catch {get_full_name [$pin instance]} name] && $name ne ""} {
+      dict set port_registers $name 1
+    }
+  }
+  set leaf_hold [dict create]
+  set leaf_ports [dict create]
+  dict for {name chain} $chain_of {
+    set flop [$block findInst $name]
+    set leaf [[$flop findITerm CLK] getNet]
+    set cell [sta::find_instance $name]
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] in {D SI}} {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && (![dict exists $leaf_hold $leaf] || $slack < [dict get $leaf_hold $leaf])} {
+          dict set leaf_hold $leaf $slack
+        }
+      }
+    }
+    if {[dict exists $port_registers $name] || [dict exists $port_registers [string map {\\ {}} $name]]} {
+      dict incr leaf_ports $leaf
+    }
+  }
+  dict for {leaf slack} $leaf_hold {
+    set ports [expr {[dict exists $leaf_ports $leaf] ? [dict get $leaf_ports $leaf] : 0}]
+    set barred [expr {$ports > 0 || $slack < $::env(ECO_LEAF_HOLD_PS)}]
+    if {$barred} {
+      lappend barred_leaves $leaf
+    }
+    puts [format "ECO leaf %s: worst hold %.1f ps, %d port registers%s" [$leaf getName] $slack $ports \
+      [expr {$barred ? ", takes no new flop" : ""}]]
+  }
+}
+
 # Input ports that nothing reads in the base
 set unread_inputs {}
 foreach bterm [$block getBTerms] {
@@ -163,18 +223,136 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
   }
 }
+# With ECO_PLACEMENT = nets, each new cell then moves to the centre of its
+# nets, a net counting once, until the places settle.
+if {[env_var_equals ECO_PLACEMENT nets]} {
+  set new_set [dict create]
+  foreach inst $new_cells {
+    dict set new_set $inst 1
+  }
+  for {set pass 1} {$pass <= 40} {incr pass} {
+    set moved 0.0
+    foreach inst $new_cells {
+      lassign [net_centre $inst $new_set] x y
+      if {$x eq ""} {
+        continue
+      }
+      lassign [$inst getLocation] old_x old_y
+      set moved [expr {$moved + abs($x - $old_x) + abs($y - $old_y)}]
+      $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    }
+  }
+  puts [format "ECO placement by nets: the last pass moved the new cells %.1f um in all" [expr {$moved / $dbu}]]
+}
+
+# With ECO_SPARE_RADIUS set, a new gate whose kind a spare cell of the base
+# has, within that many microns of its place, is made by the spare instead,
+# nearest pairs first: the spare is already placed, and it is neither added
+# nor resized. A gate whose output spans more than ECO_STRONG_SPAN microns
+# keeps its new cell, which may take a stronger size.
+if {[env_var_exists_and_non_empty ECO_SPARE_RADIUS]} {
+  set pairs {}
+  foreach spare [$block getInsts] {
+    set spare_kind [lindex [master_drive [[$spare getMaster] getName]] 0]
+    if {![string match spare_* [$spare getName]] || $spare_kind eq "" || [string match TIE* $spare_kind]} {
+      continue
+    }
+    lassign [$spare getLocation] spare_x spare_y
+    foreach inst $new_cells {
+      if {[string match eco_port_buffer_* [$inst getName]] ||
+          [lindex [master_drive [[$inst getMaster] getName]] 0] ne $spare_kind ||
+          [output_span $inst] > $::env(ECO_STRONG_SPAN)} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {(abs($x - $spare_x) + abs($y - $spare_y)) / double($dbu)}]
+      if {$distance <= $::env(ECO_SPARE_RADIUS)} {
+        lappend pairs [list $distance $inst $spare]
+      }
+    }
+  }
+  set taken [dict create]
+  set by_spares 0
+  foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair distance inst spare
+    if {[dict exists $taken $inst] || [dict exists $taken $spare]} {
+      continue
+    }
+    dict set taken $inst 1
+    dict set taken $spare 1
+    # Spares stand dont_touch in the base; the mark is lifted for the
+    # reconnection only, so that repair leaves the spare's size as it is.
+    $spare setDoNotTouch 0
+    foreach iterm [$spare getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched $net 1
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $net setDoNotTouch $held
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        set pin [[$iterm getMTerm] getName]
+        $iterm disconnect
+        [$spare findITerm $pin] connect $net
+        dict set touched $net 1
+      }
+    }
+    $spare setDoNotTouch 1
+    puts [format "ECO: %s made by the spare %s, %.1f um from its place" [$inst getName] [$spare getName] $distance]
+    set index [lsearch -exact $new_cells $inst]
+    set new_cells [lreplace $new_cells $index $index]
+    odb::dbInst_destroy $inst
+    incr by_spares
+  }
+  puts "ECO: $by_spares new gates made by spare cells"
+}
 detailed_placement
+
+# A new cell whose output spans more than ECO_STRONG_SPAN microns takes the
+# strongest size of its kind: a new cell counts as added whatever its size.
+if {[env_var_exists_and_non_empty ECO_STRONG_SPAN]} {
+  set strengthened 0
+  foreach inst $new_cells {
+    if {[string match eco_port_buffer_* [$inst getName]]} {
+      continue
+    }
+    if {[output_span $inst] > $::env(ECO_STRONG_SPAN)} {
+      set master [strongest_master [$inst getMaster] $::env(DONT_USE_CELLS)]
+      if {$master ne [$inst getMaster]} {
+        $inst swapMaster $master
+        incr strengthened
+      }
+    }
+  }
+  puts "ECO: $strengthened new cells over $::env(ECO_STRONG_SPAN) um of output wire take their strongest size"
+  detailed_placement
+}
 foreach inst $placed {
   $inst setPlacementStatus PLACED
 }
 
 # New flops: the clock leaf and scan enable of the nearest base flop on the
 # same clock, and a place in that flop's chain just before it
+# With ECO_FLOPS_PER_LEAF set, a leaf takes at most that many new flops, so
+# that no leaf's arrival moves much.
 set inserted [dict create]
 set base_flops $chain_of
+set new_on_leaf [dict create]
+set full_leaves $barred_leaves
 foreach entry $new_flops {
   lassign $entry inst clock
-  set neighbour [nearest_flop $inst $clock $base_flops]
+  set neighbour [nearest_flop $inst $clock $base_flops $full_leaves]
+  set leaf [[$neighbour findITerm CLK] getNet]
+  dict incr new_on_leaf $leaf
+  if {[env_var_exists_and_non_empty ECO_FLOPS_PER_LEAF] &&
+      [dict get $new_on_leaf $leaf] >= $::env(ECO_FLOPS_PER_LEAF)} {
+    lappend full_leaves $leaf
+  }
   foreach pin {CLK SE} {
     set net [[$neighbour findITerm $pin] getNet]
     [$inst findITerm $pin] connect $net

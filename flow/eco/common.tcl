@@ -183,6 +183,147 @@ proc neighbour_centre {inst others ignore_others {fanout 24}} {
   return [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
 }
 
+# Centre of a cell's nets, each net counting once. A net that a base cell or
+# an input port drives counts twice, at its driver: that driver keeps its
+# size, where a new driver can be made stronger at no cost to the change's
+# count. Any other net counts at the centre of its other placed pins.
+proc net_centre {inst new_cells {fanout 24}} {
+  set x_sum 0.0
+  set y_sum 0.0
+  set weight_sum 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $fanout} {
+      continue
+    }
+    set fixed_driver ""
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {[$other isOutputSignal] && $cell ne $inst && ![dict exists $new_cells $cell] &&
+          [$cell getPlacementStatus] ne "NONE"} {
+        set fixed_driver [$cell getBBox]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set fixed_driver [$bterm getBBox]
+      }
+    }
+    if {$fixed_driver ne ""} {
+      set x_sum [expr {$x_sum + ([$fixed_driver xMin] + [$fixed_driver xMax])}]
+      set y_sum [expr {$y_sum + ([$fixed_driver yMin] + [$fixed_driver yMax])}]
+      incr weight_sum 2
+      continue
+    }
+    set net_x 0.0
+    set net_y 0.0
+    set count 0
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || [$cell getPlacementStatus] eq "NONE"} {
+        continue
+      }
+      set box [$cell getBBox]
+      set net_x [expr {$net_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set net_y [expr {$net_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set net_x [expr {$net_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set net_y [expr {$net_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+    if {$count == 0} {
+      continue
+    }
+    set x_sum [expr {$x_sum + $net_x / $count}]
+    set y_sum [expr {$y_sum + $net_y / $count}]
+    incr weight_sum
+  }
+  if {$weight_sum == 0} {
+    return {"" ""}
+  }
+  return [list [expr {$x_sum / $weight_sum}] [expr {$y_sum / $weight_sum}]]
+}
+
+# Half perimeter of the pins on a cell's output net, in microns
+proc output_span {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set xs {}
+    set ys {}
+    foreach other [$net getITerms] {
+      set box [[$other getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+  }
+  return 0
+}
+
+# Drive of a master from its name: AO21x2 gives 2, OAI21xp5 0.5, NOR2x1p5
+# 1.5, BUFx12f 12. The family, the drive and the threshold flavour, or an
+# empty list for a name of another form.
+proc master_drive {name} {
+  if {![regexp {^(.*?)x(p?[0-9]+(?:p[0-9]+)?)f?_(ASAP7_.*)$} $name -> family drive flavour]} {
+    return {}
+  }
+  if {[string index $drive 0] eq "p"} {
+    set drive "0.[string range $drive 1 end]"
+  }
+  return [list $family [string map {p .} $drive] $flavour]
+}
+
+# Strongest master of a cell's family in its threshold flavour, up to a drive
+# of 8, outside the cells that the flow does not use: AO21x1_ASAP7_75t_R
+# gives AO21x2_ASAP7_75t_R.
+proc strongest_master {master dont_use} {
+  set own [master_drive [$master getName]]
+  if {$own eq ""} {
+    return $master
+  }
+  lassign $own family drive flavour
+  set best $master
+  set best_drive $drive
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      set name [$candidate getName]
+      set other [master_drive $name]
+      if {$other eq "" || [lindex $other 0] ne $family || [lindex $other 2] ne $flavour} {
+        continue
+      }
+      set other_drive [lindex $other 1]
+      if {$other_drive <= $best_drive || $other_drive > 8} {
+        continue
+      }
+      set barred 0
+      foreach pattern $dont_use {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred && [llength [$candidate getMTerms]] == [llength [$master getMTerms]]} {
+        set best $candidate
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+
 # Port or clock gate behind a clock net's buffers
 proc clock_source {net} {
   for {set step 0} {$step < 100} {incr step} {
@@ -208,7 +349,7 @@ proc clock_source {net} {
 }
 
 # Nearest base scan flop on the given clock, in a chain
-proc nearest_flop {inst clock chain_of} {
+proc nearest_flop {inst clock chain_of {full_leaves {}}} {
   set box [$inst getBBox]
   set best ""
   set best_distance 0
@@ -223,6 +364,9 @@ proc nearest_flop {inst clock chain_of} {
       dict set sources $clock_net [clock_source $clock_net]
     }
     if {[dict get $sources $clock_net] ne [string map {\\ {}} $clock]} {
+      continue
+    }
+    if {[lsearch -exact $full_leaves $clock_net] >= 0} {
       continue
     }
     set other [$flop getBBox]

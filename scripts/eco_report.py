@@ -37,10 +37,10 @@ def sections(path):
 
 
 def component(text):
-    match = re.match(r"-\s+(\S+)\s+(\S+)(.*?)(?:\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+))?", text)
-    name, master = match.group(1), match.group(2)
-    place = match.group(5, 6, 7) if match.group(4) else None
-    return master, place
+    """Master and placement (x, y, orientation) of a DEF component."""
+    match = re.match(r"-\s+(\S+)\s+(\S+)", text)
+    place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text)
+    return match.group(2), place.group(1, 2, 3) if place else None
 
 
 def routing(text):

@@ -167,7 +167,7 @@ $(ECO_BUILD)/$(1)/final.def: $(ECO_BUILD)/$(1)/stamps/layout $(ECO_BUILD)/$(1)/p
 	  $$($(1)_ECO_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/eco/apply.tcl RUN_LOG_NAME_STEM=eco_apply > /dev/null
 	test -s $$($(1)_ECO_RESULTS)/5_route.odb
 	grep -E '^ECO' $$($(1)_ECO_LOGS)/eco_apply.log
-	$$($(1)_ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$$($(1)_ECO_ORFS) -j1 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $$($(1)_ECO_RESULTS)/6_final.odb $(ECO_BUILD)/$(1)/final.odb
 	STAGE_DB=$(ECO_BUILD)/$(1)/final.odb STAGE_DEF=$(ECO_BUILD)/$(1)/final.def \
 	  $$(OPENROAD_EXE) -exit -no_splash flow/scripts/write_def.tcl
@@ -199,6 +199,9 @@ check-eco-$(1): $(ECO_BUILD)/$(1)/reports/eco.rpt
 $$(eval $$(call stage_key,$(ECO_BUILD)/equiv/$(1)/equiv.key,\
   $(ECO_BUILD)/$(1)/final.v $(ECO_SRC)/stamp $(SYNTH_LIBS) tools/equiv.sh scripts/drop_ports.py,\
   $(SYNTH_VERSION) $(EQUIV_VERSION) $(CLOCKS_$(1)) $(SCAN_HELD) $(EQUIV_BUDGET_S) $$(ECO_SERIES)))
+
+# The netlist comes from the layout's final step, which must end first.
+$(ECO_BUILD)/equiv/$(1)/equiv.key: $(ECO_BUILD)/$(1)/final.def
 
 equiv-eco-$(1): $(ECO_BUILD)/equiv/$(1)/equiv.pass
 

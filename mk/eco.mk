@@ -98,11 +98,13 @@ ECO_SCRIPTS = flow/eco/apply.tcl flow/eco/common.tcl flow/eco/timing.tcl
 # Placed at the mean of their pins, they sat by their widest nets, and weak
 # base drivers then needed 64 slew buffers; placed by nets, at the base
 # drivers, and sized up where their own output runs far, they need few.
-# Spare cells within 20 um make gates of their kind. New flops join only
-# clock leaves with 25 ps of hold and no port register: leaves 14 and 15
-# lost hold at ten scan inputs once they took new flops.
+# Spare cells within 20 um make gates of their kind. New flops join clock
+# leaves with 13 ps of hold and no port register, three at most on a leaf:
+# leaves 14 and 15 lost hold at ten scan inputs when they took sixteen new
+# flops, and the two leaves with 25 ps of hold lay so far from some new
+# flops that their clock pins slewed 72 ps against 60 at TT.
 ECO_LAYOUT_SETTINGS_csch_grant := ECO_PLACEMENT=nets ECO_STRONG_SPAN=20 ECO_SPARE_RADIUS=20 \
-  ECO_LEAF_HOLD_PS=25 ECO_LEAF_PORTS_ASIDE="core_clk core_rst_n scan_en"
+  ECO_LEAF_HOLD_PS=13 ECO_FLOPS_PER_LEAF=3 ECO_LEAF_PORTS_ASIDE="core_clk core_rst_n scan_en"
 ECO_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 
 define eco_layout

@@ -344,20 +344,24 @@ set inserted [dict create]
 set base_flops $chain_of
 set new_on_leaf [dict create]
 set full_leaves $barred_leaves
+# The clock leaf comes from the nearest flop on a leaf that may take one;
+# the scan enable and the place in a chain from the nearest flop of all, so
+# that the enable's wire stays short.
 foreach entry $new_flops {
   lassign $entry inst clock
-  set neighbour [nearest_flop $inst $clock $base_flops $full_leaves]
-  set leaf [[$neighbour findITerm CLK] getNet]
+  set clock_neighbour [nearest_flop $inst $clock $base_flops $full_leaves]
+  set neighbour [nearest_flop $inst $clock $base_flops]
+  set leaf [[$clock_neighbour findITerm CLK] getNet]
   dict incr new_on_leaf $leaf
   if {[env_var_exists_and_non_empty ECO_FLOPS_PER_LEAF] &&
       [dict get $new_on_leaf $leaf] >= $::env(ECO_FLOPS_PER_LEAF)} {
     lappend full_leaves $leaf
   }
-  foreach pin {CLK SE} {
-    set net [[$neighbour findITerm $pin] getNet]
-    [$inst findITerm $pin] connect $net
-    dict set touched $net 1
-  }
+  [$inst findITerm CLK] connect $leaf
+  dict set touched $leaf 1
+  set enable [[$neighbour findITerm SE] getNet]
+  [$inst findITerm SE] connect $enable
+  dict set touched $enable 1
   set scan_in [[$neighbour findITerm SI] getNet]
   [$neighbour findITerm SI] disconnect
   [$inst findITerm SI] connect $scan_in
@@ -366,7 +370,7 @@ foreach entry $new_flops {
   set chain [dict get $chain_of [$neighbour getName]]
   dict set chain_of [$inst getName] $chain
   dict incr inserted $chain
-  puts "ECO flop [$inst getName]: clock [[[$inst findITerm CLK] getNet] getName] from [$neighbour getName], scan chain $chain"
+  puts "ECO flop [$inst getName]: clock [$leaf getName] from [$clock_neighbour getName], scan chain $chain after [$neighbour getName]"
 }
 
 # Nets left without any pin go

@@ -223,8 +223,9 @@ four threads at commit 5d7788a, and 17 s at commit 25f2b90 when nothing had
 changed. The first run and one at commit 3e8c6ce wrote every file with the
 same sha256. In the clean clone of release 1.0 (runs/make-signoff.rst),
 ``make handoff`` and ``make handoff REV=eco`` both passed at commit 84043d3,
-and the loaded netlist, SPEF and SDC gave these worst SS setup slacks on
-``core_clk``:
+and ``make handoff REV=eco`` again at commit dc279e2 on the rebuilt ECO
+revision. The loaded netlist, SPEF and SDC gave these worst SS setup slacks
+on ``core_clk`` (the grant ECO's from the later run):
 
 ===============  ===================  ======================
 level            sign-off, SS setup   hand-off views, SS
@@ -233,13 +234,17 @@ csch_slice       +80.3 ps             +78.78 ps
 csch_grant       +22.1 ps             +20.52 ps
 csch_top         +96.7 ps             +93.81 ps
 csch_slice, eco  +10.2 ps             +1.70 ps
-csch_grant, eco  +19.2 ps             +5.89 ps
+csch_grant, eco  +19.9 ps             +18.18 ps
 ===============  ===================  ======================
 
-The base views read within 3 ps of sign-off. The ECO views read 8.5 and
-13.3 ps less than sign-off, on the ECO paths (``compute_budget[15]`` and
-``chosen1[15]``), where the ECO script's own extraction read +1.7 and
-+5.9 ps. The cause of the difference was not traced.
+The base views read within 3 ps of sign-off. The slice ECO's view reads
+8.5 ps less than sign-off, on its ECO path (``compute_budget[15]``), where
+the ECO script's own extraction read +1.7 ps; the cause of the difference
+was not traced. The grant ECO's view reads 1.7 ps less, on the SRAM enable
+path that binds there (``counters[0].u_sram.u_macro/ce_in``); its ECO path
+(``chosen1[15]``) reads +29.5 ps, as the ECO script's extraction does. The
+first grant ECO's view had read 13.3 ps less than sign-off, on that ECO
+path.
 
 The partitions' views are written the same way as those that the top's own
 flow builds for it (``make views-csch_top``), and the abstracts are the same

@@ -391,8 +391,12 @@ synthesized only to give equivalence its reference. Each partition's change
 is then made by a script on the partition's routed base database, which
 copies into it the logic of the changed registers from that synthesis,
 reusing every existing net of the same function, and removes the logic left
-without loads. New flops take the clock leaf net and the scan chain of their
-nearest flop. The changed cells are legalized with the rest locked, the
+without loads. A new gate of a spare cell's kind near its place is made by
+that spare. New flops take the scan enable and a place in the chain of
+their nearest flop, and the clock leaf of the nearest flop on a leaf that
+carries no port register and has hold slack to give (in the grant
+partition, 13 ps and three new flops at most). The changed cells are
+legalized with the rest locked, the
 touched nets are routed again, and the layout is filled, extracted and
 written to GDS. The ECO revision's top is the base top's layout unchanged,
 with the ECO partitions' views and GDS, since no partition pin moves.

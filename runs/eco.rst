@@ -1,4 +1,4 @@
-ECO revision on the routed partitions (eco-2)
+ECO revision on the routed partitions (eco-3)
 =============================================
 
 The ECO revision changes the slice's throttle (eco/throttle/rtl.patch) and
@@ -20,10 +20,18 @@ base database of its partition, the database that netlist freeze names, as
    the 120 stored order flops (below).
 3. ``flow/eco/apply.tcl`` applies the patch to the base ``6_final.odb`` with
    the unchanged cells locked. A new input read from a port gets a port
-   buffer. New cells are placed at the centroid of their pins (a port's pin
-   counting four times), and new flops beside the cell that drives their D
-   input; each new flop takes the clock leaf of the nearest base flop on its
-   clock and a place in that flop's scan chain. The touched nets are
+   buffer. New cells are first placed at the centroid of their pins (a
+   port's pin counting four times), and new flops beside the cell that
+   drives their D input. The settings of each level (``ECO_LAYOUT_SETTINGS``
+   in mk/eco.mk; the slice sets none) can then move each new cell to the
+   centre of its nets, a net counting once and a net with a base or port
+   driver counting twice at that driver; make a new gate by a spare cell of
+   its kind within reach; give the strongest size of its kind to a new
+   cell whose output spans far; and keep new flops off clock leaves that
+   carry a port register or too little hold slack in the base's timing, or
+   that already took their share. Each new flop takes the clock leaf of the
+   nearest base flop on a leaf that may take it, and the scan enable and a
+   place in the chain of the nearest base flop of all. The touched nets are
    rerouted incrementally and extracted. Repair rounds follow: in the first
    only new cells are sized, then ``repair_design`` for slew and setup
    repair on the failing paths, each round extracted again; hold repair
@@ -42,10 +50,13 @@ layout unchanged, with the ECO partitions' views and GDS merged again;
 ``scripts/eco_abstract_check.py`` first holds each ECO abstract to the
 base's size and pins.
 
-Every figure below comes from ``make signoff SIGNOFF_ARGS=--record`` on a
-clean clone of commit 894e27c (runs/make-signoff.rst), which built the base
-databases and both ECOs from the committed files; the grant partition's
-ECO was built again in that clone at commit 5ce4be5, as its section says.
+The base databases and the slice's figures come from ``make signoff
+SIGNOFF_ARGS=--record`` on a clean clone of commit 894e27c
+(runs/make-signoff.rst). The grant partition's ECO was laid out again in
+that clone with the ECO script of commit 9efa390, and the slice's ECO, built
+again there by the same script with no setting of its own, came out with
+the same DEF; both ECO partitions and the ECO top were then signed off
+again (runs/make-signoff.rst, ECO revision rebuilt).
 
 Throttle in the slice
 ---------------------
@@ -134,59 +145,93 @@ so the chain would shift the gated value. Sign-off does not trace chains,
 and its equivalence holds ``scan_en`` at 0, so only the flush could show
 it. ``scripts/eco_grant_order.py`` now ties each such scan input to the
 flop's own output (19 inputs, commit 5ce4be5), and the 10 buffers that fed
-only a scan input are swept. The figures below are from that rebuild, with
-every other input of the clean clone unchanged.
+only a scan input are swept.
+
+Laid out by that script with each new cell at the centroid of its pins,
+the patch's 282 cells took 88 more: 8 port buffers, 64 slew buffers, 16
+hold buffers and 8 resized base cells, 378 against 300. The slew buffers
+sat where new gates lay far from a weak base driver: placed by their pins,
+gates whose inputs came from the configuration registers at the south edge
+and whose outputs went to lane 1's buffer there sat 60 um north, by a wide
+net of the selection logic. Half of the hold buffers followed the plain
+port buffers on the new write-data ports; the others followed the new
+flops, which had joined clock leaves 14 and 15 of the order array and
+delayed the capture of the scan paths into it.
+
+The ECO script of commits 22c30ef and 9efa390 places, sizes, reuses and
+clocks by the settings that mk/eco.mk gives the grant partition (the
+procedure's step 3). Trial layouts of the same patch on the base database,
+in scratch folders whose logs were not kept, led to them; each row adds
+its setting to the row above unless it says otherwise:
+
+==================================================  ======================  ===========================
+layout                                              added, resized          result
+==================================================  ======================  ===========================
+centroid of pins, plain port buffers (release 1.0)  370, 8                  every check but cells_added
+placement by nets, far outputs at strongest size    315, 5                  10 hold misses at scan
+                                                                            inputs on leaves 14 and 15
+by pins again, delay cell as port buffer            341, 4                  48 slew buffers
+by nets, delay cell, two new flops a leaf           324, 12                 18 hold buffers
+leaves with 25 ps of hold and no port register      303, 0
+spare cells within 20 um (8 gates)                  293, 0                  sign-off: clock-pin slew
+                                                                            72 ps (60 at TT), scan
+                                                                            enable 0.40 ns (0.32)
+scan enable from the nearest flop, three flops a    295, 0                  this layout
+leaf on leaves with 13 ps of hold
+==================================================  ======================  ===========================
+
+The 293-cell layout was built and signed off by make, and failed the
+clocks and electrical checks: the only two leaves with 25 ps of hold lay
+far from some new flops, and the scan enable came with the clock from a
+flop on them. The layout below takes the scan enable and chain position
+from the nearest flop and the clock from the nearest leaf that may take a
+flop; it was built by make from the committed files.
 
 ========================  ========  ==========  =====
 figure                    eco.rpt   sign-off    limit
 ========================  ========  ==========  =====
-cells added               370       370         300
-cells resized             8         8           300 with the added
-cells moved               0         88          139
+cells added               295       295         300
+cells resized             0         0           300 with the added
+cells moved               13        13          139
 cells removed             14        14
 macros or pins moved      0         0           0
-nets rerouted             5,030     5,413
+nets rerouted             3,697     4,013
 ========================  ========  ==========  =====
 
-The 370 added cells are 282 from the patch (the 120 gates, 16 inverters,
-26 flops and the read-back and lane 1 logic), 8 port buffers on the upper
-write-data bits, and 80 cells from the repair rounds. Sign-off counts 88
-cells as moved where eco.rpt, which compares the locations of the base
-cells that the patch kept, finds none; the difference was not traced.
+The 295 added cells are the patch's 282 less 8 gates made by spare cells
+(three AO21, four inverters and a NOR2 of the base's spare groups), 8 delay cells as port buffers, and 13 from the repair round.
+The 13 moved cells are base cells beside new ones that the router shifted.
+eco.rpt counted no moved cell before commit 347ccb0, whose fix to its
+reading of DEF placements finds the 88 that sign-off counted on the
+release 1.0 layout, and fails on them when given a limit of 50.
 
-Routed, the new logic missed setup by 472.8 ps with 292 slew misses on the
-nets to the order array. Round 1 changed 105 cells (-1.9 ps, 5 slew
-misses), round 2 four (+6.2 ps, none). Hold then read -26.9 ps on the write
-data into ``request_data_upper``, and hold repair changed 21 cells: setup
-+6.2 ps, hold +15.1 ps.
+Routed, the new logic missed setup by 176.4 ps with 71 slew misses. Round
+1 changed 22 cells, new ones only (13 buffers and 9 sizes): +18.4 ps and no
+slew miss. Hold read +7.8 ps, so no hold repair ran. The 26 new flops
+joined nine clock leaves (10 to 16, 22 and 23, three at most each) and
+chains 0, 5, 6 and 7 (5, 7, 6 and 8 flops).
 
 =============================================  ======  =====
 setup at SS (ps), flow extraction              before  after
 =============================================  ======  =====
-u_select.chosen1[15]                           284.3   5.9
-u_select.chosen1[4]                            244.4   18.1
-u_config.cfg_rdata[15]                         294.3   71.5
-u_select.single                                new     51.5
-plane_disable (16), worst                      new     190.8
-new registers (26), worst                      new     51.5
+u_select.chosen1[15]                           284.3   29.5
+u_select.chosen1[4]                            244.4   50.7
+u_config.cfg_rdata[15]                         294.3   188.3
+u_select.single                                new     32.6
+plane_disable and request_data_upper, worst    new     43.8
+new registers (26), worst                      new     32.6
 =============================================  ======  =====
 
-Sign-off reads +19.2 ps of setup at SS (the base reads +22.1 ps) and
-+14.4 ps of hold at FF. ``make equiv-eco-csch_grant`` proves the ECO netlist
-equivalent to the patched RTL. The 26 new flops went into chains 2, 6 and 7
-(8, 3 and 15 flops), and ``make scan-flush-eco`` then passed::
+Sign-off reads +19.9 ps of setup at SS (the base reads +22.1 ps) and
++9.6 ps of hold at FF. ``make equiv-eco-csch_grant`` proves the ECO
+netlist equivalent to the patched RTL, and ``make scan-flush-eco`` shifted
+every chain of the ECO top through::
 
-    SCAN FLUSH PASS: 8 chains of csch_grant shifted through in 288 cycles
+    SCAN FLUSH PASS: 78 chains of csch_top shifted through in 349 cycles
 
 ``signoff run signoff/csch_grant_eco.toml --record``::
 
-    SIGNOFF OPEN csch_grant_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
-    fail cells_added: 370 (at most 300) [open: ...]
-
-Every check passed but the goal on added cells, which stands in
-signoff/pending with its reason; the project's target check on the ECO
-revision (``make targets-eco``) fails on the same count (378 added or
-resized against 300) and stands there too.
+    SIGNOFF PASS csch_grant_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Three designs of the change were laid out:
 
@@ -198,21 +243,21 @@ enables at the tournament's leaves           5,475 (searched), 919    global rou
                                              stored order)
 disable in the stored order registers        272 added, 241 resized   27 slew misses, 8 ports without
                                                                       a buffer, 513 against 300
-gate behind each stored order flop (this)    370 added, 8 resized     every check but cells_added
+gate behind each stored order flop (this)    295 added, 0 resized     every check
 ===========================================  =======================  ================================
 
-The third is the smallest change that met every other check: the 120 gates
-and 26 flops are set by the function (one gate per stored order pair), and
-the repair's 80 cells by the wires from 16 flops to 120 gates spread over
-the order array. Fewer cells need the enables in the base synthesis, which
-netlist freeze excludes.
+The third is the smallest: the 120 gates and 26 flops are set by the
+function (one gate per stored order pair). Fewer cells would need the
+enables in the base synthesis, which netlist freeze excludes. The margin
+under the limit is 5 cells.
 
 What is open
 ------------
 
-- The grant ECO adds 370 cells against 300 (signoff/pending rows
-  ``csch_grant_eco:goals:cells_added`` and ``targets-eco``).
 - The DRT-1231 retry in flow/eco/common.tcl has not been triggered.
-- Both ECOs leave thin setup on their worst paths (+10.2 ps slice, +19.2 ps
-  grant partition at sign-off), so a third change through the same compare
-  or selection logic has little room.
+- Both ECOs leave thin setup on their worst paths (+10.2 ps slice, +19.9
+  ps grant partition at sign-off), so a third change through the same
+  compare or selection logic has little room, and the grant ECO is 5 cells
+  under the limit on added cells.
+- The trial layouts above ran in scratch folders; only the settings that
+  they led to are committed.

@@ -48,8 +48,11 @@ correl-3         csch_top    final  +102.8  0       +10.7  not read  0    3,879.
 top-hold         csch_top    final  +95.2   0       +7.8   0 (0)     0    3,685.5
 eco-2            csch_slice  eco    +1.8    0       +9.8   not read  0    2,868.8
 eco-2            csch_grant  eco    +6.2    0       +15.1  not read  0    1,877.9
+eco-3            csch_grant  eco    +18.4   0       +7.8   not read  0    1,874.5
 ===============  ==========  =====  ======  ======  =====  ========  ===  ========
 
-The eco-2 rows are the ECO layouts on the routed partitions (runs/eco.rst):
+The eco-2 rows are the ECO layouts on the routed partitions, and eco-3 the
+grant partition's ECO laid out again by the ECO script of commit 9efa390
+(the slice's ECO came out with the same DEF) (runs/eco.rst):
 slack from the ECO script's last extraction, router markers and area from
 sign-off's runs, since the ECO script reads no overflow.

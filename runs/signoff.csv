@@ -15,18 +15,18 @@ csch_grant,timed_endpoints,7580
 csch_grant,wire_length_um,118330
 csch_grant_eco,bench_cycles,9605
 csch_grant_eco,bench_grant_rate_gps,1.7007
-csch_grant_eco,cell_area_um2,1877.87
+csch_grant_eco,cell_area_um2,1874.48
 csch_grant_eco,core_area_um2,2663.55
 csch_grant_eco,die_area_um2,5906.53
 csch_grant_eco,excepted_endpoints,0
 csch_grant_eco,exceptions,2
-csch_grant_eco,hold_slack_ns,0.014393
+csch_grant_eco,hold_slack_ns,0.009612
 csch_grant_eco,period_ns,1.176
-csch_grant_eco,power_mw,18.4955
-csch_grant_eco,setup_slack_ns,0.01916
+csch_grant_eco,power_mw,18.496
+csch_grant_eco,setup_slack_ns,0.019857
 csch_grant_eco,synth_cells,11575
 csch_grant_eco,timed_endpoints,7684
-csch_grant_eco,wire_length_um,138135
+csch_grant_eco,wire_length_um,133708
 csch_slice,bench_cycles,9605
 csch_slice,bench_grant_rate_gps,1.7007
 csch_slice,cell_area_um2,2860.46

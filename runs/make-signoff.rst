@@ -136,6 +136,75 @@ their record rows::
 ``record`` passed in all six. The release bars allow nothing open, so the
 ECO revision's open items fail there.
 
+ECO revision rebuilt
+--------------------
+
+In the same clone, the ECO layouts were built again by make with the ECO
+script of commit 9efa390 and the settings that mk/eco.mk gives the grant
+partition (runs/eco.rst, Plane disable), the base layouts untouched. The
+slice's ECO, which has no setting of its own, came out with the same DEF;
+its GDS was written again, so its runs were made again too. Both ECO
+netlists were proved equivalent to the patched RTL. One build ran the
+stock final steps of the grant ECO side by side under ``make -j``, and its
+GDS step found no DEF; those steps now run one at a time, and the ECO
+equivalence waits for the layout (commit 56870be).
+
+The first rebuilt grant ECO (293 cells added) failed sign-off's clocks and
+electrical checks, since its new flops took the clock and the scan enable
+of two far leaves; the ECO of commit 9efa390 took the scan enable from
+the nearest flop and the clock from nearer leaves. Its first sign-off run
+also failed ``goals`` on the pending row for added cells, which no longer
+failed; the row went (commit dc279e2) and the run was made again. The
+runs that stand, ``make signoff-run-NAME SIGNOFF_ARGS=--record``, the
+partitions before the top::
+
+    SIGNOFF PASS csch_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csch_grant_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN csch_top_eco (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
+      open frozen: error run: frozen.start is the final layout itself
+
+The ECO top's ``levels`` check now passes, since both ECO partitions'
+runs passed on the GDS that the top merges. Its ``frozen`` check stopped
+as before; it stopped the same way when tried alone at the start of this
+work (``signoff run signoff/csch_top_eco.toml --only frozen``, signoff
+1.6d), and stays a 'tool:' row.
+
+Sign-off's figures: grant ECO setup +19.9 ps at SS, hold +9.6 ps at FF, 295
+cells added, none resized, 13 moved, 14 removed, 4,013 nets rerouted;
+slice ECO +10.2 and +8.1 ps, as before; ECO top +96.7 and +7.6 ps.
+
+The project's own scripts on the rebuilt ECO revision::
+
+    SCAN FLUSH PASS: 8 chains of csch_grant shifted through in 281 cycles
+    SCAN FLUSH PASS: 78 chains of csch_top shifted through in 349 cycles
+    RESET-X PASS csch_top: 2440 samples over 400 core_clk cycles and 40 ring_clk cycles after the reset, none x or z
+    FLAT TIMING PASS
+    PASS cells: 127,467 placed cells (4 x 22,474 csch_slice + 1 x 14,249 csch_grant + 1 x 23,322 csch_top;
+      tap, filler and decap cells and macros aside) vs 118,000 +- 10% (106,200 to 129,800)
+    PASS eco csch_grant cells: 295 added + 0 resized = 295 vs at most 300
+    PASS eco csch_grant moved: 13 cells moved of 13,968 placed vs at most 1% (140)
+    ECO TOP FROZEN PASS: final.def final.v of build/eco/csch_top equal the base top's
+    ECO TOP FROZEN SELFTEST PASS: a moved cell was caught
+
+build/flat/top_eco/report.txt gives setup +9.9 ps (func, SS) and hold
++7.6 ps (func, FF). Every line of ``make targets-eco`` passed. The flat
+port register skew at
+the grant partition is 58.1 ps (u_grant/u_buffer1.lane_credit against
+u_merge1.credits[5]), of 58.8; the base reads 52.2 ps there, and the first
+grant ECO 59.7 ps. The rebuilt ECO keeps its new flops off leaves with port
+registers, and the 5.9 ps that remain were not traced.
+
+``make release`` on the three ECO configurations, after the record rows
+above::
+
+    SIGNOFF PASS csch_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_grant_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL csch_top_eco (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, faults
+
+They ran at commit dc279e2 with the records above in runs/signoff.csv
+(committed in 178f9ea), and ``record`` passed in all three. The ECO top
+fails the release bars on its 'tool:' row alone.
+
 Hand-off
 --------
 

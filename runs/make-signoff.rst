@@ -205,6 +205,47 @@ They ran at commit dc279e2 with the records above in runs/signoff.csv
 (committed in 178f9ea), and ``record`` passed in all three. The ECO top
 fails the release bars on its 'tool:' row alone.
 
+make signoff from a clean clone at the final scripts (release-2)
+----------------------------------------------------------------
+
+A fresh clone of commit 178f9ea, with ``build/`` an empty cache folder, ran
+``make signoff`` (without ``--record``, so that ``record`` compares every
+figure with the committed runs/signoff.csv). It built every level of both
+revisions from synthesis to GDS; the routed DEFs of both partitions, base
+and ECO, came out with the same sha256 as in the first clone. The sign-off
+command's lines, the partitions before the tops::
+
+    SIGNOFF PASS csch_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_grant: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_grant_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN csch_top_eco (not signed off): 30 passed; open: frozen; not applicable: antenna, rebuilt, faults
+
+``record`` passed in all six. Setup at SS and hold at FF: slice +80.3 and
++8.0 ps, grant partition +22.1 and +4.9 ps, top +96.7 and +7.6 ps; slice
+ECO +10.2 and +8.1 ps, grant ECO +19.9 and +9.6 ps (295 cells added, none
+resized, 13 moved), ECO top +96.7 and +7.6 ps. ``make signoff`` counts the
+ECO top's OPEN as a failure, as it counts every verdict other than SIGNOFF
+PASS.
+
+The project's own checks then ran on both revisions, and the summary
+ends::
+
+    csch_top_eco FAIL (exit 1)
+    scan-flush PASS
+    reset-x PASS
+    flat-timing PASS
+    targets PASS
+    scan-flush-eco PASS
+    reset-x-eco PASS
+    flat-timing-eco PASS
+    targets-eco PASS
+    check-eco-top-frozen PASS
+
+The flat port register skew at the grant partition read 52.2 ps on the
+base and 58.1 ps on the ECO revision, of 58.8, as in the first clone.
+
 Hand-off
 --------
 

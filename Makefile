@@ -238,7 +238,7 @@ signoff:
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_SUMMARY)
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_PARTITION_CONFIGS))
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_TOP_CONFIGS))
-	@$(foreach check,$(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS),\
+	@$(foreach check,$(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS) check-gds-stamps,\
 	  $(call signoff_step,$(check),$(MAKE) --no-print-directory $(check),$(SIGNOFF_SUMMARY)) &&) true
 	@echo "Summary of make signoff:" && cat $(SIGNOFF_SUMMARY)
 	@! grep -q FAIL $(SIGNOFF_SUMMARY)
@@ -259,6 +259,24 @@ release:
 
 $(addprefix release-run-,$(SIGNOFF_CONFIGS)): release-run-%:
 	@$(call signoff_step,$*,$(call signoff_level,$*,--release --out $(BUILD)/release/$*,-release),$(RELEASE_SUMMARY))
+
+# Every GDS that sign-off reads is written with one fixed date in its
+# library and structure headers (scripts/gds_stamp.py), so that a layout
+# built again from the same DEF gives the same bytes. This fails on a stamp
+# that is not the fixed one and prints each file's digest; its self-test
+# reads the layout writer's own file, stamped at the time of writing.
+FINAL_GDS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/eco/$(level)/final.gds)
+
+.PHONY: check-gds-stamps check-gds-stamps-selftest
+check-gds-stamps:
+	@for gds in $(FINAL_GDS); do python3 scripts/gds_stamp.py --check $$gds || exit 1; \
+	  sha256sum $$gds; done
+
+check-gds-stamps-selftest:
+	@test -s $(BUILD)/csch_grant/orfs/results/asap7/csch_grant/base/6_final.gds
+	@if python3 scripts/gds_stamp.py --check $(BUILD)/csch_grant/orfs/results/asap7/csch_grant/base/6_final.gds; then \
+	  echo "GDS STAMP SELFTEST FAIL: a file stamped at the time of writing passed"; exit 1; fi
+	@echo "GDS STAMP SELFTEST PASS: a file stamped at the time of writing was caught"
 
 # Layout pictures for the documents, reduced from the flow's own; generated
 # files, committed so that the README can show them

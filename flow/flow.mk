@@ -131,8 +131,8 @@ build/$(1)/final.def: build/$(1)/stamps/final build/$(1)/routed.def
 	$$(call flow_save,$(1),6_final,final)
 	cp $$($(1)_RESULTS)/6_final.v build/$(1)/final.v
 
-build/$(1)/final.gds: build/$(1)/final.def
-	cp $$($(1)_RESULTS)/6_final.gds $$@
+build/$(1)/final.gds: build/$(1)/final.def scripts/gds_stamp.py
+	python3 scripts/gds_stamp.py $$($(1)_RESULTS)/6_final.gds $$@
 
 # The kit's extraction of the final layout, as sign-off extracts it. The
 # router's own reads 14% more capacitance and 2% less resistance.

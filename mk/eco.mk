@@ -175,8 +175,8 @@ $(ECO_BUILD)/$(1)/final.def: $(ECO_BUILD)/$(1)/stamps/layout $(ECO_BUILD)/$(1)/p
 	  $$(OPENROAD_EXE) -exit -no_splash flow/scripts/write_def.tcl
 	cp $$($(1)_ECO_RESULTS)/6_final.v $(ECO_BUILD)/$(1)/final.v
 
-$(ECO_BUILD)/$(1)/final.gds: $(ECO_BUILD)/$(1)/final.def
-	cp $$($(1)_ECO_RESULTS)/6_final.gds $$@
+$(ECO_BUILD)/$(1)/final.gds: $(ECO_BUILD)/$(1)/final.def scripts/gds_stamp.py
+	python3 scripts/gds_stamp.py $$($(1)_ECO_RESULTS)/6_final.gds $$@
 
 $(ECO_BUILD)/$(1)/reports/eco.rpt: $(ECO_BUILD)/$(1)/final.def scripts/eco_report.py flow/eco/timing.tcl
 	ECO_PATCH=$$(CURDIR)/$(ECO_BUILD)/$(1)/patch.tcl ECO_STAGE=base \
@@ -306,7 +306,7 @@ $(ECO_TOP)/final.def: $(ECO_TOP)/stamps/final $(TOP_BUILD)/final.def scripts/eco
 	  SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) SDC_FILE=$(CURDIR)/$(TOP_SDC) \
 	  TOP_VIEWS=$(CURDIR)/$(ECO_TOP_VIEWS) ADDITIONAL_GDS="$(addprefix $(CURDIR)/,$(ECO_TOP_PARTITION_GDS))" \
 	  do-gds
-	cp $(ECO_TOP)/orfs/results/asap7/csch_top/base/6_final.gds $(ECO_TOP)/final.gds
+	python3 scripts/gds_stamp.py $(ECO_TOP)/orfs/results/asap7/csch_top/base/6_final.gds $(ECO_TOP)/final.gds
 	cp $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.v $(ECO_TOP)/
 	cp $(TOP_BUILD)/final.def $@
 

@@ -313,10 +313,10 @@ $(ECO_TOP)/final.def: $(ECO_TOP)/stamps/final $(TOP_BUILD)/final.def scripts/eco
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def
 	test -s $@
 
-# The ECO top's layout and netlist are the base top's, byte for byte.
-# Sign-off's check 'frozen' stops on a layout that equals its start
-# (signoff/pending), so this stands in for it; its self-test changes one
-# placement in a copy and must fail.
+# The ECO top's layout and netlist are the base top's, byte for byte: sign-off
+# reads the base top's DEF itself, and the project's own checks on the ECO
+# revision read the copies in $(ECO_TOP). This holds the copies equal to the
+# base top's; its self-test changes one placement in a copy and must fail.
 ECO_TOP_FROZEN_FILES := final.def final.v
 ECO_TOP_FROZEN_DIR ?= $(ECO_TOP)
 

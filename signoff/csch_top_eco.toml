@@ -1,9 +1,11 @@
 include = ["signoff/csch_top.limits.toml", "signoff/csch_top.power.toml"]
 design = "build/eco/src/design.json"
 
+# No ECO acts on the top: the ECO revision's top is the base top's own
+# netlist and layout, with the ECO partitions' views and GDS merged in.
 [files]
 synth = "build/csch_top/synth.v"
-def = "build/eco/csch_top/final.def"
+def = "build/csch_top/final.def"
 gds = "build/eco/csch_top/final.gds"
 
 # Hardened partitions, from their ECO runs
@@ -86,9 +88,3 @@ reason = "the RTL ties the top's own scan outputs low, and the chains are stitch
 what = "constant_output"
 names = ["gnt0_data[39]", "gnt0_data[40]", "gnt0_data[41]", "gnt0_data[42]", "gnt0_data[43]", "gnt0_data[44]", "gnt0_data[45]", "gnt0_data[46]", "gnt0_data[47]", "gnt0_data[48]", "gnt0_data[49]", "gnt0_data[50]", "gnt0_data[51]", "gnt0_data[52]", "gnt0_data[53]", "gnt0_data[54]", "gnt0_data[55]", "gnt0_data[56]", "gnt0_data[57]", "gnt0_data[58]", "gnt0_data[59]", "gnt0_data[60]", "gnt0_data[61]", "gnt0_data[62]", "gnt0_data[63]", "gnt1_data[39]", "gnt1_data[40]", "gnt1_data[41]", "gnt1_data[42]", "gnt1_data[43]", "gnt1_data[44]", "gnt1_data[45]", "gnt1_data[46]", "gnt1_data[47]", "gnt1_data[48]", "gnt1_data[49]", "gnt1_data[50]", "gnt1_data[51]", "gnt1_data[52]", "gnt1_data[53]", "gnt1_data[54]", "gnt1_data[55]", "gnt1_data[56]", "gnt1_data[57]", "gnt1_data[58]", "gnt1_data[59]", "gnt1_data[60]", "gnt1_data[61]", "gnt1_data[62]", "gnt1_data[63]"]
 reason = "bits 63:39 of the grant format are reserved and driven 0"
-
-# The top of the ECO revision is the base top's layout, with the ECO
-# partitions' views and GDS.
-[frozen]
-start = "build/csch_top/final.def"
-keep = ["netlist", "placement", "ports", "pins", "pin_order", "outline"]

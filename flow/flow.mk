@@ -131,6 +131,9 @@ build/$(1)/final.def: build/$(1)/stamps/final build/$(1)/routed.def
 	$$(call flow_save,$(1),6_final,final)
 	cp $$($(1)_RESULTS)/6_final.v build/$(1)/final.v
 
+build/$(1)/final.v: build/$(1)/final.def
+	test -s $$@
+
 build/$(1)/final.gds: build/$(1)/final.def scripts/gds_stamp.py
 	python3 scripts/gds_stamp.py $$($(1)_RESULTS)/6_final.gds $$@
 

@@ -167,6 +167,9 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/stamps/final $(TOP_BUILD)/routed.def
 	$(call top_save,6_final,final)
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 
+$(TOP_BUILD)/final.v: $(TOP_BUILD)/final.def
+	test -s $@
+
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def scripts/gds_stamp.py
 	python3 scripts/gds_stamp.py $(TOP_RESULTS)/6_final.gds $@
 

@@ -175,6 +175,9 @@ $(ECO_BUILD)/$(1)/final.def: $(ECO_BUILD)/$(1)/stamps/layout $(ECO_BUILD)/$(1)/p
 	  $$(OPENROAD_EXE) -exit -no_splash flow/scripts/write_def.tcl
 	cp $$($(1)_ECO_RESULTS)/6_final.v $(ECO_BUILD)/$(1)/final.v
 
+$(ECO_BUILD)/$(1)/final.v: $(ECO_BUILD)/$(1)/final.def
+	test -s $$@
+
 $(ECO_BUILD)/$(1)/final.gds: $(ECO_BUILD)/$(1)/final.def scripts/gds_stamp.py
 	python3 scripts/gds_stamp.py $$($(1)_ECO_RESULTS)/6_final.gds $$@
 
@@ -310,7 +313,7 @@ $(ECO_TOP)/final.def: $(ECO_TOP)/stamps/final $(TOP_BUILD)/final.def scripts/eco
 	cp $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.v $(ECO_TOP)/
 	cp $(TOP_BUILD)/final.def $@
 
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def
+$(ECO_TOP)/final.gds $(ECO_TOP)/final.v: $(ECO_TOP)/final.def
 	test -s $@
 
 # The ECO top's layout and netlist are the base top's, byte for byte: sign-off

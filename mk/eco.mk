@@ -125,7 +125,7 @@ $(1)_ECO_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
 patch-eco-$(1): $(ECO_BUILD)/$(1)/patch.tcl
 final-eco-$(1): $(ECO_BUILD)/$(1)/final.def $(ECO_BUILD)/$(1)/final.gds $(ECO_BUILD)/$(1)/reports/eco.rpt
 
-$(ECO_BUILD)/$(1)/stamps/patch: $(ECO_BUILD)/$(1)/synth.v flow-force
+$(ECO_BUILD)/$(1)/stamps/patch: $(ECO_BUILD)/$(1)/synth.v build/$(1)/final.v flow-force
 	$$(call flow_stamp,$(ECO_BUILD)/$(1)/synth.v build/$(1)/final.v scripts/eco_patch.py scripts/netlist.py \
 	  tools/pair_check.sh scripts/drop_ports.py $(ECO_PREPATCH_$(1)) $(ECO_CELL_PINS) $(ECO_LIBERTY),$(ECO_TAG_$(1)) $(ECO_MAX_CELLS) $(ECO_PATCH_ARGS_$(1)))
 
@@ -149,7 +149,7 @@ $(ECO_BUILD)/$(1)/patch.tcl: $(ECO_BUILD)/$(1)/stamps/patch
 	done; \
 	echo "the patch of $(1) still differs from its synthesis after three rounds"; exit 1
 
-$(ECO_BUILD)/$(1)/stamps/layout: $(ECO_BUILD)/$(1)/patch.tcl flow-force
+$(ECO_BUILD)/$(1)/stamps/layout: $(ECO_BUILD)/$(1)/patch.tcl build/$(1)/final.def flow-force
 	$$(call flow_stamp,$(ECO_BUILD)/$(1)/patch.tcl build/$(1)/final.odb $$($(1)_RESULTS)/6_final.spef \
 	  $$($(1)_SDC_SOURCES) $(SCAN_REPORT_$(1)) $(ECO_SCRIPTS) flow/scripts/write_def.tcl \
 	  flow/partition.mk flow/$(1)/config.mk,$$(FLOW_SETTINGS) $(or $(ECO_PORT_BUFFER_$(1)),$(ECO_PORT_BUFFER)) \

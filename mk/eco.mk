@@ -369,3 +369,26 @@ targets-eco:
 	    --signoff $(level)=$(BUILD)/signoff/$(level)_eco) \
 	  $(foreach level,$(PARTITIONS),--netlist $(level)=$(NETLIST_$(level)) \
 	    --view $(level)=$(ECO_TOP_VIEWS)/$(level).lef)
+
+# Pictures of the ECO partitions with their added, resized and moved cells
+# marked, for the documents
+ECO_PICTURE_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
+  $(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram7_256x32.lef
+
+.PHONY: pictures-eco
+pictures-eco: $(foreach level,$(PARTITIONS),doc/images/$(level)_eco.png)
+
+define eco_picture
+
+$(ECO_BUILD)/$(1)/eco.png: $(BUILD)/$(1)/final.def $(ECO_BUILD)/$(1)/final.def scripts/eco_picture.py
+	$(ECO_PYTHON) scripts/eco_picture.py --base $(BUILD)/$(1)/final.def --eco $(ECO_BUILD)/$(1)/final.def \
+	  $(addprefix --lef ,$(ECO_PICTURE_LEFS)) --out $$@
+	test -s $$@
+
+doc/images/$(1)_eco.png: $(ECO_BUILD)/$(1)/eco.png
+	@mkdir -p $$(@D)
+	convert $$< -resize 900x900 -strip $$@
+
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call eco_picture,$(level))))

@@ -178,6 +178,13 @@ $(ECO_BUILD)/$(1)/final.def: $(ECO_BUILD)/$(1)/stamps/layout $(ECO_BUILD)/$(1)/p
 $(ECO_BUILD)/$(1)/final.v: $(ECO_BUILD)/$(1)/final.def
 	test -s $$@
 
+# OpenROAD's extraction of the ECO layout with the kit's rules, as sign-off
+# extracts it, for the hand-off views
+$(ECO_BUILD)/$(1)/final.spef: $(ECO_BUILD)/$(1)/final.def $$(FLOW_EXTRACT_SCRIPTS)
+	EXTRACT_DEF=$$(CURDIR)/$$< EXTRACT_SPEF=$$(CURDIR)/$$@ $$($(1)_ECO_ORFS) run OPENROAD_EXE=$$(FLOW_EXTRACTOR) \
+	  RUN_SCRIPT=$$(CURDIR)/flow/scripts/kit_extract.tcl RUN_LOG_NAME_STEM=kit_extract > /dev/null
+	test -s $$@
+
 $(ECO_BUILD)/$(1)/final.gds: $(ECO_BUILD)/$(1)/final.def scripts/gds_stamp.py
 	python3 scripts/gds_stamp.py $$($(1)_ECO_RESULTS)/6_final.gds $$@
 
@@ -315,6 +322,10 @@ $(ECO_TOP)/final.def: $(ECO_TOP)/stamps/final $(TOP_BUILD)/final.def scripts/eco
 
 $(ECO_TOP)/final.gds $(ECO_TOP)/final.v: $(ECO_TOP)/final.def
 	test -s $@
+
+# The ECO top's layout is the base top's, and so is its extraction
+$(ECO_TOP)/final.spef: $(ECO_TOP)/final.def $(TOP_BUILD)/final.spef
+	cp $(TOP_BUILD)/final.spef $@
 
 # The ECO top's layout and netlist are the base top's, byte for byte: sign-off
 # reads the base top's DEF itself, and the project's own checks on the ECO

@@ -12,13 +12,12 @@ endif
 HANDOFF_LAYOUTS_base := $(BUILD)
 HANDOFF_LAYOUTS_eco := $(BUILD)/eco
 HANDOFF_TARGETS_base := $(addprefix final-,$(LEVELS))
-HANDOFF_TARGETS_eco := $(addprefix final-eco-,$(LEVELS))
+HANDOFF_TARGETS_eco := $(addprefix final-eco-,$(LEVELS)) $(foreach level,$(LEVELS),$(ECO_BUILD)/$(level)/final.spef)
 HANDOFF_LAYOUTS := $(HANDOFF_LAYOUTS_$(REV))
 
 HANDOFF_DIR := $(BUILD)/handoff/$(REV)
 HANDOFF_WORK := $(BUILD)/handoff/work/$(REV)
 HANDOFF_SCRIPTS := flow/scripts/handoff_views.tcl flow/scripts/handoff_sdc.tcl scripts/lef_pin_windows.py
-HANDOFF_RULES := $(KIT)/rcx_patterns.rules
 HANDOFF_TECH_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef
 HANDOFF_MACRO_LEFS := $(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram7_256x32.lef
 HANDOFF_PIN_WINDOWS = $(TOP_PIN_WINDOWS)
@@ -42,8 +41,8 @@ handoff_session = $(4) HANDOFF_LEVEL=$(1) HANDOFF_ODB=$(HANDOFF_LAYOUTS)/$(1)/fi
 define handoff_level
 
 $(eval $(call stage_key,$(HANDOFF_WORK)/$(1)/views.key,\
-  $(addprefix $(HANDOFF_LAYOUTS)/$(1)/final.,odb gds v) $(HANDOFF_SCRIPTS) \
-  $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) $(SDC_HELPER) $(HANDOFF_RULES) \
+  $(addprefix $(HANDOFF_LAYOUTS)/$(1)/final.,odb gds v spef) $(HANDOFF_SCRIPTS) \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) $(SDC_HELPER) \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs,$(1),$(corner))),\
   $(REV) $(OPENROAD_EXE) $(HANDOFF_PIN_WINDOWS)))
 
@@ -55,7 +54,7 @@ $(call handoff_files,$(1)) &: $(HANDOFF_WORK)/$(1)/views.key
 	@cp $(HANDOFF_LAYOUTS)/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(1),flow/scripts/handoff_views.tcl,$(corner),\
 	  HANDOFF_CORNER=$(corner) HANDOFF_LIBS='$(call handoff_libs,$(1),$(corner))' \
-	  HANDOFF_SDC=constraints/$(1).func.sdc HANDOFF_RULES=$(HANDOFF_RULES) \
+	  HANDOFF_SDC=constraints/$(1).func.sdc HANDOFF_SPEF_IN=$(HANDOFF_LAYOUTS)/$(1)/final.spef \
 	  HANDOFF_OUT=$(HANDOFF_DIR)/$(1) HANDOFF_WORK=$(HANDOFF_WORK)/$(1)) &&) true
 	@$(FLOW_PYTHON) scripts/lef_pin_windows.py $(HANDOFF_WORK)/$(1)/$(1)_blocked.lef $(HANDOFF_PIN_WINDOWS) \
 	  --detail $(HANDOFF_WORK)/$(1)/$(1)_edge.lef --out $(HANDOFF_DIR)/$(1)/$(1).lef

@@ -13,12 +13,13 @@ foreach lib $::env(HANDOFF_LIBS) {
 read_db $::env(HANDOFF_ODB)
 
 # Parasitics
-# The platform's rules hold one process model, so every corner's SPEF comes
-# from model 0 and the files differ only by corner in name.
-define_process_corner -ext_model_index 0 $::env(HANDOFF_RULES)
-extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
+# The views read OpenROAD's extraction of the final DEF with the kit's rules
+# and via resistances, as sign-off extracts it. The router's own extraction
+# reads about 12% more capacitance a net, and took up to 23 ps of setup off
+# register-to-register paths. The rules hold one process model, so every
+# corner gets the same file.
 set spef $out/${design}_$corner.spef
-write_spef $spef
+file copy -force $::env(HANDOFF_SPEF_IN) $spef
 
 # Constraints for the model
 # The clock port's driving cell would be counted into every arc of the

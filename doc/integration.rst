@@ -195,8 +195,9 @@ file                        contents
                             netlist and its extracted wires
 ``LEVEL.v``                 routed netlist, the top with the partitions as
                             instances
-``LEVEL_CORNER.spef``       wires extracted by the router with the platform's
-                            rules, one file a corner
+``LEVEL_CORNER.spef``       wires extracted by OpenROAD's extractor with the
+                            platform's rules and via resistances, as sign-off
+                            extracts them, one file a corner
 ``LEVEL.MODE.sdc``          the level's constraints in each mode (MODE is func
                             or shift), with the port budgets' reference
                             registers written out
@@ -208,8 +209,9 @@ The models are written from the functional constraints without
 ``set_driving_cell``, which would otherwise be counted into every arc. The
 top's models are timed on the partitions' models of the same corner. The
 platform's extraction rules hold one process model, so the three SPEF files
-of a level carry the same wires. In the slice's, about 40 of some 970,000
-values differ slightly between the corners' sessions. The drivers that no SPEF
+of a level are one file, the extraction that the flow writes beside each
+final DEF (``build/LEVEL/final.spef``; the ECO top's is the base top's,
+whose layout it is). The drivers that no SPEF
 covers drive no wire (spare gates, unused memory outputs, unused adder
 carries), and the reserved grant bits 63:39, which are constant 0, have no
 timing arcs in the models.
@@ -221,34 +223,42 @@ and netlist have the same ports, and compares each layout's outline and pin
 order with the tables below. From up-to-date base layouts it took 54 s on
 four threads at commit 5d7788a, and 17 s at commit 25f2b90 when nothing had
 changed. The first run and one at commit 3e8c6ce wrote every file with the
-same sha256. In the clean clone of release 1.0 (runs/make-signoff.rst),
-``make handoff`` and ``make handoff REV=eco`` both passed at commit 84043d3,
-and ``make handoff REV=eco`` again at commit dc279e2 on the rebuilt ECO
-revision. The loaded netlist, SPEF and SDC gave these worst SS setup slacks
-on ``core_clk`` (the grant ECO's from the later run):
+same sha256.
 
-===============  ===================  ======================
-level            sign-off, SS setup   hand-off views, SS
-===============  ===================  ======================
-csch_slice       +80.3 ps             +78.78 ps
-csch_grant       +22.1 ps             +20.52 ps
-csch_top         +96.7 ps             +93.81 ps
-csch_slice, eco  +10.2 ps             +1.70 ps
-csch_grant, eco  +19.9 ps             +18.18 ps
-===============  ===================  ======================
+The views first took their SPEF from the router's own extraction, which
+reads about 12% more capacitance a net than OpenROAD's extractor with the
+same rules and via resistances (median 1.12 times, from 1.06 to 1.22 for
+the middle 80% of the slice ECO's nets). Register-to-register paths then
+read a median 2.5 ps and up to 23 ps less setup than sign-off, on both
+revisions. On the slice ECO's worst path, from the memory's ``rd_out`` to
+``u_admission.compute_budget[15]``, that was 8.5 ps: the layout, netlist,
+constraints and memory derates were the same in both sessions, and the
+slack followed the SPEF alone. Since commit 81a2d55 the views read the
+kit extraction instead. The loaded netlist, SPEF and SDC give these worst
+SS setup slacks on ``core_clk``, in the clone of release 1.0.1
+(runs/make-signoff.rst), against sign-off's and the earlier views'
+(release 1.0, commits 84043d3 and dc279e2):
 
-The base views read within 3 ps of sign-off. The slice ECO's view reads
-8.5 ps less than sign-off, on its ECO path (``compute_budget[15]``), where
-the ECO script's own extraction read +1.7 ps; the cause of the difference
-was not traced. The grant ECO's view reads 1.7 ps less, on the SRAM enable
-path that binds there (``counters[0].u_sram.u_macro/ce_in``); its ECO path
-(``chosen1[15]``) reads +29.5 ps, as the ECO script's extraction does. The
-first grant ECO's view had read 13.3 ps less than sign-off, on that ECO
-path.
+===============  ============  ==============  ===================
+level            sign-off      views, 1.0      views, 1.0.1
+===============  ============  ==============  ===================
+csch_slice       +80.3 ps      +78.78 ps       +79.56 ps
+csch_grant       +22.1 ps      +20.52 ps       +21.94 ps
+csch_top         +96.7 ps      +93.81 ps       +96.72 ps
+csch_slice, eco  +10.2 ps      +1.70 ps        +9.86 ps
+csch_grant, eco  +19.9 ps      +18.18 ps       +19.78 ps
+===============  ============  ==============  ===================
 
-The partitions' views are written the same way as those that the top's own
-flow builds for it (``make views-csch_top``), and the abstracts are the same
-files.
+Every level now reads within 0.8 ps of sign-off. The slice ECO's worst
+path is the same in both, ending at ``compute_budget[15]``, and the grant
+ECO's is the SRAM enable path (``counters[0].u_sram.u_macro/ce_in``). The
+ECO script's own timing (runs/eco.rst) still uses the router's extraction,
+and so reads the slice ECO's path at +1.7 ps, on the safe side.
+
+The abstracts are the same files as those that the top's own flow builds
+for it (``make views-csch_top``). The models that the top's flow and its
+sign-off read are still written from the router's extraction, so they are
+pessimistic by the amount above; the top's layout is frozen on them.
 
 Revisions
 ---------

@@ -651,6 +651,32 @@ core reset has aborted the access. The abort frame carries the request's
 data, and the next access loads the read data again before the ring side
 takes it.
 
+Coverage
+~~~~~~~~
+
+Sign-off's coverage check builds the bench with line and branch coverage and
+runs every bench run, ``corners`` included. In the clone of release 1.0.1
+(runs/make-signoff.rst, release-3) it gave:
+
+===============  ===================  =====================
+configuration    lines                branches
+===============  ===================  =====================
+csch_slice       325 of 325, 100%     168 of 168, 100%
+csch_grant       177 of 177, 100%     91 of 91, 100%
+csch_top         751 of 754, 99.6%    365 of 367, 99.5%
+csch_slice_eco   327 of 327, 100%     168 of 168, 100%
+csch_grant_eco   189 of 189, 100%     98 of 99, 99.0%
+csch_top_eco     765 of 768, 99.6%    373 of 375, 99.5%
+===============  ===================  =====================
+
+At the top the lines left are the ``default`` arm of the ring node's core
+state machine (csch_ring_node_core.v, lines 81 to 83), which no reachable
+state takes, and the branch left besides it is the ``test_mode`` side of
+the reset synchronizer's output (csch_reset_sync.v, line 32), which the
+bench never sets. In the ECO grant partition the branch left is the
+reset term of ``next_plane_disable`` (csch_grant_config.v, line 98, in the
+patched sources).
+
 Limits
 ------
 
@@ -765,12 +791,18 @@ ratio, pin edges and layers, the bus's layer over the partitions, the IR
 drop of top and partition together, each SRAM's power and the placed cells
 of all levels.
 
+``make check-gds-stamps`` holds every final GDS that sign-off reads to one
+fixed date in its library and structure headers, so that a layout built
+again from the same DEF gives the same bytes, and prints each file's
+sha256.
+
 Each has a self-test that feeds it a bad input and passes only if the check
 fails: ``make gatesim-selftest`` (a slice copy with one scan input tied low
 fails the trace and the shift of chain 5; a copy whose ``pick_valid`` flop
 has no reset fails the reset check), ``make flat-selftest`` (a period cut to
-1,000 ps, and a missing SPEF) and ``make targets-selftest`` (31 cases, a bad
-fixture for every check).
+1,000 ps, and a missing SPEF), ``make targets-selftest`` (31 cases, a bad
+fixture for every check) and ``make check-gds-stamps-selftest`` (the layout
+writer's own file, stamped at the time of writing).
 
 Running the bench
 -----------------

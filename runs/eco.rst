@@ -251,10 +251,128 @@ function (one gate per stored order pair). Fewer cells would need the
 enables in the base synthesis, which netlist freeze excludes. The margin
 under the limit is 5 cells.
 
+Rerouting and port register skew of the grant ECO
+-------------------------------------------------
+
+The grant ECO rewires far more than it touches: 3,697 nets differ from the
+base DEF, where the slice's ECO rewires 259. We compared the two DEFs net by
+net, each net's wiring taken as a set of segments, vias and patches, and
+ran the ECO script again from the same inputs with a DEF written after each
+step. The script destroys the wires of the 239 nets that the patch touches
+and no others, and the incremental global route destroys none. The first
+detailed route then rewires 3,558 base nets, 3,311 of which the patch did
+not touch, and the repair round's second route most of the rest. The new
+nets run from the configuration registers in the south to the plane logic
+in the north, the first global route left 1,248 edges over their adjusted
+capacity, and the detailed route started from 7,116 violations, so the
+router moved what lay in their way.
+
+===============================================  =====
+rerouted nets of the grant ECO, by class          nets
+===============================================  =====
+touched by the patch (pins added or removed)     247
+nets of the 13 moved cells                       38
+clock nets not touched                           8
+neighbours of new wires (within 80 nm)           3,049
+neighbours of those, two more steps              315
+others                                           40
+total, as eco.rpt counts                         3,697
+===============================================  =====
+
+The eight clock nets are the trunk above the partition's leaves
+(``core_clk``, ``clknet_0_core_clk``, ``clknet_leaf_0_core_clk``,
+``clknet_1_0__f_core_clk``, ``clknet_2_0__f_core_clk``) and three small
+nets below it. They were pushed by the new plane logic's signal wires, not
+by the new flops' clock wires. ``clknet_leaf_0_core_clk`` went from 58 to
+66 vias and 27.9 to 30.0 fF, ``clknet_2_0__f_core_clk`` from 68 to 76 vias
+and 27.4 to 29.3 fF. No clock tree cell moved or changed size, and no leaf
+with a port register took a new flop, but every port register of the
+partition hangs below that trunk, so all of them are clocked later in the
+ECO revision. The flat timing of both revisions (``make flat-timing`` and
+``make flat-timing-eco``, func mode) gives these arrivals at SS:
+
+==============================================  ===========  ====  ======  ======  =====
+port registers                                  leaf         regs  base    ECO     shift
+==============================================  ===========  ====  ======  ======  =====
+``u_lane0/u_lane1.pick_valid``                  leaf 17      2     475.6   481.9   +6.3
+``u_lane1.pick_dest``, ``u_buffer1.lane_credit``  leaf 19      15    477.8   483.7   +5.9
+and ``gnt_valid``
+``u_buffer1.outgoing``                          gate 01928   39    467.2   472.5   +5.3
+``u_lane1.pick_window``                         leaf 21      8     452.2   455.4   +3.2
+``u_buffer0.outgoing``                          gate 01939   39    456.3   459.3   +3.0
+``u_config.cfg_rdata``                          gate 01949   16    473.5   476.4   +2.9
+``u_lane0.pick_dest``, ``pick_window``,         leaf 20      23    455.0   457.9   +2.9
+``cfg_ack``
+``u_config.request_*``                          gate 01972   17    472.2   474.8   +2.6
+==============================================  ===========  ====  ======  ======  =====
+
+The worst pair launches at ``u_grant/u_buffer1.lane_credit`` (leaf 19) and
+captures at the top's ``u_merge1.credits[5]``, whose clock did not move, so
+its skew grew by the 5.9 ps of leaf 19: 52.2 ps in the base, 58.1 ps in the
+ECO revision, against 58.8.
+
+The cause lies in the router, not in the ECO script's choice of nets. Asking
+the router to route the clock nets first (``-first_nets``) changed nothing,
+and a wire's FIXED status doesn't hold it either. We then tried holding
+wires in a scratch copy of the script: before each detailed route, every
+held net that still had its wire was turned into special wiring, and put
+back afterwards. The trials ran in a scratch clone of commit 187b219,
+built to the same base DEF, and their logs were not kept.
+
+=====================================  ==============  ==================
+grant ECO                              this layout     clock nets held
+=====================================  ==============  ==================
+router violations after routing        0               0
+clock nets equal to the base's         121 of 129      129 of 129
+cells added, moved                     295, 13         295, 2
+nets rerouted (eco.rpt)                3,697           3,299
+setup at SS, flow extraction           +29.5 ps        +13.9 ps
+setup at SS and hold at FF, sign-off   +19.9, +9.6 ps  +16.8, +8.4 ps
+flat port register skew, func SS       58.1 ps         79.7 ps (18 ports
+                                                       over 58.8)
+=====================================  ==============  ==================
+
+Held as special wiring, the trunk loses its non-default rule, so the router
+packed new wires against it at the plain spacing (DRT-9933 at 157 places
+in the first route), and the trunk's capacitance in sign-off's extraction
+rose from 10.5 to 15.3 fF on ``clknet_0_core_clk`` and from 8.6 to 14.2 fF
+on ``clknet_1_0__f_core_clk``. That clocks the port registers 473 to 509
+ps late where the layout here has 455 to 487. Holding every untouched net
+stopped the route at once (DRT-0073, 11 pins of new cells with no access
+past the held wires). Sign-off's DRC was not run on the held layout. Neither
+way was adopted: the rerouting stays as it is, and the skew passes by
+0.7 ps. A held trunk with its spacing kept, for example by widening the
+special copies by the rule's extra spacing, was not tried.
+
+ECO pictures
+------------
+
+``make pictures-eco`` draws each ECO partition from its final DEF, with a
+ring of 2.5 um round every added or resized cell (magenta) and every moved
+cell (cyan), so that they show at the picture's scale. The script,
+scripts/eco_picture.py, finds the cells by comparing the base and ECO DEFs'
+components (fill, decap and tap cells left out) and fails on a pair of DEFs
+with no change. It counts 155 added and 1 resized in the slice and 295
+added and 13 moved in the grant partition, as eco.rpt does. The slice's
+picture has an enlarged inset of the area that holds the change. The
+pictures are generated files, from the layouts of the release 1.0.1 clone.
+
+.. image:: ../doc/images/csch_slice_eco.png
+   :width: 420
+
+.. image:: ../doc/images/csch_grant_eco.png
+   :width: 100
+
 What is open
 ------------
 
-- The DRT-1231 retry in flow/eco/common.tcl has not been triggered.
+- The retry after DRT-1231 in flow/eco/common.tcl is untested. No layout
+  built here has met that stop, so the code that destroys the wires around
+  the new cells and routes once more has never run.
+- The grant ECO rewires 3,697 nets, about a third of the partition, and
+  its flat port register skew passes by 0.7 ps (58.1 of 58.8 ps). Both come
+  from the router moving untouched wires, the clock trunk among them, and
+  neither was fixed (see Rerouting and port register skew above).
 - Both ECOs leave thin setup on their worst paths (+10.2 ps slice, +19.9
   ps grant partition at sign-off), so a third change through the same
   compare or selection logic has little room, and the grant ECO is 5 cells

@@ -258,3 +258,118 @@ CI (``.ci/run``) passed on a clean clone of commit 894e27c with an empty
 HOME, beside the first sign-off runs (about 30 minutes), and again on a
 clean clone of commit 44714fd, which has every fix above (about 23
 minutes).
+
+make signoff and make release from a clean clone (release-3)
+------------------------------------------------------------
+
+A fresh clone of commit 7530f72, with ``build/`` an empty cache folder,
+built every level of both revisions to GDS (``make`` with the targets of
+``make signoff``'s first step). The first tries ran under ``make -j3`` and
+stopped on faults of ordering: the ECO's equivalence and patch asked for
+netlists before the layouts had written them (fixed in 6ee588e and
+e531b95, pulled into the clone each time), and the stock flow's route and
+fill steps, named on one command line, ran side by side. The build was then
+run with plain ``make`` at e531b95 and finished in 12 minutes. The clone
+was brought to 81a2d55 before ``make signoff``, ``make handoff`` and ``make
+release``, and none of the commits since e531b95 changes an input of a
+layout, so make rebuilt nothing. A first ``make signoff`` was stopped after
+14 minutes, during the partitions' runs, by a kill meant for a scratch job;
+the run below is the second one, complete.
+
+Every routed DEF, base and ECO, has the same sha256 as in the clones of
+release 1.0 and release-2, and every figure that sign-off records equals
+runs/signoff.csv at its precision. The sign-off command's lines::
+
+    SIGNOFF PASS csch_grant: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_grant_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS csch_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ECO top now reads the base top's DEF and has no ``frozen`` table, so
+that check has nothing to judge there. Setup at SS and hold at FF are
+those of release-2: slice +80.3 and +8.0 ps, grant partition +22.1 and
++4.9 ps, top +96.7 and +7.6 ps, slice ECO +10.2 and +8.1 ps, grant ECO
++19.9 and +9.6 ps, ECO top +96.7 and +7.6 ps. The partitions' runs took
+about 25 minutes four at a time, the tops' about 70 minutes side by side.
+
+The summary of ``make signoff`` ends::
+
+    scan-flush PASS
+    reset-x PASS
+    flat-timing PASS
+    targets PASS
+    scan-flush-eco PASS
+    reset-x-eco PASS
+    flat-timing-eco PASS
+    targets-eco PASS
+    check-eco-top-frozen PASS
+    check-gds-stamps PASS
+
+The flat port register skew at the grant partition read 52.2 ps on the
+base and 58.1 ps on the ECO revision, of 58.8. ``make
+check-gds-stamps-selftest`` passed on the stock flow's own GDS of the grant
+partition.
+
+Reproducible GDS
+~~~~~~~~~~~~~~~~
+
+Two builds of the same DEF used to differ in the GDS headers' time stamps
+alone: 1,518 bytes of the slice's file, six for each of its 253 structures
+and for the library. Since 6bf2883 every final GDS is written with one
+fixed date. This clone, built at 02:33, and a second fresh clone of
+81a2d55, built at 04:45, give the same files::
+
+    fb2579052f75dd065a8f0c8a71e00d0de83c74e383731a332ae402a16dd82beb  csch_slice/final.gds
+    2d0735e9a7b4c4919541c0c820a290df755fd8e8adfedad2fffa0d0277d8c1c7  csch_grant/final.gds
+    37fb1c2424ec51dfdce4ec1fa31d1695b99c24309d31c350749128ea1fe3f8f0  eco/csch_slice/final.gds
+    8ddecf88e7d15b92a1e3d82ae7b5bab0819c8281922f71a3132d52930c695deb  eco/csch_grant/final.gds
+
+The tops (``866cc851...`` base, ``55575b42...`` ECO) equal the files of the
+release 1.0 and release-2 clones once those are run through the same
+script.
+
+Hand-off
+~~~~~~~~
+
+``make handoff REV=eco`` and ``make handoff`` passed in this clone at
+81a2d55, each writing 33 files with a manifest. With the views now reading
+OpenROAD's extraction, their check sessions give these worst SS setup
+slacks on ``core_clk``, against sign-off's and release 1.0's views:
+
+===============  ==========  ==========  ==========
+level            sign-off    views 1.0   views now
+===============  ==========  ==========  ==========
+csch_slice       +80.3 ps    +78.78 ps   +79.56 ps
+csch_grant       +22.1 ps    +20.52 ps   +21.94 ps
+csch_top         +96.7 ps    +93.81 ps   +96.72 ps
+csch_slice, eco  +10.2 ps    +1.70 ps    +9.86 ps
+csch_grant, eco  +19.9 ps    +18.18 ps   +19.78 ps
+===============  ==========  ==========  ==========
+
+The slice ECO's path ends at ``u_admission.compute_budget[15]`` in all
+three columns. Traced before the change on the path through the memory's
+``rd_out[18]``, the two sessions had the same wires, netlist, constraints
+and memory derates; the router's extraction read 12% more capacitance a
+net (median), and every stage of the path came out a little slower, from
++0.2 ps on a buffer to +2.8 ps on a full adder's sum, for 8.1 ps more
+arrival in all, while the launch clock came 4.1 ps earlier.
+
+Release
+~~~~~~~
+
+``make release`` ran in the same clone at 81a2d55 once ``make signoff``
+had passed, the partitions four at a time and then the tops side by side
+(about 100 minutes)::
+
+    SIGNOFF PASS csch_grant: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_grant_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS csch_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` passed in all six against runs/signoff.csv as committed, which
+this run did not change. CI (``.ci/run``) passed on a fresh clone of
+81a2d55 with an empty HOME, in about 25 minutes.

@@ -110,6 +110,16 @@ ECO_SCRIPTS = flow/eco/apply.tcl flow/eco/common.tcl flow/eco/timing.tcl
 ECO_LAYOUT_SETTINGS_csch_slice := ECO_SETUP_MARGIN=10
 ECO_LAYOUT_SETTINGS_csch_grant := ECO_PLACEMENT=nets ECO_STRONG_SPAN=20 ECO_SPARE_RADIUS=20 \
   ECO_LEAF_HOLD_PS=13 ECO_FLOPS_PER_LEAF=3 ECO_LEAF_PORTS_ASIDE="core_clk core_rst_n scan_en"
+# make final-eco-csch_grant ECO_HELD=1 builds the grant partition's ECO with
+# held wires instead (runs/eco.rst, Release 1.2). It rewires 990 nets and no
+# clock net above the new flops' leaves, but its new wires run beside held
+# clock wires at the plain spacing, and the partition's power then passes
+# its ceiling, so release 1.2 ships the layout without them.
+ECO_HELD ?=
+ifneq ($(ECO_HELD),)
+ECO_LAYOUT_SETTINGS_csch_grant += ECO_HOLD_WIRES=1 ECO_HOLD_FREE_LAYERS="M1 M2" ECO_HOLD_PASSES=12 \
+  ECO_LAYER_ADJUSTMENT=0.5 ECO_SETUP_MARGIN=20
+endif
 ECO_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 
 define eco_layout

@@ -96,6 +96,12 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
     $::env(ROUTING_LAYER_ADJUSTMENT)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
+# With ECO_LAYER_ADJUSTMENT set, the new nets' global routes see that
+# share of each layer's tracks as taken.
+if {[env_var_exists_and_non_empty ECO_LAYER_ADJUSTMENT]} {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(ECO_LAYER_ADJUSTMENT)
+}
 global_route -start_incremental
 
 # Patch
@@ -390,13 +396,15 @@ foreach net [dict keys $touched] {
   incr rerouted
 }
 puts "ECO: [llength [dict get $patch cell]] cells and [llength $new_flops] flops added, $removed removed, $rerouted nets to reroute"
+free_wires_near $new_cells
+
 global_route -end_incremental
 
-eco_detailed_route $new_cells
+eco_detailed_route
 
 if {[check_antennas]} {
   repair_antennas
-  eco_detailed_route $new_cells
+  eco_detailed_route
 }
 
 # Setup repair on the extracted wires, only where the patch left a miss or
@@ -427,6 +435,22 @@ for {set round 1} {$round <= 3 && ($slack < $margin || $slews > 0)} {incr round}
     foreach inst $new_cells {
       unset_dont_touch [sta::find_instance [$inst getName]]
     }
+    # Repair moved base cells beside the new ones, though they were held
+    # dont_touch, and rewired their nets. With held wires they are locked
+    # as well.
+    set base_locked {}
+    if {[env_var_exists_and_non_empty ECO_HOLD_WIRES]} {
+      set new_set [dict create]
+      foreach inst $new_cells {
+        dict set new_set $inst 1
+      }
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_set $inst]} {
+          $inst setPlacementStatus LOCKED
+          lappend base_locked $inst
+        }
+      }
+    }
   }
   if {$slews > 0} {
     repair_design
@@ -456,13 +480,20 @@ for {set round 1} {$round <= 3 && ($slack < $margin || $slews > 0)} {incr round}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  if {$round == 1} {
+    foreach inst $base_locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
   set changed 0
+  set changed_cells {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
       continue
     }
     incr changed
+    lappend changed_cells $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -470,8 +501,9 @@ for {set round 1} {$round <= 3 && ($slack < $margin || $slews > 0)} {incr round}
       }
     }
   }
+  free_wires_near $changed_cells
   global_route -end_incremental
-  eco_detailed_route $new_cells
+  eco_detailed_route
   extracted_timing
   set slack [worst_slack -max]
   set slews [sta::max_slew_violation_count]
@@ -503,12 +535,14 @@ if {$hold < 0} {
     $inst setPlacementStatus PLACED
   }
   set changed 0
+  set changed_cells {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
       continue
     }
     incr changed
+    lappend changed_cells $inst
     lappend new_cells $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -517,8 +551,9 @@ if {$hold < 0} {
       }
     }
   }
+  free_wires_near $changed_cells
   global_route -end_incremental
-  eco_detailed_route $new_cells
+  eco_detailed_route
   extracted_timing
   puts [format "ECO after hold repair, %d cells changed: setup %.1f ps, hold %.1f ps" \
     $changed [worst_slack -max] [worst_slack -min]]

@@ -382,41 +382,211 @@ proc nearest_flop {inst clock chain_of {full_leaves {}}} {
   return $best
 }
 
-# The router can stop on a pin without access (DRT-1231) on nets that the
-# patch did not touch. The wires of every net of the cells around the new
-# ones are then destroyed as well, and the route runs once more.
-proc eco_detailed_route {{near {}}} {
-  if {![catch {detailed_route_once} message]} {
+# A route that ends with violations left stops the ECO: the router ends
+# such a route without an error.
+proc eco_detailed_route {} {
+  if {[env_var_exists_and_non_empty ECO_HOLD_WIRES]} {
+    set held [hold_wires]
+    set report $::env(REPORTS_DIR)/5_route_drc.rpt
+    set pass 1
+    set shut_in 0
+    while {1} {
+      file delete -force $report
+      utl::teeStringBegin
+      set failed [catch {detailed_route_once} message]
+      set output [utl::teeStringEnd]
+      if {$failed} {
+        # Pins that held wires shut in set free the wires over them
+        set freed 0
+        if {[string match *DRT-0073* $message] && $shut_in < 5} {
+          foreach {line inst_name pin} [regexp -all -inline {No access point for (\S+)/(\S+) } $output] {
+            incr freed [free_wires_over [[ord::get_db_block] findInst $inst_name] $pin]
+          }
+          incr shut_in
+          puts "ECO: pins without access past held wires, $freed held nets set free"
+        }
+        if {$freed > 0} {
+          continue
+        }
+        release_wires $held
+        error $message
+      }
+      set violations [detailed_route_num_drvs]
+      puts "ECO route: $violations violations"
+      if {$violations == 0} {
+        break
+      }
+      set blocking [violation_nets $report]
+      # Held wires in the remaining violations give way in the next pass
+      set freed 0
+      foreach net $held {
+        if {[$net isSpecial] && [dict exists $blocking [$net getName]] && [$net getSigType] eq "SIGNAL"} {
+          $net clearSpecial
+          incr freed
+        }
+      }
+      puts "ECO: route pass $pass left $violations violations on [dict size $blocking] nets, $freed held nets set free"
+      if {$pass >= $::env(ECO_HOLD_PASSES)} {
+        release_wires $held
+        error "ECO: the route left $violations violations after $pass passes"
+      }
+      incr pass
+    }
+    release_wires $held
     return
   }
-  if {![string match *DRT-1231* $message] || $near eq ""} {
-    error $message
+  detailed_route_once
+  set violations [detailed_route_num_drvs]
+  puts "ECO route: $violations violations"
+  if {$violations > 0} {
+    error "ECO: the route left $violations violations"
   }
-  puts "ECO: $message; rerouting the nets around the new cells"
+}
+
+# Held wires. Left free, the router moved thousands of untouched wires out
+# of the way of an ECO's new ones, the clock trunk among them. With
+# ECO_HOLD_WIRES set, every net that keeps its wire is made special for the
+# route, so that it stays exactly as it is. The router then no longer sees
+# a held net's non-default rule, and keeps only the plain spacing to it.
+proc hold_wires {} {
   set block [ord::get_db_block]
-  set reach [expr {5 * [$block getDbUnitsPerMicron]}]
-  set nets [dict create]
-  foreach inst $near {
-    set box [$inst getBBox]
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
-          [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" || [$net isSpecial] || ([info exists ::eco_free_nets] && [dict exists $::eco_free_nets $net])} {
+      continue
+    }
+    $net setSpecial
+    lappend held $net
+  }
+  puts "ECO: [llength $held] nets held"
+  return $held
+}
+
+# Held wires on ECO_HOLD_FREE_LAYERS over a pin of a new or resized cell
+# could shut it in, so they are left free. The router then keeps most of
+# them where they are: destroyed and routed anew, more of them changed.
+proc free_wires_near {cells} {
+  if {![env_var_exists_and_non_empty ECO_HOLD_FREE_LAYERS]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set band [expr {2 * $dbu}]
+  set boxes [dict create]
+  foreach inst $cells {
+    set pin_boxes {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend pin_boxes [$iterm getBBox]
+      }
+    }
+    foreach box $pin_boxes {
+      set x1 [$box xMin]
+      set y1 [$box yMin]
+      set x2 [$box xMax]
+      set y2 [$box yMax]
+      for {set b [expr {$y1 / $band}]} {$b <= $y2 / $band} {incr b} {
+        dict lappend boxes $b [list $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  if {![info exists ::eco_free_nets]} {
+    set ::eco_free_nets [dict create]
+  }
+  set freed 0
+  set shape [odb::dbShape]
+  set walker [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set blocking 0
+    $walker begin $wire
+    while {!$blocking && [$walker next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ni $::env(ECO_HOLD_FREE_LAYERS)} {
         continue
       }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-          dict set nets $net 1
+      set x1 [$shape xMin]
+      set y1 [$shape yMin]
+      set x2 [$shape xMax]
+      set y2 [$shape yMax]
+      for {set b [expr {$y1 / $band}]} {$b <= $y2 / $band && !$blocking} {incr b} {
+        if {![dict exists $boxes $b]} {
+          continue
+        }
+        foreach box [dict get $boxes $b] {
+          lassign $box bx1 by1 bx2 by2
+          if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+            set blocking 1
+            break
+          }
+        }
+      }
+    }
+    if {$blocking} {
+      dict set ::eco_free_nets $net 1
+      incr freed
+    }
+  }
+  puts "ECO: $freed wires over new pins left free"
+}
+
+# Held nets with wire over a pin are set free
+proc free_wires_over {inst pin} {
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set box [[$inst findITerm $pin] getBBox]
+  set margin [expr {[[ord::get_db_block] getDbUnitsPerMicron] / 10}]
+  set x1 [expr {[$box xMin] - $margin}]
+  set y1 [expr {[$box yMin] - $margin}]
+  set x2 [expr {[$box xMax] + $margin}]
+  set y2 [expr {[$box yMax] + $margin}]
+  set freed 0
+  set shape [odb::dbShape]
+  set walker [odb::dbWireShapeItr]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $walker begin [$net getWire]
+    while {[$walker next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ni {M1 M2 M3}} {
+        continue
+      }
+      if {[$shape xMin] < $x2 && [$shape xMax] > $x1 && [$shape yMin] < $y2 && [$shape yMax] > $y1} {
+        $net clearSpecial
+        incr freed
+        break
+      }
+    }
+  }
+  return $freed
+}
+
+# Nets that the router's report of the violations left names
+proc violation_nets {report} {
+  set nets [dict create]
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "*srcs:*" $line]} {
+      foreach word [regexp -all -inline {\S+} $line] {
+        if {[string match net:* $word]} {
+          dict set nets [string range $word 4 end] 1
         }
       }
     }
   }
-  foreach net [dict keys $nets] {
-    odb::dbWire_destroy [$net getWire]
+  close $file
+  return $nets
+}
+
+proc release_wires {held} {
+  foreach net $held {
+    $net clearSpecial
   }
-  puts "ECO: [dict size $nets] more nets rerouted"
-  detailed_route_once
 }
 
 proc detailed_route_once {} {

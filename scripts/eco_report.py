@@ -102,7 +102,23 @@ def main():
     rerouted = sorted(name for name in set(base["NETS"]) & set(eco["NETS"])
                       if routing(base["NETS"][name]) != routing(eco["NETS"][name]))
 
+    # A clock net may be rewired only where it takes a new flop: every
+    # other clock net, the trunk above the leaves too, keeps its wiring.
+    def connections(text):
+        return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split("+ ROUTED")[0]))
+
+    clock_nets = sorted(name for name in base["NETS"] if re.search(r"\+\s+USE\s+CLOCK", base["NETS"][name]))
+    if not clock_nets:
+        print("ECO REPORT FAIL: %s has no clock net" % args.base)
+        return 2
+    clocks_rewired = [name for name in rerouted if name in clock_nets]
+    clocks_joined = [name for name in clocks_rewired
+                     if connections(base["NETS"][name]) != connections(eco["NETS"][name])]
+    clocks_moved = [name for name in clocks_rewired if name not in clocks_joined]
+
     problems = []
+    if clocks_moved:
+        problems.append("%d clock nets rewired without a new flop: %s" % (len(clocks_moved), ", ".join(clocks_moved[:8])))
     if len(added) + len(resized) > args.max_added:
         problems.append("%d cells added or resized, over %d" % (len(added) + len(resized), args.max_added))
     if len(moved) > args.max_moved:
@@ -128,6 +144,8 @@ def main():
     lines.append("%-24s %8d %8d" % ("macros moved", len(macros_moved), 0))
     lines.append("%-24s %8d %8d" % ("pins changed", len(pins_changed), 0))
     lines.append("%-24s %8d %8s" % ("nets rerouted", len(rerouted), "-"))
+    lines.append("%-24s %8d %8s" % ("clock nets rerouted", len(clocks_rewired), "-"))
+    lines.append("%-24s %8d %8d" % ("  without a new flop", len(clocks_moved), 0))
     lines.append("%-24s %8d %8s" % ("nets added", len(nets_added), "-"))
     lines.append("%-24s %8d %8s" % ("nets removed", len(nets_removed), "-"))
     lines.append("%-24s %8d %8s" % ("placed cells of the base", placed, "-"))
@@ -145,6 +163,9 @@ def main():
     if moved:
         lines.append("")
         lines.append("Moved cells: " + " ".join(moved[:40]))
+    if clocks_rewired:
+        lines.append("")
+        lines.append("Clock nets rerouted: " + " ".join(clocks_rewired))
     lines.append("")
     lines.append("ECO REPORT %s%s" % ("FAIL: " if problems else "PASS", "; ".join(problems)))
     with open(args.out, "w") as file:

@@ -69,7 +69,17 @@ define flat_top
 	@echo "report in $(1)/report.txt"
 endef
 
-.PHONY: flat-timing flat-calibration flat-selftest flat-dev
+.PHONY: flat-timing flat-calibration flat-selftest flat-dev flat-skew-eco
+
+# The ECO revision may move no partition's worst port register skew by more
+# than this from the base's, in any mode and corner. Both flat timing runs
+# must have ended first.
+FLAT_SKEW_SHIFT_PS = 3
+
+flat-skew-eco: scripts/skew_compare.py
+	$(FLAT_PYTHON) scripts/skew_compare.py --base $(FLAT_BUILD)/top/summary.json \
+	  --eco $(FLAT_BUILD)/top_eco/summary.json --max-shift-ps $(FLAT_SKEW_SHIFT_PS) \
+	  --report $(FLAT_BUILD)/skew_compare.txt
 
 flat-timing: $(FLAT_SCRIPTS)
 	$(call flat_top,$(FLAT_RUN),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF))

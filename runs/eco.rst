@@ -112,6 +112,152 @@ ECO netlists equivalent to the patched RTL. ``make pictures-eco`` redrew the
 slice's picture (doc/images/csch_slice_eco.png); the grant partition's is
 unchanged.
 
+Release 1.2: the grant ECO held to its own nets
+-----------------------------------------------
+
+Release 1.1's grant ECO is the first run of this change on the frozen
+base. Its incremental global route left 1,248 gcell edges over their
+adjusted capacity, by 1,367 tracks, all of them with free tracks left. The
+first detailed route started from 7,116 violations and took 20 iterations
+to end clean, and the repair round's route moved more. The rerouted nets,
+in the classes of the table in Rerouting and port register skew below:
+
+===============================================  =====
+rerouted nets of release 1.1's grant ECO          nets
+===============================================  =====
+touched by the patch (pins added or removed)     247
+nets of the 13 moved cells                       38
+clock nets not touched                           8
+others, moved out of the new wires' way          3,404
+total, as eco.rpt counts                         3,697
+===============================================  =====
+
+The patch touches 248 base nets and adds 303, of which 255 span over 20 um
+and 12,400 um in all (half perimeter). They cross a logic column 15 um wide
+whose lower layers are nearly full, and the router moved what lay in their
+way. The plan was to hold the base and leave the patch alone:
+
+1. Every net that keeps its wire is made special for each of the ECO's
+   detailed routes, so that the router routes only the nets without wire
+   and cannot touch the others (flow/eco/common.tcl, ``hold_wires``). A
+   clock net is never set free, so the trunk and every leaf without a new
+   flop keep their wiring.
+2. Held wires can shut in a new cell's pins: with nothing else done, the
+   router stopped with DRT-0073 on 11 pins. Held wires on M1 and M2 over a
+   pin of a new or resized cell are left free, and a DRT-0073 sets free the
+   wires over the pins that it names.
+3. Where the held wiring leaves no room, the route ends with violations.
+   The signal nets that the router's report names in them are set free,
+   and the route runs again from its wires, up to twelve passes.
+4. The new nets' global routes see half of each layer's tracks as taken
+   (0.25 in the base flow), which keeps them off the fullest edges.
+5. Base cells are locked while the first repair round sizes the new cells:
+   that repair had moved 13 base cells, and so rewired their nets and two
+   clock leaves, although it may not resize them.
+6. The setup repair aims at 20 ps.
+7. Two new checks judge the result. eco.rpt counts the rerouted clock nets
+   and fails on any whose connections did not change, since a clock net may
+   be rewired only where it takes a new flop. ``make flat-skew-eco``
+   compares each partition copy's worst port register skew, in every mode
+   and corner of flat timing, with the base's and fails on a shift of over
+   3 ps. Both fail on release 1.1's layouts: 8 clock nets, and +5.9 ps at
+   SS and +4.3 ps at FF on the grant partition.
+
+The plan was written down after the first scratch trials below had run,
+not before them. The trials ran the ECO script on copies of the base
+database in scratch folders, with the settings that each row adds to the
+row named; runs/runs.rst lists all 50 (``ge-1`` to ``ge-50``). Their logs
+were not kept. The held layout of ge-34 builds again by ``make
+final-eco-csch_grant ECO_HELD=1`` (mk/eco.mk). Rerouted nets are counted as eco.rpt counts them, and the
+sign-off figures come from ``signoff run --only slack,power,goals`` on each
+trial's final DEF.
+
+=====  =============================================  ========  =====  ===============================
+trial  layout                                         rerouted  clock  result
+=====  =============================================  ========  =====  ===============================
+ge-1   release 1.1's script, unchanged                3,697     17     release 1.1's DEF
+ge-4   every wire held                                stopped          DRT-0073, 11 pins shut in
+ge-2   ge-4, obstructions keeping the trunk's rule,   stopped          248 violations at the
+       M1 to M3 within 0.2 um of new cells cleared                     obstructions
+ge-5   long new nets on M5 and M6, nothing held       4,140     27     GR overflow 657 edges, 17,868
+                                                                       violations at the start
+ge-10  new cells padded by 2 sites, nothing held      3,354     19
+ge-8   ge-4, violations set free, M1 and M2 under     1,142     10     a moved flop rewired a gated
+       new cells cleared                                               clock net
+ge-22  ge-15 with the long nets of ge-5               stopped          no pass gained
+ge-15  ge-8, only M1 and M2 over new pins cleared     1,150     10     a moved flop again
+ge-23  ge-15, half of each layer taken                1,044     9
+ge-31  ge-23, setup repair aimed at 20 ps             1,043     9      sign-off: setup +15.9 ps,
+                                                                       hold +6.5 ps, power 18.513 mW
+ge-33  ge-31, wires over new pins left free, not      1,021     9      13 base cells moved by repair
+       cleared
+ge-34  ge-33, base cells locked in repair round 1     990       9      no cell moved
+ge-36  ge-34 built by make                            990       9      sign-off: setup +16.7 ps,
+                                                                       hold +6.3 ps, power 18.510 mW
+ge-38  ge-34 with a quarter of each layer taken       1,557     9
+ge-39  ge-34, new cells strongest only over 30 um     1,393     10     303 cells added
+ge-40  ge-34, setup repair aimed at 10 ps             991       9      sign-off: setup +16.7 ps,
+                                                                       hold +6.4 ps, power 18.510 mW
+ge-45  ge-34, obstructions for the rule of held       stopped          over 3,000 violations left
+       trunk nets on M4 to M6                                          after 5 passes
+ge-44  ge-34, nets with a rule left free              1,120     12     core_clk and clknet_1_0 rewired;
+                                                                       sign-off: setup +18.5 ps,
+                                                                       power 18.508 mW
+ge-48  ge-34, new nets routed first                   998       9      sign-off: power 18.516 mW
+ge-50  ge-34 with the committed script                990       9      ge-34's DEF
+=====  =============================================  ========  =====  ===============================
+
+ge-34 meets the targets on rerouting (990 nets, 247 of them touched by the
+patch), on clock nets (the 9 leaves that take the 26 new flops, nothing
+above them, compared net by net with the base DEF as eco.rpt does) and on
+moved cells (none), with 295 cells added and none resized. It fails
+sign-off's power ceiling of the grant partition (18.510 mW against 18.50,
+release 1.0.1's ECO figure), and it misses this release's setup and hold
+targets by 0.2 and 0.3 ps. The worst paths of both are base paths, from
+``core_rst_n`` to the SRAMs' ``ce_in``, which the patch does not touch.
+
+The cause is the same in all three. Held, a clock net keeps its wire but
+not its spacing: the router sees a special net without its non-default
+rule, and new wires fill the gaps beside it at the plain spacing. The
+clock nets' capacitance in sign-off's extraction at SS is 550.8 fF on
+ge-40 against 518.5 fF on release 1.1's ECO and 449.5 fF on the base,
+with 5.7 fF more on the trunk net ``clknet_leaf_0_core_clk`` alone, and
+the clock power is 11.8 uW higher, which is the whole excess over the
+ceiling. The trunk's later arrival moves the port budgets' reference
+registers and the SRAMs' clock differently, and the base path loses
+setup. Obstructions as wide as the rule's extra spacing (ge-2, ge-45) left
+violations that no pass could clear, since at that width the wide-metal
+spacing of M4 and M5 holds against every held neighbour. Freeing the nets
+with a rule (ge-44) let the router rewire the trunk again and saved only
+2 uW, and routing the new nets first (ge-48) cost 6 uW more.
+
+So three well-founded ways, holding the wires (ge-34), keeping the new
+wires off the fullest edges (ge-23, ge-38) and keeping the trunk's spacing
+(ge-45, ge-44), all end at least 8 uW over the power ceiling.
+Release 1.2 ships release 1.1's grant ECO, built again by the same script
+with the same DEF. Its figures against this release's targets:
+
+=============================================  ===================  ===================
+target of the grant ECO                        release 1.1 (ships)  best held (ge-36)
+=============================================  ===================  ===================
+rerouted nets, at most 1,000                   3,697                990
+clock nets rewired without a new flop, none    8                    0
+flat port register skew within 3 ps            +5.9 ps SS,          not measured
+of the base's                                  +4.3 ps FF
+cells added and resized, at most 300           295 + 0              295 + 0
+cells moved, at most 1%                        13 of 13,972         0
+setup at SS, at least +16.9 ps                 +19.9 ps             +16.7 ps
+hold at FF, at least +6.6 ps                   +9.6 ps              +6.3 ps
+power, at most 18.50 mW (sign-off)             18.496 mW            18.510 mW
+=============================================  ===================  ===================
+
+The held route's code stays in flow/eco/common.tcl, switched on by
+``ECO_HELD``, because it does keep the trunk wire for wire, and a later
+change with more room in the power budget can take it up. The untried
+remainder is a held trunk with its rule's spacing kept by some other
+means, for example special copies widened only on the sides that face no
+held neighbour.
+
 The sections below describe release 1.0.1's ECO layouts.
 
 Throttle in the slice
@@ -419,12 +565,60 @@ pictures are generated files, from the layouts of the release 1.0.1 clone.
 .. image:: ../doc/images/csch_grant_eco.png
    :width: 100
 
+Retry after DRT-1231, taken out
+-------------------------------
+
+Up to release 1.1, ``eco_detailed_route`` in flow/eco/common.tcl caught a
+detailed route that stopped with DRT-1231 (a pin without access point),
+destroyed the wires of every net of the cells within 5 um of the new cells
+and routed once more. No ECO here had met that stop, so copies of the
+slice's ECO were built to need it, each with one change just before the
+first route, in a scratch copy of apply.tcl whose logs were not kept:
+
+=============================================  =================================
+change before the first route                  result
+=============================================  =================================
+obstruction on M2 over eco_throttle_g4/A1      1 violation, no error
+obstruction on M1 over it                      clean
+obstructions on M1 to M3, 0.2 um round it      12 violations, no error
+obstructions on M1 to M7, 4 um round it        5,306 violations after 79 s, pins
+                                               walled in, no error
+obstructions on M1 and M2 over a pin of the    1 violation, no error
+nearest base cell on nets the patch kept
+base neighbour moved onto eco_throttle_g4      12 violations, no error
+eco_throttle_g4 moved off the site grid        clean in x, 2 violations in y
+eco_throttle_g4 or base cell ``_27822_``       stop with DRT-0073 before routing
+turned to R90
+both R90 cases, with the retry also catching   the retry destroyed 5,161 and
+DRT-0073                                       5,159 more nets, and the route
+                                               stopped again with DRT-0073
+=============================================  =================================
+
+Our router finds the way into each pin while it routes, so a blocked pin
+ends as a violation in a route that finishes without an error, and its only
+stop on a pin, DRT-0073, comes from the cell's own pins against the tracks,
+which no neighbour's wire can cure. DRT-1231 belongs to OpenROAD's own
+detailed router. Run from a database that OpenROAD built from the slice's
+base DEF, with nothing blocked, that router stopped with DRT-1231 on six
+pins of base cells that the patch does not touch, after 4.5 minutes of pin
+access. The retry then ran for the first time (``ECO: 5212 more nets
+rerouted``), and the second route stopped on the two pins that lay beyond
+its 5 um (23 and 74 um from the nearest new cell). A scratch copy that
+also destroyed the nets of the named pins cleared them in each route and
+stopped on others (6 pins, then 3, then 2).
+
+The retry therefore helps with neither router, and it is taken out. What
+the trials did show is that a route may end with violations and no error:
+with the M2 obstruction, the ECO went on through repair and fill with a
+short on M2. ``eco_detailed_route`` now prints ``ECO route: N violations``
+after each route and stops the ECO unless N is 0. That check failed the
+blocked copy (``ECO route: 1 violations``), and the slice's ECO gives
+release 1.1's final DEF with it (sha256 ``0b2bcea4...``), reading 0 after
+both of its routes.
+
 What is open
 ------------
 
-- The retry after DRT-1231 in flow/eco/common.tcl is untested. No layout
-  built here has met that stop, so the code that destroys the wires around
-  the new cells and routes once more has never run.
 - The grant ECO rewires 3,697 nets, about a third of the partition, and
   its flat port register skew passes by 0.7 ps (58.1 of 58.8 ps). Both come
   from the router moving untouched wires, the clock trunk among them, and

@@ -95,3 +95,73 @@ ECO script's last extraction and area from sign-off; the grant partition's
 ECO came out as eco-3. n/r is not read:
 those runs' TNS, where setup failed, and router markers were not read
 before the next run replaced the build.
+
+ECO trials of release 1.2
+-------------------------
+
+The grant partition's ECO was laid out 50 times on copies of its frozen
+base in scratch folders, with the ECO script of the working tree at 4
+threads (runs/eco.rst, Release 1.2). Each row names what it changes from
+release 1.1's settings or from the row it cites. Rerouted and clock count
+the nets whose DEF wiring changed against the base, as eco.rpt counts them;
+sign-off is setup at SS / hold at FF and power, from ``signoff run --only
+slack,power,goals`` on the trial's final DEF. Their logs were not kept.
+
+=====  ============================================================  ========  =====  ========================================
+run    change                                                        rerouted  clock  result
+=====  ============================================================  ========  =====  ========================================
+ge-1   release 1.1's script and settings                             3,697     17     release 1.1's DEF
+ge-2   every wire held, M1 to M3 within 0.2 um of new cells          stopped          248 violations at obstructions
+       cleared, obstructions for held nets' rules
+ge-3   every wire held, M1 and M2 under new cells cleared            stopped          route gave up, 5,608 violations
+ge-4   every wire held                                               stopped          DRT-0073 on 11 pins
+ge-5   new nets over 20 um on M5 and M6, nothing held                4,140     27
+ge-6   ge-5 with every wire held                                     stopped          route gave up, 9,475 violations
+ge-7   new nets over 10 um on M4 to M6, nothing held                                  stopped by hand, not converging
+ge-8   ge-3, held wires in violations set free (4 passes)            1,142     10
+ge-9   ge-8, 0.1 um round new cells cleared                          1,246     11
+ge-10  new cells padded by 2 sites, nothing held                     3,354     19
+ge-11  ge-10 and ge-8                                                1,187     11
+ge-12  ge-8, M1 and M2 within 0.05 um of new pins cleared            1,174     9
+ge-13  ge-12 and ge-5                                                stopped          no pass gained
+ge-14  ge-8, M1 to M3 over new pins cleared                          1,194     10
+ge-15  ge-8, M1 and M2 over new pins cleared                         1,150     10
+ge-16  ge-12, no layer taken in the global route                     stopped          10,117 violations
+ge-17  ge-12, half of each layer taken                               1,161     9
+ge-18  ge-12, new cells padded by 1 site                             1,174     10
+ge-19  ge-12, those wires left free, not cleared                     stopped          43 nets in violations after 6 passes
+ge-20  ge-19, 0.2 um and M1 to M3                                    1,727     10
+ge-21  ge-19, base cells locked during the route                                      stopped by hand, not converging
+ge-22  ge-15 and ge-5, base cells locked during the route            stopped          no pass gained
+ge-23  ge-15, half of each layer taken, base cells locked during     1,044     9
+       the route
+ge-24  ge-23 with new nets over 30 um on M4 to M6                    stopped          no pass gained
+ge-25  ge-15, base cells locked during the route                     1,150     10
+ge-26  ge-23, setup repair aimed at 20 ps                            1,043     9
+ge-27  ge-26, 0.7 of each layer taken                                1,075     10
+ge-28  ge-26, new cells padded by 1 site                             1,077     11
+ge-29  ge-26, new cells strongest only over 30 um                    1,065     12
+ge-30  ge-26 without the locks during the route                      1,043     9      ge-26's DEF
+ge-31  ge-30 built by make                                           1,043     9      sign-off +15.9 / +6.5 ps, 18.513 mW
+ge-32  ge-30, nothing cleared, DRT-0073 sets free the wires over                      stopped by hand, 17 violations stuck
+       its pins
+ge-33  ge-30, wires over new pins left free, not cleared             1,021     9      13 cells moved
+ge-34  ge-33, base cells locked in repair round 1                    990       9
+ge-35  ge-34 settings as committed                                   990       9      ge-34's DEF
+ge-36  ge-35 built by make                                           990       9      sign-off +16.7 / +6.3 ps, 18.510 mW
+ge-37  ge-35, scripts cleaned                                        990       9      ge-35's DEF
+ge-38  ge-35, a quarter of each layer taken                          1,557     9
+ge-39  ge-35, new cells strongest only over 30 um                    1,393     10     303 cells added
+ge-40  ge-35, setup repair aimed at 10 ps                            991       9      sign-off +16.7 / +6.4 ps, 18.510 mW
+ge-41  ge-39 and ge-40                                               1,392     10     304 cells added
+ge-42  ge-35, obstructions for held nets' rules on M4 to M6          stopped          violations left after 12 passes
+ge-43  ge-42 on M2 to M6                                                              stopped by hand, not converging
+ge-44  ge-35, nets with a rule left free                             1,120     12     sign-off +18.5 / +10.3 ps, 18.508 mW
+ge-45  ge-42, obstructions spaced as least-width wires                                stopped by hand, over 3,000 violations
+                                                                                      after 5 passes
+ge-46  ge-45 on M1 to M6                                                              stopped by hand, not converging
+ge-47  ge-44, those nets routed first                                1,120     12     ge-44's DEF
+ge-48  ge-35, new nets routed first                                  998       9      sign-off +17.5 / +5.3 ps, 18.516 mW
+ge-49  ge-48 without timing                                          1,314     10
+ge-50  ge-35 with the committed script                               990       9      ge-35's DEF
+=====  ============================================================  ========  =====  ========================================

@@ -252,9 +252,256 @@
     exact_turns(0, '{4, 32, 33, 35}, 9, 120, 1, -1);
   endtask
 
+  // Turns from a known pointer. A lone grant puts the pointer on its
+  // destination, and each destination of the set then gets one window of
+  // backlog, so it is granted once and never comes back into the vector.
+  // The check allows every mask sequence that the masking rule allows,
+  // because the ports fix only roughly when a report starts to wait.
+  function automatic int next_after(int set[$], int done, int pointer, int skip_parity);
+    int best;
+    int lowest;
+    best = -1;
+    lowest = -1;
+    foreach (set[i]) begin
+      if (done[i] || (skip_parity >= 0 && set[i] % 2 == skip_parity)) continue;
+      if (set[i] > pointer && (best < 0 || set[i] < set[best])) best = i;
+      if (lowest < 0 || set[i] < set[lowest]) lowest = i;
+    end
+    return best >= 0 ? best : lowest;
+  endfunction
+
+  // A parity is never masked in two picks in a row. The search runs from a
+  // list of open states, since the simulator takes no recursive function.
+  typedef struct {
+    int pointer;
+    int masked_before;
+    int done;
+    int position;
+    int depth;
+  } turn_state_t;
+
+  function automatic bit turns_allowed(int set[$], int granted[$], int pointer);
+    turn_state_t open[$];
+    for (int masked_before = -1; masked_before < 2; masked_before++) begin
+      open.push_back('{pointer, masked_before, 0, 0, 0});
+    end
+    while (open.size() > 0) begin
+      turn_state_t state;
+      state = open.pop_back();
+      if (state.position == granted.size()) return 1;
+      if (state.depth > 4 * set.size()) continue;
+      for (int mask = -1; mask < 2; mask++) begin
+        int turn;
+        int winner;
+        turn_state_t next;
+        if (mask >= 0 && mask == state.masked_before) continue;
+        turn = next_after(set, state.done, state.pointer, -1);
+        winner = next_after(set, state.done, state.pointer, mask);
+        next = state;
+        next.masked_before = mask;
+        next.depth = state.depth + 1;
+        if (winner < 0) begin
+          if (turn >= 0) open.push_back(next);
+          continue;
+        end
+        if (set[winner] != granted[state.position]) continue;
+        next.done = state.done | (1 << winner);
+        next.position = state.position + 1;
+        if (!(mask >= 0 && set[turn] % 2 == mask)) next.pointer = set[winner];
+        open.push_back(next);
+      end
+    end
+    return 0;
+  endfunction
+
+  // Order with reports for one parity waiting at every pick, for the note
+  function automatic string masked_order(int set[$], int pointer, int parity);
+    int done;
+    bit masked;
+    string text;
+    done = 0;
+    masked = 1;
+    text = "";
+    for (int pick = 0; pick < 4 * set.size(); pick++) begin
+      int turn;
+      int winner;
+      turn = next_after(set, done, pointer, -1);
+      if (turn < 0) break;
+      winner = next_after(set, done, pointer, masked ? parity : -1);
+      if (winner >= 0) begin
+        text = {text, $sformatf(" %0d", set[winner])};
+        done = done | (1 << winner);
+        if (!(masked && set[turn] % 2 == parity)) pointer = set[winner];
+      end
+      masked = !masked;
+    end
+    return text;
+  endfunction
+
+  task automatic pointer_turns(int pointer, int offsets[4], int report_index);
+    int set[$];
+    int granted[$];
+    int waited;
+    string text;
+    string expected;
+    foreach (offsets[i]) set.push_back(pointer + offsets[i]);
+
+    // Pointer on a lone winner
+    fabric.manual[make_dest(0, pointer)] = 1;
+    queue_enqueue(make_dest(0, pointer), 5);
+    waited = 0;
+    while (model.backlog_of(make_dest(0, pointer)) > 0 && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (model.backlog_of(make_dest(0, pointer)) > 0) begin
+      bench_error($sformatf("slice 0 did not grant destination %0d alone", pointer));
+    end
+    wait_cycles(40);
+
+    // One window each, loaded with the picks off
+    set_control(0, 0);
+    foreach (set[i]) begin
+      fabric.manual[make_dest(0, set[i])] = 1;
+      queue_enqueue(make_dest(0, set[i]), 20 + 7 * i);
+    end
+    wait_streams_idle(1000);
+    wait_cycles(40);
+
+    bank_reports_on = 1;
+    fork
+      bank_reports(make_dest(0, report_index));
+    join_none
+    wait_cycles(40);
+    fork
+      set_control(0, 1);
+    join_none
+    waited = 0;
+    while (granted.size() < set.size() && waited < 600) begin
+      @(posedge core_clk);
+      waited++;
+      if (gnt_valid[0] === 1'b1 && gnt_ready[0] && gnt_data[0][11:10] == 2'd0) begin
+        granted.push_back(int'(gnt_data[0][9:0]));
+      end
+    end
+    bank_reports_on = 0;
+    wait_streams_idle(1000);
+    drain(3000);
+
+    text = "";
+    foreach (granted[i]) text = {text, $sformatf(" %0d", granted[i])};
+    expected = masked_order(set, pointer, report_index % 2);
+    if (granted.size() < set.size()) begin
+      bench_error($sformatf("slice 0 granted%0s of %0d, %0d, %0d, %0d after the pointer at %0d",
+                            text, set[0], set[1], set[2], set[3], pointer));
+    end else if (!turns_allowed(set, granted, pointer)) begin
+      bench_error($sformatf("slice 0 order%0s after the pointer at %0d under reports to index %0d breaks the pointer rule",
+                            text, pointer, report_index));
+    end else begin
+      bench_note($sformatf("slice 0 order%0s after the pointer at %0d under reports to index %0d, %0s",
+                           text, pointer, report_index,
+                           text == expected ? "masked from the first pick" : "with other masks"));
+    end
+  endtask
+
+  task automatic pointer_turn_rounds();
+    pointer_turns(100, '{194, 197, 198, 200}, 8);
+    pointer_turns(37, '{11, 12, 15, 19}, 8);
+    pointer_turns(64, '{1, 2, 4, 7}, 9);
+  endtask
+
+  // A lone report behind a held slot. Slice 0 gets twelve odd destinations
+  // and above them twelve even ones and the tested one, so that each pass of
+  // the round robin has a run of odd winners, then one of even winners. The
+  // report for the tested destination goes in as the even run starts, and
+  // its grant at the end of the run comes more than 16 cycles later. With the
+  // picks starting in even cycles each even winner holds the next even slot,
+  // and the report gets in only through the mask of the following pick. We
+  // enable the picks an even and an odd number of core periods after the
+  // first exact_turns round, to get both start parities.
+  int held_odd[$];
+  int held_even[$];
+
+  task automatic wait_grant_of(int dest, int limit, output longint seen);
+    int waited;
+    waited = 0;
+    seen = -1;
+    while (seen < 0 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+      if (gnt_valid[0] === 1'b1 && gnt_ready[0] && int'(gnt_data[0][11:0]) == dest) begin
+        seen = cycle_now;
+      end
+    end
+    if (seen < 0) bench_error($sformatf("no grant of destination 0x%03h in %0d cycles", dest, limit));
+  endtask
+
+  task automatic held_slot_round(int tested, bit odd, int lean);
+    longint small_taken;
+    longint report_taken;
+    longint last_odd;
+    longint seen;
+    int waited;
+    set_control(0, 0);
+    wait_cycles(40);
+    wait_enable_edge(odd, lean);
+    fork
+      set_control(0, 1);
+    join_none
+
+    // Small backlog while the odd run passes
+    wait_grant_of(held_even[$], 400, seen);
+    queue_enqueue(tested, 8);
+    while (model.backlog_of(tested) == 0) @(posedge core_clk);
+    small_taken = cycle_now;
+
+    // The report under test as the even run starts
+    wait_grant_of(held_odd[$], 400, last_odd);
+    while (cycle_now <= small_taken + REPORT_RULE_CYCLES) @(posedge core_clk);
+    queue_enqueue(tested, 30);
+    while (model.backlog_of(tested) <= 8) @(posedge core_clk);
+    report_taken = cycle_now;
+    wait_grant_of(tested, 400, seen);
+    waited = 0;
+    while (model.backlog_of(tested) > 0 && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    bench_note($sformatf("held-slot round: report for 0x%03h taken %0d cycles after the last odd grant, first grant %0d cycles after the report",
+                         tested, report_taken - last_odd, seen - report_taken));
+    if (model.backlog_of(tested) > 0) begin
+      bench_error($sformatf("destination 0x%03h kept a backlog of %0d through the held-slot round",
+                            tested, model.backlog_of(tested)));
+    end
+  endtask
+
+  task automatic held_slot_rounds();
+    int tested;
+    held_odd.delete();
+    held_even.delete();
+    for (int i = 0; i < 12; i++) held_odd.push_back(make_dest(0, 401 + 2 * i));
+    for (int i = 0; i < 12; i++) held_even.push_back(make_dest(0, 448 + 2 * i));
+    tested = make_dest(0, 480);
+    fabric.manual[tested] = 1;
+    set_control(0, 0);
+    foreach (held_odd[i]) begin
+      fabric.manual[held_odd[i]] = 1;
+      queue_enqueue(held_odd[i], 1600);
+    end
+    foreach (held_even[i]) begin
+      fabric.manual[held_even[i]] = 1;
+      queue_enqueue(held_even[i], 1600);
+    end
+    wait_streams_idle(1000);
+    held_slot_round(tested, 0, 0);
+    held_slot_round(tested, 1, 1);
+    held_slot_round(tested, 1, -1);
+    drain(4000);
+  endtask
+
   task automatic run_corners();
     int dests[$];
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     power_on(0);
     setup(512);
     for (int k = 0; k < SLICES; k++) pick_dests(dests, k, 12);
@@ -276,5 +523,7 @@
     occupancy_flood(200);
     drain(4000);
     exact_turn_rounds();
+    pointer_turn_rounds();
+    held_slot_rounds();
     check_registers();
   endtask

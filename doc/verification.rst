@@ -651,6 +651,88 @@ core reset has aborted the access. The abort frame carries the request's
 data, and the next access loads the read data again before the ring side
 takes it.
 
+Pointer turns and held slots
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Two phases at the end of ``corners`` answer slice survivors 16, 20, 105 and
+109. Both run on slice 0.
+
+``pointer_turn_rounds`` first grants one destination with 5 cells while no
+other destination of the slice has a backlog, so the pointer stands on it.
+With picks disabled, four destinations above it each get one window of
+backlog. Each of them is therefore granted once and never comes back into
+the vector, and the time a winner stays out no longer matters. Enqueue
+reports of 0 cells to one bank then wait at every pick, and picks are
+enabled. The four grants must fit the interface's pointer rule from the
+known pointer under some sequence of masks that the masking rule allows. The
+check lets every pick be open or masked from either parity, except that no
+parity is masked in two picks in a row, and a skipped pick counts as masked.
+On each mutant the first pick is masked and the pointer moves where the rule
+keeps it, so the second grant passes over the turn holder, which no mask
+sequence allows.
+
+=======  ==================  ==========  ===============  =======  ===============
+pointer  destinations        reports to  order, RTL       mutant   order, mutant
+=======  ==================  ==========  ===============  =======  ===============
+100      294, 297, 298, 300  8           297 294 298 300  20       297 298 300 294
+37       48, 49, 52, 56      8           49 48 52 56      109      49 52 56 48
+64       65, 66, 68, 71      9           66 65 68 71      105      66 68 71 65
+=======  ==================  ==========  ===============  =======  ===============
+
+On the RTL all three orders are the ones that the rules give with the first
+pick masked and masked and open picks alternating, as the note of each round
+says.
+
+``held_slot_rounds`` gives slice 0 twelve odd destinations (401 to 423) and
+twelve even ones (448 to 470) with 1,600 cells each, and destination 480
+(0x1E0) with none, so each pass of the round robin has a run of odd winners
+and then a run of even ones. After a grant of 470, 8 cells are reported for
+480 while the odd run leaves the even slots free. After the next grant of
+423, and at least 17 cycles after the first report, a lone report adds 30
+cells. The grant of 480 at the end of the even run comes 24 to 26 cycles
+after that report, so the 16-cycle rule asks for a window of 38. When picks
+start in even cycles, every even winner holds the next even slot, and only
+the mask of the following pick lets the report in. Mutant 16 leaves that
+mask off, the report waits through the whole even run, and 480 is granted 8
+cells. The ports do not show the start parity, so the round runs three times,
+enabled an even and an odd number of core periods after the first
+``exact_turns`` round, with the two odd rounds leaning to opposite sides.
+Mutant 16 fails the rounds that start on even cycles, which were the second
+and third in the slice's mutant run and the first in the ECO slice's.
+
+The slice's mutant run at commit eea6a8a (``signoff run
+signoff/csch_slice.toml --only lock,design,bench,mutants -j 6``) caught all
+four in ``corners``, with these first errors:
+
+=======  ==========================================================================
+mutant   first error
+=======  ==========================================================================
+16       destination 0x1e0 granted 8 cells, reports 16 cycles old allow 38
+20       slice 0 order 297 298 300 294 after the pointer at 100 under reports to
+         index 8 breaks the pointer rule
+105      slice 0 order 66 68 71 65 after the pointer at 64 under reports to index 9
+         breaks the pointer rule
+109      slice 0 order 49 52 56 48 after the pointer at 37 under reports to index 8
+         breaks the pointer rule
+=======  ==========================================================================
+
+The draw then gives 28 of 30 and 18 of 20, and 2, 17, 107 and 108 survive.
+The ECO slice's run on the same commit (``make eco-src``, then ``signoff run
+signoff/csch_slice_eco.toml --only lock,design,bench,mutants -j 6``) caught
+the same four in ``corners`` and left the same survivors, with the same
+counts. No other level's draw holds these four sites.
+
+Sign-off's gatesim check (``--only lock,design,bench,gatesim -j 6``) passes
+all 24 items for the slice and for the ECO slice, and on both netlists the
+phases give the same orders and grant times as on the RTL. Over seeds 1 to 10
+``corners`` passes on the RTL, and each of the four mutants fails it. The
+four-state simulator with the RTL state checks bound in (``make rtl-checks``
+with ``corners`` alone) passes as well.
+
+``corners`` now takes 29,511 cycles, so its watchdog went from 30,000 to
+40,000. The twelve bench runs took 16.7 s together in the slice's run and
+14.6 s in the ECO slice's.
+
 Coverage
 ~~~~~~~~
 

@@ -341,6 +341,7 @@
   task automatic pointer_turns(int pointer, int offsets[4], int report_index);
     int set[$];
     int granted[$];
+    int granted_before;
     int waited;
     string text;
     string expected;
@@ -348,13 +349,14 @@
 
     // Pointer on a lone winner
     fabric.manual[make_dest(0, pointer)] = 1;
+    granted_before = model.granted[make_dest(0, pointer)];
     queue_enqueue(make_dest(0, pointer), 5);
     waited = 0;
-    while (model.backlog_of(make_dest(0, pointer)) > 0 && waited < 400) begin
+    while (model.granted[make_dest(0, pointer)] < granted_before + 5 && waited < 400) begin
       @(posedge core_clk);
       waited++;
     end
-    if (model.backlog_of(make_dest(0, pointer)) > 0) begin
+    if (model.granted[make_dest(0, pointer)] < granted_before + 5) begin
       bench_error($sformatf("slice 0 did not grant destination %0d alone", pointer));
     end
     wait_cycles(40);

@@ -700,7 +700,7 @@ enabled an even and an odd number of core periods after the first
 Mutant 16 fails the rounds that start on even cycles, which were the second
 and third in the slice's mutant run and the first in the ECO slice's.
 
-The slice's mutant run at commit eea6a8a (``signoff run
+The slice's mutant run at commit 317ebce (``signoff run
 signoff/csch_slice.toml --only lock,design,bench,mutants -j 6``) caught all
 four in ``corners``, with these first errors:
 
@@ -725,13 +725,13 @@ counts. No other level's draw holds these four sites.
 Sign-off's gatesim check (``--only lock,design,bench,gatesim -j 6``) passes
 all 24 items for the slice and for the ECO slice, and on both netlists the
 phases give the same orders and grant times as on the RTL. Over seeds 1 to 10
-``corners`` passes on the RTL, and each of the four mutants fails it. The
-four-state simulator with the RTL state checks bound in (``make rtl-checks``
-with ``corners`` alone) passes as well.
+``corners`` passes on the RTL, and each of the four mutants fails its own
+phase. The four-state simulator with the RTL state checks bound in (``make
+rtl-checks`` with ``corners`` alone) passes as well.
 
-``corners`` now takes 29,511 cycles, so its watchdog went from 30,000 to
-40,000. The twelve bench runs took 16.7 s together in the slice's run and
-14.6 s in the ECO slice's.
+``corners`` now takes 29,486 cycles, so its watchdog went from 30,000 to
+40,000. The twelve bench runs took 15.1 s together in the slice's run and
+16.7 s in the ECO slice's.
 
 Coverage
 ~~~~~~~~

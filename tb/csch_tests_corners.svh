@@ -503,7 +503,7 @@
 
   task automatic run_corners();
     int dests[$];
-    watchdog_cycles = 40000;
+    watchdog_cycles = 30000;
     power_on(0);
     setup(512);
     for (int k = 0; k < SLICES; k++) pick_dests(dests, k, 12);
@@ -525,6 +525,9 @@
     occupancy_flood(200);
     drain(4000);
     exact_turn_rounds();
+
+    // Pointer turns and held slots take about 11,000 cycles
+    watchdog_cycles = cycle_now + 16000;
     pointer_turn_rounds();
     held_slot_rounds();
     check_registers();

@@ -700,7 +700,7 @@ enabled an even and an odd number of core periods after the first
 Mutant 16 fails the rounds that start on even cycles, which were the second
 and third in the slice's mutant run and the first in the ECO slice's.
 
-The slice's mutant run at commit 317ebce (``signoff run
+The slice's mutant run at commit a1afbb6 (``signoff run
 signoff/csch_slice.toml --only lock,design,bench,mutants -j 6``) caught all
 four in ``corners``, with these first errors:
 
@@ -729,9 +729,11 @@ phases give the same orders and grant times as on the RTL. Over seeds 1 to 10
 phase. The four-state simulator with the RTL state checks bound in (``make
 rtl-checks`` with ``corners`` alone) passes as well.
 
-``corners`` now takes 29,486 cycles, so its watchdog went from 30,000 to
-40,000. The twelve bench runs took 15.1 s together in the slice's run and
-16.7 s in the ECO slice's.
+``corners`` now takes 29,486 cycles with seed 1 and up to 32,105 over seeds
+1 to 10. Its watchdog stays at 30,000 cycles up to the end of
+``exact_turn_rounds``, and the two phases get 16,000 cycles of their own,
+against about 11,000 that they take. The twelve bench runs took 14.7 s
+together in the slice's run and 12.2 s in the ECO slice's.
 
 Coverage
 ~~~~~~~~

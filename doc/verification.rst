@@ -429,10 +429,13 @@ findings named below are those of the design review.
        with idle cycles between them, from 0x0FA to 0x103, and in pairs from
        0x1FB to 0x203. A core reset of 400 cycles with a read in flight at
        every node. Then the eight rounds of slice 0 under a one-parity
-       report stream.
+       report stream, three rounds of masked picks from a pointer set by a
+       lone grant, and three rounds of a lone report behind a held even
+       slot.
      - Ring access time with slot waits, ``OCC_DROPPED`` read after every
        drop near a carry, every read during the reset aborted, the exact
-       pick order of each round.
+       pick order of each round, the pointer rule from a known pointer,
+       and the 16-cycle rule for the lone report.
      -
 
 R3 is also covered by the assertion ``read_write_apart`` in both SRAM
@@ -467,8 +470,9 @@ run                 result   cycles  time (s)   note
 ``resets``          pass     10,004  1.0
 ``reset_ring``      pass     49,468  3.2
 ``ring``            pass     14,630  1.0
-``corners``         pass     24,180  1.7        at commit 8a7a895; longest wait of a ring
-                                                answer for a slot 49 cycles
+``corners``         pass     29,486  not read   with the bench of commit 1fae2b5 (24,180
+                                                cycles and 1.7 s at commit 8a7a895); longest
+                                                wait of a ring answer for a slot 49 cycles
 ==================  =======  ======  =========  ===========================================
 
 Over seeds 1 to 10 all 120 runs pass at commit 8a7a895. An earlier version
@@ -700,7 +704,7 @@ enabled an even and an odd number of core periods after the first
 Mutant 16 fails the rounds that start on even cycles, which were the second
 and third in the slice's mutant run and the first in the ECO slice's.
 
-The slice's mutant run at commit a1afbb6 (``signoff run
+The slice's mutant run with the bench of commit 1fae2b5 (``signoff run
 signoff/csch_slice.toml --only lock,design,bench,mutants -j 6``) caught all
 four in ``corners``, with these first errors:
 
@@ -734,6 +738,18 @@ rtl-checks`` with ``corners`` alone) passes as well.
 ``exact_turn_rounds``, and the two phases get 16,000 cycles of their own,
 against about 11,000 that they take. The twelve bench runs took 14.7 s
 together in the slice's run and 12.2 s in the ECO slice's.
+
+These phases have weaknesses that no run shows. The held-slot phase adds no
+check of its own and relies on the model's 16-cycle rule, and a note alone
+shows that the grant of 480 comes 16 cycles or more after the report, so a
+drift in timing would leave the phase testing nothing without an error. The
+pointer phases likewise only note that the first pick was masked. Mutant 16
+shows only when picks start on even cycles, which the ports do not show, so
+the phase depends on the same timing of the enable as ``exact_turns``. The
+destination sets are chosen for these four sites, so like faults in other
+groups of the pick logic are not covered. The guard errors of the phases
+(no lone grant, too few grants, no grant, backlog left) were each seen to
+fail once, in a modified copy of the bench outside the repository.
 
 Coverage
 ~~~~~~~~

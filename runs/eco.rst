@@ -619,11 +619,13 @@ both of its routes.
 What is open
 ------------
 
-- The grant ECO rewires 3,697 nets, about a third of the partition, and
-  its flat port register skew passes by 0.7 ps (58.1 of 58.8 ps). Both come
-  from the router moving untouched wires, the clock trunk among them, and
-  neither was fixed (see Rerouting and port register skew above).
-- Both ECOs leave thin setup on their worst paths (+10.2 ps slice, +19.9
+- The grant ECO that ships (release 1.1's) rewires 3,697 nets, 8 clock
+  nets among them that take no new flop, the trunk too, and it moves the
+  grant partition's worst flat port register skew by +5.9 ps at SS and
+  +4.3 ps at FF. eco.rpt's clock check and ``make flat-skew-eco`` fail on
+  it. The held route (``ECO_HELD=1``) keeps every such net but ends 10 uW
+  over the partition's power ceiling (Release 1.2 above).
+- Both ECOs leave thin setup on their worst paths (+18.1 ps slice, +19.9
   ps grant partition at sign-off), so a third change through the same
   compare or selection logic has little room, and the grant ECO is 5 cells
   under the limit on added cells.

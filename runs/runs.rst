@@ -96,6 +96,11 @@ ECO came out as eco-3. n/r is not read:
 those runs' TNS, where setup failed, and router markers were not read
 before the next run replaced the build.
 
+Release 1.2's clean clone (runs/make-signoff.rst, release-5) laid out every
+level of both revisions again, with the same routed and final DEF and GDS
+as area-8's partitions, area-9's top and eco-3 and eco-5's ECO layouts, so
+those rows stand for it.
+
 ECO trials of release 1.2
 -------------------------
 

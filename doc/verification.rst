@@ -544,15 +544,19 @@ stream 0, slice 3)
 inverted, slice 0
 ``odd_two`` of slice 1's ingress stuck at 0         top 104     survives (B)
 stale-arrived test stuck at 1                       slice 2     survives (C)
-``slot_held`` taken as 0 in the reports-waiting     slice 16    survives (B)
-flag
+``slot_held`` taken as 0 in the reports-waiting     slice 16    caught by ``corners`` from commit
+flag                                                            ac8f3e0: a lone report behind a
+                                                                held even slot misses the 16-cycle
+                                                                rule
 bit 14 of the refresh's outstanding count stuck     slice 17    survives (D)
 at 0
 ``even_two`` term stuck at 1 / stuck at 0           slice 107,  survive (B)
                                                     108
-turn-holder search of group 9, bit 6 stuck at 0     slice 20    survives (E), open
-pointer-turn search, bit 1 stuck at 0               slice 105   survives (E), open
-pointer-turn search, ``index1[8]`` inverted         slice 109   survives (E), open
+turn-holder search of group 9, bit 6 stuck at 0     slice 20    caught by ``corners`` from commit
+                                                                ac8f3e0: the order after a known
+                                                                pointer breaks the pointer rule
+pointer-turn search, bit 1 stuck at 0               slice 105   caught as slice 20
+pointer-turn search, ``index1[8]`` inverted         slice 109   caught as slice 20
 read enable stuck at 1 in the enable of slice 1's   grant 103   survives (F)
 sequence macro
 ==================================================  ==========  ===================================
@@ -592,7 +596,8 @@ flip the mask outright: the same class caught ``odd_two`` of slice 0 in
 ``corners``. Two reports of one slice are contended, which leaves the
 16-cycle rule out. Under mutant 16 of the slice a lone report whose slot is
 held by a pick could wait one pick longer and so miss the 16-cycle rule by
-two cycles, but we have not found a way to set up that cycle from the ports.
+two cycles, but we have not found a way to set up that cycle from the ports. The held-slot phase of ``corners`` sets it up from commit ac8f3e0 and
+catches the mutant (Pointer turns and held slots).
 
 (C) The arrived count feeds only in-flight and its own newer-than test. The
 interface (Admission) states that neither is read by any decision, port or
@@ -615,7 +620,9 @@ destinations that would expose mutants 20 and 109 from every start state
 combination of our order model, because the time a winner stays out of the
 vector varies there, so they are not in ``corners``. For mutant 105 we found
 no set whose order differs from every order that another start state gives.
-A test for these three stays open.
+From commit ac8f3e0 the pointer-turn phases of ``corners`` start from a
+pointer that a lone grant sets, which no start state can move, and catch all
+three (Pointer turns and held slots).
 
 (F) With the read enable stuck the macro reads in every cycle in which it
 does not write. The lane takes the read data only in the cycle after its own

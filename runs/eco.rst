@@ -209,7 +209,10 @@ ge-50  ge-34 with the committed script                990       9      ge-34's D
 
 ge-34 meets the targets on rerouting (990 nets, 247 of them touched by the
 patch), on clock nets (the 9 leaves that take the 26 new flops, nothing
-above them, compared net by net with the base DEF as eco.rpt does) and on
+above them). eco.rpt compares each net's routing statement in the ECO DEF
+with the base DEF's as text, so a net counts as rewired when any segment,
+via or patch differs, and a rewired clock net (``USE CLOCK`` in the base
+DEF) counts as taking a new flop when its list of connections changed and on
 moved cells (none), with 295 cells added and none resized. It fails
 sign-off's power ceiling of the grant partition (18.510 mW against 18.50,
 release 1.0.1's ECO figure), and it misses this release's setup and hold

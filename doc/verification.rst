@@ -429,13 +429,10 @@ findings named below are those of the design review.
        with idle cycles between them, from 0x0FA to 0x103, and in pairs from
        0x1FB to 0x203. A core reset of 400 cycles with a read in flight at
        every node. Then the eight rounds of slice 0 under a one-parity
-       report stream, three rounds of masked picks from a pointer set by a
-       lone grant, and three rounds of a lone report behind a held even
-       slot.
+       report stream.
      - Ring access time with slot waits, ``OCC_DROPPED`` read after every
        drop near a carry, every read during the reset aborted, the exact
-       pick order of each round, the pointer rule from a known pointer,
-       and the 16-cycle rule for the lone report.
+       pick order of each round.
      -
 
 R3 is also covered by the assertion ``read_write_apart`` in both SRAM
@@ -745,6 +742,23 @@ rtl-checks`` with ``corners`` alone) passes as well.
 ``exact_turn_rounds``, and the two phases get 16,000 cycles of their own,
 against about 11,000 that they take. The twelve bench runs took 14.7 s
 together in the slice's run and 12.2 s in the ECO slice's.
+
+The ECO revision's top runs ``corners`` with ``throttle`` and ``planes``
+in one run (``+test=corners,throttle,planes``). With the two phases ahead
+of them, that run failed in sign-off's bench at commit 1fae2b5, in
+Verilator only (the four-state simulator passes it), in the planes phase::
+
+    NOTE cycle 48936: plane choice no longer checked exactly: lane 0 was not ready
+    ERROR cycle 49152: destination 0x0c3 granted 17 cells, reports 16 cycles old allow 64
+
+``+trace_dest=195`` shows a grant of 64 cells at cycle 48935, reports of
+78 and 147 cells at 49002 and 49131, and then the 17-cell window, while
+lane 0 was held not ready. Whether the model's 16-cycle rule or the ECO
+revision's throttle is at fault there was not found. From commit d6587e3
+the two phases run only when ``corners`` runs alone, which every level's
+bench and the ECO slice's do, so the mutants are still caught where they
+are drawn, and the combined run is again the one of release 1.1. The
+finding stays open.
 
 These phases have weaknesses that no run shows. The held-slot phase adds no
 check of its own and relies on the model's 16-cycle rule, and a note alone

@@ -57,31 +57,31 @@ csch_slice_eco,timed_endpoints,11032
 csch_slice_eco,wire_length_um,180927
 csch_top,bench_cycles,9605
 csch_top,bench_grant_rate_gps,1.7007
-csch_top,cell_area_um2,3593.91
+csch_top,cell_area_um2,3663.17
 csch_top,core_area_um2,76586.4
 csch_top,die_area_um2,77828.9
 csch_top,excepted_endpoints,1208
 csch_top,exceptions,16
-csch_top,hold_slack_ns,0.006186
+csch_top,hold_slack_ns,0.006243
 csch_top,max_delays_ns,1.176
 csch_top,period_ns,1.176
-csch_top,power_mw,142.344
-csch_top,setup_slack_ns,0.104608
+csch_top,power_mw,142.656
+csch_top,setup_slack_ns,0.111952
 csch_top,synth_cells,15131
 csch_top,timed_endpoints,26256
-csch_top,wire_length_um,351358
+csch_top,wire_length_um,355053
 csch_top_eco,bench_cycles,9605
 csch_top_eco,bench_grant_rate_gps,1.7007
-csch_top_eco,cell_area_um2,3593.91
+csch_top_eco,cell_area_um2,3663.17
 csch_top_eco,core_area_um2,76586.4
 csch_top_eco,die_area_um2,77828.9
 csch_top_eco,excepted_endpoints,1208
 csch_top_eco,exceptions,16
-csch_top_eco,hold_slack_ns,0.006186
+csch_top_eco,hold_slack_ns,0.006243
 csch_top_eco,max_delays_ns,1.176
 csch_top_eco,period_ns,1.176
-csch_top_eco,power_mw,142.584
-csch_top_eco,setup_slack_ns,0.104608
+csch_top_eco,power_mw,142.896
+csch_top_eco,setup_slack_ns,0.111952
 csch_top_eco,synth_cells,15131
 csch_top_eco,timed_endpoints,26272
-csch_top_eco,wire_length_um,351358
+csch_top_eco,wire_length_um,355053

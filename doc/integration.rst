@@ -235,27 +235,30 @@ revisions. On the slice ECO's worst path, from the memory's ``rd_out`` to
 constraints and memory derates were the same in both sessions, and the
 slack followed the SPEF alone. Since commit 81a2d55 the views read the
 kit extraction instead. The loaded netlist, SPEF and SDC give these worst
-SS setup slacks on ``core_clk``, in the clone of release 1.0.1
-(runs/make-signoff.rst), against sign-off's and the earlier views'
-(release 1.0, commits 84043d3 and dc279e2):
+SS setup slacks on ``core_clk`` (``make handoff`` and ``make handoff
+REV=eco``, the summary of report_checks in each level's ``check-func.log``),
+against sign-off's. Release 1.2's come from its clean clone at commit
+1fae2b5 (runs/make-signoff.rst, release-5), release 1.0.1's from its clone,
+and release 1.0's views from commits 84043d3 and dc279e2:
 
-===============  ============  ==============  ===================
-level            sign-off      views, 1.0      views, 1.0.1
-===============  ============  ==============  ===================
-csch_slice       +80.3 ps      +78.78 ps       +79.56 ps
-csch_grant       +22.1 ps      +20.52 ps       +21.94 ps
-csch_top         +96.7 ps      +93.81 ps       +96.72 ps
-csch_slice, eco  +10.2 ps      +1.70 ps        +9.86 ps
-csch_grant, eco  +19.9 ps      +18.18 ps       +19.78 ps
-===============  ============  ==============  ===================
+===============  ============  ============  ==============  ===============  ============
+level            sign-off,     views, 1.2    sign-off,       views, 1.0.1     views, 1.0
+                 1.2                         1.0.1
+===============  ============  ============  ==============  ===============  ============
+csch_slice       +56.0 ps      +55.92 ps     +80.3 ps        +79.56 ps        +78.78 ps
+csch_grant       +22.1 ps      +21.94 ps     +22.1 ps        +21.94 ps        +20.52 ps
+csch_top         +112.0 ps     +111.98 ps    +96.7 ps        +96.72 ps        +93.81 ps
+csch_slice, eco  +18.1 ps      +18.52 ps     +10.2 ps        +9.86 ps         +1.70 ps
+csch_grant, eco  +19.9 ps      +19.78 ps     +19.9 ps        +19.78 ps        +18.18 ps
+csch_top, eco    +112.0 ps     +111.98 ps    not measured    not measured     not measured
+===============  ============  ============  ==============  ===============  ============
 
-Every level then read within 0.8 ps of sign-off. These view sessions were
-not run again on release 1.1's layouts; ``make handoff`` there checks the
-views' clocks and ports and the pins, and passed on both revisions. The slice ECO's worst
-path is the same in both, ending at ``compute_budget[15]``, and the grant
-ECO's is the SRAM enable path (``counters[0].u_sram.u_macro/ce_in``). The
-ECO script's own timing (runs/eco.rst) still uses the router's extraction,
-and so reads the slice ECO's path at +1.7 ps, on the safe side.
+In release 1.2 every level reads within 0.5 ps of sign-off, and the ECO
+top's views are the base top's, since its layout is the same. The slice
+ECO's worst path in the views ends at ``compute_budget[14]``, from the
+memory's ``rd_out[22]``, and the grant partition's in both revisions is
+the SRAM enable path (``counters[0].u_sram.u_macro/ce_in``). The ECO
+script's own timing (runs/eco.rst) still uses the router's extraction.
 
 The abstracts are the same files as those that the top's own flow builds
 for it (``make views-csch_top``). From release 1.1 the models that the

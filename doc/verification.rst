@@ -515,6 +515,26 @@ slice               26 of 30        26 of 30        16 of 20        16 of 20
 grant partition     30 of 30        30 of 30        19 of 20        19 of 20
 ==================  ==============  ==============  ==============  ==============
 
+Release 1.2's draw, the same as above, ran at every level of both
+revisions in ``make signoff`` in the clean clone of commit 1fae2b5, and in
+``make release`` at de263be, whose bench differs only in running the new
+phases of ``corners`` only when it runs alone (runs/make-signoff.rst,
+release-5). The survivors of those runs:
+
+==================  ==========  ==========  ==============================
+configuration       all         control     survivors
+==================  ==========  ==========  ==============================
+csch_slice          28 of 30    18 of 20    2, 17, 107, 108
+csch_slice_eco      28 of 30    18 of 20    2, 17, 107, 108
+csch_grant          30 of 30    19 of 20    103
+csch_grant_eco      30 of 30    19 of 20    103
+csch_top            29 of 30    18 of 20    17, 92, 104
+csch_top_eco        28 of 30    18 of 20    17, 23, 92, 104
+==================  ==========  ==========  ==============================
+
+The ECO top's counts come from ``make release`` alone, since its run at
+1fae2b5 failed on the bench without a mutant (Pointer turns and held slots).
+
 Every survivor of the 7c79aa2 runs is listed here with what now answers it.
 The letters refer to the analyses below the table.
 

@@ -520,3 +520,103 @@ outline and pin order as doc/pins lists them. ``make pictures
 PICTURE_STAGES='placed final'`` there left the committed pictures
 unchanged.
 
+
+make signoff and make release of release 1.2 (release-5)
+--------------------------------------------------------
+
+A fresh clone of commit 1fae2b5, with ``build/`` an empty cache folder, ran
+``make signoff SIGNOFF_ARGS=--record``. It built every level of both
+revisions from synthesis to GDS with plain ``make`` in about 16 minutes,
+and every routed and final DEF and every GDS came out with release 1.1's
+sha256 (the base partitions' and ECOs' of 7bb17bb, the tops' of dec5c0f),
+for example::
+
+    d47f119ad0ffcaca...  csch_slice/routed.def
+    e5168958402bfb12...  csch_grant/routed.def
+    d129f58266f00e4f...  csch_top/routed.def
+    0b2bcea4e9f0b545...  eco/csch_slice/final.def
+    83440ae74e5821e3...  eco/csch_grant/final.def
+    adbf02561540330e...  eco/csch_top/final.gds
+
+The sign-off command's lines, partitions four at a time (about 25 minutes)
+and then the tops side by side (about 63 minutes)::
+
+    SIGNOFF PASS csch_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csch_grant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csch_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csch_grant_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csch_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL csch_top_eco (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, faults, record
+
+The ECO top's combined run ``corners,throttle,planes`` failed in its planes
+phase behind ``corners``' new phases, and the coverage, mutant and gate
+checks fail with the run they repeat (doc/verification.rst, Pointer turns
+and held slots). Commit d6587e3 runs the new phases only when ``corners``
+runs alone, and sign-off's bench check of csch_top_eco then passed 16 of 16
+runs in the working tree. runs/signoff.csv was committed from this run as
+de263be; its csch_top_eco row is the failed run's, whose layout figures are
+the base top's.
+
+The own checks, all of which passed::
+
+    scan-flush PASS
+    reset-x PASS
+    flat-timing PASS
+    targets PASS
+    scan-flush-eco PASS
+    reset-x-eco PASS
+    flat-timing-eco PASS
+    targets-eco PASS
+    check-eco-top-frozen PASS
+    check-gds-stamps PASS
+
+Sign-off read the same figures as release 1.1's runs: setup at SS and hold
+at FF of +56.0 and +6.1 ps on the slice, +22.1 and +4.9 ps on the grant
+partition, +112.0 and +6.2 ps on the top, +18.1 and +5.6 ps on the slice
+ECO and +19.9 and +9.6 ps on the grant ECO. Flat timing read +76.3 and
++6.1 ps on the base and +18.5 and +5.6 ps on the ECO revision, with port
+register skew of 41.2 and 47.1 ps at worst. ``make flat-skew-eco``, run
+after, failed as expected on the grant ECO that ships::
+
+    SKEW COMPARE FAIL: func FF u_grant moved +4.3 ps; func SS u_grant moved +5.9 ps; shift FF u_grant moved +4.3 ps; shift SS u_grant moved +5.9 ps
+
+and eco.rpt of the grant ECO ends::
+
+    ECO REPORT FAIL: 8 clock nets rewired without a new flop: clknet_0__01929_, clknet_0__01958_, clknet_0_core_clk, clknet_1_0__f_core_clk, clknet_2_0__f_core_clk, clknet_leaf_0_core_clk, clknet_leaf_6_core_clk, core_clk
+
+The mutant runs of this sign-off, with the bench of 1fae2b5:
+
+==================  =============  =============  ========================
+configuration       all            control        survivors
+==================  =============  =============  ========================
+csch_slice          28 of 30       18 of 20       2, 17, 107, 108
+csch_slice_eco      28 of 30       18 of 20       2, 17, 107, 108
+csch_grant          30 of 30       19 of 20       103
+csch_grant_eco      30 of 30       19 of 20       103
+csch_top            29 of 30       18 of 20       17, 92, 104
+csch_top_eco        not counted    not counted    the run without a mutant
+                                                  failed
+==================  =============  =============  ========================
+
+``make handoff`` and ``make handoff REV=eco`` passed there, each writing 33
+files with a manifest from the clean tree of 1fae2b5, and ``make pictures
+PICTURE_STAGES='placed final'`` and ``make pictures-eco`` left the
+committed pictures unchanged.
+
+Its runs/signoff.csv was committed as de263be, and the clone was brought
+to that commit, with the bench of d6587e3 (``make eco-src`` copied it into
+the ECO revision's sources), for ``make release``: the release bars and a
+whole sign-off on every configuration, the partitions four at a time (about
+30 minutes) and the tops side by side (about 70 minutes)::
+
+    SIGNOFF PASS csch_grant: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_grant_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS csch_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` passed against the committed csv on all six. The ECO top's
+bench passed all 16 runs, and its mutant run caught 28 of 30 and 18 of 20
+(survivors 17, 23, 92 and 104, as in release 1.1); the top's gave 29 of
+30 and 18 of 20 again. Setup and hold of both tops: +112.0 and +6.2 ps.

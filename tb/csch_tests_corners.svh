@@ -526,14 +526,9 @@
     drain(4000);
     exact_turn_rounds();
 
-    // Pointer turns and held slots take about 11,000 cycles. They run only
-    // when corners runs alone: ahead of the ECO revision's throttle and
-    // planes in one run they moved a grant that the planes phase then
-    // failed, which is recorded as open in the verification page.
-    if (test_name == "corners") begin
-      watchdog_cycles = cycle_now + 16000;
-      pointer_turn_rounds();
-      held_slot_rounds();
-    end
+    // Pointer turns and held slots take about 11,000 cycles
+    watchdog_cycles = cycle_now + 16000;
+    pointer_turn_rounds();
+    held_slot_rounds();
     check_registers();
   endtask

@@ -159,6 +159,21 @@ module csch_tb;
   longint transfers[2] = '{0, 0};
   longint watchdog_cycles = 60000;
 
+  // The test waits for this event, not for the clock edge, so that it runs
+  // after the edge's transfers and drivers in every simulator
+  event cycle_done;
+
+  // Hashes of the reports taken at the enqueue and occupancy ports and of the
+  // grants taken at the grant ports once the power-on reset has opened a port,
+  // with their cycles, printed at the end of a run so that two simulators can
+  // be shown to have run the same traffic
+  longint unsigned port_hash[3] = '{64'hCBF29CE484222325, 64'hCBF29CE484222325, 64'hCBF29CE484222325};
+
+  function automatic void hash_transfer(int which, longint cycle, logic [63:0] word);
+    port_hash[which] = (port_hash[which] ^ 64'(cycle)) * 64'h100000001B3;
+    port_hash[which] = (port_hash[which] ^ 64'(word)) * 64'h100000001B3;
+  endfunction
+
   // Clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 1.176;
@@ -189,7 +204,9 @@ module csch_tb;
     end
     thru_past[1] <= thru_past[0];
     thru_past[0] <= thru_in;
+    random_enter(STREAM_THRU);
     for (int w = 0; w < 16; w++) next_word[w * 32 +: 32] = random_word();
+    random_leave(STREAM_THRU);
     thru_in <= next_word;
   end
 
@@ -329,24 +346,34 @@ module csch_tb;
   endfunction
 
   // Report drivers; a report stays on the port, unchanged, until it is taken
+  // Noise is drawn one word a statement, since a simulator may evaluate the
+  // parts of a concatenation in any order
   function automatic void drive_enqueue(bit free);
+    int unsigned noise_high;
+    int unsigned noise_low;
     if (enq_valid && !free) return;
     if (enq_fifo.size() > 0) begin
       enq_valid <= 1'b1;
       enq_data <= enq_fifo.pop_front();
     end else begin
       enq_valid <= 1'b0;
-      enq_data <= {random_word(), 8'(random_word())};
+      noise_high = random_word();
+      noise_low = random_word();
+      enq_data <= {noise_high, 8'(noise_low)};
     end
   endfunction
 
   function automatic void drive_occupancy(int stream, bit free);
     logic [47:0] word;
+    int unsigned noise_high;
+    int unsigned noise_low;
     if (occ_valid[stream] && !free) return;
     if (occ_pause[stream] > 0) begin
       occ_pause[stream]--;
       occ_valid[stream] <= 1'b0;
-      occ_data[stream] <= {random_word(), 16'(random_word())};
+      noise_high = random_word();
+      noise_low = random_word();
+      occ_data[stream] <= {noise_high, 16'(noise_low)};
     end else if (occ_fifo[stream].size() > 0) begin
       occ_valid[stream] <= 1'b1;
       occ_data[stream] <= occ_fifo[stream].pop_front();
@@ -355,7 +382,9 @@ module csch_tb;
       occ_data[stream] <= word;
     end else begin
       occ_valid[stream] <= 1'b0;
-      occ_data[stream] <= {random_word(), 16'(random_word())};
+      noise_high = random_word();
+      noise_low = random_word();
+      occ_data[stream] <= {noise_high, 16'(noise_low)};
     end
     if (occ_gap_percent > 0 && random_percent(occ_gap_percent)) begin
       occ_pause[stream] = random_range(1, 5);
@@ -394,6 +423,7 @@ module csch_tb;
     bit fresh[2];
     bit reset_now;
 
+    random_enter(STREAM_PORTS);
     cycle_now++;
     reset_now = 0;
 
@@ -417,7 +447,6 @@ module csch_tb;
       occ_taken[0] = occ_taken[0] && port_open[1];
       occ_taken[1] = occ_taken[1] && port_open[2];
     end
-
     // Outputs mean nothing until the power-on reset has opened a port
     if (dut_started) begin
       if (phase == PHASE_RUN) begin
@@ -437,6 +466,7 @@ module csch_tb;
       for (int l = 0; l < 2; l++) begin
         if (gnt_taken[l]) begin
           fabric.send(cycle_now, gnt_data[l], phase == PHASE_CLOSED);
+          hash_transfer(2, cycle_now, gnt_data[l] ^ 64'(l));
           transfers[l]++;
           if (window_start >= 0 && cycle_now > window_start && cycle_now <= window_end) begin
             window_grants++;
@@ -453,9 +483,13 @@ module csch_tb;
           slice_enqueues[enq_data[11:10]]++;
         end
         model.enqueue_accepted(cycle_now, enq_data);
+        hash_transfer(0, cycle_now, 64'(enq_data));
       end
       for (int s = 0; s < 2; s++) begin
-        if (occ_taken[s]) model.occupancy_accepted(cycle_now, occ_data[s]);
+        if (occ_taken[s]) begin
+          model.occupancy_accepted(cycle_now, occ_data[s]);
+          hash_transfer(1, cycle_now, {15'(s), occ_data[s]});
+        end
       end
 
       for (int port = 0; port < 3; port++) begin
@@ -513,6 +547,8 @@ module csch_tb;
       bench_note("stopped after 200 errors");
       finish_run();
     end
+    random_leave(STREAM_PORTS);
+    -> cycle_done;
   end
 
   `include "csch_tests.svh"

@@ -2,14 +2,14 @@
 
   // Waiting
   task automatic wait_cycles(int cycles);
-    repeat (cycles) @(posedge core_clk);
+    repeat (cycles) @(cycle_done);
   endtask
 
   task automatic wait_ports_open(int limit);
     int waited;
     waited = 0;
     while (phase != PHASE_RUN && waited < limit + READY_DEADLINE_CYCLES) begin
-      @(posedge core_clk);
+      @(cycle_done);
       waited++;
     end
     if (phase != PHASE_RUN) bench_error("ports did not open after the core reset");
@@ -24,7 +24,7 @@
     int waited;
     waited = 0;
     while (!streams_idle() && waited < limit) begin
-      @(posedge core_clk);
+      @(cycle_done);
       waited++;
     end
     if (!streams_idle()) bench_error("reports still waiting at the ports");
@@ -49,7 +49,7 @@
   // Asserted at a random point of a core cycle, held for the given number of
   // periods plus a few picoseconds
   task automatic core_reset_pulse(int cycles);
-    @(posedge core_clk);
+    @(cycle_done);
     #(core_period_ns * (0.1 + 0.8 * real'(random_below(1000)) / 1000.0));
     core_rst_n = 1'b0;
     #(real'(cycles) * core_period_ns + 0.013);
@@ -57,7 +57,7 @@
   endtask
 
   task automatic ring_reset_pulse(int cycles);
-    @(posedge ring_clk);
+    @(ring.edge_done);
     #(ring_period_ns * (0.1 + 0.8 * real'(random_below(1000)) / 1000.0));
     ring_rst_n = 1'b0;
     #(real'(cycles) * ring_period_ns + 0.017);
@@ -224,7 +224,7 @@
     waited = 0;
     grants_at_start = model.grants_total;
     while (model.grants_total == grants_at_start && waited < limit) begin
-      @(posedge core_clk);
+      @(cycle_done);
       waited++;
     end
     if (model.grants_total == grants_at_start) bench_error("no grant after the traffic started");
@@ -255,7 +255,7 @@
     end
     waited = 0;
     while (!drained() && waited < limit) begin
-      @(posedge core_clk);
+      @(cycle_done);
       waited++;
     end
     if (!drained()) begin
@@ -366,6 +366,8 @@
     ring_timing.report();
     $display("NOTE fabric cells %0d, dropped from before a reset %0d", fabric.cells_sent,
              fabric.cells_discarded);
+    $display("NOTE hashes of the transfers: enqueue %016h, occupancy %016h, grants %016h",
+             port_hash[0], port_hash[1], port_hash[2]);
     $display("FIGURE cycles %0d", cycle_now);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -472,12 +474,12 @@
 
     waited = 0;
     while (model.granted[dest] < filled && waited < 600) begin
-      @(posedge core_clk);
+      @(cycle_done);
       waited++;
     end
     waited = 0;
     while (fabric.arrived[dest] < filled && waited < 200) begin
-      @(posedge core_clk);
+      @(cycle_done);
       waited++;
     end
     if (model.granted[dest] != filled || fabric.arrived[dest] != filled) begin
@@ -517,7 +519,7 @@
 
     waited = 0;
     while (model.granted[dest] == filled && waited < 300) begin
-      @(posedge core_clk);
+      @(cycle_done);
       waited++;
     end
     if (model.granted[dest] == filled) begin
@@ -544,7 +546,7 @@
     queue_enqueue(dest, bound + 200);
     waited = 0;
     while ((model.granted[dest] < bound || fabric.arrived[dest] < bound) && waited < 1500) begin
-      @(posedge core_clk);
+      @(cycle_done);
       waited++;
     end
     if (model.granted[dest] != bound) begin
@@ -559,7 +561,7 @@
       queue_occupancy(step % 2, occupancy_word(dest, fabric.arrived[dest], released));
       waited = 0;
       while (model.granted[dest] < bound + released && waited < 600) begin
-        @(posedge core_clk);
+        @(cycle_done);
         waited++;
       end
       wait_cycles(20);
@@ -716,7 +718,7 @@
   task automatic bank_reports(int dest);
     while (bank_reports_on) begin
       if (enq_fifo.size() < 2) queue_enqueue(dest, 0);
-      @(posedge core_clk);
+      @(cycle_done);
     end
   endtask
 
@@ -777,7 +779,7 @@
 
     waited = 0;
     while (model.turn_picks[1] < picks && waited < 4 * picks + 400) begin
-      @(posedge core_clk);
+      @(cycle_done);
       waited++;
     end
     model.turn_tracking[1] = 0;
@@ -851,7 +853,7 @@
     while (!all_granted && waited < 1300) begin
       all_granted = 1;
       foreach (dests[i]) if (model.granted[dests[i]] == 0) all_granted = 0;
-      @(posedge core_clk);
+      @(cycle_done);
       waited++;
     end
     foreach (dests[i]) begin
@@ -1017,9 +1019,15 @@
           queue_occupancy(1, occupancy_word(dest, fabric.arrived[dest] + 3000,
                                             fabric.released[dest] + 3000, random_range(1, 15)));
         end
-        3: queue_occupancy(i % 2, occupancy_word(make_dest(slice, random_range(
-                                                   model.dests_per_slice, INDEX_SPAN - 1)),
-                                                 random_word(), random_word()));
+        3: begin
+          int index;
+          int arrived;
+          int released;
+          index = random_range(model.dests_per_slice, INDEX_SPAN - 1);
+          arrived = random_word();
+          released = random_word();
+          queue_occupancy(i % 2, occupancy_word(make_dest(slice, index), arrived, released));
+        end
         default: queue_enqueue(make_dest(slice, model.dests_per_slice - 1), 50);
       endcase
       wait_cycles(6);
@@ -1032,13 +1040,25 @@
   endtask
 
   // Occupancy drops on stream 0 (way 0), stream 1 (way 1), both (way 2) or neither
+  // Numbers are drawn one statement each, since a simulator may evaluate a
+  // call's arguments in any order.
   function automatic void queue_drops(int dest, bit enqueue, int way);
-    if (enqueue) queue_enqueue(dest, random_range(0, 600), random_range(1, 12'hFFF));
-    if (way == 0 || way == 2) begin
-      queue_occupancy(0, occupancy_word(dest, random_word(), random_word(), random_range(1, 15)));
+    int cells;
+    int reserved;
+    int arrived;
+    int released;
+    if (enqueue) begin
+      cells = random_range(0, 600);
+      reserved = random_range(1, 12'hFFF);
+      queue_enqueue(dest, cells, reserved);
     end
-    if (way == 1 || way == 2) begin
-      queue_occupancy(1, occupancy_word(dest, random_word(), random_word(), random_range(1, 15)));
+    for (int stream = 0; stream < 2; stream++) begin
+      if (way == stream || way == 2) begin
+        arrived = random_word();
+        released = random_word();
+        reserved = random_range(1, 15);
+        queue_occupancy(stream, occupancy_word(dest, arrived, released, reserved));
+      end
     end
   endfunction
 
@@ -1048,7 +1068,7 @@
     waited = 0;
     while ((enq_fifo.size() > 0 || occ_fifo[0].size() > 0 || occ_fifo[1].size() > 0) &&
            waited < limit) begin
-      @(posedge core_clk);
+      @(cycle_done);
       waited++;
     end
     if (waited >= limit) bench_error("queued reports not taken");
@@ -1066,13 +1086,16 @@
     occupancy_missing = target - model.occupancy_dropped;
     while (enqueue_missing > 0 || occupancy_missing > 0) begin
       int way;
+      int slice;
+      int index;
       bit last;
       last = enqueue_missing <= 4 && occupancy_missing <= 4;
       if (occupancy_missing <= 0) way = 3;
       else if (occupancy_missing == 1) way = random_below(2);
       else way = random_below(3);
-      queue_drops(make_dest(random_below(SLICES), random_below(model.dests_per_slice)),
-                  enqueue_missing > 0, way);
+      slice = random_below(SLICES);
+      index = random_below(model.dests_per_slice);
+      queue_drops(make_dest(slice, index), enqueue_missing > 0, way);
       if (enqueue_missing > 0) enqueue_missing--;
       if (way == 0 || way == 1) occupancy_missing--;
       if (way == 2) occupancy_missing -= 2;
@@ -1228,7 +1251,7 @@
         ring_reset_pulse(3);
       end
     join
-    while (!ring.quiet()) @(posedge ring_clk);
+    while (!ring.quiet()) @(ring.edge_done);
     ring_reset_pulse(3);
     released_at = ring.edge_count;
     ring.access(NODE_TOP, 1'b0, TOP_ID, 16'h0, kind, value);
@@ -1443,6 +1466,8 @@
     for (int i = 0; i < 24; i++) begin
       logic [3:0] passing_kind;
       int node;
+      logic [7:0] address;
+      logic [15:0] data;
       if (i % 2 == 0) begin
         passing_kind = 4'(i % 16);
         if (passing_kind inside {KIND_READ, KIND_WRITE, KIND_READ_DATA, KIND_WRITE_DONE,
@@ -1452,7 +1477,9 @@
         passing_kind = i % 4 == 1 ? KIND_READ : KIND_WRITE;
         node = 6 + i % 10;
       end
-      ring.send_passing(frame_word(passing_kind, node, 8'(random_word()), 16'(random_word())));
+      address = 8'(random_word());
+      data = 16'(random_word());
+      ring.send_passing(frame_word(passing_kind, node, address, data));
       if (i % 5 == 0) check_register(NODE_TOP, TOP_ID);
     end
 

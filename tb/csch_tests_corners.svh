@@ -7,10 +7,15 @@
     fork
       ring.access(node, 1'b0, addr, 16'h0, kind, value);
       begin
-        while (ring.state[node] != 3) @(posedge ring_clk);
+        while (ring.state[node] != 3) @(ring.edge_done);
         for (int i = 0; i < followers; i++) begin
-          ring.send_passing(frame_word(KIND_READ, 6 + random_below(10), 8'(random_word()),
-                                       16'(random_word())));
+          int other;
+          logic [7:0] address;
+          logic [15:0] data;
+          other = 6 + random_below(10);
+          address = 8'(random_word());
+          data = 16'(random_word());
+          ring.send_passing(frame_word(KIND_READ, other, address, data));
         end
       end
     join
@@ -70,7 +75,11 @@
   // Single drops next to the upper byte's carry, each after idle cycles and
   // read back, then pairs from both streams in one cycle
   task automatic occupancy_drop(int way);
-    queue_drops(make_dest(random_below(SLICES), random_below(model.dests_per_slice)), 0, way);
+    int slice;
+    int index;
+    slice = random_below(SLICES);
+    index = random_below(model.dests_per_slice);
+    queue_drops(make_dest(slice, index), 0, way);
     wait_queued(200);
   endtask
 
@@ -189,12 +198,12 @@
     fork
       set_control(0, 1);
     join_none
-    while (ring.state[slice_node(0)] != 3) @(posedge ring_clk);
+    while (ring.state[slice_node(0)] != 3) @(ring.edge_done);
     enable_time = ring.sent_time[slice_node(0)];
     if (enable_parity < 0) first_enable_time = enable_time;
     waited = 0;
     while (granted.size() < picks && waited < 4 * picks + 400) begin
-      @(posedge core_clk);
+      @(cycle_done);
       waited++;
       if (gnt_valid[0] === 1'b1 && gnt_ready[0] && gnt_data[0][11:10] == 2'd0) begin
         granted.push_back(int'(gnt_data[0][9:0]));
@@ -353,7 +362,7 @@
     queue_enqueue(make_dest(0, pointer), 5);
     waited = 0;
     while (model.granted[make_dest(0, pointer)] < granted_before + 5 && waited < 400) begin
-      @(posedge core_clk);
+      @(cycle_done);
       waited++;
     end
     if (model.granted[make_dest(0, pointer)] < granted_before + 5) begin
@@ -380,7 +389,7 @@
     join_none
     waited = 0;
     while (granted.size() < set.size() && waited < 600) begin
-      @(posedge core_clk);
+      @(cycle_done);
       waited++;
       if (gnt_valid[0] === 1'b1 && gnt_ready[0] && gnt_data[0][11:10] == 2'd0) begin
         granted.push_back(int'(gnt_data[0][9:0]));
@@ -429,7 +438,7 @@
     waited = 0;
     seen = -1;
     while (seen < 0 && waited < limit) begin
-      @(posedge core_clk);
+      @(cycle_done);
       waited++;
       if (gnt_valid[0] === 1'b1 && gnt_ready[0] && int'(gnt_data[0][11:0]) == dest) begin
         seen = cycle_now;
@@ -454,19 +463,19 @@
     // Small backlog while the odd run passes
     wait_grant_of(held_even[$], 400, seen);
     queue_enqueue(tested, 8);
-    while (model.backlog_of(tested) == 0) @(posedge core_clk);
+    while (model.backlog_of(tested) == 0) @(cycle_done);
     small_taken = cycle_now;
 
     // The report under test as the even run starts
     wait_grant_of(held_odd[$], 400, last_odd);
-    while (cycle_now <= small_taken + REPORT_RULE_CYCLES) @(posedge core_clk);
+    while (cycle_now <= small_taken + REPORT_RULE_CYCLES) @(cycle_done);
     queue_enqueue(tested, 30);
-    while (model.backlog_of(tested) <= 8) @(posedge core_clk);
+    while (model.backlog_of(tested) <= 8) @(cycle_done);
     report_taken = cycle_now;
     wait_grant_of(tested, 400, seen);
     waited = 0;
     while (model.backlog_of(tested) > 0 && waited < 400) begin
-      @(posedge core_clk);
+      @(cycle_done);
       waited++;
     end
     bench_note($sformatf("held-slot round: report for 0x%03h taken %0d cycles after the last odd grant, first grant %0d cycles after the report",

@@ -42,7 +42,7 @@
  
  R3 is also covered by the assertion ``read_write_apart`` in both SRAM
  wrappers, which every run exercises.
-@@ -811,6 +824,128 @@
+@@ -990,6 +1003,128 @@
  ``throttle`` a destination with 64 cells outstanding at a bound of 100 is
  granted 36.
  
@@ -458,7 +458,7 @@
            value = 16'(load[addr - GRANT_LOAD]);
 --- a/tb/csch_tb.sv
 +++ b/tb/csch_tb.sv
-@@ -428,6 +428,7 @@
+@@ -457,6 +457,7 @@
  
        // Grants first, since none of them can have seen this edge's reports
        model.advance(cycle_now, ready_run);
@@ -466,7 +466,7 @@
        fresh[0] = phase != PHASE_CLOSED && watch_lane(0);
        fresh[1] = phase != PHASE_CLOSED && watch_lane(1);
        for (int l = 0; l < 2; l++) begin
-@@ -526,7 +527,7 @@
+@@ -562,7 +563,7 @@
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      foreach (manager_outstanding[d]) manager_outstanding[d] = 0;
      $display("NOTE run %s, seed %0d", test_name, seed);
@@ -477,7 +477,7 @@
  
 --- a/tb/csch_tests.svh
 +++ b/tb/csch_tests.svh
-@@ -1761,6 +1761,230 @@
+@@ -1850,6 +1850,236 @@
      check_registers();
    endtask
  
@@ -489,7 +489,7 @@
 +    model.disable_write_started(value, $realtime);
 +    reg_write(NODE_GRANT, GRANT_PLANE_DISABLE, 16'(value), kind);
 +    if (kind != KIND_WRITE_DONE) bench_error("PLANE_DISABLE write aborted with no core reset");
-+    while (model.disable_phase != DISABLE_STEADY) @(posedge core_clk);
++    while (model.disable_phase != DISABLE_STEADY) @(cycle_done);
 +  endtask
 +
 +  task automatic expect_plane_disable(int expected, string what);
@@ -633,8 +633,14 @@
 +    set_plane_disable(~(1 << shared_plane) & 16'hFFFF);
 +    shared_before = model.shared_choices;
 +    for (int i = 0; i < 40; i++) begin
-+      queue_enqueue(dests[random_below(24)], random_range(1, 8));
-+      queue_enqueue(dests[48 + random_below(24)], random_range(1, 8));
++      int pick;
++      int cells;
++      pick = random_below(24);
++      cells = random_range(1, 8);
++      queue_enqueue(dests[pick], cells);
++      pick = 48 + random_below(24);
++      cells = random_range(1, 8);
++      queue_enqueue(dests[pick], cells);
 +      wait_cycles(random_range(20, 40));
 +    end
 +    wait_cycles(100);
@@ -708,7 +714,7 @@
    task automatic run_test(string name);
      case (name)
        "workload": run_workload();
-@@ -1776,6 +2000,7 @@
+@@ -1866,6 +2096,7 @@
        "ring": run_ring();
        "corners": run_corners();
        "throttle": run_throttle();

@@ -55,7 +55,7 @@
       -
  
  R3 is also covered by the assertion ``read_write_apart`` in both SRAM
-@@ -710,6 +724,93 @@
+@@ -889,6 +903,93 @@
  the ten planted faults is caught by its own check in the instance where it
  was planted, in about 21 s for each target with three threads.
  
@@ -461,7 +461,7 @@
      // A destination that stays eligible must be picked within a round of its
 --- a/tb/csch_tests.svh
 +++ b/tb/csch_tests.svh
-@@ -460,15 +460,45 @@
+@@ -524,15 +524,45 @@
      check_registers();
    endtask
  
@@ -488,7 +488,7 @@
 +    int waited;
 +    waited = 0;
 +    while (model.enqueued[dest] < total && waited < 1000) begin
-+      @(posedge core_clk);
++      @(cycle_done);
 +      waited++;
 +    end
 +    if (model.enqueued[dest] < total) begin
@@ -510,7 +510,7 @@
  
      waited = 0;
      while (model.granted[dest] < filled && waited < 600) begin
-@@ -528,28 +558,36 @@
+@@ -592,28 +622,36 @@
    endtask
  
    task automatic release_destination(int variant, int dest);
@@ -541,7 +541,7 @@
      waited = 0;
 -    while ((model.granted[dest] < bound || fabric.arrived[dest] < bound) && waited < 1500) begin
 +    while ((model.granted[dest] < expected || fabric.arrived[dest] < expected) && waited < 1500) begin
-       @(posedge core_clk);
+       @(cycle_done);
        waited++;
      end
 -    if (model.granted[dest] != bound) begin
@@ -554,7 +554,7 @@
        return;
      end
  
-@@ -557,15 +595,16 @@
+@@ -621,15 +659,16 @@
      for (int step = 0; step < 12; step++) begin
        released += random_range(1, 7);
        queue_occupancy(step % 2, occupancy_word(dest, fabric.arrived[dest], released));
@@ -562,7 +562,7 @@
        waited = 0;
 -      while (model.granted[dest] < bound + released && waited < 600) begin
 +      while (model.granted[dest] < expected && waited < 600) begin
-         @(posedge core_clk);
+         @(cycle_done);
          waited++;
        end
        wait_cycles(20);
@@ -575,7 +575,7 @@
          return;
        end
      end
-@@ -1481,6 +1520,247 @@
+@@ -1570,6 +1609,247 @@
      check_registers();
    endtask
  
@@ -613,7 +613,7 @@
 +    queue_occupancy(0, occupancy_word(dest, fabric.arrived[dest], released));
 +    waited = 0;
 +    while (model.released[dest] < released && waited < 1000) begin
-+      @(posedge core_clk);
++      @(cycle_done);
 +      waited++;
 +    end
 +  endtask
@@ -622,7 +622,7 @@
 +    int waited;
 +    waited = 0;
 +    while (model.granted[dest] < expected && waited < 600) begin
-+      @(posedge core_clk);
++      @(cycle_done);
 +      waited++;
 +    end
 +    wait_cycles(30);
@@ -823,7 +823,7 @@
    task automatic run_test(string name);
      case (name)
        "workload": run_workload();
-@@ -1495,6 +1775,7 @@
+@@ -1585,6 +1865,7 @@
        "reset_ring": run_reset_during_ring();
        "ring": run_ring();
        "corners": run_corners();

@@ -211,6 +211,32 @@ Their one new finding is listed here with the same columns.
      - ``test=hot_bank``: every one of the four is granted within eight
        picks; the admission model's switch ``HOLD_POINTER_ON_MASK``.
 
+Findings of later runs
+----------------------
+
+Cases that the bench found after the reviews, with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Lane 0 is held not ready for 200 cycles at full load. A pick of 17
+       cells made in the stall, before a report that raised its
+       destination's pending window to 64, leaves 16 cycles after the lane
+       is ready again, below the lower limit of the 16-cycle rule. Found in
+       the ECO revision's combined run (``corners,throttle,planes``) at seed
+       1; the base revision fails the same case.
+     - serious
+     - Open: the cause is being placed (verification plan, Lane backlog
+       after a stall).
+     - ``test=lane_backlog``, alone and at the end of ``test=backpressure``.
+
 Review of the ECO revision
 --------------------------
 

@@ -91,6 +91,13 @@ package csch_tb_pkg;
     random_state = stream_state[STREAM_TEST];
   endfunction
 
+  // The test's stream started again from a seed, for a phase that must draw
+  // the same numbers in whichever run it stands
+  function automatic void random_restart(int unsigned seed);
+    random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hBF58476D1CE4E5B9);
+    if (random_state == 0) random_state = 1;
+  endfunction
+
   function automatic void random_enter(int stream);
     stream_state[STREAM_TEST] = random_state;
     random_state = stream_state[stream];

@@ -460,6 +460,68 @@
 
     drain(3000);
     check_registers();
+
+    // The lane backlog case, from a core reset as when it runs alone
+    fork
+      core_reset_pulse(8);
+      ring_reset_pulse(3);
+    join
+    wait_ports_open(100);
+    setup(1024);
+    lane_backlog_phase();
+    drain(3000);
+    check_registers();
+  endtask
+
+  // lane_backlog: the case of destination 0x0c3 in the planes phase of the
+  // ECO revision's combined run at seed 1, replayed from a drained block.
+  // Eight destinations in each of slices 0 and 1 keep lane 0 busy; 0x0c3
+  // takes a grant of 64 cells with 17 cells left; lane 0 is held not ready
+  // for 200 cycles from the next cycle, with the queue manager quiet; and
+  // reports come at the trace's offsets from that grant, 78 cells after 67
+  // cycles and 147 cells after 196. The pick of 17 cells made in the stall,
+  // before the first report, waits in the lane's buffers and leaves 20
+  // cycles after the lane is ready again.
+  task automatic lane_backlog_phase();
+    int busy[$];
+    int tested;
+    longint checks_before;
+    longint grant_cycle;
+    longint unsigned saved_state;
+    watchdog_cycles = cycle_now + 8000;
+    saved_state = random_state;
+    random_restart(1);
+    tested = make_dest(0, 12'h0c3);
+    for (int k = 0; k < 2; k++) pick_dests(busy, k, 8);
+    foreach (busy[i]) if (busy[i] == tested) busy.delete(i);
+    traffic(busy, 200, 64, 256, 80);
+    wait_first_grant(1000);
+    wait_cycles(300);
+    queue_enqueue(tested, 81);
+    while (model.granted[tested] < 64) @(cycle_done);
+    grant_cycle = cycle_now;
+    ready_mode[0] = READY_LOW;
+    manager_enable = 0;
+    checks_before = model.exact_checks;
+    while (cycle_now < grant_cycle + 67) @(cycle_done);
+    queue_enqueue(tested, 78);
+    while (cycle_now < grant_cycle + 196) @(cycle_done);
+    queue_enqueue(tested, 147);
+    while (cycle_now < grant_cycle + 201) @(cycle_done);
+    ready_mode[0] = READY_ALWAYS;
+    wait_cycles(400);
+    bench_note($sformatf("lane backlog: destination 0x%03h granted %0d cells; %0d grants checked against the 16-cycle rule since its grant of 64",
+                         tested, model.granted[tested], model.exact_checks - checks_before));
+    random_state = saved_state;
+  endtask
+
+  task automatic run_lane_backlog();
+    watchdog_cycles = 2000;
+    power_on(0);
+    setup(1024);
+    lane_backlog_phase();
+    drain(3000);
+    check_registers();
   endtask
 
   // release: a destination filled to its bound gets going again on reports
@@ -1512,6 +1574,7 @@
     case (name)
       "workload": run_workload();
       "backpressure": run_backpressure();
+      "lane_backlog": run_lane_backlog();
       "release": run_release();
       "hot_bank": run_hot_bank();
       "bound": run_bound();

@@ -233,9 +233,18 @@ Cases that the bench found after the reviews, with the same columns.
        the ECO revision's combined run (``corners,throttle,planes``) at seed
        1; the base revision fails the same case.
      - serious
-     - Open: the cause is being placed (verification plan, Lane backlog
-       after a stall).
-     - ``test=lane_backlog``, alone and at the end of ``test=backpressure``.
+     - Runs placed it in the lane's queues, which the base revision has as
+       well: the top's output queue and the grant partition's lane buffer
+       stay full behind a stall while the slices pick at full rate (R5's fix
+       drains only the merge queues). The interface now counts a grant as
+       contended until its lane has once been ready with no grant valid
+       after a stall, and the model checks the rule so; the RTL is unchanged.
+       Draining those queues, so that the rule holds without the new
+       condition, is left open (verification plan, Lane backlog after a
+       stall).
+     - ``test=lane_backlog``, alone and at the end of ``test=backpressure``;
+       in the ECO revision, the model's fault ``rule`` (one cell more)
+       still fails both.
 
 Review of the ECO revision
 --------------------------

@@ -232,10 +232,23 @@ Timing rules
 
 Report to grant. Every grant that is valid at a grant port 16 or more cycles
 after a report was accepted at its port was admitted with that report
-applied, when nothing contends: the grant lane has been ready for the 16
-cycles before the grant, and no other report for the same slice was accepted
-at any report port in the 16 cycles before the report. The time is shared
-out as follows, and the longest chain (15 cycles) leaves no spare.
+applied, when nothing contends. Nothing contends when all three hold:
+
+* the grant lane has been ready for the 16 cycles before the grant;
+* since the last cycle in which the grant lane was not ready, there has been
+  a cycle in which it was ready and its grant port had no grant valid;
+* no other report for the same slice was accepted at any report port in the
+  16 cycles before the report.
+
+The second condition is there because a lane that is not ready keeps the
+grants chosen meanwhile: the top's output queue, the grant partition's lane
+buffer and the merge queues hold about 21 grants of lane 0 after a long
+stall. While the lane's two slices pick at full rate they refill these
+queues as fast as the lane drains them, so every later grant waits behind
+that backlog and contends with it for the lane, until the lane has once run
+empty. A ready cycle with no grant valid at the port shows that it has. The
+time is shared out as follows, and the longest chain (15 cycles) leaves no
+spare.
 
 =================================================  ========================
 step                                               cycles, at most

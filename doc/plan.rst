@@ -153,7 +153,11 @@ Picks out. A pick leaves on the slice's pick port with its window and local
 index. The slice holds credits from the hub's merge queue and also limits its
 outstanding picks to exactly the credit round trip at full rate. A pick that
 had to wait in the merge queue therefore delays the next pick, and the
-backlog that a grant-lane stall leaves drains within a few slots.
+slice's share of the backlog that a grant-lane stall leaves drains within a
+few slots. The lane's own queues behind the merge (the grant partition's
+lane buffer and the top's output queue) stay full while both slices of the
+lane pick at full rate, which the interface counts as contention (finding
+V1 of the design review).
 
 Grant partition
 ---------------

@@ -27,6 +27,15 @@ package csch_reference_pkg;
     // leave for this many cycles of a ready lane.
     int register_settle_cycles = 48;
 
+    // A lane that was not ready keeps the grants chosen meanwhile in its
+    // buffers, and at full rate the slices refill them as fast as the lane
+    // drains them, so that later grants wait behind that backlog. The bench
+    // sets a lane's bit in each cycle in which it is not ready, and clears it
+    // in a ready cycle with no grant valid, when the backlog is gone. While it
+    // is set, the lane's grants contend and the 16-cycle rule does not judge
+    // them (interface page, Timing rules).
+    bit lane_backlog[2] = '{0, 0};
+
     // +trace_dest=N prints every report and grant of destination N; 4096 prints
     // every grant, and 4097 every grant and report
     int trace_dest = -1;
@@ -541,7 +550,7 @@ package csch_reference_pkg;
       end
 
       // Lower limit from the reports that the 16-cycle rule says were applied
-      if (ready_run >= REPORT_RULE_CYCLES) begin
+      if (ready_run >= REPORT_RULE_CYCLES && !lane_backlog[lane]) begin
         int floor;
         floor = enqueued_settled[dest] - granted[dest];
         budget = bound_low[slice] - (granted[dest] - released_settled[dest]);

@@ -511,8 +511,10 @@ module csch_tb;
     for (int l = 0; l < 2; l++) begin
       if (gnt_ready[l]) begin
         ready_run[l]++;
+        if (gnt_valid[l] !== 1'b1) model.lane_backlog[l] = 0;
       end else begin
         ready_run[l] = 0;
+        model.lane_backlog[l] = 1;
         model.plane_lost($sformatf("lane %0d was not ready", l));
       end
     end

@@ -42,20 +42,23 @@ longer. All stimulus comes from the bench's own generator, seeded by
 
 The same seed gives the same traffic in Verilator and in the four-state
 simulator. Three things in the bench once made them differ (see Lane backlog
-after a stall, and commit eca694f):
+after a stall):
 
-* The test, the pass-through bus, the port drivers and the ring master all
-  drew from one generator, and processes that wake on one edge run in an
-  order of the simulator's choosing. Each now draws from a stream of its
-  own, which it swaps in at its start and out at its end without waiting in
-  between.
-* The test woke on the clock edge beside the port drivers, so a report that
-  it queued went out in that cycle or the next depending on which ran
-  first. The test now waits for an event that the drivers raise when they
-  are done (``cycle_done``, and the ring master's ``edge_done``).
-* Two numbers drawn in one call's arguments or one concatenation come in an
-  order of the simulator's choosing. Each is now drawn in a statement of its
-  own.
+* The test's processes, the port drivers, the pass-through bus and the ring
+  master all draw from the one generator, and simulators run processes that
+  wake on one edge in orders of their own. The order is now fixed: at a core
+  edge the test's processes run first, then the port drivers and monitors
+  (after a ``#0``), and last the pass-through bus; at a ring edge the test's
+  processes run first and the ring master after them, and after the core
+  edge's drivers when both edges fall at the same time (two ``#0``). That is
+  the order in which Verilator ran them before, so Verilator's traffic is
+  unchanged.
+* A process forked at an edge, which Verilator ran after the drivers in that
+  edge, now waits for them (``bank_reports``, the only such process that
+  draws or queues at once).
+* Two numbers drawn in one call's arguments come in an order of the
+  simulator's choosing. Each is now drawn in a statement of its own, last
+  argument first, as Verilator evaluated them.
 
 Every run prints hashes of the reports taken at the enqueue and occupancy
 ports and of the grants taken at the grant ports, with their cycles, once
@@ -368,14 +371,14 @@ findings named below are those of the design review.
      - R3, R4, R5, V1
    * - ``lane_backlog``
      - Not one of the twelve sign-off runs: ``make sim
-       PLUSARGS=+test=lane_backlog``. Eight destinations in each of slices 0
-       and 1 under traffic. Destination 0x0c3 gets 81 cells; when its grant
+       PLUSARGS=+test=lane_backlog``. Sixteen destinations of slice 0 and
+       four of slice 1 under traffic. Destination 0x0c3 gets 81 cells; when its grant
        of 64 is seen, lane 0 is held not ready for 200 cycles with the queue
        manager quiet, and reports of 78 and 147 cells to 0x0c3 come 67 and
        196 cycles after that grant. The phase draws from its own seed, so it
        is the same here and at the end of ``backpressure``.
      - The 16-cycle rule as the interface gives it: the grant of 17 cells
-       chosen in the stall leaves 19 cycles after the lane is ready again and
+       chosen in the stall leaves 17 cycles after the lane is ready again and
        is not judged, and the grants after the lane has once run empty are.
      - V1
    * - ``release``
@@ -483,34 +486,38 @@ wrappers, which every run exercises.
 Results
 -------
 
-The table gives seed 1 with the bench of commit 9e125a5 on the base RTL,
+The table gives seed 1 with the bench of this release on the base RTL,
 built in Verilator as sign-off builds it and run one at a time on one
 thread; the times are wall-clock seconds of each run on this machine. The
 four-state simulator (``make sim``) gives the same verdicts and the same
 hashes of the transfers for every run in the table, and for the ECO
-revision's runs (Lane backlog after a stall). The counts of grants checked
-against the 16-cycle rule are the model's closing note.
+revision's runs (Lane backlog after a stall). The cycle counts of every run
+but ``backpressure`` and ``lane_backlog`` are those of release 1.2's bench in
+Verilator, whose traffic this bench keeps; ``backpressure`` now ends with
+the lane backlog case. The
+counts of grants checked against the 16-cycle rule are the model's closing
+note.
 
 ==================  =======  ======  =========  ===========================================
 run                 result   cycles  time (s)   note
 ==================  =======  ======  =========  ===========================================
-``workload``        pass     9,528   0.8        ``FIGURE grant_rate_gps 1.7007``, no lane
-                                                slot lost; 5,464 windows checked against
+``workload``        pass     9,605   0.6        ``FIGURE grant_rate_gps 1.7007``, no lane
+                                                slot lost; 5,363 windows checked against
                                                 the 16-cycle rule
-``backpressure``    pass     11,654  0.8        95 grants checked against the rule, the
+``backpressure``    pass     11,705  0.8        147 grants checked against the rule, the
                                                 lane backlog case included
-``release``         pass     7,266   0.7
-``hot_bank``        pass     25,753  2.0        longest wait under the bank mask 6 picks
-``bound``           pass     17,105  1.4        1,305 picks in round-robin order
-``invalid``         pass     8,627   0.8        ``DESTS_PER_SLICE`` is 1,024, so no index
+``release``         pass     6,969   0.5
+``hot_bank``        pass     26,135  1.4        longest wait under the bank mask 6 picks
+``bound``           pass     17,385  1.2        1,321 picks in round-robin order
+``invalid``         pass     8,737   0.5        ``DESTS_PER_SLICE`` is 1,024, so no index
                                                 is invalid
-``wrap``            pass     18,338  1.3        9,067 grants checked against the rule
-``single_lane``     pass     11,408  0.8
-``resets``          pass     9,928   0.9
-``reset_ring``      pass     47,427  3.5
-``ring``            pass     14,588  1.1
-``corners``         pass     29,333  2.6        2,095 grants checked against the rule
-``lane_backlog``    pass     4,520   0.3        not a sign-off run; 13 grants checked
+``wrap``            pass     18,389  1.2        9,096 grants checked against the rule
+``single_lane``     pass     11,399  0.6
+``resets``          pass     10,004  0.6
+``reset_ring``      pass     49,468  2.4
+``ring``            pass     14,630  0.7
+``corners``         pass     29,486  1.8        2,093 grants checked against the rule
+``lane_backlog``    pass     4,562   0.4        not a sign-off run; 34 grants checked
 ==================  =======  ======  =========  ===========================================
 
 With the bench of commit 8a7a895, whose traffic differed between the
@@ -862,34 +869,44 @@ failed in sign-off's bench, in Verilator, in its planes phase::
     ERROR cycle 49152: destination 0x0c3 granted 17 cells, reports 16 cycles old allow 64
 
 The four-state simulator passed the same run. The runs below, in the order
-in which they were made, placed the fault.
+in which they were made, placed the fault. Commits fb72957 to f64abe7 did
+the work first with a bench whose processes drew from separate streams;
+this section gives the runs again with the bench of this release, whose
+traffic in Verilator is release 1.2's (Testbench), and says where the first
+version's figures differed.
 
 Where the grant waited
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A scratch copy of the ECO sources of commit c52534f with a print at each
-slice's pick port (not in the repository) ran the failing run in Verilator, and each grant was
-matched to its pick by slice, index and window. Lane 0 was not ready from
-cycle 48936 to 49135. The 21 grants of lane 0 that became valid from 49137
-to 49157 had been picked 200 to 208 cycles before, and 0x0c3's grant of 17
-cells, the 16th of them, 203 cycles before. After those, lane 0's grants
-left 9.4 to 11.1 cycles after their picks, 10.5 on average, for as long as
-the traffic lasted (to about cycle 49,800), against 6.0 to 8.5 before the
-stall and on lane 1 throughout. Both slices of lane 0 picked at full rate
-after the stall and refilled the lane's queues as fast as the lane drained
-them.
+slice's pick port (not in the repository) ran the failing run in Verilator,
+and each grant was matched to its pick by slice, index and window. Lane 0
+was not ready from cycle 48936 to 49135. The 21 grants of lane 0 that became
+valid from 49137 to 49157 had been picked 200 to 208 cycles before, and
+0x0c3's grant of 17 cells, the 16th of them, 203 cycles before. After those,
+lane 0's grants left 9.4 to 11.1 cycles after their picks, 10.5 on average,
+for as long as the traffic lasted (to about cycle 49,800), against 6.0 to
+8.5 before the stall and on lane 1 throughout. Both slices of lane 0 picked
+at full rate after the stall and refilled the lane's queues as fast as the
+lane drained them. The bench of this release drives the same traffic in
+that run.
 
 The lane backlog case
 ~~~~~~~~~~~~~~~~~~~~~
 
-``test=lane_backlog`` (commit fb72957) replays 0x0c3's case in 4,520
-cycles: eight busy destinations in each of slices 0 and 1, 81 cells to
-0x0c3, lane 0 held not ready for 200 cycles from the cycle after its grant
-of 64, and reports of 78 and 147 cells 67 and 196 cycles after that grant.
-The same phase ends ``backpressure``, after a core reset, so every level's
-sign-off runs it. With the bench of fb72957 it failed the same way
-everywhere, with equal hashes of the transfers in Verilator and the
-four-state simulator for every run:
+``test=lane_backlog`` replays 0x0c3's case in 4,562 cycles: sixteen busy
+destinations of slice 0 and four of slice 1, 81 cells to 0x0c3, lane 0 held
+not ready for 200 cycles from the cycle after its grant of 64, and reports
+of 78 and 147 cells 67 and 196 cycles after that grant. The same phase ends
+``backpressure``, after a core reset, so every level's sign-off runs it. The
+busy sets were chosen so that the case fails in both places on every
+revision when the model lacks the rule's new condition; with the bench of
+fb72957 it had eight destinations in each slice.
+
+With the condition taken out of the model again (a scratch copy of each
+revision's sources with the line that sets ``lane_backlog`` removed), every
+revision fails the case, and each run gives the same verdict and equal
+hashes of the transfers in Verilator and the four-state simulator:
 
 ==========================  ======  =============  ===================  ====
 run (seed 1)                base    throttle only  plane disable only   ECO
@@ -897,50 +914,49 @@ run (seed 1)                base    throttle only  plane disable only   ECO
 ``lane_backlog``            fail    fail           fail                 fail
 ``backpressure``            fail    fail           fail                 fail
 ``corners``                 pass    pass           pass                 pass
-``throttle``                                                            pass
-``planes``                                         fail                 fail
+``throttle``                        pass                                pass
+``planes``                                         pass                 pass
 ``corners,planes``                                 pass
-``corners,throttle,planes``                                             pass
-the other ten runs          pass                                        pass
+``corners,throttle,planes``                                             fail
 ==========================  ======  =============  ===================  ====
 
 The one-patch revisions are the base sources with one change's three patches
 applied (eco/series one change at a time); the plane-disable revision also
 needed its run named in the run list and the model's fault switch, which
-the throttle's bench declares. ``lane_backlog`` and ``backpressure`` fail
-with ``destination 0x0c3 granted 17 cells, reports 16 cycles old allow 64``
-and ``planes`` with a grant of 57 cells to 0x3b6 against 64, after that
-run's own stall of lane 0. The combined run passes here because the bench
-of fb72957 drives different traffic from that of 1fae2b5 (see below). The
-fault is in neither change: the base revision fails the same case.
+the throttle's bench declares. Each failure reads ``destination 0x0c3
+granted 17 cells, reports 16 cycles old allow 64``, and the combined run's
+is the original one at cycle 49152, in both simulators. The fault is in
+neither change: the base revision fails the same case. With the bench of
+fb72957, whose traffic differed, the combined run passed and ``planes``
+alone failed instead, on a grant of 57 cells to 0x3b6.
 
 A trace of the grant of 17 cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A second scratch copy of the ECO sources of fb72957 printed, for index 0x0c3
+A second scratch copy of this release's ECO sources printed, for index 0x0c3
 of slice 0, every operation at the admission's read stage, the pick port,
 and the grant partition's lane port and lane output, and ran
 ``lane_backlog`` in Verilator. Cycles are the bench's count, converted from
 the simulation time; those of internal stages are rounded.
 
-* Cycle 948: the report of 81 cells is accepted at the enqueue port. It
-  reaches the read stage at about 992, behind other reports of slice 0.
-* About 1003: the pick of 64 cells reads backlog 81, granted 0 from the
-  memory. Its grant is valid at the grant port at 1012.
-* 1013 to 1213: lane 0 is not ready.
-* About 1022: the pick of 17 cells reads backlog 17, granted 64, arrived 0,
+* Cycle 960: the report of 81 cells is accepted at the enqueue port. It
+  reaches the read stage at about 1025, behind other reports of slice 0.
+* About 1036: the pick of 64 cells reads backlog 81, granted 0 from the
+  memory. Its grant is valid at the grant port at 1044.
+* 1045 to 1246: lane 0 is not ready.
+* About 1064: the pick of 17 cells reads backlog 17, granted 64, arrived 0,
   released 0 from the memory, not through forwarding, with a bound of 1024.
-  It is on the pick port at about 1024. The only enqueue report applied by
+  It is on the pick port at about 1064. The only enqueue report applied by
   then is the one of 81 cells.
-* 1081: the report of 78 cells is accepted. It is applied at about 1087,
-  63 cycles after the pick.
-* 1210: the report of 147 cells is accepted, and applied at about 1213.
+* 1113: the report of 78 cells is accepted. It is applied at about 1119,
+  55 cycles after the pick.
+* 1242: the report of 147 cells is accepted, and applied at about 1247.
 * The pick waits in the top's merge queue of slice 0, behind the grants
   that fill the grant partition's lane buffer and the top's output queue,
-  and reaches the grant partition's lane port at about 1225, 11 cycles
+  and reaches the grant partition's lane port at about 1260, 13 cycles
   after the lane is ready again. No stage of the slice held it.
-* 1233: the grant of 17 cells is valid at the grant port, after 19 ready
-  cycles, 152 cycles after the report of 78 cells.
+* 1264: the grant of 17 cells is valid at the grant port, after 17 ready
+  cycles, 151 cycles after the report of 78 cells and 200 after its pick.
 
 The specification beside the trace
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -954,12 +970,12 @@ contention. The interface's Timing rules said, before commit 9e125a5:
     before the grant, and no other report for the same slice was accepted at
     any report port in the 16 cycles before the report.
 
-By that wording the grant at 1233 was uncontended: lane 0 had been ready
-for 19 cycles, and no other report of slice 0 was accepted in the 16 cycles
+By that wording the grant at 1264 was uncontended: lane 0 had been ready
+for 17 cycles, and no other report of slice 0 was accepted in the 16 cycles
 before the report of 78 cells, since the queue manager was quiet. So the
 design broke the rule as the interface then gave it. The wording left two
 things out. It judged the lane only by its ready in the last 16 cycles,
-though the pick was made while the lane was not ready, 209 cycles before
+though the pick was made while the lane was not ready, 200 cycles before
 the grant. And grants of both slices of lane 0, picked after the stall,
 also waited behind the backlog that the stall left, at 10.5 cycles from
 pick to port against 7, for as long as both slices picked at full rate.
@@ -986,19 +1002,30 @@ It drove different traffic. With the bench of c52534f and ``+trace_dest``,
 the first grant of the combined run came at cycle 330 in Verilator and 332
 in the four-state simulator, after the same first report at 283, and the
 destinations granted differed from there on. Three races in the bench
-caused it, all fixed in commit eca694f (Testbench): one generator shared by
-processes that wake on the same edge, the test racing the port drivers on
-the clock edge, and two numbers drawn in one call's arguments (the last of
-these still parted the simulators' ``planes`` runs at cycle 7,983 once the
-first two were fixed). Since that commit every run at seed 1 of the four
-revisions (the thirteen of the base revision with ``lane_backlog``, those
-and ``throttle``, ``planes`` and the combined run of the ECO revision, and
-four and five runs of the one-patch revisions: 38 in all) gives the same
-verdict and equal hashes of the transfers in both simulators, with the
-bench of fb72957 and again with that of 9e125a5, and the runs of seeds 1 to
-20 below do too. No difference in the
-design's outputs on the same traffic was seen, so no race or unknown value
-in the RTL was found.
+caused it (Testbench): processes that wake on one edge drawing from one
+generator in an order of the simulator's choosing, a forked process doing
+the same, and two numbers drawn in one call's arguments (the last still
+parted the simulators' ``planes`` runs at cycle 7,983 once the first were
+fixed).
+
+Commit eca694f first gave each process a stream of its own. The simulators
+then agreed, but the traffic of every run changed, and the clean clone of
+commit 9e125a5 read the slice's power from the new workload run at 29.042
+mW and the ECO slice's at 29.071 mW, against the locked ceiling of 29.04
+mW, on layouts whose sha256 were release 1.2's; that sign-off was stopped
+there. The bench of this release instead fixes the order to the one in
+which Verilator ran the processes before. Verilator's traffic is then
+release 1.2's in every run (the traces with ``+trace_dest=4097`` of the
+eleven runs other than ``backpressure`` and of the ECO revision's
+``throttle``, ``planes`` and combined run equal those of the bench of
+c52534f line for line), and the four-state simulator runs the same traffic:
+every run at seed 1 of the four revisions (the thirteen of the base
+revision with ``lane_backlog``, those and ``throttle``, ``planes`` and the
+combined run of the ECO revision, and four and five runs of the one-patch
+revisions: 38 in all) gives the same verdict and equal hashes in both, with
+the rule as now specified and without its new condition. No difference in
+the design's outputs on the same traffic was seen, so no race or unknown
+value in the RTL was found.
 
 The combined run over seeds 1 to 20
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1007,43 +1034,48 @@ The combined run over seeds 1 to 20
 ``+verilator+seed+1`` and the four-state simulator through ``make
 sim-eco``:
 
-======================================  ================================  =============================
-bench                                   Verilator, runs failed            four-state simulator
-======================================  ================================  =============================
-c52534f (release 1.2's, phases back)    5 of 20 (seeds 1, 7, 13, 15, 18)  3 of 20 (seeds 10, 12, 13)
-fb72957 (same traffic in both)          1 of 20 (seed 5)                  not run
-9e125a5 (the rule as now specified)     0 of 20                           0 of 20, hashes equal to
-                                                                          Verilator's in all 20
-======================================  ================================  =============================
+===========================================  ================================  ================================
+bench and rule                               Verilator, runs failed            four-state simulator
+===========================================  ================================  ================================
+c52534f (release 1.2's, phases back)         5 of 20 (seeds 1, 7, 13, 15, 18)  3 of 20 (seeds 10, 12, 13)
+this release's, without the new condition    5 of 20 (seeds 1, 7, 13, 15, 18)  5 of 20, the same seeds, hashes
+                                                                               equal to Verilator's in all 20
+this release's, the rule as now specified    0 of 20                           0 of 20, hashes equal in all 20
+===========================================  ================================  ================================
 
 Every failure was the lower limit of the 16-cycle rule, on a destination of
-lane 0 after the planes phase's stall of lane 0.
+lane 0 after the planes phase's stall of lane 0. With the bench of fb72957
+and no new condition, Verilator failed seed 5 alone; with that bench and
+the condition, none of the 20 failed in either simulator.
 
 The changed rule
 ~~~~~~~~~~~~~~~~
 
 The model keeps the second condition in its ``lane_backlog`` bit (Report
 rule and contention). Only runs with a stall of a lane check fewer grants
-against the rule; at seed 1, before and after commit 9e125a5:
+against the rule; at seed 1, without the condition and with it:
 
-============================================  ======  =====
-run                                           before  after
-============================================  ======  =====
-``backpressure``                              398     95
-``lane_backlog``                              40      13
-``planes`` (ECO revision)                     608     457
-``corners,throttle,planes`` (ECO revision)    3,224   3,164
-============================================  ======  =====
+============================================  =======  ====
+run                                           without  with
+============================================  =======  ====
+``backpressure``                              319      147
+``lane_backlog``                              36       34
+``planes`` (ECO revision)                     594      474
+``corners,throttle,planes`` (ECO revision)    3,302    3,183
+============================================  =======  ====
 
 The other runs check the same grants as before, and the hashes of the
-transfers did not change, since the model does not steer the traffic. The
+transfers do not change, since the model does not steer the traffic. The
 rule still fails on a bad input: with the ECO revision's model fault
 ``rule``, which asks for one cell more than the settled reports allow,
-``lane_backlog`` gives 6 errors and ``corners,throttle,planes`` and
-``backpressure`` 30 each (the error limit), in Verilator. Slice mutants 16,
-20, 105 and 109 are caught through the 16-cycle rule in ``corners``; the
-mutant counts of every level of both revisions after this change are in the
-release record (runs/make-signoff.rst, release-6).
+``lane_backlog`` gives 13 errors and ``corners,throttle,planes`` and
+``backpressure`` 30 each (the error limit), in Verilator. A rebuild of
+sign-off's mutant bench of the slice (release 1.2's mutated sources with
+this release's bench, seed 1, ``corners``) still fails mutant 16 on the
+16-cycle rule (destination 0x1e0 granted 8 cells against 38) and mutants
+20, 105 and 109 on the pointer rule, and passes with no mutant on and with
+survivors 2, 17, 107 and 108. The mutant counts of every level of both
+revisions are in the release record (runs/make-signoff.rst, release-6).
 
 Limits
 ------
@@ -1102,8 +1134,9 @@ check                       bound into                   fault planted, and wher
                                                          queue (slice 0)
 ``credit_count_fits``,      every distribution queue     count forced to 63 (slice 2), or to 0
 ``credit_held``             and both merge lanes         with the credit flag high (slice 3, and
-                                                         merge lane 1); count forced to 63 in
-                                                         merge lane 0
+                                                         merge lane 1 with its returned credits
+                                                         held low); count forced to 63 in merge
+                                                         lane 0
 ``queue_holds``,            both grant output buffers    buffer 0 forced full with no credit;
 ``credits_in_range``                                     buffer 1's count forced to 7
 ``store_has_entry``         every report input stage     all three entries of the enqueue stage
@@ -1111,6 +1144,12 @@ check                       bound into                   fault planted, and wher
 ``pick_on_slice_parity``    both grant lanes             the partition's slot parity forced for
                                                          8 cycles (fired in lane 0)
 ==========================  ===========================  ==========================================
+
+With the bench of this release all twelve runs pass with the checks bound
+in and all ten planted faults are caught. Once the four-state simulator ran
+Verilator's traffic (Testbench), the fault in merge lane 1 had at first not
+been caught: at the workload's full rate every send there met a returned
+credit in the same cycle. Its plant now also holds the returned credits low.
 
 At commit 8a7a895 all twelve runs pass with the checks bound in, and each of
 the ten planted faults is caught by its own check in the instance where it

@@ -52,10 +52,6 @@ module csch_ring_master
   longint passed_frames = 0;
   longint lost_accesses = 0;
 
-  // The test's accesses wait for this event, not for the ring edge, so that
-  // they run after the edge's frames in every simulator
-  event edge_done;
-
   initial begin
     ring_in_valid = 1'b0;
     ring_in_data = 32'h0;
@@ -75,11 +71,11 @@ module csch_ring_master
   task automatic access(input int node, input bit write, input logic [7:0] addr,
                         input logic [15:0] data, output logic [3:0] kind,
                         output logic [15:0] read_data);
-    while (state[node] != IDLE) @(edge_done);
+    while (state[node] != IDLE) @(posedge ring_clk);
     request[node] = frame_word(write ? KIND_WRITE : KIND_READ, node, addr, write ? data : 16'h0);
     resend_edge[node] = 0;
     state[node] = QUEUED;
-    while (state[node] != DONE) @(edge_done);
+    while (state[node] != DONE) @(posedge ring_clk);
     kind = answer_kind[node];
     read_data = answer_data[node];
     state[node] = IDLE;
@@ -92,13 +88,13 @@ module csch_ring_master
     int node;
     logic [31:0] bounced;
     node = first[27:24];
-    while (state[node] != IDLE) @(edge_done);
+    while (state[node] != IDLE) @(posedge ring_clk);
     request[node] = first;
     state[node] = HELD;
     bounced = {KIND_BUSY, second[27:0]};
     send_queue.push_back('{first, 32'h0, 0, node});
     send_queue.push_back('{second, bounced, 0, -1});
-    while (state[node] != DONE) @(edge_done);
+    while (state[node] != DONE) @(posedge ring_clk);
     kind = answer_kind[node];
     read_data = answer_data[node];
     state[node] = IDLE;
@@ -184,9 +180,14 @@ module csch_ring_master
     bench_error($sformatf("unexpected ring frame %s", frame_text(frame)));
   endfunction
 
+  // The frames of a ring edge, after the test's processes that wake on the
+  // same edge (the first #0), and after the core edge's drivers when a core
+  // edge falls at the same time (the second), since all of them draw from
+  // the bench's one generator
   always @(posedge ring_clk) begin
     bit can_send;
-    random_enter(STREAM_RING);
+    #0;
+    #0;
     edge_count++;
 
     // Reset: frames in the nodes are lost, and no node takes one before the
@@ -274,8 +275,6 @@ module csch_ring_master
         ring_in_data <= random_word();
       end
     end
-    random_leave(STREAM_RING);
-    -> edge_done;
   end
 
 endmodule

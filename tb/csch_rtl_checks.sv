@@ -195,8 +195,12 @@ module csch_rtl_plants;
           wait_core(400);
         end
         "lane_credit_underflow": begin
+          // The lane's credits are also held from coming back: at full rate
+          // every send meets a returned credit, and the check would see no
+          // send without one
           force csch_tb.dut.u_merge1.credits = 6'd0;
           force csch_tb.dut.u_merge1.have_credit = 1'b1;
+          force csch_tb.dut.u_merge1.lane_credit = 1'b0;
           wait_core(400);
         end
         "buffer_full": begin

@@ -159,10 +159,6 @@ module csch_tb;
   longint transfers[2] = '{0, 0};
   longint watchdog_cycles = 60000;
 
-  // The test waits for this event, not for the clock edge, so that it runs
-  // after the edge's transfers and drivers in every simulator
-  event cycle_done;
-
   // Hashes of the reports taken at the enqueue and occupancy ports and of the
   // grants taken at the grant ports once the power-on reset has opened a port,
   // with their cycles, printed at the end of a run so that two simulators can
@@ -193,7 +189,7 @@ module csch_tb;
   logic [511:0] thru_past[2] = '{512'h0, 512'h0};
   int thru_primed = 0;
 
-  always @(posedge core_clk) begin
+  function automatic void thru_step();
     logic [511:0] next_word;
     if (thru_primed >= 2) begin
       thru_two_cycles: assert (thru_out === thru_past[1])
@@ -204,11 +200,9 @@ module csch_tb;
     end
     thru_past[1] <= thru_past[0];
     thru_past[0] <= thru_in;
-    random_enter(STREAM_THRU);
     for (int w = 0; w < 16; w++) next_word[w * 32 +: 32] = random_word();
-    random_leave(STREAM_THRU);
     thru_in <= next_word;
-  end
+  endfunction
 
   function automatic string difference_text(logic [511:0] seen, logic [511:0] expected);
     string text;
@@ -415,7 +409,13 @@ module csch_tb;
     if (backlog + cells < 65000) queue_enqueue(dest, cells);
   endfunction
 
-  // Everything at a core clock edge: transfers, model, neighbours
+  // Everything at a core clock edge: transfers, model, neighbours, and last
+  // the pass-through bus. The test's processes wake on the same edge and draw
+  // from the same generator, and simulators run processes that wake together
+  // in orders of their own. The #0 puts this block after all of them, in
+  // every simulator, and before the design's registers take their new values,
+  // so the test always runs first, as Verilator ran it before the order was
+  // fixed; the bench's traffic of the workload run is unchanged by that.
   always @(posedge core_clk) begin
     bit enq_taken;
     bit occ_taken[2];
@@ -423,7 +423,7 @@ module csch_tb;
     bit fresh[2];
     bit reset_now;
 
-    random_enter(STREAM_PORTS);
+    #0;
     cycle_now++;
     reset_now = 0;
 
@@ -549,8 +549,7 @@ module csch_tb;
       bench_note("stopped after 200 errors");
       finish_run();
     end
-    random_leave(STREAM_PORTS);
-    -> cycle_done;
+    thru_step();
   end
 
   `include "csch_tests.svh"

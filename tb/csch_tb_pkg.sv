@@ -69,43 +69,21 @@ package csch_tb_pkg;
 
   // The bench keeps its own generator so that a seed gives the same traffic in
   // every simulator, and gate-level runs that scramble $urandom change nothing.
-  // Processes that wake on one clock edge run in an order that differs between
-  // simulators, so each process draws from a stream of its own: the test, the
-  // pass-through bus, the port drivers and the ring master. A process that
-  // draws swaps its stream in at its start and out at its end, without waiting
-  // in between, so no other process runs while its stream is in.
-  localparam int STREAM_TEST = 0;
-  localparam int STREAM_THRU = 1;
-  localparam int STREAM_PORTS = 2;
-  localparam int STREAM_RING = 3;
-  localparam int STREAMS = 4;
+  // The processes that draw from it run in a fixed order at each clock edge
+  // (csch_tb's block for the core edge, and the ring master's), so the draws
+  // come in the same order everywhere.
   longint unsigned random_state = 64'h9E3779B97F4A7C15;
-  longint unsigned stream_state[STREAMS];
 
   function automatic void random_seed(int unsigned seed);
-    for (int s = 0; s < STREAMS; s++) begin
-      stream_state[s] = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hBF58476D1CE4E5B9) ^
-                        (64'(s) * 64'h94D049BB133111EB);
-      if (stream_state[s] == 0) stream_state[s] = 1;
-    end
-    random_state = stream_state[STREAM_TEST];
-  endfunction
-
-  // The test's stream started again from a seed, for a phase that must draw
-  // the same numbers in whichever run it stands
-  function automatic void random_restart(int unsigned seed);
     random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hBF58476D1CE4E5B9);
     if (random_state == 0) random_state = 1;
   endfunction
 
-  function automatic void random_enter(int stream);
-    stream_state[STREAM_TEST] = random_state;
-    random_state = stream_state[stream];
-  endfunction
-
-  function automatic void random_leave(int stream);
-    stream_state[stream] = random_state;
-    random_state = stream_state[STREAM_TEST];
+  // The generator started again from a seed, for a phase that must draw the
+  // same numbers in whichever run it stands
+  function automatic void random_restart(int unsigned seed);
+    random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hBF58476D1CE4E5B9);
+    if (random_state == 0) random_state = 1;
   endfunction
 
   function automatic int unsigned random_word();

@@ -2,14 +2,14 @@
 
   // Waiting
   task automatic wait_cycles(int cycles);
-    repeat (cycles) @(cycle_done);
+    repeat (cycles) @(posedge core_clk);
   endtask
 
   task automatic wait_ports_open(int limit);
     int waited;
     waited = 0;
     while (phase != PHASE_RUN && waited < limit + READY_DEADLINE_CYCLES) begin
-      @(cycle_done);
+      @(posedge core_clk);
       waited++;
     end
     if (phase != PHASE_RUN) bench_error("ports did not open after the core reset");
@@ -24,7 +24,7 @@
     int waited;
     waited = 0;
     while (!streams_idle() && waited < limit) begin
-      @(cycle_done);
+      @(posedge core_clk);
       waited++;
     end
     if (!streams_idle()) bench_error("reports still waiting at the ports");
@@ -49,7 +49,7 @@
   // Asserted at a random point of a core cycle, held for the given number of
   // periods plus a few picoseconds
   task automatic core_reset_pulse(int cycles);
-    @(cycle_done);
+    @(posedge core_clk);
     #(core_period_ns * (0.1 + 0.8 * real'(random_below(1000)) / 1000.0));
     core_rst_n = 1'b0;
     #(real'(cycles) * core_period_ns + 0.013);
@@ -57,7 +57,7 @@
   endtask
 
   task automatic ring_reset_pulse(int cycles);
-    @(ring.edge_done);
+    @(posedge ring_clk);
     #(ring_period_ns * (0.1 + 0.8 * real'(random_below(1000)) / 1000.0));
     ring_rst_n = 1'b0;
     #(real'(cycles) * ring_period_ns + 0.017);
@@ -224,7 +224,7 @@
     waited = 0;
     grants_at_start = model.grants_total;
     while (model.grants_total == grants_at_start && waited < limit) begin
-      @(cycle_done);
+      @(posedge core_clk);
       waited++;
     end
     if (model.grants_total == grants_at_start) bench_error("no grant after the traffic started");
@@ -255,7 +255,7 @@
     end
     waited = 0;
     while (!drained() && waited < limit) begin
-      @(cycle_done);
+      @(posedge core_clk);
       waited++;
     end
     if (!drained()) begin
@@ -475,13 +475,13 @@
 
   // lane_backlog: the case of destination 0x0c3 in the planes phase of the
   // ECO revision's combined run at seed 1, replayed from a drained block.
-  // Eight destinations in each of slices 0 and 1 keep lane 0 busy; 0x0c3
-  // takes a grant of 64 cells with 17 cells left; lane 0 is held not ready
-  // for 200 cycles from the next cycle, with the queue manager quiet; and
-  // reports come at the trace's offsets from that grant, 78 cells after 67
-  // cycles and 147 cells after 196. The pick of 17 cells made in the stall,
-  // before the first report, waits in the lane's buffers and leaves 20
-  // cycles after the lane is ready again.
+  // Sixteen destinations of slice 0 and four of slice 1 keep lane 0 busy;
+  // 0x0c3 takes a grant of 64 cells with 17 cells left; lane 0 is held not
+  // ready for 200 cycles from the next cycle, with the queue manager quiet;
+  // and reports come at the trace's offsets from that grant, 78 cells after
+  // 67 cycles and 147 cells after 196. The pick of 17 cells made in the
+  // stall, before the first report, waits in the lane's queues and leaves
+  // after the lane has been ready for 16 cycles or more.
   task automatic lane_backlog_phase();
     int busy[$];
     int tested;
@@ -492,22 +492,23 @@
     saved_state = random_state;
     random_restart(1);
     tested = make_dest(0, 12'h0c3);
-    for (int k = 0; k < 2; k++) pick_dests(busy, k, 8);
+    pick_dests(busy, 0, 16);
+    pick_dests(busy, 1, 4);
     foreach (busy[i]) if (busy[i] == tested) busy.delete(i);
-    traffic(busy, 200, 64, 256, 80);
+    traffic(busy, 128, 64, 256, 80);
     wait_first_grant(1000);
     wait_cycles(300);
     queue_enqueue(tested, 81);
-    while (model.granted[tested] < 64) @(cycle_done);
+    while (model.granted[tested] < 64) @(posedge core_clk);
     grant_cycle = cycle_now;
     ready_mode[0] = READY_LOW;
     manager_enable = 0;
     checks_before = model.exact_checks;
-    while (cycle_now < grant_cycle + 67) @(cycle_done);
+    while (cycle_now < grant_cycle + 67) @(posedge core_clk);
     queue_enqueue(tested, 78);
-    while (cycle_now < grant_cycle + 196) @(cycle_done);
+    while (cycle_now < grant_cycle + 196) @(posedge core_clk);
     queue_enqueue(tested, 147);
-    while (cycle_now < grant_cycle + 201) @(cycle_done);
+    while (cycle_now < grant_cycle + 201) @(posedge core_clk);
     ready_mode[0] = READY_ALWAYS;
     wait_cycles(400);
     bench_note($sformatf("lane backlog: destination 0x%03h granted %0d cells; %0d grants checked against the 16-cycle rule since its grant of 64",
@@ -536,12 +537,12 @@
 
     waited = 0;
     while (model.granted[dest] < filled && waited < 600) begin
-      @(cycle_done);
+      @(posedge core_clk);
       waited++;
     end
     waited = 0;
     while (fabric.arrived[dest] < filled && waited < 200) begin
-      @(cycle_done);
+      @(posedge core_clk);
       waited++;
     end
     if (model.granted[dest] != filled || fabric.arrived[dest] != filled) begin
@@ -581,7 +582,7 @@
 
     waited = 0;
     while (model.granted[dest] == filled && waited < 300) begin
-      @(cycle_done);
+      @(posedge core_clk);
       waited++;
     end
     if (model.granted[dest] == filled) begin
@@ -608,7 +609,7 @@
     queue_enqueue(dest, bound + 200);
     waited = 0;
     while ((model.granted[dest] < bound || fabric.arrived[dest] < bound) && waited < 1500) begin
-      @(cycle_done);
+      @(posedge core_clk);
       waited++;
     end
     if (model.granted[dest] != bound) begin
@@ -623,7 +624,7 @@
       queue_occupancy(step % 2, occupancy_word(dest, fabric.arrived[dest], released));
       waited = 0;
       while (model.granted[dest] < bound + released && waited < 600) begin
-        @(cycle_done);
+        @(posedge core_clk);
         waited++;
       end
       wait_cycles(20);
@@ -777,10 +778,16 @@
   int turn_set[$];
   bit bank_reports_on = 0;
 
+  // Started by a fork at a clock edge. Its first report is queued after
+  // that edge's port drivers (the two #0, one more than theirs), as Verilator
+  // ran a newly forked process before the order was fixed, and from then on
+  // it wakes with the other test processes, ahead of the drivers.
   task automatic bank_reports(int dest);
+    #0;
+    #0;
     while (bank_reports_on) begin
       if (enq_fifo.size() < 2) queue_enqueue(dest, 0);
-      @(cycle_done);
+      @(posedge core_clk);
     end
   endtask
 
@@ -841,7 +848,7 @@
 
     waited = 0;
     while (model.turn_picks[1] < picks && waited < 4 * picks + 400) begin
-      @(cycle_done);
+      @(posedge core_clk);
       waited++;
     end
     model.turn_tracking[1] = 0;
@@ -915,7 +922,7 @@
     while (!all_granted && waited < 1300) begin
       all_granted = 1;
       foreach (dests[i]) if (model.granted[dests[i]] == 0) all_granted = 0;
-      @(cycle_done);
+      @(posedge core_clk);
       waited++;
     end
     foreach (dests[i]) begin
@@ -1085,9 +1092,9 @@
           int index;
           int arrived;
           int released;
-          index = random_range(model.dests_per_slice, INDEX_SPAN - 1);
-          arrived = random_word();
           released = random_word();
+          arrived = random_word();
+          index = random_range(model.dests_per_slice, INDEX_SPAN - 1);
           queue_occupancy(i % 2, occupancy_word(make_dest(slice, index), arrived, released));
         end
         default: queue_enqueue(make_dest(slice, model.dests_per_slice - 1), 50);
@@ -1103,22 +1110,23 @@
 
   // Occupancy drops on stream 0 (way 0), stream 1 (way 1), both (way 2) or neither
   // Numbers are drawn one statement each, since a simulator may evaluate a
-  // call's arguments in any order.
+  // call's arguments in any order. They are drawn last argument first, the
+  // order in which Verilator evaluated these calls before.
   function automatic void queue_drops(int dest, bit enqueue, int way);
     int cells;
     int reserved;
     int arrived;
     int released;
     if (enqueue) begin
-      cells = random_range(0, 600);
       reserved = random_range(1, 12'hFFF);
+      cells = random_range(0, 600);
       queue_enqueue(dest, cells, reserved);
     end
     for (int stream = 0; stream < 2; stream++) begin
       if (way == stream || way == 2) begin
-        arrived = random_word();
-        released = random_word();
         reserved = random_range(1, 15);
+        released = random_word();
+        arrived = random_word();
         queue_occupancy(stream, occupancy_word(dest, arrived, released, reserved));
       end
     end
@@ -1130,7 +1138,7 @@
     waited = 0;
     while ((enq_fifo.size() > 0 || occ_fifo[0].size() > 0 || occ_fifo[1].size() > 0) &&
            waited < limit) begin
-      @(cycle_done);
+      @(posedge core_clk);
       waited++;
     end
     if (waited >= limit) bench_error("queued reports not taken");
@@ -1155,8 +1163,8 @@
       if (occupancy_missing <= 0) way = 3;
       else if (occupancy_missing == 1) way = random_below(2);
       else way = random_below(3);
-      slice = random_below(SLICES);
       index = random_below(model.dests_per_slice);
+      slice = random_below(SLICES);
       queue_drops(make_dest(slice, index), enqueue_missing > 0, way);
       if (enqueue_missing > 0) enqueue_missing--;
       if (way == 0 || way == 1) occupancy_missing--;
@@ -1313,7 +1321,7 @@
         ring_reset_pulse(3);
       end
     join
-    while (!ring.quiet()) @(ring.edge_done);
+    while (!ring.quiet()) @(posedge ring_clk);
     ring_reset_pulse(3);
     released_at = ring.edge_count;
     ring.access(NODE_TOP, 1'b0, TOP_ID, 16'h0, kind, value);
@@ -1539,8 +1547,8 @@
         passing_kind = i % 4 == 1 ? KIND_READ : KIND_WRITE;
         node = 6 + i % 10;
       end
-      address = 8'(random_word());
       data = 16'(random_word());
+      address = 8'(random_word());
       ring.send_passing(frame_word(passing_kind, node, address, data));
       if (i % 5 == 0) check_register(NODE_TOP, TOP_ID);
     end

@@ -7,14 +7,14 @@
     fork
       ring.access(node, 1'b0, addr, 16'h0, kind, value);
       begin
-        while (ring.state[node] != 3) @(ring.edge_done);
+        while (ring.state[node] != 3) @(posedge ring_clk);
         for (int i = 0; i < followers; i++) begin
           int other;
           logic [7:0] address;
           logic [15:0] data;
-          other = 6 + random_below(10);
-          address = 8'(random_word());
           data = 16'(random_word());
+          address = 8'(random_word());
+          other = 6 + random_below(10);
           ring.send_passing(frame_word(KIND_READ, other, address, data));
         end
       end
@@ -77,8 +77,8 @@
   task automatic occupancy_drop(int way);
     int slice;
     int index;
-    slice = random_below(SLICES);
     index = random_below(model.dests_per_slice);
+    slice = random_below(SLICES);
     queue_drops(make_dest(slice, index), 0, way);
     wait_queued(200);
   endtask
@@ -198,12 +198,12 @@
     fork
       set_control(0, 1);
     join_none
-    while (ring.state[slice_node(0)] != 3) @(ring.edge_done);
+    while (ring.state[slice_node(0)] != 3) @(posedge ring_clk);
     enable_time = ring.sent_time[slice_node(0)];
     if (enable_parity < 0) first_enable_time = enable_time;
     waited = 0;
     while (granted.size() < picks && waited < 4 * picks + 400) begin
-      @(cycle_done);
+      @(posedge core_clk);
       waited++;
       if (gnt_valid[0] === 1'b1 && gnt_ready[0] && gnt_data[0][11:10] == 2'd0) begin
         granted.push_back(int'(gnt_data[0][9:0]));
@@ -362,7 +362,7 @@
     queue_enqueue(make_dest(0, pointer), 5);
     waited = 0;
     while (model.granted[make_dest(0, pointer)] < granted_before + 5 && waited < 400) begin
-      @(cycle_done);
+      @(posedge core_clk);
       waited++;
     end
     if (model.granted[make_dest(0, pointer)] < granted_before + 5) begin
@@ -389,7 +389,7 @@
     join_none
     waited = 0;
     while (granted.size() < set.size() && waited < 600) begin
-      @(cycle_done);
+      @(posedge core_clk);
       waited++;
       if (gnt_valid[0] === 1'b1 && gnt_ready[0] && gnt_data[0][11:10] == 2'd0) begin
         granted.push_back(int'(gnt_data[0][9:0]));
@@ -438,7 +438,7 @@
     waited = 0;
     seen = -1;
     while (seen < 0 && waited < limit) begin
-      @(cycle_done);
+      @(posedge core_clk);
       waited++;
       if (gnt_valid[0] === 1'b1 && gnt_ready[0] && int'(gnt_data[0][11:0]) == dest) begin
         seen = cycle_now;
@@ -463,19 +463,19 @@
     // Small backlog while the odd run passes
     wait_grant_of(held_even[$], 400, seen);
     queue_enqueue(tested, 8);
-    while (model.backlog_of(tested) == 0) @(cycle_done);
+    while (model.backlog_of(tested) == 0) @(posedge core_clk);
     small_taken = cycle_now;
 
     // The report under test as the even run starts
     wait_grant_of(held_odd[$], 400, last_odd);
-    while (cycle_now <= small_taken + REPORT_RULE_CYCLES) @(cycle_done);
+    while (cycle_now <= small_taken + REPORT_RULE_CYCLES) @(posedge core_clk);
     queue_enqueue(tested, 30);
-    while (model.backlog_of(tested) <= 8) @(cycle_done);
+    while (model.backlog_of(tested) <= 8) @(posedge core_clk);
     report_taken = cycle_now;
     wait_grant_of(tested, 400, seen);
     waited = 0;
     while (model.backlog_of(tested) > 0 && waited < 400) begin
-      @(cycle_done);
+      @(posedge core_clk);
       waited++;
     end
     bench_note($sformatf("held-slot round: report for 0x%03h taken %0d cycles after the last odd grant, first grant %0d cycles after the report",

@@ -11,7 +11,7 @@
    "spec": "doc/interface.rst",
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -107,8 +107,10 @@
+@@ -129,8 +129,10 @@
                                         reports accepted 16 or more cycles before it, when
                                         nothing contends (see below)
  plane choice                           the model's choice for the cycle three before the
@@ -24,7 +24,7 @@
  round-robin order                      while a slice has a fixed set of destinations and
                                         no report competes for its slots, each winner is
                                         the first destination after the previous winner,
-@@ -448,6 +450,17 @@
+@@ -490,6 +492,17 @@
         16-cycle rule on the uncontended reports, 20, 62 or no cells in a
         race.
       -
@@ -42,7 +42,7 @@
  
  R3 is also covered by the assertion ``read_write_apart`` in both SRAM
  wrappers, which every run exercises.
-@@ -990,6 +1003,128 @@
+@@ -1217,6 +1230,128 @@
  ``throttle`` a destination with 64 cells outstanding at a bound of 100 is
  granted 36.
  
@@ -184,7 +184,7 @@
    class csch_reference;
  
      // A contended report is taken as applied this long after it was accepted.
-@@ -126,6 +130,26 @@
+@@ -135,6 +139,26 @@
      longint plane_cycle;
      bit plane_tracking;
      bit plane_started;
@@ -211,7 +211,7 @@
  
      function new();
        foreach (touched[d]) begin
-@@ -140,7 +164,15 @@
+@@ -149,7 +173,15 @@
        foreach (drain[p]) begin
          drain[p] = DRAIN_RESET;
          drain_pending[p] = 0;
@@ -227,7 +227,7 @@
        foreach (bound_pending[k]) begin
          bound_pending[k] = 0;
          picks_pending[k] = 0;
-@@ -204,6 +236,12 @@
+@@ -213,6 +245,12 @@
        pointer = 0;
        plane_started = 0;
        plane_tracking = 1;
@@ -240,7 +240,7 @@
      endfunction
  
      function void touch(int dest);
-@@ -438,6 +476,7 @@
+@@ -447,6 +485,7 @@
            plane_lost($sformatf("DRAIN[%0d] written while plane %0d was loaded", p, p));
          end
          next = load[p] - drain[p];
@@ -248,7 +248,7 @@
          if (next < 0) next = 0;
          next += 16 * window_last[p];
          if (next > 65535) next = 65535;
-@@ -458,23 +497,49 @@
+@@ -467,23 +506,49 @@
        while (plane_cycle < cycle) plane_step(0, none);
      endfunction
  
@@ -301,7 +301,7 @@
        if (!(has0 || has1) || !plane_tracking) return;
        choice_cycle = cycle - 3;
        if (plane_started && plane_cycle > choice_cycle) begin
-@@ -482,31 +547,118 @@
+@@ -491,31 +556,118 @@
          return;
        end
        plane_advance(choice_cycle);
@@ -437,7 +437,7 @@
      function string load_text();
        string text;
        text = "";
-@@ -526,6 +678,8 @@
+@@ -535,6 +687,8 @@
        index = word[9:0];
        window = word[22:16];
        grants_total++;
@@ -446,7 +446,7 @@
  
        if (word[63:39] != 0) begin
          bench_error($sformatf("grant on lane %0d has reserved bits 0x%07h", lane, word[63:39]));
-@@ -826,6 +980,9 @@
+@@ -835,6 +989,9 @@
            value = 16'(lane_grants[0]);
          end else if (addr == GRANT_LANE1_GRANTS) begin
            value = 16'(lane_grants[1]);
@@ -466,7 +466,7 @@
        fresh[0] = phase != PHASE_CLOSED && watch_lane(0);
        fresh[1] = phase != PHASE_CLOSED && watch_lane(1);
        for (int l = 0; l < 2; l++) begin
-@@ -562,7 +563,7 @@
+@@ -563,7 +564,7 @@
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      foreach (manager_outstanding[d]) manager_outstanding[d] = 0;
      $display("NOTE run %s, seed %0d", test_name, seed);
@@ -477,7 +477,7 @@
  
 --- a/tb/csch_tests.svh
 +++ b/tb/csch_tests.svh
-@@ -1850,6 +1850,236 @@
+@@ -1858,6 +1858,236 @@
      check_registers();
    endtask
  
@@ -489,7 +489,7 @@
 +    model.disable_write_started(value, $realtime);
 +    reg_write(NODE_GRANT, GRANT_PLANE_DISABLE, 16'(value), kind);
 +    if (kind != KIND_WRITE_DONE) bench_error("PLANE_DISABLE write aborted with no core reset");
-+    while (model.disable_phase != DISABLE_STEADY) @(cycle_done);
++    while (model.disable_phase != DISABLE_STEADY) @(posedge core_clk);
 +  endtask
 +
 +  task automatic expect_plane_disable(int expected, string what);
@@ -635,11 +635,11 @@
 +    for (int i = 0; i < 40; i++) begin
 +      int pick;
 +      int cells;
++      cells = random_range(1, 8);
 +      pick = random_below(24);
-+      cells = random_range(1, 8);
 +      queue_enqueue(dests[pick], cells);
-+      pick = 48 + random_below(24);
 +      cells = random_range(1, 8);
++      pick = 48 + random_below(24);
 +      queue_enqueue(dests[pick], cells);
 +      wait_cycles(random_range(20, 40));
 +    end
@@ -714,7 +714,7 @@
    task automatic run_test(string name);
      case (name)
        "workload": run_workload();
-@@ -1866,6 +2096,7 @@
+@@ -1874,6 +2104,7 @@
        "ring": run_ring();
        "corners": run_corners();
        "throttle": run_throttle();

@@ -1,6 +1,6 @@
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -95,13 +95,17 @@
+@@ -117,13 +117,17 @@
                                         bits 0, no unknown bits while valid
  sequence numbers                       each grant starts where the destination's last one
                                         ended, from 0 after every core reset
@@ -25,7 +25,7 @@
  plane choice                           the model's choice for the cycle three before the
                                         grant, while both lanes have been ready since the
                                         last core reset; otherwise only that it is known
-@@ -343,9 +347,10 @@
+@@ -385,9 +389,10 @@
         report after it, or a newer release before an older one. One
         destination each in slices 0, 2 and 3 (bound 512) held at its bound
         and then released in 12 steps of 1 to 7 cells.
@@ -39,7 +39,7 @@
       - R1
     * - ``hot_bank``
       - 48 destinations of slice 1, all in bank 0, with a report to that bank
-@@ -433,6 +438,15 @@
+@@ -475,6 +480,15 @@
       - Ring access time with slot waits, ``OCC_DROPPED`` read after every
         drop near a carry, every read during the reset aborted, the exact
         pick order of each round.
@@ -55,7 +55,7 @@
       -
  
  R3 is also covered by the assertion ``read_write_apart`` in both SRAM
-@@ -889,6 +903,93 @@
+@@ -1116,6 +1130,93 @@
  the ten planted faults is caught by its own check in the instance where it
  was planted, in about 21 s for each target with three threads.
  
@@ -464,7 +464,7 @@
      // A destination that stays eligible must be picked within a round of its
 --- a/tb/csch_tests.svh
 +++ b/tb/csch_tests.svh
-@@ -524,15 +524,45 @@
+@@ -525,15 +525,45 @@
      check_registers();
    endtask
  
@@ -491,7 +491,7 @@
 +    int waited;
 +    waited = 0;
 +    while (model.enqueued[dest] < total && waited < 1000) begin
-+      @(cycle_done);
++      @(posedge core_clk);
 +      waited++;
 +    end
 +    if (model.enqueued[dest] < total) begin
@@ -513,7 +513,7 @@
  
      waited = 0;
      while (model.granted[dest] < filled && waited < 600) begin
-@@ -592,28 +622,36 @@
+@@ -593,28 +623,36 @@
    endtask
  
    task automatic release_destination(int variant, int dest);
@@ -544,7 +544,7 @@
      waited = 0;
 -    while ((model.granted[dest] < bound || fabric.arrived[dest] < bound) && waited < 1500) begin
 +    while ((model.granted[dest] < expected || fabric.arrived[dest] < expected) && waited < 1500) begin
-       @(cycle_done);
+       @(posedge core_clk);
        waited++;
      end
 -    if (model.granted[dest] != bound) begin
@@ -557,7 +557,7 @@
        return;
      end
  
-@@ -621,15 +659,16 @@
+@@ -622,15 +660,16 @@
      for (int step = 0; step < 12; step++) begin
        released += random_range(1, 7);
        queue_occupancy(step % 2, occupancy_word(dest, fabric.arrived[dest], released));
@@ -565,7 +565,7 @@
        waited = 0;
 -      while (model.granted[dest] < bound + released && waited < 600) begin
 +      while (model.granted[dest] < expected && waited < 600) begin
-         @(cycle_done);
+         @(posedge core_clk);
          waited++;
        end
        wait_cycles(20);
@@ -578,7 +578,7 @@
          return;
        end
      end
-@@ -1570,6 +1609,247 @@
+@@ -1578,6 +1617,247 @@
      check_registers();
    endtask
  
@@ -616,7 +616,7 @@
 +    queue_occupancy(0, occupancy_word(dest, fabric.arrived[dest], released));
 +    waited = 0;
 +    while (model.released[dest] < released && waited < 1000) begin
-+      @(cycle_done);
++      @(posedge core_clk);
 +      waited++;
 +    end
 +  endtask
@@ -625,7 +625,7 @@
 +    int waited;
 +    waited = 0;
 +    while (model.granted[dest] < expected && waited < 600) begin
-+      @(cycle_done);
++      @(posedge core_clk);
 +      waited++;
 +    end
 +    wait_cycles(30);
@@ -826,7 +826,7 @@
    task automatic run_test(string name);
      case (name)
        "workload": run_workload();
-@@ -1585,6 +1865,7 @@
+@@ -1593,6 +1873,7 @@
        "reset_ring": run_reset_during_ring();
        "ring": run_ring();
        "corners": run_corners();

@@ -254,6 +254,13 @@ hold at FF, at least +6.6 ps                   +9.6 ps              +6.3 ps
 power, at most 18.50 mW (sign-off)             18.496 mW            18.510 mW
 =============================================  ===================  ===================
 
+Release 1.3 withdraws the hold target of +6.6 ps (release 1.1's ECO less
+3 ps). It lay above the base's own hold of +4.9 ps at FF on the same
+untouched path, from ``core_rst_n`` to the SRAMs' ``ce_in`` (sign-off's
+hold report of csch_grant at FF in release 1.2's clean clone: +4.9 ps into
+``counters[3].u_sram.u_macro/ce_in``), so no local ECO could be held to it. The setup, rerouting, clock-net and skew targets
+stand, and ge-36 still misses setup and the power ceiling.
+
 The held route's code stays in flow/eco/common.tcl, switched on by
 ``ECO_HELD``, because it does keep the trunk wire for wire, and a later
 change with more room in the power budget can take it up. The untried

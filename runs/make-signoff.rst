@@ -620,3 +620,104 @@ whole sign-off on every configuration, the partitions four at a time (about
 bench passed all 16 runs, and its mutant run caught 28 of 30 and 18 of 20
 (survivors 17, 23, 92 and 104, as in release 1.1); the top's gave 29 of
 30 and 18 of 20 again. Setup and hold of both tops: +112.0 and +6.2 ps.
+
+make signoff and make release of release 1.3 (release-6)
+--------------------------------------------------------
+
+A fresh clone of commit 1cadb2e, with ``build/`` an empty cache folder, ran
+``make signoff SIGNOFF_ARGS=--record``. It built every level of both
+revisions from synthesis to GDS with plain ``make`` in about 16 minutes,
+and every routed and final DEF and every GDS came out with release 1.2's
+sha256, for example::
+
+    d47f119ad0ffcaca...  csch_slice/routed.def
+    e5168958402bfb12...  csch_grant/routed.def
+    d129f58266f00e4f...  csch_top/routed.def
+    0b2bcea4e9f0b545...  eco/csch_slice/final.def
+    83440ae74e5821e3...  eco/csch_grant/final.def
+    adbf02561540330e...  eco/csch_top/final.gds
+
+The partitions' runs, four at a time (about 26 minutes)::
+
+    SIGNOFF PASS csch_grant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csch_grant_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csch_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csch_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Once they had passed, ``make release SIGNOFF_PARALLEL=2`` was started in
+the same clone, beside the tops' runs of ``make signoff``. Its partitions
+passed::
+
+    SIGNOFF PASS csch_grant: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_grant_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The disk then filled up, with this clone's build beside older clones' and
+the scratch builds of the runs in doc/verification.rst (Lane backlog after a
+stall). Both tops' runs of ``make signoff`` and of ``make release`` stopped
+on ``OSError(28, 'No space left on device')``: csch_top's inside its mutant
+check, with no report written, and csch_top_eco's with its mutant check and
+one DRC window in error. The own check ``targets`` failed for want of
+csch_top's report; every other own check passed::
+
+    scan-flush PASS
+    reset-x PASS
+    flat-timing PASS
+    targets FAIL (exit 2)
+    scan-flush-eco PASS
+    reset-x-eco PASS
+    flat-timing-eco PASS
+    targets-eco PASS
+    check-eco-top-frozen PASS
+    check-gds-stamps PASS
+
+With the older clones' builds deleted (83 GB free), the tops' runs were made
+again in the same clone with the same command lines, ``make -j2
+signoff-run-csch_top signoff-run-csch_top_eco SIGNOFF_ARGS=--record``, and
+then ``make targets``:
+
+    SIGNOFF PASS csch_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS csch_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    target checks of the base revision: 9 of 9 passed
+
+The runs/signoff.csv that ``--record`` wrote in the clone, for all six
+configurations, is byte for byte the committed one, so it is not committed
+again. Setup at SS and hold at FF of both tops: +112.0 and +6.2 ps; the
+slice's power 28.978 mW and the ECO slice's 29.009 mW, as in release 1.2.
+
+The tops of ``make release`` were started beside them at first, but the
+four runs of a top took 44 of the machine's 47 GB, so the release pair was
+stopped and run after, ``make -j2 release-run-csch_top
+release-run-csch_top_eco``:
+
+release-run-csch_top was started again alone at 00:34, once memory
+allowed, and release-run-csch_top_eco at 01:29, after the sign-off pair had
+passed. At the time of writing, release-run-csch_top had passed bench, gatesim and
+the checks before them and was still running, and release-run-csch_top_eco
+had just started; neither verdict is recorded here.
+
+The mutant runs of this sign-off, with the bench of 1cadb2e, against
+release 1.2's (its ECO top's from ``make release``). No mutant caught in
+release 1.2 survives here, at any level, and none is caught that survived:
+
+==================  =============  =============  ========================
+configuration       all            control        survivors
+==================  =============  =============  ========================
+csch_slice          28 of 30       18 of 20       2, 17, 107, 108
+csch_slice_eco      28 of 30       18 of 20       2, 17, 107, 108
+csch_grant          30 of 30       19 of 20       103
+csch_grant_eco      30 of 30       19 of 20       103
+csch_top            29 of 30       18 of 20       17, 92, 104
+csch_top_eco        28 of 30       18 of 20       17, 23, 92, 104
+==================  =============  =============  ========================
+
+Coverage is as in release 1.2: 100% of lines and branches in the slice and
+the grant partition (98 of 99 branches in the grant ECO), 751 of 754 lines
+and 365 of 367 branches at the top, 765 of 768 and 373 of 375 at the ECO
+top. ``make handoff`` and ``make handoff REV=eco`` passed in the same clone,
+each writing 33 files with a manifest from the clean tree of 1cadb2e, and
+``make flat-skew-eco`` failed as in release 1.2 on the grant ECO that ships
+(+5.9 ps at SS and +4.3 ps at FF). No layout changed, so the pictures were
+not made again.
+

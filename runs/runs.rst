@@ -99,7 +99,8 @@ before the next run replaced the build.
 Release 1.2's clean clone (runs/make-signoff.rst, release-5) laid out every
 level of both revisions again, with the same routed and final DEF and GDS
 as area-8's partitions, area-9's top and eco-3 and eco-5's ECO layouts, so
-those rows stand for it.
+those rows stand for it. Release 1.3's clean clone (runs/make-signoff.rst,
+release-6) gave the same DEF and GDS again.
 
 ECO trials of release 1.2
 -------------------------

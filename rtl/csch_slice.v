@@ -3,7 +3,8 @@
 // through one read-modify-write pipeline over the count and occupancy banks,
 // which updates each destination's counts and eligibility and sends the
 // picks that grant cells. A refresh after every bound write recomputes the
-// eligibility of all destinations in the bank slots left idle.
+// eligibility of all destinations in the bank slots left idle, and claims a
+// slot of its own where a bank's slots are all taken.
 module csch_slice #(
   parameter DESTS_PER_SLICE = 1024
 ) (
@@ -89,6 +90,10 @@ module csch_slice #(
   wire [9:0]  report_index;
   wire [31:0] report_payload;
   wire [1:0]  reports_waiting;
+  wire [1:0]  claim_request;
+  wire        claim_block;
+  wire        claim_slot;
+  wire        claim_held;
 
   csch_slice_ingress #(
     .DESTS_PER_SLICE (DESTS_PER_SLICE)
@@ -107,8 +112,8 @@ module csch_slice #(
     .occ1_data           (occ1_data),
     .occ1_credit         (occ1_credit),
     .slot_parity         (slot_parity),
-    .slot_held           (slot_held),
-    .pick_takes_slot     (pick_takes_slot),
+    .slot_held           (slot_held | claim_held),
+    .pick_takes_slot     (pick_takes_slot | claim_slot),
     .report_ready        (report_ready),
     .report_is_occupancy (report_is_occupancy),
     .report_index        (report_index),
@@ -138,6 +143,10 @@ module csch_slice #(
     .start            (start),
     .reports_waiting  (reports_waiting),
     .late_slot_parity (slot_parity),
+    .claim_request    (claim_request),
+    .claim_block      (claim_block),
+    .claim_slot       (claim_slot),
+    .claim_held       (claim_held),
     .second_stage     (second_stage),
     .found            (found),
     .winner           (winner),
@@ -160,6 +169,7 @@ module csch_slice #(
     .picks_enabled (picks_enabled),
     .sweeping      (sweeping),
     .start         (start),
+    .claim_block   (claim_block),
     .second_stage  (second_stage),
     .skipped       (second_stage & ~found),
     .voided        (voided),
@@ -196,6 +206,7 @@ module csch_slice #(
     .winner              (winner),
     .slot_held           (slot_held),
     .pick_takes_slot     (pick_takes_slot),
+    .claim_slot          (claim_slot),
     .report_ready        (report_ready),
     .report_is_occupancy (report_is_occupancy),
     .report_index        (report_index),
@@ -231,18 +242,19 @@ module csch_slice #(
   csch_slice_refresh #(
     .DESTS_PER_SLICE (DESTS_PER_SLICE)
   ) u_refresh (
-    .clk         (core_clk),
-    .rst_n       (reset_n),
-    .start       (bound_written),
-    .sweeping    (sweeping),
-    .slot_parity (slot_parity),
-    .main_read   (main_read),
-    .main_high   (main_bank[1]),
-    .busy        (refresh_busy),
-    .read        (refresh_read),
-    .bank        (refresh_bank),
-    .word        (refresh_word),
-    .active      (refreshing)
+    .clk           (core_clk),
+    .rst_n         (reset_n),
+    .start         (bound_written),
+    .sweeping      (sweeping),
+    .slot_parity   (slot_parity),
+    .main_read     (main_read),
+    .main_high     (main_bank[1]),
+    .busy          (refresh_busy),
+    .read          (refresh_read),
+    .bank          (refresh_bank),
+    .word          (refresh_word),
+    .active        (refreshing),
+    .claim_request (claim_request)
   );
 
   // Banks

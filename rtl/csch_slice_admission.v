@@ -1,9 +1,10 @@
 // Admission pipeline. Every cycle has one slot, of the cycle's parity, and
 // the operation for the slot on edge n is chosen in cycle n-1. A pick whose
 // destination has that parity goes first, else the oldest report waiting for
-// it. The operation reads its bank on edge n, registers the forwarded counts
-// on n+1, computes on n+2 and writes back on n+3. A refresh lane reads the
-// other bank of the same parity on the same edge and only recomputes
+// it, unless the refresh has claimed the slot. The operation reads its bank
+// on edge n, registers the forwarded counts on n+1, computes on n+2 and
+// writes back on n+3. A refresh lane reads the other bank of the same parity
+// on the same edge, or either bank in a claimed slot, and only recomputes
 // eligibility.
 module csch_slice_admission (
   input  wire         clk,
@@ -17,6 +18,7 @@ module csch_slice_admission (
   input  wire [9:0]   winner,
   output wire         slot_held,
   output wire         pick_takes_slot,
+  input  wire         claim_slot,
 
   // Reports
   input  wire         report_ready,
@@ -88,7 +90,7 @@ module csch_slice_admission (
   assign slot_held = held_valid;
   assign pick_takes_slot = held_valid | (found & winner_fits);
 
-  assign operation_valid = pick_takes_slot | report_ready;
+  assign operation_valid = pick_takes_slot | (report_ready & ~claim_slot);
   assign operation_index = held_valid ? held_index : (found & winner_fits) ? winner : report_index;
   assign operation_kind = pick_takes_slot ? KIND_PICK : (report_is_occupancy ? KIND_OCCUPANCY : KIND_ENQUEUE);
 

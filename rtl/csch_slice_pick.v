@@ -4,6 +4,8 @@
 // finds the first set bit of every group and of the pointer's group above the
 // pointer, and the second chooses the group, clears the winner's bit and
 // moves the pointer to the winner, unless the mask passed over the turn holder.
+// A refresh that asks for a slot takes the place of a pick start, under the
+// same mask, and its slot then carries no pick or report.
 module csch_slice_pick #(
   parameter DESTS_PER_SLICE = 1024
 ) (
@@ -15,6 +17,12 @@ module csch_slice_pick #(
   input  wire       start,
   input  wire [1:0] reports_waiting,
   input  wire       late_slot_parity,
+
+  // Refresh slots
+  input  wire [1:0] claim_request,
+  output wire       claim_block,
+  output wire       claim_slot,
+  output reg        claim_held,
 
   // Second stage
   output reg        second_stage,
@@ -50,11 +58,46 @@ module csch_slice_pick #(
   assign mask_even = reports_waiting[0] & (both_waiting ? (~masked_even & (masked_odd | ~late_slot_parity)) : ~masked_even);
   assign mask_odd = reports_waiting[1] & (both_waiting ? (~masked_odd & (masked_even | late_slot_parity)) : ~masked_odd);
 
+  // Refresh claim. It tries in a cycle where a pick could start and counts as
+  // a pick for the mask, so a report still waits behind at most two picks or
+  // claims of its parity. A masked try counts as a skipped pick, and the next
+  // cycle's try is then left open to that parity. Its slot follows the pick's
+  // timing, in the next cycle if the parity fits and else in the one after.
+  reg  claim_stage;
+  reg  claim_parity;
+  wire claim_try;
+  wire claim_early;
+  wire claim_late;
+  wire claim_go;
+  wire claim_fits;
+
+  assign claim_try = (|claim_request) & ~second_stage & ~claim_stage & ~claim_held;
+  assign claim_early = late_slot_parity ? (claim_request[0] & ~mask_even) : (claim_request[1] & ~mask_odd);
+  assign claim_late = late_slot_parity ? (claim_request[1] & ~mask_odd) : (claim_request[0] & ~mask_even);
+  assign claim_go = claim_try & (claim_early | claim_late);
+  assign claim_block = claim_try | claim_stage;
+  assign claim_fits = claim_stage & (claim_parity == late_slot_parity);
+  assign claim_slot = claim_fits | claim_held;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      claim_stage <= 1'b0;
+      claim_held <= 1'b0;
+    end else begin
+      claim_stage <= claim_go;
+      claim_held <= claim_stage & ~claim_fits;
+    end
+  end
+
+  always @(posedge clk) begin
+    claim_parity <= claim_early ? ~late_slot_parity : late_slot_parity;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       masked_even <= 1'b0;
       masked_odd <= 1'b0;
-    end else if (start) begin
+    end else if (start || claim_try) begin
       masked_even <= mask_even;
       masked_odd <= mask_odd;
     end

@@ -8,6 +8,7 @@ module csch_slice_pick_port (
   input  wire        sweeping,
 
   output wire        start,
+  input  wire        claim_block,
   input  wire        second_stage,
   input  wire        skipped,
   input  wire        voided,
@@ -34,7 +35,7 @@ module csch_slice_pick_port (
   wire [3:0] credits_now;
 
   assign credits_now = credits + {3'd0, credit_returned};
-  assign start = picks_enabled & ~sweeping & ~second_stage & (credits_now > MERGE_CREDITS - PICKS_OUTSTANDING);
+  assign start = picks_enabled & ~sweeping & ~second_stage & ~claim_block & (credits_now > MERGE_CREDITS - PICKS_OUTSTANDING);
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -1,8 +1,9 @@
 // Refresh after a bound write. Each bank keeps its own next word, and on each
 // edge the refresh reads one bank of the edge's parity that the main pipeline
-// leaves idle, preferring the one with more words left. It runs until every
-// destination has been read and its eligibility recomputed, and a new bound
-// write starts it over.
+// leaves idle, preferring the one with more words left. When a parity's slots
+// have denied it twice in a row, it asks the pick for a slot of that parity of
+// its own. It runs until every destination has been read and its eligibility
+// recomputed, and a new bound write starts it over.
 module csch_slice_refresh #(
   parameter DESTS_PER_SLICE = 1024
 ) (
@@ -19,7 +20,8 @@ module csch_slice_refresh #(
   output wire       read,
   output wire [1:0] bank,
   output wire [7:0] word,
-  output reg        active
+  output reg        active,
+  output wire [1:0] claim_request
 );
 
   reg [7:0] next_word [0:3];
@@ -49,6 +51,33 @@ module csch_slice_refresh #(
   assign read = low_free | high_free;
   assign bank = use_high ? high_bank : low_bank;
   assign word = next_word[bank];
+
+  // Denied slots in a row, for each parity. Without a slot of its own, a
+  // bank whose every slot carries a report or a pick would never be read.
+  localparam [1:0] DENIED_LIMIT = 2'd2;
+
+  reg  [1:0] denied_even;
+  reg  [1:0] denied_odd;
+  wire       denied;
+  wire [1:0] denied_now;
+  wire [1:0] denied_next;
+
+  assign denied = (low_open | high_open) & ~read;
+  assign denied_now = slot_parity ? denied_odd : denied_even;
+  assign denied_next = ~denied ? 2'd0 : (denied_now == DENIED_LIMIT) ? DENIED_LIMIT : denied_now + 2'd1;
+
+  always @(posedge clk) begin
+    if (!rst_n || start) begin
+      denied_even <= 2'd0;
+      denied_odd <= 2'd0;
+    end else if (slot_parity) begin
+      denied_odd <= denied_next;
+    end else begin
+      denied_even <= denied_next;
+    end
+  end
+
+  assign claim_request = {denied_odd == DENIED_LIMIT, denied_even == DENIED_LIMIT};
 
   // A bank's word advances on the edge after its read is chosen, which is
   // still before the next slot of its parity. That keeps the late main

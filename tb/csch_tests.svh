@@ -115,6 +115,20 @@
     join
   endtask
 
+  // Steady state begins once every slice's refresh has ended, since a
+  // refresh may take pick slots (interface, Throughput)
+  task automatic wait_refresh_done(int limit);
+    logic [15:0] value;
+    longint started;
+    started = cycle_now;
+    for (int k = 0; k < SLICES; k++) begin
+      do begin
+        reg_read(slice_node(k), SLICE_STATUS, value);
+      end while (value[1] && cycle_now - started < limit);
+      if (value[1]) bench_error($sformatf("slice %0d still refreshing %0d cycles on", k, limit));
+    end
+  endtask
+
   task automatic set_control(int slice, bit enable);
     logic [3:0] kind;
     model.control_write_started(slice, enable);
@@ -383,13 +397,14 @@
     int dests[$];
     int window;
     real rate;
-    watchdog_cycles = 10000;
+    watchdog_cycles = 12000;
     power_on(0);
     setup(1024);
     for (int k = 0; k < SLICES; k++) pick_dests(dests, k, 48);
     traffic(dests, 256, 192, 448, 100);
     wait_first_grant(1000);
     wait_cycles(500);
+    wait_refresh_done(3000);
 
     window = 3000;
     window_start = cycle_now;
@@ -1008,6 +1023,7 @@
     wait_streams_idle(2000);
     wait_cycles(40);
 
+    wait_refresh_done(3000);
     for (int k = 0; k < SLICES; k++) model.track_order(k, rotating[k]);
     checks_before = model.order_checks;
     fork

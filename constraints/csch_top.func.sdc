@@ -55,7 +55,7 @@ set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data*}]
 set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
-# Scan chains, at 40% of their clock as in shift mode. Chains 74 and 75
+# Scan chains, at 40% of their clock as in shift mode. Chains 76 and 77
 # hold the top's ring_clk flops, all others core_clk flops.
 set core_scan_in {}
 set core_scan_out {}

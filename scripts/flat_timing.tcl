@@ -152,14 +152,16 @@ if {[catch {
   }
 
   # The top's constraints see each partition as a block, so they leave out
-  # the derate that the partitions' own give the SRAMs, whose views are
-  # typical only. It is set here again for every copy.
+  # the derate that the partitions' own give the SRAMs' delays and checks,
+  # whose views are typical only. It is set here again for every copy.
   set spread [expr {$::env(FLAT_TYPICAL_DERATE_PCT) / 100.0}]
   foreach cell_name $::env(FLAT_TYPICAL_CELLS) {
     set cells [get_lib_cells -quiet */$cell_name]
     if {[llength $cells]} {
       set_timing_derate -early [expr {1.0 - $spread}] -cell_delay $cells
       set_timing_derate -late [expr {1.0 + $spread}] -cell_delay $cells
+      set_timing_derate -early [expr {1.0 + $spread}] -cell_check $cells
+      set_timing_derate -late [expr {1.0 + $spread}] -cell_check $cells
     }
   }
 

@@ -192,17 +192,24 @@ bank's parity. At the start of each pick:
   and its slot serves the reports; a skipped pick counts as masked for the
   next pick's rule.
 
-A report to a bank is therefore never behind more than two picks of its
-parity.
+A refresh claim counts as a pick here, so a report to a bank is never
+behind more than two picks or claims of its parity.
 
 Bound changes. A write of ``BOUND`` starts a refresh that recomputes
 every destination's eligibility against the new bound, raises included, so
 that a destination whose backlog arrived while the bound was too low is
-granted once the bound is raised. The refresh reads the bank of each slot's
-parity that the pick and the reports leave idle, and ends within 1,100
-cycles when no reports arrive and the picks do not all fall in one bank. A
-pick that finds its destination no longer admissible after a lowered bound
-grants nothing. ``STATUS.REFRESH`` is set while the refresh runs.
+granted once the bound is raised. The refresh reads, in each slot, a bank of
+the slot's parity that the slot's pick or report leaves idle. When it has
+had a bank of one parity left to read and has been denied two slots of that
+parity in a row, it claims a slot of its own: the claim takes the place of
+the next pick start that the masking rule leaves open to that parity (a
+start masked from it counts as a skipped pick), and the slot that such a
+pick would use carries no pick and no report. The refresh therefore ends
+within 2,600 cycles of the write, whatever the reports and picks do, and
+within 1,100 cycles when no report or pick arrives. A write
+during the sweep after a core reset starts its refresh when the sweep ends.
+A pick that finds its destination no longer admissible after a lowered
+bound grants nothing. ``STATUS.REFRESH`` is set while the refresh runs.
 
 Plane choice
 ------------
@@ -267,10 +274,14 @@ destinations in banks of both parities and both lanes ready, no pick slot
 and no lane slot is lost, so the block grants twice a cycle. Two picks of one
 slice can leave its pick port one cycle apart when their banks differ in
 parity, and the second then waits up to three cycles for its lane slot.
+Steady state means that no refresh runs. While one runs, each slot that it
+claims (Bound changes) takes the place of one pick start of its slice, at
+most one in every six cycles for each bank parity.
 
 Workload rate. The workload run of the testbench counts the grants that are
 valid and ready at both grant ports in a window of whole cycles that starts
-after the first grant and ends before the traffic stops, and prints
+after the first grant and after every slice's refresh has ended, and ends
+before the traffic stops, and prints
 ``FIGURE grant_rate_gps`` as that count divided by the window's length in ns.
 With a 1.176 ns clock the ceiling is 1.7007.
 

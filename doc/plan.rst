@@ -146,8 +146,14 @@ pick is in flight, so in steady state no pick is void.
 
 Reports. Reports wait in a queue per bank, so a busy bank never blocks the
 others. The masking rule of the interface page keeps picks and reports of
-one parity alternating, so a report is never behind more than two picks of
-its parity, and a steady report stream to one bank cannot stop picks from it.
+one parity alternating, so a report is never behind more than two picks or
+refresh claims of its parity, and a steady report stream to one bank cannot
+stop picks from it.
+The refresh reads in the bank slots that picks and reports leave idle. A
+bank whose slots are all taken would never be read, so after two denied
+slots of a parity in a row the refresh claims one in place of a pick start,
+and a claim counts as a pick for the masking rule. The claims cost picks
+only while a refresh runs.
 
 Picks out. A pick leaves on the slice's pick port with its window and local
 index. The slice holds credits from the hub's merge queue and also limits its
@@ -218,7 +224,8 @@ both           both ports  10 ns                                     shift
 
 Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for
 hold, with 35 ps setup and 8 ps hold uncertainty and 5% OCV. The SRAM
-macros have a typical view only, so they are derated by 10%.
+macros have a typical view only, so their delays and their setup and hold
+checks are derated by 10%.
 
 The only crossings are inside the ring nodes. The ring-side half holds
 address and data stable while its request is up, and the core-side half
@@ -242,35 +249,11 @@ not by the core reset, so that a core reset alone cannot clear data that the
 ring has not yet taken. The minimum lengths and what each reset clears are in
 the interface page.
 
-In the grant partition the reset port also holds off the sequence macros'
-reads directly, so that no power-up state can put a read beside a sweep
-write before the partition's own reset register has taken the reset. The
-port therefore reaches every macro's ``ce_in`` through gates alone. That is
-an ordinary synchronous path on core_clk and needs no exception: at the top
-the port is driven by the grant partition's register of the core reset
-pipeline, a core_clk flop in both modes (``test_mode`` bypasses only the
-synchronizer ahead of the pipeline). Sign-off times it in the functional and
-the shift mode with the partition's port budget, which leaves 70% of the
-period to the top for setup and takes the port at the clock edge for hold.
-The path is the partition's worst for setup at SS and for hold at FF:
-
-==============  ==========================  ==========================
-corner          setup, func / shift (ps)    hold, both modes (ps)
-==============  ==========================  ==========================
-SS              +22.1 / +2,669.3            +31.7
-TT              +92.1 / +2,739.3            +13.4
-FF              +131.5 / +2,778.7           +4.9
-==============  ==========================  ==========================
-
-The figures come from sign-off's timing alone
-(``signoff run signoff/csch_grant.toml --only slack``, all 36 items pass) on
-the layout that ``make final-csch_grant`` built at commit 6ec47af, which is
-bit for bit the signed-off one. The worst setup path ends at the ``ce_in`` of
-slice 0's macro, the worst hold path at slice 3's. Hold is the tight side,
-because the macros ask 50 ps of hold at FF, and route-4 to route-6 raised
-the partition's hold margin for that reason (run record Hold at the grant
-partition's SRAM enables). Registering the port at the partition's edge would remove the
-conflict, but that is an RTL change and the RTL is frozen.
+In the grant partition the sequence macros' reads wait for the partition's
+own reset register, as the rest of its logic does, so every path into a
+macro's ``ce_in`` starts at a register and has the whole period. Reads also
+wait for the sweep that follows every core reset, so a read never meets a
+sweep write.
 
 Scan and clock gating
 ---------------------

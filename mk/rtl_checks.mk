@@ -11,7 +11,8 @@ RTL_PLANTS := fifo_flags:flags_match fifo_overflow:no_overflow \
 	queue_credit_overflow:credit_count_fits queue_credit_underflow:credit_held \
 	lane_credit_overflow:credit_count_fits lane_credit_underflow:credit_held \
 	buffer_full:queue_holds buffer_credits:credits_in_range \
-	input_entries:store_has_entry lane_parity:pick_on_slice_parity
+	input_entries:store_has_entry lane_parity:pick_on_slice_parity \
+	claim_pick:claim_without_pick
 
 .PHONY: rtl-checks rtl-checks-selftest
 

@@ -105,6 +105,22 @@ module csch_lane_parity_checks (
   end
 endmodule
 
+// A slot that the refresh claims carries no pick, since a claim takes the
+// place of a pick start
+module csch_claim_checks (
+  input wire clk,
+  input wire rst_n,
+  input wire claim_slot,
+  input wire pick_takes_slot
+);
+  always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      claim_without_pick: assert (!(claim_slot === 1'b1 && pick_takes_slot === 1'b1))
+      else $error("a pick takes a slot that the refresh claimed");
+    end
+  end
+endmodule
+
 bind csch_top_fifo csch_fifo_checks #(.DEPTH(DEPTH)) fifo_checks (
   .clk   (clk),
   .rst_n (rst_n),
@@ -154,6 +170,13 @@ bind csch_grant_lane csch_lane_parity_checks parity_checks (
   .pick_valid (pick_valid),
   .pick_dest  (pick_dest),
   .parity     (parity)
+);
+
+bind csch_slice_admission csch_claim_checks claim_checks (
+  .clk             (clk),
+  .rst_n           (rst_n),
+  .claim_slot      (claim_slot),
+  .pick_takes_slot (pick_takes_slot)
 );
 
 // Planted faults, one a run, chosen with +plant=NAME. Each forces a bad value
@@ -220,6 +243,11 @@ module csch_rtl_plants;
         "lane_parity": begin
           while (csch_tb.dut.u_grant.parity !== 1'b0) wait_core(1);
           force csch_tb.dut.u_grant.parity = 1'b1;
+          wait_core(8);
+        end
+        "claim_pick": begin
+          while (csch_tb.dut.u_slice0.pick_takes_slot !== 1'b1) wait_core(1);
+          force csch_tb.dut.u_slice0.claim_slot = 1'b1;
           wait_core(8);
         end
         default: $error("no fault named %s", plant);

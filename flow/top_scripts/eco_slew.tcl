@@ -1,4 +1,4 @@
-# Slew ECO on the routed top
+# Slew and hold ECO on the routed top
 #
 # The nets that cross the partition row run about 175 um with no row for a
 # buffer on the way, and the router sometimes takes them down through a
@@ -155,3 +155,63 @@ if {[llength $touched]} {
   annotate
 }
 puts [format "Slew ECO: %d loads over %.0f ps after the ECO" [llength [loads_over $target]] $target]
+
+# Hold misses left after routing. Hold repair works on the global routes
+# with a margin, and a few scan paths inside the top lost more than that
+# once routed (-3.0 ps at FF on the extraction, as sign-off read it). Each
+# endpoint under 2 ps here gets delay cells, the rest of the layout held,
+# and only the new cells' nets are routed again.
+set hold_margin 2
+proc hold_wns {} {
+  set worst ""
+  foreach corner {slow fast} {
+    set slack [worst_slack -min -corner $corner]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set hold_before [hold_wns]
+puts [format "Hold ECO: worst hold %.1f ps, margin %s ps" $hold_before $hold_margin]
+if {$hold_before < $hold_margin} {
+  set existing [dict create]
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_OPTIONS)
+  set added {}
+  set touched {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+      lappend added $inst
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend touched $net
+        }
+      }
+    }
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  annotate
+  puts [format "Hold ECO: %d cells added, worst hold %.1f ps after the ECO" [llength $added] [hold_wns]]
+}

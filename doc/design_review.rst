@@ -237,8 +237,10 @@ Cases that the bench found after the reviews, with the same columns.
        well: the top's output queue and the grant partition's lane buffer
        stay full behind a stall while the slices pick at full rate (R5's fix
        drains only the merge queues). The interface now counts a grant as
-       contended until its lane has once been ready with no grant valid
-       after a stall, and the model checks the rule so; the RTL is unchanged.
+       contended until its lane has been ready with no grant valid in two
+       cycles in a row after a stall, since each slice's picks take every
+       other lane slot, and the model checks the rule so; the RTL is
+       unchanged.
        Draining those queues, so that the rule holds without the new
        condition, is left open (verification plan, Lane backlog after a
        stall).

@@ -235,10 +235,12 @@ after a report was accepted at its port was admitted with that report
 applied, when nothing contends. Nothing contends when all three hold:
 
 * the grant lane has been ready for the 16 cycles before the grant;
-* since the last cycle in which the grant lane was not ready, there has been
-  a cycle in which it was ready and its grant port had no grant valid;
-* no other report for the same slice was accepted at any report port in the
-  16 cycles before the report.
+* since the last cycle in which the grant lane was not ready, there have
+  been two cycles in a row in which it was ready and its grant port had no
+  grant valid;
+* for every k from 0 up, at most k other reports for the same slice were
+  accepted at any report port in the 16 + 4k cycles before the report.
+  Reports accepted in the same cycle as the report are not counted.
 
 The second condition is there because a lane that is not ready keeps the
 grants chosen meanwhile: the top's output queue, the grant partition's lane
@@ -246,9 +248,24 @@ buffer and the merge queues hold about 21 grants of lane 0 after a long
 stall. While the lane's two slices pick at full rate they refill these
 queues as fast as the lane drains them, so every later grant waits behind
 that backlog and contends with it for the lane, until the lane has once run
-empty. A ready cycle with no grant valid at the port shows that it has. The
-time is shared out as follows, and the longest chain (15 cycles) leaves no
-spare.
+empty. The merge puts a slice's picks on the lane only in cycles of one
+parity (Slot parity), so one slice's queued picks leave one every two cycles,
+and a single ready cycle with no grant valid can fall between two of them.
+Two such cycles in a row show that the queues have run empty.
+
+The third condition counts the reports that can still wait ahead of the
+report. While picks run, a slot parity serves one report every four cycles,
+so the reports of a burst that ended more than 16 cycles before can still be
+queued (k = 0 alone is the condition of no other report in the 16 cycles
+before). A report that contends is applied at most 170 cycles after it was
+accepted. Its stream holds at most 10 reports of its slice ahead of it
+(input stage, top queue and slice buffer), it reaches the slice's buffer
+once 7 of them have issued, and an entry there issues behind at most 11
+older ones. At one report every four cycles of its parity, that is three
+waits of at most 12 reports each, plus the path itself.
+
+The time of an uncontended report is shared out as follows, and the longest
+chain (15 cycles) leaves no spare.
 
 =================================================  ========================
 step                                               cycles, at most

@@ -157,7 +157,9 @@ slice's share of the backlog that a grant-lane stall leaves drains within a
 few slots. The lane's own queues behind the merge (the grant partition's
 lane buffer and the top's output queue) stay full while both slices of the
 lane pick at full rate, which the interface counts as contention (finding
-V1 of the design review).
+V1 of the design review). Each slice's picks take every other lane slot, so
+a single ready cycle without a grant at the port does not show that the
+queues have drained, and the interface asks for two in a row.
 
 Grant partition
 ---------------
@@ -197,8 +199,12 @@ Latency and throughput
 ----------------------
 
 A report governs its destination's grants within 16 cycles when nothing
-contends. The budget is shared out in the interface page: report to visible
-in 8 cycles and admission to grant port in 7 at most. A pick that waits for
+contends. Reports of one slice share its slots, and a slot parity serves
+one report every four cycles while picks run, so a report contends with the
+reports of its slice that can still wait ahead of it, a burst that ended
+more than 16 cycles before included (interface page, Timing rules). The
+budget is shared out in the interface page: report to visible in 8 cycles
+and admission to grant port in 7 at most. A pick that waits for
 its lane slot uses the last cycle, so no stage can be added on either path
 without taking one away. Four
 slices at one grant every two cycles give two grants a cycle, 1.7007 billion

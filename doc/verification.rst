@@ -198,20 +198,26 @@ For the lower limit the model keeps, for each destination, a second state
 built only from reports that the rule says must have been applied. A report
 joins it 16 cycles after it was accepted, and the check is made only for
 grants whose lane was ready for the 16 cycles before and has had, since it
-was last not ready, a ready cycle with no grant valid at its port. The bench
-keeps that second condition in the model's ``lane_backlog`` bit: set in a
-cycle in which the lane is not ready, cleared in a ready cycle with no grant
-valid. Until then the lane's queues still hold grants that the stall left,
-which the interface counts as contention (Timing rules). The plane checks,
-the starvation check and the settling of register writes keep to the ready
-count alone.
+was last not ready, two ready cycles in a row with no grant valid at its
+port. The bench keeps that second condition in the model's ``lane_backlog``
+bit: set in a cycle in which the lane is not ready, cleared at the second of
+two ready cycles in a row with no grant valid. Until then the lane's queues
+still hold grants that the stall left, which the interface counts as
+contention (Timing rules). The plane checks, the starvation check and the
+settling of register writes keep to the ready count alone.
 
-A report is contended, as the interface defines it, when another report for
-the same slice was accepted at any report port in the 16 cycles before it
-(or in the same cycle). Reports of one slice share its slots, so such a
-report can wait behind the others. A contended report joins the lower state
-256 cycles after it was accepted. The interface gives no figure for that,
-and the value only keeps the lower limit from lagging for good.
+A report is contended, as the interface defines it, when for some k more
+than k other reports for the same slice were accepted at any report port in
+the 16 + 4k cycles before it. Reports accepted in its own cycle are not
+counted. Reports of one slice share its slots, and a parity serves one every
+four cycles while picks run, so such a report can wait behind the others.
+The model checks k up to 33, the number of places in which one slice's
+reports can wait (input stage, top queue and slice buffer of each stream).
+A larger k could only make more reports contended, so the model judges at
+least the reports that the rule judges. A contended report joins the lower
+state 256 cycles after it was accepted. The interface bounds that wait at
+170 cycles, so the lower limit lags but never asks for a report that may
+not have been applied.
 
 Round robin under the bank mask
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -379,7 +385,8 @@ findings named below are those of the design review.
        is the same here and at the end of ``backpressure``.
      - The 16-cycle rule as the interface gives it: the grant of 17 cells
        chosen in the stall leaves 17 cycles after the lane is ready again and
-       is not judged, and the grants after the lane has once run empty are.
+       is not judged, and the grants after the lane has run empty (two ready
+       cycles in a row with no grant valid) are.
      - V1
    * - ``release``
      - Five destinations of slice 1 (bound 128) filled to the bound three
@@ -987,9 +994,10 @@ grants while the merge keeps them full.
 A grant that waits behind other grants for its lane contends for it. The
 interface now says so, as the second of three conditions for "nothing
 contends": since the last cycle in which the grant lane was not ready,
-there has been a cycle in which it was ready with no grant valid at its
-port. Such a cycle shows that the lane's queues have run empty. The
-condition is seen at the ports, as the others are. Making the rule hold
+there have been two cycles in a row in which it was ready with no grant
+valid at its port. Such a pair shows that the lane's queues have run empty;
+one such cycle does not, since each slice's picks take every other lane
+slot. The condition is seen at the ports, as the others are. Making the rule hold
 without it would need the merge or the grant partition to leave lane slots
 empty after a stall until their queues drain, a change to the base RTL of
 the grant partition and the top and to both revisions' layouts, which is

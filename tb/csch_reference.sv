@@ -20,7 +20,7 @@ package csch_reference_pkg;
   class csch_reference;
 
     // A contended report is taken as applied this long after it was accepted.
-    // The interface gives no figure for it; this only keeps the lower bound alive.
+    // It is well past the interface's bound, so the lower limit only lags.
     int late_cycles = 256;
 
     // After a register write is answered, grants picked before it may still
@@ -31,10 +31,16 @@ package csch_reference_pkg;
     // buffers, and at full rate the slices refill them as fast as the lane
     // drains them, so that later grants wait behind that backlog. The bench
     // sets a lane's bit in each cycle in which it is not ready, and clears it
-    // in a ready cycle with no grant valid, when the backlog is gone. While it
-    // is set, the lane's grants contend and the 16-cycle rule does not judge
-    // them (interface page, Timing rules).
+    // after two ready cycles in a row with no grant valid, when the backlog is
+    // gone. One such cycle is not enough, because the merge puts each slice's
+    // picks on the lane only every other cycle. While the bit is set, the
+    // lane's grants contend and the 16-cycle rule does not judge them
+    // (interface page, Timing rules).
     bit lane_backlog[2] = '{0, 0};
+
+    // k up to 33 in the contention rule: a slice's reports wait in at most 33
+    // places, 11 on each stream (input stage 3, top queue 4, slice buffer 4)
+    localparam int CONTENTION_DEPTH = 33;
 
     // +trace_dest=N prints every report and grant of destination N; 4096 prints
     // every grant, and 4097 every grant and report
@@ -292,21 +298,35 @@ package csch_reference_pkg;
       probe_log.delete();
     endfunction
 
-    // Contention as the interface defines it: another report for the same
-    // slice accepted in the 16 cycles before this one, or in the same cycle.
+    function int contention_window(int k);
+      return REPORT_RULE_CYCLES + 4 * k;
+    endfunction
+
+    // Contention as the interface defines it: for some k, more than k other
+    // reports for the same slice accepted in the 16 + 4k cycles before this
+    // one. Reports accepted in its own cycle don't count. Each other report is
+    // filed under the smallest k whose window holds it.
     function bit contended(report_record_t record);
-      int others;
+      int others[CONTENTION_DEPTH + 1];
       int first_bucket;
-      others = 0;
+      int total;
+      foreach (others[k]) others[k] = 0;
       first_bucket = (record.dest >> 10) * 4;
       for (int bucket = first_bucket; bucket < first_bucket + 4; bucket++) begin
         for (int i = 0; i < bank_accepts[bucket].size(); i++) begin
           longint distance;
           distance = record.cycle - bank_accepts[bucket][i];
-          if (distance >= 0 && distance <= REPORT_RULE_CYCLES) others++;
+          if (distance >= 1 && distance <= contention_window(CONTENTION_DEPTH)) begin
+            others[distance <= REPORT_RULE_CYCLES ? 0 : (int'(distance) - REPORT_RULE_CYCLES + 3) / 4]++;
+          end
         end
       end
-      return others > 1;
+      total = 0;
+      for (int k = 0; k <= CONTENTION_DEPTH; k++) begin
+        total += others[k];
+        if (total > k) return 1;
+      end
+      return 0;
     endfunction
 
     function void fold(report_record_t record);
@@ -331,7 +351,7 @@ package csch_reference_pkg;
       end
       foreach (bank_accepts[b]) begin
         while (bank_accepts[b].size() > 0 &&
-               bank_accepts[b][0] < cycle - 2 * REPORT_RULE_CYCLES) begin
+               bank_accepts[b][0] < cycle - REPORT_RULE_CYCLES - contention_window(CONTENTION_DEPTH)) begin
           void'(bank_accepts[b].pop_front());
         end
       end

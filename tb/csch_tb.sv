@@ -120,6 +120,7 @@ module csch_tb;
   int ready_mode[2] = '{READY_ALWAYS, READY_ALWAYS};
   int stall_percent = 20;
   int ready_run[2] = '{100000, 100000};
+  int empty_run[2] = '{0, 0};
   bit grant_waiting[2] = '{1'b0, 1'b0};
   logic [63:0] grant_held[2] = '{64'h0, 64'h0};
 
@@ -511,9 +512,11 @@ module csch_tb;
     for (int l = 0; l < 2; l++) begin
       if (gnt_ready[l]) begin
         ready_run[l]++;
-        if (gnt_valid[l] !== 1'b1) model.lane_backlog[l] = 0;
+        empty_run[l] = gnt_valid[l] === 1'b1 ? 0 : empty_run[l] + 1;
+        if (empty_run[l] >= 2) model.lane_backlog[l] = 0;
       end else begin
         ready_run[l] = 0;
+        empty_run[l] = 0;
         model.lane_backlog[l] = 1;
         model.plane_lost($sformatf("lane %0d was not ready", l));
       end

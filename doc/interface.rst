@@ -279,8 +279,8 @@ plane choice to the grant port                     3
 =================================================  ========================
 
 Throughput. Each slice can grant once every two cycles and each lane carries
-one grant a cycle. In steady state, with every slice holding eligible
-destinations in banks of both parities and both lanes ready, no pick slot
+one grant a cycle. In steady state, with every slice holding at least four
+eligible destinations in each parity and both lanes ready, no pick slot
 and no lane slot is lost, so the block grants twice a cycle. Two picks of one
 slice can leave its pick port one cycle apart when their banks differ in
 parity, and the second then waits up to three cycles for its lane slot.

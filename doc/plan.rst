@@ -199,17 +199,19 @@ Latency and throughput
 ----------------------
 
 A report governs its destination's grants within 16 cycles when nothing
-contends. Reports of one slice share its slots, and a slot parity serves
-one report every four cycles while picks run, so a report contends with the
+contends. Reports of one slice share its slots, and a slot parity serves one
+report every four cycles while picks run, so a report contends with the
 reports of its slice that can still wait ahead of it, a burst that ended
 more than 16 cycles before included (interface page, Timing rules). The
 budget is shared out in the interface page: report to visible in 8 cycles
-and admission to grant port in 7 at most. A pick that waits for
-its lane slot uses the last cycle, so no stage can be added on either path
-without taking one away. Four
-slices at one grant every two cycles give two grants a cycle, 1.7007 billion
-a second at 1.176 ns. The target of at least 1.7 leaves 0.04% of margin, so
-in the workload's steady state no pick slot and no lane slot may be lost.
+and admission to grant port in 7 at most. A pick that waits for its lane
+slot uses the last cycle, so no stage can be added on either path without
+taking one away. Four slices at one grant every two cycles give two grants a
+cycle, 1.7007 billion a second at 1.176 ns, while every slice holds at least
+four eligible destinations in each parity. A destination is not picked again
+until its pick's update, eight cycles later, so fewer leave pick slots
+empty. The target of at least 1.7 leaves 0.04% of margin, so in the
+workload's steady state no pick slot and no lane slot may be lost.
 
 Clocks
 ------

@@ -339,8 +339,9 @@ are those of the ECO revision's bench (``make sim-eco``).
        effect is not said. This is open in the base revision for every
        register.
      - minor
-     - No change in this revision; the verification plan lists the case as
-       untested in both revisions.
+     - The interface now says that the register is left at the old or the
+       new value, in both revisions. The verification plan lists the case
+       as untested.
      - None.
    * - E9
      - After a core reset every plane is enabled again, and a ``BOUND``

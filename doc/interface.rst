@@ -350,6 +350,7 @@ Access time. We count an access in ring_clk edges from the one that takes
 the request off ``ring_in`` to the one that takes the response off
 ``ring_out``, so a frame that no node takes counts 6. A node at ring position
 p (top 0, slice 0 1, slice 1 2, grant partition 3, slice 2 4, slice 3 5) takes
+The abort frame carries the request's node, address and data.
 the request at edge p and puts its response into its own frame register at
 edge p + 6 or later, after which the response passes the remaining 5 - p
 stages. Every access therefore takes 12 cycles, at every node, whenever the
@@ -394,8 +395,9 @@ traffic                                   edge p + 6 on
 A ring reset loses the access, as described under Resets.
 
 Registers are 16 bits. A write takes effect in the cycle in which its
-node's configuration port acknowledges it. A read of an address that the table doesn't list
-returns 0, and a write to it is ignored and answered with write done.
+node's configuration port acknowledges it. A read of an address that the
+table doesn't list returns 0. A write to such an address or to a read-only
+register is ignored and answered with write done.
 
 Top (node 0)
 
@@ -416,7 +418,9 @@ addr     name                  access  reset      meaning
 =======  ====================  ======  =========  =========================================
 0x00     ``BOUND``             RW      0          bits 14:0 reorder bound; bit 15 reads 0.
                                                   A write starts a refresh.
-0x01     ``CONTROL``           RW      0x0001     bit 0 picks enabled
+0x01     ``CONTROL``           RW      0x0001     bit 0 picks enabled; bits 15:1
+                                                  read 0, writes to them are
+                                                  ignored
 0x02     ``STATUS``            RO      1          bit 0 memory sweep running, bit 1
                                                   refresh running
 0x03     ``GRANTED_CELLS``     RO      0          sum of the windows picked, mod 2^16
@@ -474,9 +478,9 @@ from power-up).
 
 A core reset alone leaves the ring nodes running. An access that it overlaps
 ends in abort. A ring reset alone leaves every destination's state and every
-register of the partitions as they were. A frame in a node when the ring
-reset is asserted is lost, and no node takes a frame before the fifth
-ring_clk edge after ``ring_rst_n`` rises.
+register of the partitions as they were, except that a write whose access it
+loses leaves its register at the old or the new value. No node takes a frame
+before the fifth ring_clk edge after ``ring_rst_n`` rises.
 
 No port accepts a transfer while the logic behind it is in reset or clearing
 its memories. A core reset reaches the logic on the fifth core_clk edge
@@ -486,9 +490,9 @@ after ``core_rst_n`` falls until the sweep has ended, at most 300 cycles after
 ``core_rst_n`` rises, and a report offered in the first cycle that ready is
 high is taken. A report taken in the five cycles after the fall is lost with
 the rest of the state. ``gnt0_valid`` and ``gnt1_valid`` are low over the
-same time. Likewise a ring reset reaches the ring nodes on the fourth
+same time. Likewise a ring reset reaches the ring nodes on the third
 ring_clk edge after ``ring_rst_n`` falls, and ``ring_out_valid`` is low from
-the fifth cycle on.
+the fourth cycle on. A frame in a node at that edge is lost.
 
 The sweep writes every word of every macro, one word a cycle in each macro,
 in the 256 cycles after the reset is released. It may write on both parities

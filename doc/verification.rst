@@ -187,9 +187,9 @@ their slice, which is within the rule, so no general bound on the wait is
 checked. Reports to one parity only are the exception, described below.
 
 At power-on the ring nodes hold whatever state they started in until the ring
-reset reaches them at the fourth edge. The ring master therefore judges the
-frames that leave the ring from the fifth ring edge on, which matters when the
-power-on reset is at its minimum length.
+reset reaches them at the third edge, and ``ring_out`` is empty from the
+fourth. The ring master judges the frames that leave the ring from the fifth
+ring edge on, which matters when the power-on reset is at its minimum length.
 
 Report rule and contention
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1112,8 +1112,8 @@ Limits
   periods after the first write, or the run fails. At 1.176 ns one always
   falls within 0.007.
 * Plane choice is exact only while both lanes stay ready.
-* A ring reset during a ring write is not tested, since the interface does
-  not say whether the write takes effect.
+* A ring reset during a ring write is not tested. The interface lets the
+  register end at the old or the new value, and no run checks either.
 * ``scan_en`` and ``test_mode`` are held low.
 * From a random or all-ones start the bench's own checks pass. The state
   checks were taken out of the RTL for that reason, since they judged

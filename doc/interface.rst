@@ -168,7 +168,13 @@ then moves to the winner, unless the pick was masked and its turn holder
 lay in a masked bank; then the pointer stays, so that the next pick, which
 the masking rule leaves unmasked from that parity, grants the turn holder.
 Without that exception, a steady report stream to one parity lets masked
-picks step over the same destination again and again. A destination's
+picks step over the same destination again and again. With it, while every
+report that waits at a pick is for one and the same parity, a destination
+that stays eligible is passed over by at most 2 x ``DESTS_PER_SLICE`` - 1
+picks of its slice before it is granted. With reports waiting for both
+parities the number is free. After a core reset the pointer stands at
+the last index of the vector (1,023), so the first pick searches from index
+0. The pointer keeps its place while picks are disabled. A destination's
 eligibility is brought up to date by each report, pick and refresh that
 reaches it, and a destination that has a pick in flight is not picked again
 until that pick's own update. A pick's clear of its winner's bit wins over

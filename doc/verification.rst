@@ -1100,10 +1100,12 @@ Limits
 * ``PICKS``, ``ENQ_REPORTS``, ``OCC_REPORTS``, the lane counters and the drop
   counters count in units of one report or grant and do not wrap within a
   run.
-* The interface gives no general bound on how long one destination may wait
-  while reports keep a slot parity busy. That wait is checked only in
-  ``hot_bank``, where all destinations of the slice share a bank or, in the
-  masked rounds, where reports wait for one parity only. The round-robin
+* The interface bounds the picks that pass over an eligible destination
+  only while the waiting reports are all for one parity, at
+  2 x ``DESTS_PER_SLICE`` - 1, and no check holds the design to that bound.
+  The wait is checked only in ``hot_bank``, where all destinations of the
+  slice share a bank or, in the masked rounds, where reports wait for one
+  parity only. The round-robin
   order is checked only where no report reaches the slice and, in
   ``corners``, under a steady stream to one parity.
 * The parity on which the masked rounds start is set through the timing of

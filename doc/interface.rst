@@ -117,10 +117,10 @@ bits     field           meaning
 =======  ==============  ========================================================
 
 Grants of slices 0 and 1 leave on lane 0, and grants of slices 2 and 3 on
-lane 1. The window's cells carry sequence numbers ``seq`` to
-``seq + window - 1``. The next grant of the same destination starts at
-``seq + window`` (modulo 2^16), so every destination's sequence numbers are
-gapless from 0 after each core reset.
+lane 1. A lane that is not ready does not hold the other lane. The window's
+cells carry sequence numbers ``seq`` to ``seq + window - 1``. The next grant
+of the same destination starts at ``seq + window`` (modulo 2^16), so every
+destination's sequence numbers are gapless from 0 after each core reset.
 
 Admission
 ---------
@@ -209,6 +209,7 @@ parity that the pick and the reports leave idle, and ends within 1,100
 cycles when no reports arrive and the picks do not all fall in one bank. A
 pick that finds its destination no longer admissible after a lowered bound
 grants nothing. ``STATUS.REFRESH`` is set while the refresh runs.
+It is set from the cycle in which the ``BOUND`` write takes effect.
 
 Plane choice
 ------------
@@ -229,9 +230,9 @@ where ``W[p](q-1)`` is the sum of the windows of the grants that chose plane
 ``p`` in cycle ``q-1``. A choice therefore sees the grants chosen two or more
 cycles before it. ``L`` and ``P`` start at 0 after a core reset.
 
-With its lane ready and no older grant waiting in its lane, a grant whose
-plane was chosen in cycle ``q`` is valid at its ``gnt`` port in cycle
-``q + 3``.
+With its lane ready in cycles ``q`` to ``q + 2`` and no older grant waiting
+in its lane, a grant whose plane was chosen in cycle ``q`` is valid at its
+``gnt`` port in cycle ``q + 3``.
 
 Timing rules
 ------------
@@ -349,6 +350,7 @@ otherwise unchanged; the ring master sends it again later. A frame for a
 node number above 5 passes unchanged.
 
 An access ends with an abort frame (kind 11) when a core reset overlaps it.
+The abort frame carries the request's node, address and data.
 A write that ends in abort may or may not have taken effect before the
 reset cleared the register.
 
@@ -356,7 +358,6 @@ Access time. We count an access in ring_clk edges from the one that takes
 the request off ``ring_in`` to the one that takes the response off
 ``ring_out``, so a frame that no node takes counts 6. A node at ring position
 p (top 0, slice 0 1, slice 1 2, grant partition 3, slice 2 4, slice 3 5) takes
-The abort frame carries the request's node, address and data.
 the request at edge p and puts its response into its own frame register at
 edge p + 6 or later, after which the response passes the remaining 5 - p
 stages. Every access therefore takes 12 cycles, at every node, whenever the
@@ -457,6 +458,27 @@ addr           name                   access  reset      meaning
 
 In the next revision ``PLANE_DISABLE`` becomes read-write: bit p set takes
 plane p out of both lanes' choice and out of the tie-break.
+
+Counters count an event at a point inside the block, not at the port
+transfer, so a read taken while traffic flows can lead or lag the ports. A
+read includes an event from the cycle given here:
+
+=====================================  ============================================
+counter                                read includes the event from
+=====================================  ============================================
+``ENQ_DROPPED``, ``OCC_DROPPED``       the second cycle after the report's transfer
+``INVALID_REPORTS``                    the fourth cycle after the report's
+                                       transfer, or later while the report waits
+                                       in the top's queues
+``ENQ_REPORTS``, ``OCC_REPORTS``       the cycle after the report is applied
+                                       (Timing rules)
+``PICKS``, ``GRANTED_CELLS``           the cycle after the pick leaves the slice,
+                                       4 or more cycles before its grant is valid
+                                       at the grant port
+``SLICE_CELLS[k]``, ``LANE0_GRANTS``,  the cycle in which the grant is valid at the
+``LANE1_GRANTS``                       grant port, or earlier while older grants
+                                       wait ahead of it in the top's output queue
+=====================================  ============================================
 
 Resets
 ------

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -271,6 +271,38 @@
+@@ -286,6 +286,38 @@
  ``p`` in cycle ``q-1``. A choice therefore sees the grants chosen two or more
  cycles before it. ``L`` and ``P`` start at 0 after a core reset.
  
@@ -36,10 +36,10 @@
 +* grants in between may obey either value, because grants chosen before
 +  the write can wait in the lane's queues while the lane is not ready.
 +
- With its lane ready and no older grant waiting in its lane, a grant whose
- plane was chosen in cycle ``q`` is valid at its ``gnt`` port in cycle
- ``q + 3``.
-@@ -325,7 +357,10 @@
+ With its lane ready in cycles ``q`` to ``q + 2`` and no older grant waiting
+ in its lane, a grant whose plane was chosen in cycle ``q`` is valid at its
+ ``gnt`` port in cycle ``q + 3``.
+@@ -370,7 +402,10 @@
                                                         new bound; the refresh updates the
                                                         rest
  two lanes choosing a plane in one cycle                lane 0 first, then lane 1 without
@@ -51,7 +51,7 @@
  a ring access during a core reset                      returns the true value or an abort
                                                         frame, never cleared data
  a ring frame for a node that is busy                   passed on as a busy frame
-@@ -407,8 +442,8 @@
+@@ -503,8 +538,8 @@
  =============  =====================  ======  =========  ==================================
  0x00 to 0x0F   ``DRAIN[p]``           RW      0x0080     bits 7:0 drain of plane p in 1/16
                                                           cell a cycle; bits 15:8 read 0
@@ -62,7 +62,7 @@
  0x11           ``STATUS``             RO      1          bit 0 memory sweep running
  0x12 to 0x15   ``SLICE_CELLS[k]``     RO      0          cells granted for slice k, mod 2^16
  0x16           ``LANE0_GRANTS``       RO      0          grants on lane 0, modulo 2^16
-@@ -416,8 +451,13 @@
+@@ -512,8 +547,13 @@
  0x20 to 0x2F   ``LOAD[p]``            RO      0          load of plane p
  =============  =====================  ======  =========  ==================================
  
@@ -76,5 +76,5 @@
 +write-done frame before the first ``BOUND`` write, so that no grant reaches a
 +disabled plane. The section Plane choice gives the register's effect.
  
- Resets
- ------
+ Counters count an event at a point inside the block, not at the port
+ transfer, so a read taken while traffic flows can lead or lag the ports. A

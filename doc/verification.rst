@@ -211,10 +211,17 @@ than k other reports for the same slice were accepted at any report port in
 the 16 + 4k cycles before it. Reports accepted in its own cycle are not
 counted. Reports of one slice share its slots, and a parity serves one every
 four cycles while picks run, so such a report can wait behind the others.
-The model checks k up to 33, the number of places in which one slice's
-reports can wait (input stage, top queue and slice buffer of each stream).
-A larger k could only make more reports contended, so the model judges at
-least the reports that the rule judges. A contended report joins the lower
+The model judges this over every report since the last core reset. With
+the other reports ranked j = 1, 2, ... from the latest, at cycles t_j, a
+report at cycle t is contended when t <= t_j + 4j + 12 for some j, and each
+new report raises every t_j + 4j by 4, so one number a slice (its largest
+t_j + 4j) carries the whole history. k is not bounded by the queues: a
+stream of more than one report every four cycles keeps a large k true long
+after the queues have drained (in ``corners`` the smallest k that made a
+report contended reached 4,201), and a model that checked k only up to the
+33 places in which a slice's reports can wait judged 4 to 12 more grants
+than the rule in ``backpressure``, ``hot_bank``, ``bound`` and
+``corners``. A contended report joins the lower
 state 256 cycles after it was accepted. The interface bounds that wait at
 170 cycles, so the lower limit lags but never asks for a report that may
 not have been applied.

@@ -38,9 +38,16 @@ package csch_reference_pkg;
     // (interface page, Timing rules).
     bit lane_backlog[2] = '{0, 0};
 
-    // k up to 33 in the contention rule: a slice's reports wait in at most 33
-    // places, 11 on each stream (input stage 3, top queue 4, slice buffer 4)
-    localparam int CONTENTION_DEPTH = 33;
+    // Contention of a report needs every earlier report of its slice, since
+    // a steady stream at one report every four cycles keeps a larger k true.
+    // With the other reports ranked j = 1, 2, ... from the latest, at cycles
+    // t_j, a report at cycle t is contended when t <= t_j + 4j + 12 for some
+    // j. A new report raises every t_j + 4j by 4, so the largest of them
+    // follows max(horizon, t) + 4 over the reports in cycle order. Accepts
+    // older than every report still to be judged are folded into the
+    // slice's horizon and dropped.
+    localparam longint NO_HORIZON = -1_000_000_000;
+    longint contention_horizon[SLICES];
 
     // +trace_dest=N prints every report and grant of destination N; 4096 prints
     // every grant, and 4097 every grant and report
@@ -183,6 +190,7 @@ package csch_reference_pkg;
         enqueue_reports[k] = 0;
         occupancy_reports[k] = 0;
         invalid_reports[k] = 0;
+        contention_horizon[k] = NO_HORIZON;
       end
       enqueue_dropped = 0;
       occupancy_dropped = 0;
@@ -298,35 +306,40 @@ package csch_reference_pkg;
       probe_log.delete();
     endfunction
 
-    function int contention_window(int k);
-      return REPORT_RULE_CYCLES + 4 * k;
+    // A slice's accepts before a cycle folded into a horizon, in cycle order
+    // across its banks; with pop set they leave the lists.
+    function longint fold_accepts(int slice, longint horizon, longint first_kept, bit pop);
+      int next[4];
+      foreach (next[b]) next[b] = 0;
+      forever begin
+        int best;
+        longint earliest;
+        best = -1;
+        earliest = 0;
+        for (int b = 0; b < 4; b++) begin
+          int bucket;
+          bucket = slice * 4 + b;
+          if (next[b] < bank_accepts[bucket].size() && bank_accepts[bucket][next[b]] < first_kept &&
+              (best < 0 || bank_accepts[bucket][next[b]] < earliest)) begin
+            best = b;
+            earliest = bank_accepts[bucket][next[b]];
+          end
+        end
+        if (best < 0) return horizon;
+        horizon = (horizon > earliest ? horizon : earliest) + 4;
+        if (pop) void'(bank_accepts[slice * 4 + best].pop_front());
+        else next[best]++;
+      end
     endfunction
 
     // Contention as the interface defines it: for some k, more than k other
     // reports for the same slice accepted in the 16 + 4k cycles before this
-    // one. Reports accepted in its own cycle don't count. Each other report is
-    // filed under the smallest k whose window holds it.
+    // one. Reports accepted in its own cycle don't count.
     function bit contended(report_record_t record);
-      int others[CONTENTION_DEPTH + 1];
-      int first_bucket;
-      int total;
-      foreach (others[k]) others[k] = 0;
-      first_bucket = (record.dest >> 10) * 4;
-      for (int bucket = first_bucket; bucket < first_bucket + 4; bucket++) begin
-        for (int i = 0; i < bank_accepts[bucket].size(); i++) begin
-          longint distance;
-          distance = record.cycle - bank_accepts[bucket][i];
-          if (distance >= 1 && distance <= contention_window(CONTENTION_DEPTH)) begin
-            others[distance <= REPORT_RULE_CYCLES ? 0 : (int'(distance) - REPORT_RULE_CYCLES + 3) / 4]++;
-          end
-        end
-      end
-      total = 0;
-      for (int k = 0; k <= CONTENTION_DEPTH; k++) begin
-        total += others[k];
-        if (total > k) return 1;
-      end
-      return 0;
+      int slice;
+      slice = record.dest >> 10;
+      return record.cycle <= fold_accepts(slice, contention_horizon[slice], record.cycle, 0) +
+                             REPORT_RULE_CYCLES - 4;
     endfunction
 
     function void fold(report_record_t record);
@@ -349,11 +362,8 @@ package csch_reference_pkg;
       while (late.size() > 0 && late[0].cycle <= cycle - late_cycles) begin
         fold(late.pop_front());
       end
-      foreach (bank_accepts[b]) begin
-        while (bank_accepts[b].size() > 0 &&
-               bank_accepts[b][0] < cycle - REPORT_RULE_CYCLES - contention_window(CONTENTION_DEPTH)) begin
-          void'(bank_accepts[b].pop_front());
-        end
+      foreach (contention_horizon[k]) begin
+        contention_horizon[k] = fold_accepts(k, contention_horizon[k], cycle - 2 * REPORT_RULE_CYCLES, 1);
       end
 
       for (int k = 0; k < SLICES; k++) begin

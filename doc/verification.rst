@@ -510,15 +510,18 @@ but ``backpressure`` and ``lane_backlog`` are those of release 1.2's bench in
 Verilator, whose traffic this bench keeps; ``backpressure`` now ends with
 the lane backlog case. The
 counts of grants checked against the 16-cycle rule are the model's closing
-note.
+note, measured again for the rule as it now stands (two ready cycles in a
+row with no grant valid, and the 16 + 4k windows of reports) with ``make
+bench`` and ``make sim`` at commit 347d899. Both simulators give the same
+counts, and the cycles and hashes did not change.
 
 ==================  =======  ======  =========  ===========================================
 run                 result   cycles  time (s)   note
 ==================  =======  ======  =========  ===========================================
 ``workload``        pass     9,605   0.6        ``FIGURE grant_rate_gps 1.7007``, no lane
-                                                slot lost; 5,363 windows checked against
+                                                slot lost; 5,362 windows checked against
                                                 the 16-cycle rule
-``backpressure``    pass     11,705  0.8        147 grants checked against the rule, the
+``backpressure``    pass     11,705  0.8        81 grants checked against the rule, the
                                                 lane backlog case included
 ``release``         pass     6,969   0.5
 ``hot_bank``        pass     26,135  1.4        longest wait under the bank mask 6 picks
@@ -530,8 +533,8 @@ run                 result   cycles  time (s)   note
 ``resets``          pass     10,004  0.6
 ``reset_ring``      pass     49,468  2.4
 ``ring``            pass     14,630  0.7
-``corners``         pass     29,486  1.8        2,093 grants checked against the rule
-``lane_backlog``    pass     4,562   0.4        not a sign-off run; 34 grants checked
+``corners``         pass     29,486  1.8        2,062 grants checked against the rule
+``lane_backlog``    pass     4,562   0.4        not a sign-off run; 5 grants checked
 ==================  =======  ======  =========  ===========================================
 
 With the bench of commit 8a7a895, whose traffic differed between the
@@ -625,9 +628,10 @@ inverted, slice 0
 ``odd_two`` of slice 1's ingress stuck at 0         top 104     survives (B)
 stale-arrived test stuck at 1                       slice 2     survives (C)
 ``slot_held`` taken as 0 in the reports-waiting     slice 16    caught by ``corners`` from commit
-flag                                                            ac8f3e0: a lone report behind a
-                                                                held even slot misses the 16-cycle
-                                                                rule
+flag                                                            ac8f3e0 to release 1.3: a lone
+                                                                report behind a held even slot
+                                                                misses the 16-cycle rule; not
+                                                                judged under the present rule
 bit 14 of the refresh's outstanding count stuck     slice 17    survives (D)
 at 0
 ``even_two`` term stuck at 1 / stuck at 0           slice 107,  survive (B)
@@ -676,33 +680,11 @@ flip the mask outright: the same class caught ``odd_two`` of slice 0 in
 ``corners``. Two reports of one slice are contended, which leaves the
 16-cycle rule out. Under mutant 16 of the slice a lone report whose slot is
 held by a pick could wait one pick longer and so miss the 16-cycle rule by
-two cycles, but we have not found a way to set up that cycle from the ports. The held-slot phase of ``corners`` sets it up from commit ac8f3e0 and
-catches the mutant (Pointer turns and held slots).
-
-(C) The arrived count feeds only in-flight and its own newer-than test. The
-interface (Admission) states that neither is read by any decision, port or
-register, so no run can show this mutant.
-
-(D) With the bit stuck, a refresh can only take a destination as within the
-bound when it is not, and only when granted less released is 16,384 or
-more. The pick that follows reads the counts again and grants nothing, as
-the interface allows after a lowered bound. The only effect is a pick slot
-lost after a ``BOUND`` write, where no run checks lost slots.
-
-(E) These change the turn holder's parity for particular places of the
-pointer and the turn holder (bit 6 of group 9 with bit 7 clear, bit 1 of the
-pointer's group with the pointer at bit 0, bits 16 and 17 of the pointer's
-group), and with it whether the pointer stays after a masked pick. The order
-at the grant ports changes, so a port can show them, but only under a mask
-and only from those places. A model of the rules found sets of four
-destinations that would expose mutants 20 and 109 from every start state
-(294, 297, 298 and 300, and 2, 16, 17 and 20). On the RTL those sets fit no
-combination of our order model, because the time a winner stays out of the
-vector varies there, so they are not in ``corners``. For mutant 105 we found
-no set whose order differs from every order that another start state gives.
-From commit ac8f3e0 the pointer-turn phases of ``corners`` start from a
-pointer that a lone grant sets, which no start state can move, and catch all
-three (Pointer turns and held slots).
+two cycles, but we have not found a way to set up that cycle from the ports.
+The held-slot phase of ``corners`` sets it up from commit ac8f3e0 and
+caught the mutant up to release 1.3. Under the present rule that report
+contends, and the mutant is expected to survive (Pointer turns and held
+slots).
 
 (F) With the read enable stuck the macro reads in every cycle in which it
 does not write. The lane takes the read data only in the cycle after its own
@@ -781,7 +763,8 @@ and then a run of even ones. After a grant of 470, 8 cells are reported for
 480 while the odd run leaves the even slots free. After the next grant of
 423, and at least 17 cycles after the first report, a lone report adds 30
 cells. The grant of 480 at the end of the even run comes 24 to 26 cycles
-after that report, so the 16-cycle rule asks for a window of 38. When picks
+after that report, so the 16-cycle rule as release 1.3 gave it asks for a
+window of 38 (under the present rule the report contends, see below). When picks
 start in even cycles, every even winner holds the next even slot, and only
 the mask of the following pick lets the report in. Mutant 16 leaves that
 mask off, the report waits through the whole even run, and 480 is granted 8
@@ -834,16 +817,21 @@ c52534f undid that, and the failure was placed and fixed as finding V1
 (Lane backlog after a stall).
 
 These phases have weaknesses that no run shows. The held-slot phase adds no
-check of its own and relies on the model's 16-cycle rule, and a note alone
-shows that the grant of 480 comes 16 cycles or more after the report, so a
-drift in timing would leave the phase testing nothing without an error. The
-pointer phases likewise only note that the first pick was masked. Mutant 16
-shows only when picks start on even cycles, which the ports do not show, so
-the phase depends on the same timing of the enable as ``exact_turns``. The
-destination sets are chosen for these four sites, so like faults in other
-groups of the pick logic are not covered. The guard errors of the phases
-(no lone grant, too few grants, no grant, backlog left) were each seen to
-fail once, in a modified copy of the bench outside the repository.
+check of its own and relies on the model's 16-cycle rule, and under the rule
+as it now stands that is no check at all: the one-parity rounds of slice 0
+before it leave its lone report contended (the smallest k is 1,046, and
+1,035 for the report of 8 cells), so the grant of 480 is not judged and
+mutant 16 is expected to survive, though its run was not made again. The
+phase also depends on timing, and a note alone shows that the grant of 480
+comes 16 cycles or more after the report, so a drift in timing would leave
+the phase testing nothing without an error. The pointer phases likewise only
+note that the first pick was masked. Mutant 16 shows only when picks start
+on even cycles, which the ports do not show, so the phase depends on the
+same timing of the enable as ``exact_turns``. The destination sets are
+chosen for these four sites, so like faults in other groups of the pick
+logic are not covered. The guard errors of the phases (no lone grant, too
+few grants, no grant, backlog left) were each seen to fail once, in a
+modified copy of the bench outside the repository.
 
 Coverage
 ~~~~~~~~
@@ -1067,30 +1055,40 @@ The changed rule
 ~~~~~~~~~~~~~~~~
 
 The model keeps the second condition in its ``lane_backlog`` bit (Report
-rule and contention). Only runs with a stall of a lane check fewer grants
-against the rule; at seed 1, without the condition and with it:
+rule and contention). Runs with a stall of a lane check fewer grants
+against the rule. At seed 1, without the condition, with the single empty
+ready cycle of release 1.3, and with the rule as it now stands (two empty
+ready cycles in a row, and reports judged by the 16 + 4k windows; ``make
+bench``, ``make bench-eco`` and, for ``planes``, ``make sim-eco``, all with
+the bench of commit 347d899):
 
-============================================  =======  ====
-run                                           without  with
-============================================  =======  ====
-``backpressure``                              319      147
-``lane_backlog``                              36       34
-``planes`` (ECO revision)                     594      474
-``corners,throttle,planes`` (ECO revision)    3,302    3,183
-============================================  =======  ====
+============================================  =======  ===========  =====
+run                                           without  release 1.3  now
+============================================  =======  ===========  =====
+``backpressure``                              319      147          81
+``lane_backlog``                              36       34           5
+``planes`` (ECO revision)                     594      474          435
+``corners,throttle,planes`` (ECO revision)    3,302    3,183        3,082
+============================================  =======  ===========  =====
 
-The other runs check the same grants as before, and the hashes of the
-transfers do not change, since the model does not steer the traffic. The
-rule still fails on a bad input: with the ECO revision's model fault
-``rule``, which asks for one cell more than the settled reports allow,
-``lane_backlog`` gives 13 errors and ``corners,throttle,planes`` and
-``backpressure`` 30 each (the error limit), in Verilator. A rebuild of
-sign-off's mutant bench of the slice (release 1.2's mutated sources with
-this release's bench, seed 1, ``corners``) still fails mutant 16 on the
-16-cycle rule (destination 0x1e0 granted 8 cells against 38) and mutants
-20, 105 and 109 on the pointer rule, and passes with no mutant on and with
-survivors 2, 17, 107 and 108. The mutant counts of every level of both
-revisions are in the release record (runs/make-signoff.rst, release-6).
+Of the other runs in the results table, ``workload`` checks one grant
+fewer than with release 1.3's rule, ``corners`` 31 fewer and ``wrap`` the
+same. The hashes of the transfers do not change, since the model does not
+steer the traffic. The rule still fails on a bad input: with the ECO
+revision's model fault ``rule``, which asks for one cell more than the
+settled reports allow, ``lane_backlog`` gives 3 errors, two of them on
+grants after the lane has run empty (0x18f and 0x361), ``backpressure`` 29
+and ``corners,throttle,planes`` 161, in the four-state simulator (``make
+sim-eco``) with the same bench. With release 1.3's bench, a rebuild of sign-off's mutant
+bench of the slice (release 1.2's mutated sources, seed 1, ``corners``)
+failed mutant 16 on the 16-cycle rule (destination 0x1e0 granted 8 cells
+against 38) and mutants 20, 105 and 109 on the pointer rule, and passed
+with no mutant on and with survivors 2, 17, 107 and 108. The mutant runs
+were not made again with the present rule, and under it ``corners`` no
+longer judges the grant that caught mutant 16 (Pointer turns and held
+slots). The mutant counts of every level
+of both revisions are in the release record (runs/make-signoff.rst,
+release-6).
 
 Limits
 ------

@@ -237,8 +237,10 @@ Cases that the bench found after the reviews, with the same columns.
        well: the top's output queue and the grant partition's lane buffer
        stay full behind a stall while the slices pick at full rate (R5's fix
        drains only the merge queues). The interface now counts a grant as
-       contended until its lane has once been ready with no grant valid
-       after a stall, and the model checks the rule so; the RTL is unchanged.
+       contended until its lane has been ready with no grant valid in two
+       cycles in a row after a stall, since each slice's picks take every
+       other lane slot, and the model checks the rule so; the RTL is
+       unchanged.
        Draining those queues, so that the rule holds without the new
        condition, is left open (verification plan, Lane backlog after a
        stall).
@@ -337,8 +339,9 @@ are those of the ECO revision's bench (``make sim-eco``).
        effect is not said. This is open in the base revision for every
        register.
      - minor
-     - No change in this revision; the verification plan lists the case as
-       untested in both revisions.
+     - The interface now says that the register is left at the old or the
+       new value, in both revisions. The verification plan lists the case
+       as untested.
      - None.
    * - E9
      - After a core reset every plane is enabled again, and a ``BOUND``

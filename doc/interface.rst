@@ -117,10 +117,10 @@ bits     field           meaning
 =======  ==============  ========================================================
 
 Grants of slices 0 and 1 leave on lane 0, and grants of slices 2 and 3 on
-lane 1. The window's cells carry sequence numbers ``seq`` to
-``seq + window - 1``. The next grant of the same destination starts at
-``seq + window`` (modulo 2^16), so every destination's sequence numbers are
-gapless from 0 after each core reset.
+lane 1. A lane that is not ready does not hold the other lane. The window's
+cells carry sequence numbers ``seq`` to ``seq + window - 1``. The next grant
+of the same destination starts at ``seq + window`` (modulo 2^16), so every
+destination's sequence numbers are gapless from 0 after each core reset.
 
 Admission
 ---------
@@ -168,7 +168,13 @@ then moves to the winner, unless the pick was masked and its turn holder
 lay in a masked bank; then the pointer stays, so that the next pick, which
 the masking rule leaves unmasked from that parity, grants the turn holder.
 Without that exception, a steady report stream to one parity lets masked
-picks step over the same destination again and again. A destination's
+picks step over the same destination again and again. With it, while every
+report that waits at a pick is for one and the same parity, a destination
+that stays eligible is passed over by at most 2 x ``DESTS_PER_SLICE`` - 1
+picks of its slice before it is granted. With reports waiting for both
+parities the number is free. After a core reset the pointer stands at
+the last index of the vector (1,023), so the first pick searches from index
+0. The pointer keeps its place while picks are disabled. A destination's
 eligibility is brought up to date by each report, pick and refresh that
 reaches it, and a destination that has a pick in flight is not picked again
 until that pick's own update. A pick's clear of its winner's bit wins over
@@ -206,10 +212,11 @@ the next pick start that the masking rule leaves open to that parity (a
 start masked from it counts as a skipped pick), and the slot that such a
 pick would use carries no pick and no report. The refresh therefore ends
 within 2,600 cycles of the write, whatever the reports and picks do, and
-within 1,100 cycles when no report or pick arrives. A write
-during the sweep after a core reset starts its refresh when the sweep ends.
-A pick that finds its destination no longer admissible after a lowered
-bound grants nothing. ``STATUS.REFRESH`` is set while the refresh runs.
+within 1,100 cycles when no report or pick arrives. A write during the
+sweep after a core reset starts its refresh when the sweep ends. A pick
+that finds its destination no longer admissible after a lowered bound
+grants nothing. ``STATUS.REFRESH`` is set from the cycle in which the
+``BOUND`` write takes effect until the refresh ends.
 
 Plane choice
 ------------
@@ -230,9 +237,9 @@ where ``W[p](q-1)`` is the sum of the windows of the grants that chose plane
 ``p`` in cycle ``q-1``. A choice therefore sees the grants chosen two or more
 cycles before it. ``L`` and ``P`` start at 0 after a core reset.
 
-With its lane ready and no older grant waiting in its lane, a grant whose
-plane was chosen in cycle ``q`` is valid at its ``gnt`` port in cycle
-``q + 3``.
+With its lane ready in cycles ``q`` to ``q + 2`` and no older grant waiting
+in its lane, a grant whose plane was chosen in cycle ``q`` is valid at its
+``gnt`` port in cycle ``q + 3``.
 
 Timing rules
 ------------
@@ -242,10 +249,12 @@ after a report was accepted at its port was admitted with that report
 applied, when nothing contends. Nothing contends when all three hold:
 
 * the grant lane has been ready for the 16 cycles before the grant;
-* since the last cycle in which the grant lane was not ready, there has been
-  a cycle in which it was ready and its grant port had no grant valid;
-* no other report for the same slice was accepted at any report port in the
-  16 cycles before the report.
+* since the last cycle in which the grant lane was not ready, there have
+  been two cycles in a row in which it was ready and its grant port had no
+  grant valid;
+* for every k from 0 up, at most k other reports for the same slice were
+  accepted at any report port in the 16 + 4k cycles before the report.
+  Reports accepted in the same cycle as the report are not counted.
 
 The second condition is there because a lane that is not ready keeps the
 grants chosen meanwhile: the top's output queue, the grant partition's lane
@@ -253,9 +262,24 @@ buffer and the merge queues hold about 21 grants of lane 0 after a long
 stall. While the lane's two slices pick at full rate they refill these
 queues as fast as the lane drains them, so every later grant waits behind
 that backlog and contends with it for the lane, until the lane has once run
-empty. A ready cycle with no grant valid at the port shows that it has. The
-time is shared out as follows, and the longest chain (15 cycles) leaves no
-spare.
+empty. The merge puts a slice's picks on the lane only in cycles of one
+parity (Slot parity), so one slice's queued picks leave one every two cycles,
+and a single ready cycle with no grant valid can fall between two of them.
+Two such cycles in a row show that the queues have run empty.
+
+The third condition counts the reports that can still wait ahead of the
+report. While picks run, a slot parity serves one report every four cycles,
+so the reports of a burst that ended more than 16 cycles before can still be
+queued (k = 0 alone is the condition of no other report in the 16 cycles
+before). A report that contends is applied at most 170 cycles after it was
+accepted. Its stream holds at most 10 reports of its slice ahead of it
+(input stage, top queue and slice buffer), it reaches the slice's buffer
+once 7 of them have issued, and an entry there issues behind at most 11
+older ones. At one report every four cycles of its parity, that is three
+waits of at most 12 reports each, plus the path itself.
+
+The time of an uncontended report is shared out as follows, and the longest
+chain (15 cycles) leaves no spare.
 
 =================================================  ========================
 step                                               cycles, at most
@@ -269,8 +293,8 @@ plane choice to the grant port                     3
 =================================================  ========================
 
 Throughput. Each slice can grant once every two cycles and each lane carries
-one grant a cycle. In steady state, with every slice holding eligible
-destinations in banks of both parities and both lanes ready, no pick slot
+one grant a cycle. In steady state, with every slice holding at least four
+eligible destinations in each parity and both lanes ready, no pick slot
 and no lane slot is lost, so the block grants twice a cycle. Two picks of one
 slice can leave its pick port one cycle apart when their banks differ in
 parity, and the second then waits up to three cycles for its lane slot.
@@ -337,6 +361,7 @@ otherwise unchanged; the ring master sends it again later. A frame for a
 node number above 5 passes unchanged.
 
 An access ends with an abort frame (kind 11) when a core reset overlaps it.
+The abort frame carries the request's node, address and data.
 A write that ends in abort may or may not have taken effect before the
 reset cleared the register.
 
@@ -388,8 +413,9 @@ traffic                                   edge p + 6 on
 A ring reset loses the access, as described under Resets.
 
 Registers are 16 bits. A write takes effect in the cycle in which its
-node's configuration port acknowledges it. A read of an address that the table doesn't list
-returns 0, and a write to it is ignored and answered with write done.
+node's configuration port acknowledges it. A read of an address that the
+table doesn't list returns 0. A write to such an address or to a read-only
+register is ignored and answered with write done.
 
 Top (node 0)
 
@@ -410,7 +436,9 @@ addr     name                  access  reset      meaning
 =======  ====================  ======  =========  =========================================
 0x00     ``BOUND``             RW      0          bits 14:0 reorder bound; bit 15 reads 0.
                                                   A write starts a refresh.
-0x01     ``CONTROL``           RW      0x0001     bit 0 picks enabled
+0x01     ``CONTROL``           RW      0x0001     bit 0 picks enabled; bits 15:1
+                                                  read 0, writes to them are
+                                                  ignored
 0x02     ``STATUS``            RO      1          bit 0 memory sweep running, bit 1
                                                   refresh running
 0x03     ``GRANTED_CELLS``     RO      0          sum of the windows picked, mod 2^16
@@ -442,6 +470,27 @@ addr           name                   access  reset      meaning
 In the next revision ``PLANE_DISABLE`` becomes read-write: bit p set takes
 plane p out of both lanes' choice and out of the tie-break.
 
+Counters count an event at a point inside the block, not at the port
+transfer, so a read taken while traffic flows can lead or lag the ports. A
+read includes an event from the cycle given here:
+
+=====================================  ============================================
+counter                                read includes the event from
+=====================================  ============================================
+``ENQ_DROPPED``, ``OCC_DROPPED``       the second cycle after the report's transfer
+``INVALID_REPORTS``                    the fourth cycle after the report's
+                                       transfer, or later while the report waits
+                                       in the top's queues
+``ENQ_REPORTS``, ``OCC_REPORTS``       the cycle after the report is applied
+                                       (Timing rules)
+``PICKS``, ``GRANTED_CELLS``           the cycle after the pick leaves the slice,
+                                       4 or more cycles before its grant is valid
+                                       at the grant port
+``SLICE_CELLS[k]``, ``LANE0_GRANTS``,  the cycle in which the grant is valid at the
+``LANE1_GRANTS``                       grant port, or earlier while older grants
+                                       wait ahead of it in the top's output queue
+=====================================  ============================================
+
 Resets
 ------
 
@@ -468,9 +517,9 @@ from power-up).
 
 A core reset alone leaves the ring nodes running. An access that it overlaps
 ends in abort. A ring reset alone leaves every destination's state and every
-register of the partitions as they were. A frame in a node when the ring
-reset is asserted is lost, and no node takes a frame before the fifth
-ring_clk edge after ``ring_rst_n`` rises.
+register of the partitions as they were, except that a write whose access it
+loses leaves its register at the old or the new value. No node takes a frame
+before the fifth ring_clk edge after ``ring_rst_n`` rises.
 
 No port accepts a transfer while the logic behind it is in reset or clearing
 its memories. A core reset reaches the logic on the fifth core_clk edge
@@ -480,9 +529,9 @@ after ``core_rst_n`` falls until the sweep has ended, at most 300 cycles after
 ``core_rst_n`` rises, and a report offered in the first cycle that ready is
 high is taken. A report taken in the five cycles after the fall is lost with
 the rest of the state. ``gnt0_valid`` and ``gnt1_valid`` are low over the
-same time. Likewise a ring reset reaches the ring nodes on the fourth
+same time. Likewise a ring reset reaches the ring nodes on the third
 ring_clk edge after ``ring_rst_n`` falls, and ``ring_out_valid`` is low from
-the fifth cycle on.
+the fourth cycle on. A frame in a node at that edge is lost.
 
 The sweep writes every word of every macro, one word a cycle in each macro,
 in the 256 cycles after the reset is released. It may write on both parities

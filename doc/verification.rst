@@ -187,9 +187,9 @@ their slice, which is within the rule, so no general bound on the wait is
 checked. Reports to one parity only are the exception, described below.
 
 At power-on the ring nodes hold whatever state they started in until the ring
-reset reaches them at the fourth edge. The ring master therefore judges the
-frames that leave the ring from the fifth ring edge on, which matters when the
-power-on reset is at its minimum length.
+reset reaches them at the third edge, and ``ring_out`` is empty from the
+fourth. The ring master judges the frames that leave the ring from the fifth
+ring edge on, which matters when the power-on reset is at its minimum length.
 
 Report rule and contention
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -198,20 +198,33 @@ For the lower limit the model keeps, for each destination, a second state
 built only from reports that the rule says must have been applied. A report
 joins it 16 cycles after it was accepted, and the check is made only for
 grants whose lane was ready for the 16 cycles before and has had, since it
-was last not ready, a ready cycle with no grant valid at its port. The bench
-keeps that second condition in the model's ``lane_backlog`` bit: set in a
-cycle in which the lane is not ready, cleared in a ready cycle with no grant
-valid. Until then the lane's queues still hold grants that the stall left,
-which the interface counts as contention (Timing rules). The plane checks,
-the starvation check and the settling of register writes keep to the ready
-count alone.
+was last not ready, two ready cycles in a row with no grant valid at its
+port. The bench keeps that second condition in the model's ``lane_backlog``
+bit: set in a cycle in which the lane is not ready, cleared at the second of
+two ready cycles in a row with no grant valid. Until then the lane's queues
+still hold grants that the stall left, which the interface counts as
+contention (Timing rules). The plane checks, the starvation check and the
+settling of register writes keep to the ready count alone.
 
-A report is contended, as the interface defines it, when another report for
-the same slice was accepted at any report port in the 16 cycles before it
-(or in the same cycle). Reports of one slice share its slots, so such a
-report can wait behind the others. A contended report joins the lower state
-256 cycles after it was accepted. The interface gives no figure for that,
-and the value only keeps the lower limit from lagging for good.
+A report is contended, as the interface defines it, when for some k more
+than k other reports for the same slice were accepted at any report port in
+the 16 + 4k cycles before it. Reports accepted in its own cycle are not
+counted. Reports of one slice share its slots, and a parity serves one every
+four cycles while picks run, so such a report can wait behind the others.
+The model judges this over every report since the last core reset. With
+the other reports ranked j = 1, 2, ... from the latest, at cycles t_j, a
+report at cycle t is contended when t <= t_j + 4j + 12 for some j, and each
+new report raises every t_j + 4j by 4, so one number a slice (its largest
+t_j + 4j) carries the whole history. k is not bounded by the queues: a
+stream of more than one report every four cycles keeps a large k true long
+after the queues have drained (in ``corners`` the smallest k that made a
+report contended reached 4,201), and a model that checked k only up to the
+33 places in which a slice's reports can wait judged 4 to 12 more grants
+than the rule in ``backpressure``, ``hot_bank``, ``bound`` and
+``corners``. A contended report joins the lower
+state 256 cycles after it was accepted. The interface bounds that wait at
+170 cycles, so the lower limit lags but never asks for a report that may
+not have been applied.
 
 Round robin under the bank mask
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -379,7 +392,8 @@ findings named below are those of the design review.
        is the same here and at the end of ``backpressure``.
      - The 16-cycle rule as the interface gives it: the grant of 17 cells
        chosen in the stall leaves 17 cycles after the lane is ready again and
-       is not judged, and the grants after the lane has once run empty are.
+       is not judged, and the grants after the lane has run empty (two ready
+       cycles in a row with no grant valid) are.
      - V1
    * - ``release``
      - Five destinations of slice 1 (bound 128) filled to the bound three
@@ -496,15 +510,18 @@ but ``backpressure`` and ``lane_backlog`` are those of release 1.2's bench in
 Verilator, whose traffic this bench keeps; ``backpressure`` now ends with
 the lane backlog case. The
 counts of grants checked against the 16-cycle rule are the model's closing
-note.
+note, measured again for the rule as it now stands (two ready cycles in a
+row with no grant valid, and the 16 + 4k windows of reports) with ``make
+bench`` and ``make sim`` at commit 347d899. Both simulators give the same
+counts, and the cycles and hashes did not change.
 
 ==================  =======  ======  =========  ===========================================
 run                 result   cycles  time (s)   note
 ==================  =======  ======  =========  ===========================================
 ``workload``        pass     9,605   0.6        ``FIGURE grant_rate_gps 1.7007``, no lane
-                                                slot lost; 5,363 windows checked against
+                                                slot lost; 5,362 windows checked against
                                                 the 16-cycle rule
-``backpressure``    pass     11,705  0.8        147 grants checked against the rule, the
+``backpressure``    pass     11,705  0.8        81 grants checked against the rule, the
                                                 lane backlog case included
 ``release``         pass     6,969   0.5
 ``hot_bank``        pass     26,135  1.4        longest wait under the bank mask 6 picks
@@ -516,8 +533,8 @@ run                 result   cycles  time (s)   note
 ``resets``          pass     10,004  0.6
 ``reset_ring``      pass     49,468  2.4
 ``ring``            pass     14,630  0.7
-``corners``         pass     29,486  1.8        2,093 grants checked against the rule
-``lane_backlog``    pass     4,562   0.4        not a sign-off run; 34 grants checked
+``corners``         pass     29,486  1.8        2,062 grants checked against the rule
+``lane_backlog``    pass     4,562   0.4        not a sign-off run; 5 grants checked
 ==================  =======  ======  =========  ===========================================
 
 With the bench of commit 8a7a895, whose traffic differed between the
@@ -611,9 +628,10 @@ inverted, slice 0
 ``odd_two`` of slice 1's ingress stuck at 0         top 104     survives (B)
 stale-arrived test stuck at 1                       slice 2     survives (C)
 ``slot_held`` taken as 0 in the reports-waiting     slice 16    caught by ``corners`` from commit
-flag                                                            ac8f3e0: a lone report behind a
-                                                                held even slot misses the 16-cycle
-                                                                rule
+flag                                                            ac8f3e0 to release 1.3: a lone
+                                                                report behind a held even slot
+                                                                misses the 16-cycle rule; not
+                                                                judged under the present rule
 bit 14 of the refresh's outstanding count stuck     slice 17    survives (D)
 at 0
 ``even_two`` term stuck at 1 / stuck at 0           slice 107,  survive (B)
@@ -662,33 +680,11 @@ flip the mask outright: the same class caught ``odd_two`` of slice 0 in
 ``corners``. Two reports of one slice are contended, which leaves the
 16-cycle rule out. Under mutant 16 of the slice a lone report whose slot is
 held by a pick could wait one pick longer and so miss the 16-cycle rule by
-two cycles, but we have not found a way to set up that cycle from the ports. The held-slot phase of ``corners`` sets it up from commit ac8f3e0 and
-catches the mutant (Pointer turns and held slots).
-
-(C) The arrived count feeds only in-flight and its own newer-than test. The
-interface (Admission) states that neither is read by any decision, port or
-register, so no run can show this mutant.
-
-(D) With the bit stuck, a refresh can only take a destination as within the
-bound when it is not, and only when granted less released is 16,384 or
-more. The pick that follows reads the counts again and grants nothing, as
-the interface allows after a lowered bound. The only effect is a pick slot
-lost after a ``BOUND`` write, where no run checks lost slots.
-
-(E) These change the turn holder's parity for particular places of the
-pointer and the turn holder (bit 6 of group 9 with bit 7 clear, bit 1 of the
-pointer's group with the pointer at bit 0, bits 16 and 17 of the pointer's
-group), and with it whether the pointer stays after a masked pick. The order
-at the grant ports changes, so a port can show them, but only under a mask
-and only from those places. A model of the rules found sets of four
-destinations that would expose mutants 20 and 109 from every start state
-(294, 297, 298 and 300, and 2, 16, 17 and 20). On the RTL those sets fit no
-combination of our order model, because the time a winner stays out of the
-vector varies there, so they are not in ``corners``. For mutant 105 we found
-no set whose order differs from every order that another start state gives.
-From commit ac8f3e0 the pointer-turn phases of ``corners`` start from a
-pointer that a lone grant sets, which no start state can move, and catch all
-three (Pointer turns and held slots).
+two cycles, but we have not found a way to set up that cycle from the ports.
+The held-slot phase of ``corners`` sets it up from commit ac8f3e0 and
+caught the mutant up to release 1.3. Under the present rule that report
+contends, and the mutant is expected to survive (Pointer turns and held
+slots).
 
 (F) With the read enable stuck the macro reads in every cycle in which it
 does not write. The lane takes the read data only in the cycle after its own
@@ -767,7 +763,8 @@ and then a run of even ones. After a grant of 470, 8 cells are reported for
 480 while the odd run leaves the even slots free. After the next grant of
 423, and at least 17 cycles after the first report, a lone report adds 30
 cells. The grant of 480 at the end of the even run comes 24 to 26 cycles
-after that report, so the 16-cycle rule asks for a window of 38. When picks
+after that report, so the 16-cycle rule as release 1.3 gave it asks for a
+window of 38 (under the present rule the report contends, see below). When picks
 start in even cycles, every even winner holds the next even slot, and only
 the mask of the following pick lets the report in. Mutant 16 leaves that
 mask off, the report waits through the whole even run, and 480 is granted 8
@@ -820,16 +817,21 @@ c52534f undid that, and the failure was placed and fixed as finding V1
 (Lane backlog after a stall).
 
 These phases have weaknesses that no run shows. The held-slot phase adds no
-check of its own and relies on the model's 16-cycle rule, and a note alone
-shows that the grant of 480 comes 16 cycles or more after the report, so a
-drift in timing would leave the phase testing nothing without an error. The
-pointer phases likewise only note that the first pick was masked. Mutant 16
-shows only when picks start on even cycles, which the ports do not show, so
-the phase depends on the same timing of the enable as ``exact_turns``. The
-destination sets are chosen for these four sites, so like faults in other
-groups of the pick logic are not covered. The guard errors of the phases
-(no lone grant, too few grants, no grant, backlog left) were each seen to
-fail once, in a modified copy of the bench outside the repository.
+check of its own and relies on the model's 16-cycle rule, and under the rule
+as it now stands that is no check at all: the one-parity rounds of slice 0
+before it leave its lone report contended (the smallest k is 1,046, and
+1,035 for the report of 8 cells), so the grant of 480 is not judged and
+mutant 16 is expected to survive, though its run was not made again. The
+phase also depends on timing, and a note alone shows that the grant of 480
+comes 16 cycles or more after the report, so a drift in timing would leave
+the phase testing nothing without an error. The pointer phases likewise only
+note that the first pick was masked. Mutant 16 shows only when picks start
+on even cycles, which the ports do not show, so the phase depends on the
+same timing of the enable as ``exact_turns``. The destination sets are
+chosen for these four sites, so like faults in other groups of the pick
+logic are not covered. The guard errors of the phases (no lone grant, too
+few grants, no grant, backlog left) were each seen to fail once, in a
+modified copy of the bench outside the repository.
 
 Coverage
 ~~~~~~~~
@@ -987,9 +989,10 @@ grants while the merge keeps them full.
 A grant that waits behind other grants for its lane contends for it. The
 interface now says so, as the second of three conditions for "nothing
 contends": since the last cycle in which the grant lane was not ready,
-there has been a cycle in which it was ready with no grant valid at its
-port. Such a cycle shows that the lane's queues have run empty. The
-condition is seen at the ports, as the others are. Making the rule hold
+there have been two cycles in a row in which it was ready with no grant
+valid at its port. Such a pair shows that the lane's queues have run empty;
+one such cycle does not, since each slice's picks take every other lane
+slot. The condition is seen at the ports, as the others are. Making the rule hold
 without it would need the merge or the grant partition to leave lane slots
 empty after a stall until their queues drain, a change to the base RTL of
 the grant partition and the top and to both revisions' layouts, which is
@@ -1052,30 +1055,40 @@ The changed rule
 ~~~~~~~~~~~~~~~~
 
 The model keeps the second condition in its ``lane_backlog`` bit (Report
-rule and contention). Only runs with a stall of a lane check fewer grants
-against the rule; at seed 1, without the condition and with it:
+rule and contention). Runs with a stall of a lane check fewer grants
+against the rule. At seed 1, without the condition, with the single empty
+ready cycle of release 1.3, and with the rule as it now stands (two empty
+ready cycles in a row, and reports judged by the 16 + 4k windows; ``make
+bench``, ``make bench-eco`` and, for ``planes``, ``make sim-eco``, all with
+the bench of commit 347d899):
 
-============================================  =======  ====
-run                                           without  with
-============================================  =======  ====
-``backpressure``                              319      147
-``lane_backlog``                              36       34
-``planes`` (ECO revision)                     594      474
-``corners,throttle,planes`` (ECO revision)    3,302    3,183
-============================================  =======  ====
+============================================  =======  ===========  =====
+run                                           without  release 1.3  now
+============================================  =======  ===========  =====
+``backpressure``                              319      147          81
+``lane_backlog``                              36       34           5
+``planes`` (ECO revision)                     594      474          435
+``corners,throttle,planes`` (ECO revision)    3,302    3,183        3,082
+============================================  =======  ===========  =====
 
-The other runs check the same grants as before, and the hashes of the
-transfers do not change, since the model does not steer the traffic. The
-rule still fails on a bad input: with the ECO revision's model fault
-``rule``, which asks for one cell more than the settled reports allow,
-``lane_backlog`` gives 13 errors and ``corners,throttle,planes`` and
-``backpressure`` 30 each (the error limit), in Verilator. A rebuild of
-sign-off's mutant bench of the slice (release 1.2's mutated sources with
-this release's bench, seed 1, ``corners``) still fails mutant 16 on the
-16-cycle rule (destination 0x1e0 granted 8 cells against 38) and mutants
-20, 105 and 109 on the pointer rule, and passes with no mutant on and with
-survivors 2, 17, 107 and 108. The mutant counts of every level of both
-revisions are in the release record (runs/make-signoff.rst, release-6).
+Of the other runs in the results table, ``workload`` checks one grant
+fewer than with release 1.3's rule, ``corners`` 31 fewer and ``wrap`` the
+same. The hashes of the transfers do not change, since the model does not
+steer the traffic. The rule still fails on a bad input: with the ECO
+revision's model fault ``rule``, which asks for one cell more than the
+settled reports allow, ``lane_backlog`` gives 3 errors, two of them on
+grants after the lane has run empty (0x18f and 0x361), ``backpressure`` 29
+and ``corners,throttle,planes`` 161, in the four-state simulator (``make
+sim-eco``) with the same bench. With release 1.3's bench, a rebuild of sign-off's mutant
+bench of the slice (release 1.2's mutated sources, seed 1, ``corners``)
+failed mutant 16 on the 16-cycle rule (destination 0x1e0 granted 8 cells
+against 38) and mutants 20, 105 and 109 on the pointer rule, and passed
+with no mutant on and with survivors 2, 17, 107 and 108. The mutant runs
+were not made again with the present rule, and under it ``corners`` no
+longer judges the grant that caught mutant 16 (Pointer turns and held
+slots). The mutant counts of every level
+of both revisions are in the release record (runs/make-signoff.rst,
+release-6).
 
 Limits
 ------
@@ -1092,10 +1105,12 @@ Limits
 * ``PICKS``, ``ENQ_REPORTS``, ``OCC_REPORTS``, the lane counters and the drop
   counters count in units of one report or grant and do not wrap within a
   run.
-* The interface gives no general bound on how long one destination may wait
-  while reports keep a slot parity busy. That wait is checked only in
-  ``hot_bank``, where all destinations of the slice share a bank or, in the
-  masked rounds, where reports wait for one parity only. The round-robin
+* The interface bounds the picks that pass over an eligible destination
+  only while the waiting reports are all for one parity, at
+  2 x ``DESTS_PER_SLICE`` - 1, and no check holds the design to that bound.
+  The wait is checked only in ``hot_bank``, where all destinations of the
+  slice share a bank or, in the masked rounds, where reports wait for one
+  parity only. The round-robin
   order is checked only where no report reaches the slice and, in
   ``corners``, under a steady stream to one parity.
 * The parity on which the masked rounds start is set through the timing of
@@ -1104,8 +1119,8 @@ Limits
   periods after the first write, or the run fails. At 1.176 ns one always
   falls within 0.007.
 * Plane choice is exact only while both lanes stay ready.
-* A ring reset during a ring write is not tested, since the interface does
-  not say whether the write takes effect.
+* A ring reset during a ring write is not tested. The interface lets the
+  register end at the old or the new value, and no run checks either.
 * ``scan_en`` and ``test_mode`` are held low.
 * From a random or all-ones start the bench's own checks pass. The state
   checks were taken out of the RTL for that reason, since they judged

@@ -20,7 +20,7 @@ package csch_reference_pkg;
   class csch_reference;
 
     // A contended report is taken as applied this long after it was accepted.
-    // The interface gives no figure for it; this only keeps the lower bound alive.
+    // It is well past the interface's bound, so the lower limit only lags.
     int late_cycles = 256;
 
     // After a register write is answered, grants picked before it may still
@@ -31,10 +31,23 @@ package csch_reference_pkg;
     // buffers, and at full rate the slices refill them as fast as the lane
     // drains them, so that later grants wait behind that backlog. The bench
     // sets a lane's bit in each cycle in which it is not ready, and clears it
-    // in a ready cycle with no grant valid, when the backlog is gone. While it
-    // is set, the lane's grants contend and the 16-cycle rule does not judge
-    // them (interface page, Timing rules).
+    // after two ready cycles in a row with no grant valid, when the backlog is
+    // gone. One such cycle is not enough, because the merge puts each slice's
+    // picks on the lane only every other cycle. While the bit is set, the
+    // lane's grants contend and the 16-cycle rule does not judge them
+    // (interface page, Timing rules).
     bit lane_backlog[2] = '{0, 0};
+
+    // Contention of a report needs every earlier report of its slice, since
+    // a steady stream at one report every four cycles keeps a larger k true.
+    // With the other reports ranked j = 1, 2, ... from the latest, at cycles
+    // t_j, a report at cycle t is contended when t <= t_j + 4j + 12 for some
+    // j. A new report raises every t_j + 4j by 4, so the largest of them
+    // follows max(horizon, t) + 4 over the reports in cycle order. Accepts
+    // older than every report still to be judged are folded into the
+    // slice's horizon and dropped.
+    localparam longint NO_HORIZON = -1_000_000_000;
+    longint contention_horizon[SLICES];
 
     // +trace_dest=N prints every report and grant of destination N; 4096 prints
     // every grant, and 4097 every grant and report
@@ -177,6 +190,7 @@ package csch_reference_pkg;
         enqueue_reports[k] = 0;
         occupancy_reports[k] = 0;
         invalid_reports[k] = 0;
+        contention_horizon[k] = NO_HORIZON;
       end
       enqueue_dropped = 0;
       occupancy_dropped = 0;
@@ -292,21 +306,40 @@ package csch_reference_pkg;
       probe_log.delete();
     endfunction
 
-    // Contention as the interface defines it: another report for the same
-    // slice accepted in the 16 cycles before this one, or in the same cycle.
-    function bit contended(report_record_t record);
-      int others;
-      int first_bucket;
-      others = 0;
-      first_bucket = (record.dest >> 10) * 4;
-      for (int bucket = first_bucket; bucket < first_bucket + 4; bucket++) begin
-        for (int i = 0; i < bank_accepts[bucket].size(); i++) begin
-          longint distance;
-          distance = record.cycle - bank_accepts[bucket][i];
-          if (distance >= 0 && distance <= REPORT_RULE_CYCLES) others++;
+    // A slice's accepts before a cycle folded into a horizon, in cycle order
+    // across its banks; with pop set they leave the lists.
+    function longint fold_accepts(int slice, longint horizon, longint first_kept, bit pop);
+      int next[4];
+      foreach (next[b]) next[b] = 0;
+      forever begin
+        int best;
+        longint earliest;
+        best = -1;
+        earliest = 0;
+        for (int b = 0; b < 4; b++) begin
+          int bucket;
+          bucket = slice * 4 + b;
+          if (next[b] < bank_accepts[bucket].size() && bank_accepts[bucket][next[b]] < first_kept &&
+              (best < 0 || bank_accepts[bucket][next[b]] < earliest)) begin
+            best = b;
+            earliest = bank_accepts[bucket][next[b]];
+          end
         end
+        if (best < 0) return horizon;
+        horizon = (horizon > earliest ? horizon : earliest) + 4;
+        if (pop) void'(bank_accepts[slice * 4 + best].pop_front());
+        else next[best]++;
       end
-      return others > 1;
+    endfunction
+
+    // Contention as the interface defines it: for some k, more than k other
+    // reports for the same slice accepted in the 16 + 4k cycles before this
+    // one. Reports accepted in its own cycle don't count.
+    function bit contended(report_record_t record);
+      int slice;
+      slice = record.dest >> 10;
+      return record.cycle <= fold_accepts(slice, contention_horizon[slice], record.cycle, 0) +
+                             REPORT_RULE_CYCLES - 4;
     endfunction
 
     function void fold(report_record_t record);
@@ -329,11 +362,8 @@ package csch_reference_pkg;
       while (late.size() > 0 && late[0].cycle <= cycle - late_cycles) begin
         fold(late.pop_front());
       end
-      foreach (bank_accepts[b]) begin
-        while (bank_accepts[b].size() > 0 &&
-               bank_accepts[b][0] < cycle - 2 * REPORT_RULE_CYCLES) begin
-          void'(bank_accepts[b].pop_front());
-        end
+      foreach (contention_horizon[k]) begin
+        contention_horizon[k] = fold_accepts(k, contention_horizon[k], cycle - 2 * REPORT_RULE_CYCLES, 1);
       end
 
       for (int k = 0; k < SLICES; k++) begin

@@ -955,6 +955,20 @@
     report_bursts();
     drain(3000);
     check_registers();
+
+    // The refresh under a busy bank, each case from both resets as when it runs alone
+    fork
+      core_reset_pulse(8);
+      ring_reset_pulse(3);
+    join
+    wait_ports_open(100);
+    refresh_busy_reports_phase();
+    fork
+      core_reset_pulse(8);
+      ring_reset_pulse(3);
+    join
+    wait_ports_open(100);
+    refresh_busy_picks_phase();
   endtask
 
   // One slice disabled under traffic
@@ -1051,6 +1065,241 @@
         check_register(slice_node(k), SLICE_ENQ_REPORTS);
       end
     end
+  endtask
+
+  // Refresh under a busy bank. A BOUND write must make eligible the
+  // destinations whose backlog came while the bound was too low, even while
+  // reports (refresh_busy_reports) or picks (refresh_busy_picks) keep their
+  // bank busy. Both phases start the generator again from the run's seed
+  // after their setup, so they draw the same numbers alone and in bound.
+  localparam int REFRESH_BUSY_CYCLES = 6000;
+
+  // The refresh ends within 2,600 cycles of the write, and 400 cover the round robin after it
+  localparam int REFRESH_GRANT_CYCLES = 3000;
+
+  // Raises BOUND and holds each destination to a grant within
+  // REFRESH_GRANT_CYCLES of the write done, while the caller keeps the bank busy
+  task automatic refresh_raise(int slice, int value, int dests[$], string load,
+                               output longint answered);
+    int start_granted[$];
+    longint first[$];
+    int missing;
+    int old_bound;
+    longint earliest;
+    longint latest;
+    old_bound = model.bound_value[slice];
+    foreach (dests[i]) begin
+      start_granted.push_back(model.granted[dests[i]]);
+      first.push_back(-1);
+    end
+    set_bound(slice, value);
+    answered = cycle_now;
+
+    missing = dests.size();
+    while (missing > 0 && cycle_now < answered + REFRESH_GRANT_CYCLES) begin
+      @(posedge core_clk);
+      foreach (dests[i]) begin
+        if (first[i] < 0 && model.granted[dests[i]] != start_granted[i]) begin
+          first[i] = model.last_grant[dests[i]];
+          missing--;
+        end
+      end
+    end
+    foreach (dests[i]) begin
+      if (first[i] < 0) begin
+        bench_error($sformatf(
+            "destination 0x%03h not granted within %0d cycles of the BOUND write done at cycle %0d (bound %0d to %0d, %s)",
+            dests[i], REFRESH_GRANT_CYCLES, answered, old_bound, value, load));
+      end
+    end
+
+    earliest = -1;
+    latest = -1;
+    foreach (first[i]) begin
+      if (first[i] >= 0 && (earliest < 0 || first[i] < earliest)) earliest = first[i];
+      if (first[i] > latest) latest = first[i];
+    end
+    if (missing < dests.size()) begin
+      bench_note($sformatf("slice %0d BOUND %0d written under %s: %0d of %0d destinations granted, the first %0d and the last %0d cycles after the write done",
+                           slice, value, load, dests.size() - missing, dests.size(),
+                           earliest - answered, latest - answered));
+    end
+  endtask
+
+  // refresh_busy_reports: slice 0 keeps its reset bound of 0 while eight
+  // destinations of bank 3 take 500 cells each. From 300 cycles later every
+  // report port is offered a report in each cycle that it has none waiting,
+  // 0 cells or no change to 40 other destinations of the bank, and 200
+  // cycles into that stream BOUND is written 1,000.
+  bit refresh_stream_on = 0;
+
+  // Forked at a clock edge and ordered as bank_reports is. It draws nothing.
+  task automatic refresh_stream(int dests[$]);
+    int next;
+    #0;
+    #0;
+    next = 0;
+    while (refresh_stream_on) begin
+      if (enq_fifo.size() == 0) begin
+        queue_enqueue(dests[next % dests.size()], 0);
+        next++;
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (occ_fifo[s].size() == 0) begin
+          queue_occupancy(s, occupancy_word(dests[next % dests.size()], 0, 0));
+          next++;
+        end
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic refresh_busy_reports_phase();
+    int chosen[$];
+    int targets[$];
+    int others[$];
+    longint taken_before[3];
+    longint answered;
+    longint unsigned saved_state;
+    watchdog_cycles = cycle_now + REFRESH_BUSY_CYCLES + 8000;
+    fork
+      probe_dests();
+      set_bound(1, 1024);
+      set_bound(2, 1024);
+      set_bound(3, 1024);
+    join
+
+    saved_state = random_state;
+    random_restart(seed);
+    chosen.push_back(first_enqueue_dest);
+    pick_dests(chosen, 0, 48, 3);
+    void'(chosen.pop_front());
+    targets = chosen[0:7];
+    others = chosen[8:47];
+    foreach (targets[i]) queue_enqueue(targets[i], 500);
+    wait_streams_idle(1000);
+    wait_cycles(300);
+
+    refresh_stream_on = 1;
+    fork
+      refresh_stream(others);
+    join_none
+    wait_cycles(200);
+    foreach (taken_before[p]) taken_before[p] = port_accepted[p];
+    refresh_raise(0, 1000, targets, "reports waiting for bank 3", answered);
+    while (cycle_now < answered + REFRESH_BUSY_CYCLES) @(posedge core_clk);
+
+    // The stream must have kept every port busy
+    bench_note($sformatf("reports taken from the BOUND write to %0d cycles after it: %0d, %0d and %0d",
+                         REFRESH_BUSY_CYCLES, port_accepted[0] - taken_before[0],
+                         port_accepted[1] - taken_before[1], port_accepted[2] - taken_before[2]));
+    for (int p = 0; p < 3; p++) begin
+      if (port_accepted[p] - taken_before[p] < REFRESH_BUSY_CYCLES / 10) begin
+        bench_error($sformatf("%s took %0d reports in the %0d cycles after the BOUND write",
+                              port_name(p), port_accepted[p] - taken_before[p],
+                              REFRESH_BUSY_CYCLES));
+      end
+    end
+    refresh_stream_on = 0;
+    wait_streams_idle(1000);
+    random_state = saved_state;
+    drain(3000);
+    check_registers();
+  endtask
+
+  task automatic run_refresh_busy_reports();
+    watchdog_cycles = 2000;
+    power_on(0);
+    refresh_busy_reports_phase();
+  endtask
+
+  // refresh_busy_picks: on a slice and bank drawn from the seed, eight
+  // destinations stop at a bound of 600 to 1,200 with 200 to 800 cells left
+  // and none released. Six more of the bank take 4,000 cells each, which the
+  // queue manager tops up, and fabric receive reports their cells as they
+  // arrive and are released, so they stay eligible and the slice picks them
+  // all the time. BOUND is then raised to 3,000 to 8,000 while the six go on.
+  // Their backlog is kept small only to keep the drain short.
+  task automatic refresh_busy_picks_phase();
+    int chosen[$];
+    int targets[$];
+    int busy[$];
+    int cells[$];
+    int slice;
+    int bank;
+    int low_bound;
+    int high_bound;
+    int waited;
+    bit stopped;
+    longint picks_before;
+    longint answered;
+    longint unsigned saved_state;
+    watchdog_cycles = cycle_now + REFRESH_BUSY_CYCLES + 12000;
+    setup(1024);
+
+    saved_state = random_state;
+    random_restart(seed);
+    slice = random_below(SLICES);
+    bank = random_below(4);
+    low_bound = random_range(600, 1200);
+    high_bound = random_range(3000, 8000);
+    chosen.push_back(first_enqueue_dest);
+    pick_dests(chosen, slice, 14, bank);
+    void'(chosen.pop_front());
+    targets = chosen[0:7];
+    busy = chosen[8:13];
+    foreach (targets[i]) cells.push_back(random_range(low_bound + 200, low_bound + 800));
+    set_bound(slice, low_bound);
+
+    // Eight destinations at the bound with a backlog left
+    foreach (targets[i]) begin
+      fabric.manual[targets[i]] = 1;
+      fabric.hold_release[targets[i]] = 1;
+      queue_enqueue(targets[i], cells[i]);
+    end
+    waited = 0;
+    stopped = 0;
+    while (!stopped && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+      stopped = 1;
+      foreach (targets[i]) if (model.granted[targets[i]] < low_bound) stopped = 0;
+    end
+    wait_cycles(100);
+    foreach (targets[i]) begin
+      if (model.granted[targets[i]] != low_bound) begin
+        bench_error($sformatf("destination 0x%03h granted %0d of %0d cells at bound %0d, the bound expected",
+                              targets[i], model.granted[targets[i]], cells[i], low_bound));
+      end
+    end
+
+    // Six busy destinations of the same bank
+    foreach (busy[i]) queue_enqueue(busy[i], 4000);
+    traffic(busy, 3000, 1000, 2000, 100);
+    wait_first_grant(1000);
+    wait_cycles(500);
+
+    picks_before = model.picks[slice];
+    refresh_raise(slice, high_bound, targets,
+                  $sformatf("six destinations of bank %0d picked", bank), answered);
+    while (cycle_now < answered + REFRESH_BUSY_CYCLES) @(posedge core_clk);
+
+    // The six must have kept the slice picking
+    bench_note($sformatf("slice %0d picked %0d times from the BOUND write to %0d cycles after it",
+                         slice, model.picks[slice] - picks_before, REFRESH_BUSY_CYCLES));
+    if (model.picks[slice] - picks_before < REFRESH_BUSY_CYCLES / 12) begin
+      bench_error($sformatf("slice %0d picked %0d times in the %0d cycles after the BOUND write",
+                            slice, model.picks[slice] - picks_before, REFRESH_BUSY_CYCLES));
+    end
+    random_state = saved_state;
+    drain(6000);
+    check_registers();
+  endtask
+
+  task automatic run_refresh_busy_picks();
+    watchdog_cycles = 2000;
+    power_on(0);
+    refresh_busy_picks_phase();
   endtask
 
   // invalid: reports with reserved bits set or an invalid local index
@@ -1586,6 +1835,8 @@
       "release": run_release();
       "hot_bank": run_hot_bank();
       "bound": run_bound();
+      "refresh_busy_reports": run_refresh_busy_reports();
+      "refresh_busy_picks": run_refresh_busy_picks();
       "invalid": run_invalid();
       "wrap": run_wrap();
       "single_lane": run_single_lane();

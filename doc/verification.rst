@@ -337,6 +337,93 @@ sets that we tried, 2, 16, 17 and 20, and 294, 297, 298 and 300, fit no
 combination on the RTL: there the time out of the vector varies from pick to
 pick. We left them out rather than widen the model.
 
+Refresh under a busy bank
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``BOUND`` write starts a refresh that must make eligible every destination
+whose backlog came while the bound was too low (interface, Admission, Bound
+changes). The interface bounds the refresh at 1,100 cycles only when no
+reports arrive and the picks do not all fall in one bank. Two runs raise the
+bound while one bank stays busy: ``refresh_busy_reports`` keeps a report
+waiting for the bank on every port in every cycle, and
+``refresh_busy_picks`` has six destinations of the bank picked all the time.
+In both, eight destinations of that bank hold a backlog that the old bound
+left, and nothing reports them after their enqueue reports, so only the
+refresh can make them eligible.
+
+Each of the eight must be granted within 3,000 cycles of the cycle in which
+the bench has the write's answer (write done), while the busy traffic goes
+on. Of these, 2,600 cycles are for the refresh, the bound that the RTL is to
+meet once its refresh is fixed, and 400 cover the round robin's way to each
+destination. The traffic goes on for 6,000 cycles after the write, twice the
+check's span, so that a refresh that it holds off shows as no grant at all
+while it lasts. Two guards keep the bank busy as intended: each report port must take 600
+reports in those 6,000 cycles, and the slice must pick 500 times. We saw
+1,020 reports a port and 1,531 picks. Each run starts the generator again
+from the run's seed after its setup, so that a seed draws the same
+destinations and bounds whether the case runs alone or at the end of
+``bound``.
+
+On the RTL of this commit both runs fail at seeds 1 to 5, in Verilator (the
+binary that the sign-off bench builds) and in the four-state simulator,
+with equal hashes of the transfers in both. No other check of the bench
+fails, and none of the eight is granted while the traffic lasts. The first
+error of seed 1 in each run::
+
+    ERROR cycle 4263: destination 0x0c7 not granted within 3000 cycles of the BOUND write done at cycle 1263 (bound 0 to 1000, reports waiting for bank 3)
+    ERROR cycle 4892: destination 0x251 not granted within 3000 cycles of the BOUND write done at cycle 1892 (bound 703 to 6016, six destinations of bank 1 picked)
+
+==========  ==============================  ==========================================
+seed        ``refresh_busy_reports``        ``refresh_busy_picks``: slice, bank, bounds,
+            write done, errors at           write done, errors at
+==========  ==============================  ==========================================
+1           1,263, 4,263                    0, 1, 703 to 6,016, 1,892, 4,892
+2           1,263, 4,263                    1, 1, 1,065 to 5,976, 1,901, 4,901
+3           1,263, 4,263                    3, 3, 667 to 3,704, 1,807, 4,807
+4           1,263, 4,263                    0, 3, 667 to 6,058, 1,875, 4,875
+5           1,263, 4,263                    3, 1, 675 to 3,157, 1,808, 4,808
+==========  ==============================  ==========================================
+
+``bound`` fails the same way, in the sign-off bench of the base and of the
+ECO revision (``make bench-eco``) and with the RTL state checks bound in
+(``make rtl-checks``), where no state check fires. In the ECO revision the
+throttle stops the eight of ``refresh_busy_picks`` up to 72 cells short of
+the bound (640 under 703 at seed 1), and both runs fail there at seeds 1 to
+5 as on the base. Once the report stream stops, the eight of
+``refresh_busy_reports`` are granted 193 to 847 cycles later. Those of
+``refresh_busy_picks`` are granted 122 to 202 cycles after the six stop
+being topped up and the drain begins, while the six are still picked. The
+drain reports the eight's released cells, and each report brings its
+destination's eligibility up to date (interface, Admission), which would
+explain it. A copy of the run without the top-ups fails the same way, so
+the picks alone hold the refresh off.
+
+Copies of the runs outside the repository showed both directions of the
+check on this RTL, at seed 1. Without the report stream, or without the
+six, the eight were granted 117 to 1,049 and 123 to 891 cycles after the
+write done, the check passed, and the guards failed. With fewer cells than
+the bound for the eight, the guard that they stop with a backlog left
+failed.
+
+These runs have weaknesses:
+
+* The 3,000 cycles count from the cycle in which the test has the write
+  done, 11 or 12 ring cycles (about 100 core cycles) after the slice's
+  configuration port acknowledges the write. Against a bound counted from
+  the acknowledge, the check is looser by that much.
+* Only grants are judged. ``STATUS.REFRESH`` is not read, so a refresh that
+  ends late but grants within the 3,000 cycles passes.
+* Each run covers eight destinations of one bank of one slice, with slice 0
+  and bank 3 fixed in ``refresh_busy_reports``. Nearby seeds can draw alike
+  (seeds 3 and 4 both draw a bound of 667).
+* The guards hold fixed counts (600 reports, 500 picks) and do not show that
+  every slot of the bank's parity was taken. The stop guard's wait for 200
+  cycles without a grant was not seen to fail alone.
+* While the RTL fails these cases, ``bound`` fails in every sign-off bench,
+  so the checks of its earlier part reach no verdict of their own there, and
+  the mutant check, which needs every run to pass with no mutant on, cannot
+  pass.
+
 Runs
 ----
 
@@ -411,7 +498,8 @@ findings named below are those of the design review.
        banks (eight of them with a backlog of 3 to 8 windows of exactly 64
        cells) are loaded with picks disabled, and all slices are enabled
        together with no further reports. Then bursts of 6 to 21 enqueue
-       reports to one bank of one slice, four banks on each slice.
+       reports to one bank of one slice, four banks on each slice. Last,
+       after both resets each time, the two refresh cases below.
      - No grant at bound 0, every destination granted within 1,300 cycles of
        the raise, ``STATUS.REFRESH`` seen clear within 1,300 cycles (1,100
        and the time of the reads), ``BOUND`` reading 0x7FFF. ``CONTROL``
@@ -420,6 +508,32 @@ findings named below are those of the design review.
        and no lane slot lost in 500 cycles. ``ENQ_REPORTS`` of the slice
        after each burst.
      - S2
+   * - ``refresh_busy_reports``
+     - Not one of the twelve sign-off runs: ``make sim
+       PLUSARGS=+test=refresh_busy_reports``, and at the end of ``bound``.
+       Slice 0 keeps its reset bound of 0 while eight destinations of bank 3
+       get 500 cells each. From 300 cycles later every report port is
+       offered a report in each cycle that it has none waiting (enqueue
+       reports of 0 cells, and occupancy reports of 0 arrived and 0
+       released, to 40 other destinations of bank 3). 200 cycles into that
+       stream ``BOUND`` is written 1,000, and the stream goes on for 6,000
+       cycles after the write.
+     - Each of the eight granted within 3,000 cycles of the write while the
+       stream goes on (Refresh under a busy bank). Each port takes at least
+       600 reports in the 6,000 cycles.
+     -
+   * - ``refresh_busy_picks``
+     - Not one of the twelve sign-off runs: ``make sim
+       PLUSARGS=+test=refresh_busy_picks``, and at the end of ``bound``. On a
+       slice and bank drawn from the seed, eight destinations stop at a
+       bound of 600 to 1,200 with 200 to 800 cells left and none released.
+       Six more destinations of the bank get 4,000 cells each, which the
+       queue manager tops up, and fabric receive reports their cells, so the
+       slice picks them all the time. ``BOUND`` is then raised to 3,000 to
+       8,000, and the six go on for 6,000 cycles after the write.
+     - Each of the eight granted within 3,000 cycles of the write while the
+       six go on. The slice picks at least 500 times in the 6,000 cycles.
+     -
    * - ``invalid``
      - Reports with non-zero reserved fields, one stream or both streams in
        the same cycle, reports with an index at or above
@@ -492,33 +606,42 @@ thread; the times are wall-clock seconds of each run on this machine. The
 four-state simulator (``make sim``) gives the same verdicts and the same
 hashes of the transfers for every run in the table, and for the ECO
 revision's runs (Lane backlog after a stall). The cycle counts of every run
-but ``backpressure`` and ``lane_backlog`` are those of release 1.2's bench in
-Verilator, whose traffic this bench keeps; ``backpressure`` now ends with
-the lane backlog case. The
+but ``backpressure``, ``lane_backlog``, ``bound`` and the refresh runs are
+those of release 1.2's bench in Verilator, whose traffic this bench keeps;
+``backpressure`` now ends with the lane backlog case, and ``bound`` with the
+refresh cases. Up to cycle 17,385, where ``bound`` ended before, its trace of
+every report and grant (``+trace_dest=4097``) equals the old bench's line for
+line. The
 counts of grants checked against the 16-cycle rule are the model's closing
-note.
+note. The rows of ``bound`` and the refresh runs are those of commit
+492051d, whose RTL fails the refresh cases.
 
-==================  =======  ======  =========  ===========================================
-run                 result   cycles  time (s)   note
-==================  =======  ======  =========  ===========================================
-``workload``        pass     9,605   0.6        ``FIGURE grant_rate_gps 1.7007``, no lane
-                                                slot lost; 5,363 windows checked against
-                                                the 16-cycle rule
-``backpressure``    pass     11,705  0.8        147 grants checked against the rule, the
-                                                lane backlog case included
-``release``         pass     6,969   0.5
-``hot_bank``        pass     26,135  1.4        longest wait under the bank mask 6 picks
-``bound``           pass     17,385  1.2        1,321 picks in round-robin order
-``invalid``         pass     8,737   0.5        ``DESTS_PER_SLICE`` is 1,024, so no index
-                                                is invalid
-``wrap``            pass     18,389  1.2        9,096 grants checked against the rule
-``single_lane``     pass     11,399  0.6
-``resets``          pass     10,004  0.6
-``reset_ring``      pass     49,468  2.4
-``ring``            pass     14,630  0.7
-``corners``         pass     29,486  1.8        2,093 grants checked against the rule
-``lane_backlog``    pass     4,562   0.4        not a sign-off run; 34 grants checked
-==================  =======  ======  =========  ===========================================
+========================  =======  ======  =========  ===========================================
+run                       result   cycles  time (s)   note
+========================  =======  ======  =========  ===========================================
+``workload``              pass     9,605   0.6        ``FIGURE grant_rate_gps 1.7007``, no lane
+                                                      slot lost; 5,363 windows checked against
+                                                      the 16-cycle rule
+``backpressure``          pass     11,705  0.8        147 grants checked against the rule, the
+                                                      lane backlog case included
+``release``               pass     6,969   0.5
+``hot_bank``              pass     26,135  1.4        longest wait under the bank mask 6 picks
+``bound``                 fail     44,817  3.9        1,321 picks in round-robin order; the
+                                                      refresh cases fail
+``invalid``               pass     8,737   0.5        ``DESTS_PER_SLICE`` is 1,024, so no index
+                                                      is invalid
+``wrap``                  pass     18,389  1.2        9,096 grants checked against the rule
+``single_lane``           pass     11,399  0.6
+``resets``                pass     10,004  0.6
+``reset_ring``            pass     49,468  2.4
+``ring``                  pass     14,630  0.7
+``corners``               pass     29,486  1.8        2,093 grants checked against the rule
+``lane_backlog``          pass     4,562   0.4        not a sign-off run; 34 grants checked
+``refresh_busy_reports``  fail     13,023  1.2        not a sign-off run; none of the eight
+                                                      granted
+``refresh_busy_picks``    fail     14,443  1.3        not a sign-off run; none of the eight
+                                                      granted
+========================  =======  ======  =========  ===========================================
 
 With the bench of commit 8a7a895, whose traffic differed between the
 simulators (Testbench), all 120 runs of seeds 1 to 10 passed. An earlier version

@@ -384,9 +384,12 @@ seed        ``refresh_busy_reports``        ``refresh_busy_picks``: slice, bank,
 5           1,263, 4,263                    3, 1, 675 to 3,157, 1,808, 4,808
 ==========  ==============================  ==========================================
 
-``bound`` fails the same way, in the sign-off bench of the base and of the
-ECO revision (``make bench-eco``) and with the RTL state checks bound in
-(``make rtl-checks``), where no state check fires. In the ECO revision the
+``bound`` fails the same way in the sign-off bench of all six
+configurations (``signoff run CONFIG --only design,bench``, and ``make
+bench-eco``), where every other run passes, and with the RTL state checks
+bound in (``make rtl-checks``), where no state check fires and the other
+eleven runs pass. The ECO revision's runs at seed 1 give equal hashes in
+both simulators. In the ECO revision the
 throttle stops the eight of ``refresh_busy_picks`` up to 72 cells short of
 the bound (640 under 703 at seed 1), and both runs fail there at seeds 1 to
 5 as on the base. Once the report stream stops, the eight of

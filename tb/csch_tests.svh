@@ -469,11 +469,13 @@
     ready_mode[1] = READY_ALWAYS;
     exact_before = model.exact_checks;
     wait_cycles(400);
+
+    // Under steady traffic every report may be contended, so the rule is
+    // looked for until the drain has ended
+    drain(3000);
     if (model.exact_checks == exact_before) begin
       bench_error("no grant was checked against the 16-cycle rule after the stalls");
     end
-
-    drain(3000);
     check_registers();
 
     // The lane backlog case, from a core reset as when it runs alone

@@ -36,10 +36,11 @@ module csch_grant (
   assign scan_out = 8'd0;
 
   // The reset port is registered like the other ports, so the logic here
-  // leaves reset one cycle after the port does. The sequence macros' reads are
-  // held off by the same register, so that no port path reaches their enables.
+  // leaves reset one cycle after the port does. Reads alone are held off by the
+  // port itself, so that no power-up state can put a read beside a sweep write
+  // before the register has taken the reset.
   reg  reset_n;
-  wire read_enable = reset_n;
+  wire read_enable = core_rst_n;
 
   always @(posedge core_clk) begin
     reset_n <= core_rst_n;

@@ -396,19 +396,23 @@
   task automatic run_workload();
     int dests[$];
     int window;
+    longint planned_end;
     real rate;
-    watchdog_cycles = 12000;
+    watchdog_cycles = 10000;
     power_on(0);
     setup(1024);
     for (int k = 0; k < SLICES; k++) pick_dests(dests, k, 48);
     traffic(dests, 256, 192, 448, 100);
     wait_first_grant(1000);
     wait_cycles(500);
-    wait_refresh_done(3000);
 
-    window = 3000;
+    // The window ends where it always has, so the run and its activity for
+    // power keep their length, and opens once the refreshes have ended
+    planned_end = cycle_now + 3000;
+    wait_refresh_done(3000);
+    window = int'(planned_end - cycle_now);
     window_start = cycle_now;
-    window_end = cycle_now + window;
+    window_end = planned_end;
     wait_cycles(window + 1);
     rate = real'(window_grants) / (real'(window) * core_period_ns);
     $display("FIGURE grant_rate_gps %0.4f", rate);

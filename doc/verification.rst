@@ -355,9 +355,10 @@ Refresh under a busy bank
 
 A ``BOUND`` write starts a refresh that must make eligible every destination
 whose backlog came while the bound was too low (interface, Admission, Bound
-changes). The interface bounds the refresh at 1,100 cycles only when no
-reports arrive and the picks do not all fall in one bank. Two runs raise the
-bound while one bank stays busy: ``refresh_busy_reports`` keeps a report
+changes). The refresh claims a slot of its own once a bank's slots have
+been denied to it twice in a row, and the interface bounds it at 2,600
+cycles whatever the traffic does. Two runs raise the bound while one bank
+stays busy: ``refresh_busy_reports`` keeps a report
 waiting for the bank on every port in every cycle, and
 ``refresh_busy_picks`` has six destinations of the bank picked all the time.
 In both, eight destinations of that bank hold a backlog that the old bound
@@ -366,9 +367,8 @@ refresh can make them eligible.
 
 Each of the eight must be granted within 3,000 cycles of the cycle in which
 the bench has the write's answer (write done), while the busy traffic goes
-on. Of these, 2,600 cycles are for the refresh, the bound that the RTL is to
-meet once its refresh is fixed, and 400 cover the round robin's way to each
-destination. The traffic goes on for 6,000 cycles after the write, twice the
+on. Of these, 2,600 cycles are for the refresh and 400 cover the round
+robin's way to each destination. The traffic goes on for 6,000 cycles after the write, twice the
 check's span, so that a refresh that it holds off shows as no grant at all
 while it lasts. Two guards keep the bank busy as intended: each report port must take 600
 reports in those 6,000 cycles, and the slice must pick 500 times. We saw
@@ -377,11 +377,27 @@ from the run's seed after its setup, so that a seed draws the same
 destinations and bounds whether the case runs alone or at the end of
 ``bound``.
 
-On the RTL of this commit both runs fail at seeds 1 to 5, in Verilator (the
-binary that the sign-off bench builds) and in the four-state simulator,
-with equal hashes of the transfers in both. No other check of the bench
-fails, and none of the eight is granted while the traffic lasts. The first
-error of seed 1 in each run::
+With the refresh claim both runs pass at seeds 1 to 5 in the four-state
+simulator, and at seed 1 in Verilator inside ``bound`` (``make bench`` at
+commit 6ad0808 and after). The eight are granted within these spans of the
+write done (``make sim``, four-state):
+
+==========  ==============================  ==========================================
+seed        ``refresh_busy_reports``,       ``refresh_busy_picks``: slice, bank,
+            first and last of the eight     first and last of the eight
+==========  ==============================  ==========================================
+1           835, 2,339                      0, 1, 854, 2,414
+2           683, 2,131                      1, 1, 1,190, 2,482
+3           827, 2,187                      3, 3, 558, 2,462
+4           475, 2,067                      0, 3, 483, 2,363
+5           443, 2,195                      3, 1, 503, 2,335
+==========  ==============================  ==========================================
+
+On the RTL before the claim (commit e511877) both runs fail at the same
+seeds, in Verilator (the binary that the sign-off bench builds) and in the
+four-state simulator, with equal hashes of the transfers in both. No other
+check of the bench fails there, and none of the eight is granted while the
+traffic lasts. The first error of seed 1 in each run::
 
     ERROR cycle 4263: destination 0x0c7 not granted within 3000 cycles of the BOUND write done at cycle 1263 (bound 0 to 1000, reports waiting for bank 3)
     ERROR cycle 4892: destination 0x251 not granted within 3000 cycles of the BOUND write done at cycle 1892 (bound 703 to 6016, six destinations of bank 1 picked)
@@ -397,25 +413,22 @@ seed        ``refresh_busy_reports``        ``refresh_busy_picks``: slice, bank,
 5           1,263, 4,263                    3, 1, 675 to 3,157, 1,808, 4,808
 ==========  ==============================  ==========================================
 
-``bound`` fails the same way in the sign-off bench of all six
-configurations (``signoff run CONFIG --only design,bench``, and ``make
-bench-eco``), where every other run passes, and with the RTL state checks
-bound in (``make rtl-checks``), where no state check fires and the other
-eleven runs pass. The ECO revision's runs at seed 1 give equal hashes in
-both simulators. In the ECO revision the
+On that RTL ``bound`` failed the same way in the sign-off bench of all six
+configurations, and with the RTL state checks bound in, where no state
+check fired and the other eleven runs passed. In the ECO revision the
 throttle stops the eight of ``refresh_busy_picks`` up to 72 cells short of
-the bound (640 under 703 at seed 1), and both runs fail there at seeds 1 to
-5 as on the base. Once the report stream stops, the eight of
-``refresh_busy_reports`` are granted 193 to 847 cycles later. Those of
-``refresh_busy_picks`` are granted 122 to 202 cycles after the six stop
-being topped up and the drain begins, while the six are still picked. The
+the bound (640 under 703 at seed 1), and both runs failed there at seeds 1
+to 5 as on the base. Once the report stream stopped, the eight of
+``refresh_busy_reports`` were granted 193 to 847 cycles later. Those of
+``refresh_busy_picks`` were granted 122 to 202 cycles after the six stopped
+being topped up and the drain began, while the six were still picked. The
 drain reports the eight's released cells, and each report brings its
 destination's eligibility up to date (interface, Admission), which would
-explain it. A copy of the run without the top-ups fails the same way, so
-the picks alone hold the refresh off.
+explain it. A copy of the run without the top-ups failed the same way, so
+the picks alone held the refresh off.
 
 Copies of the runs outside the repository showed both directions of the
-check on this RTL, at seed 1. Without the report stream, or without the
+check on the RTL before the claim, at seed 1. Without the report stream, or without the
 six, the eight were granted 117 to 1,049 and 123 to 891 cycles after the
 write done, the check passed, and the guards failed. With fewer cells than
 the bound for the eight, the guard that they stop with a backlog left
@@ -435,10 +448,8 @@ These runs have weaknesses:
 * The guards hold fixed counts (600 reports, 500 picks) and do not show that
   every slot of the bank's parity was taken. The stop guard's wait for 200
   cycles without a grant was not seen to fail alone.
-* While the RTL fails these cases, ``bound`` fails in every sign-off bench,
-  so the checks of its earlier part reach no verdict of their own there, and
-  the mutant check, which needs every run to pass with no mutant on, cannot
-  pass.
+* The last of the eight in ``refresh_busy_picks`` came 2,335 to 2,482
+  cycles after the write done, so the 3,000 cycles leave about 500 in hand.
 
 Runs
 ----
@@ -1283,10 +1294,16 @@ check                       bound into                   fault planted, and wher
                                                          forced valid
 ``pick_on_slice_parity``    both grant lanes             the partition's slot parity forced for
                                                          8 cycles (fired in lane 0)
+``claim_without_pick``      every slice's admission      slice 0's refresh claim forced on while
+                            pipeline                     a pick takes its slot
 ==========================  ===========================  ==========================================
 
+A slot that the refresh claims must carry no pick, since the claim takes
+the place of a pick start (interface, Bound changes); ``claim_without_pick``
+fires when a slot is both claimed and taken by a pick.
+
 With the bench of this release all twelve runs pass with the checks bound
-in and all ten planted faults are caught. Once the four-state simulator ran
+in and all eleven planted faults are caught. Once the four-state simulator ran
 Verilator's traffic (Testbench), the fault in merge lane 1 had at first not
 been caught: at the workload's full rate every send there met a returned
 credit in the same cycle. Its plant now also holds the returned credits low.

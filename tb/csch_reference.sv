@@ -64,6 +64,7 @@ package csch_reference_pkg;
     int released[DEST_SPAN];
     int released_settled[DEST_SPAN];
     longint last_grant[DEST_SPAN];
+    int judged_floor[DEST_SPAN];
     longint eligible_since[DEST_SPAN];
     bit touched[DEST_SPAN];
     int touched_list[$];
@@ -168,6 +169,7 @@ package csch_reference_pkg;
         released[dest] = 0;
         released_settled[dest] = 0;
         last_grant[dest] = cycle_now;
+        judged_floor[dest] = 0;
         eligible_since[dest] = -1;
         touched[dest] = 0;
       end
@@ -213,6 +215,7 @@ package csch_reference_pkg;
         touched[dest] = 1;
         eligible_since[dest] = -1;
         last_grant[dest] = cycle_now;
+        judged_floor[dest] = 0;
         touched_list.push_back(dest);
       end
     endfunction
@@ -340,6 +343,13 @@ package csch_reference_pkg;
       slice = record.dest >> 10;
       return record.cycle <= fold_accepts(slice, contention_horizon[slice], record.cycle, 0) +
                              REPORT_RULE_CYCLES - 4;
+    endfunction
+
+    // First cycle in which a report for the slice is uncontended, if no
+    // other report for it is accepted before then
+    function longint quiet_from(int slice);
+      return fold_accepts(slice, contention_horizon[slice], cycle_now + 1, 0) +
+             REPORT_RULE_CYCLES - 3;
     endfunction
 
     function void fold(report_record_t record);
@@ -580,6 +590,7 @@ package csch_reference_pkg;
       end
 
       // Lower limit from the reports that the 16-cycle rule says were applied
+      judged_floor[dest] = 0;
       if (ready_run >= REPORT_RULE_CYCLES && !lane_backlog[lane]) begin
         int floor;
         floor = enqueued_settled[dest] - granted[dest];
@@ -587,6 +598,7 @@ package csch_reference_pkg;
         if (budget < floor) floor = budget;
         if (MAX_WINDOW < floor) floor = MAX_WINDOW;
         if (floor >= 1) begin
+          judged_floor[dest] = floor;
           exact_checks++;
           exact_by_slice[slice]++;
           if (window < floor) begin

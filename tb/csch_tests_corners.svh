@@ -447,11 +447,32 @@
     if (seen < 0) bench_error($sformatf("no grant of destination 0x%03h in %0d cycles", dest, limit));
   endtask
 
+  // A report contends with every report of its slice since the core reset
+  // until each of them has aged 4 cycles more than the one after it, so the
+  // one-parity rounds before this phase would leave the lone report
+  // contended for about 4,000 cycles. The slice waits with its picks off
+  // until the model holds no earlier report against the next one, and the
+  // watchdog moves on by the time waited.
+  task automatic wait_uncontended(int slice, int limit);
+    longint started;
+    started = cycle_now;
+    while (cycle_now < model.quiet_from(slice) && cycle_now - started < limit) begin
+      @(posedge core_clk);
+    end
+    if (cycle_now < model.quiet_from(slice)) begin
+      bench_error($sformatf("reports for slice %0d still contend %0d cycles on", slice, limit));
+    end
+    watchdog_cycles += cycle_now - started;
+    bench_note($sformatf("slice %0d quiet for %0d cycles before its lone reports", slice,
+                         cycle_now - started));
+  endtask
+
   task automatic held_slot_round(int tested, bit odd, int lean);
     longint small_taken;
     longint report_taken;
     longint last_odd;
     longint seen;
+    int held_backlog;
     int waited;
     set_control(0, 0);
     wait_cycles(40);
@@ -469,10 +490,21 @@
     // The report under test as the even run starts
     wait_grant_of(held_odd[$], 400, last_odd);
     while (cycle_now <= small_taken + REPORT_RULE_CYCLES) @(posedge core_clk);
+    held_backlog = model.backlog_of(tested);
     queue_enqueue(tested, 30);
-    while (model.backlog_of(tested) <= 8) @(posedge core_clk);
+    while (model.backlog_of(tested) <= held_backlog) @(posedge core_clk);
     report_taken = cycle_now;
     wait_grant_of(tested, 400, seen);
+
+    // The phase tests nothing unless the 16-cycle rule judges this grant
+    // with the report applied
+    @(posedge core_clk);
+    if (seen >= 0 && (model.last_grant[tested] <= report_taken ||
+                      model.judged_floor[tested] < held_backlog + 30)) begin
+      bench_error($sformatf("the 16-cycle rule judged the grant of 0x%03h %0d cycles after the lone report against %0d cells, not %0d",
+                            tested, seen - report_taken, model.judged_floor[tested],
+                            held_backlog + 30));
+    end
     waited = 0;
     while (model.backlog_of(tested) > 0 && waited < 400) begin
       @(posedge core_clk);
@@ -504,6 +536,7 @@
       queue_enqueue(held_even[i], 1600);
     end
     wait_streams_idle(1000);
+    wait_uncontended(0, 8000);
     held_slot_round(tested, 0, 0);
     held_slot_round(tested, 1, 1);
     held_slot_round(tested, 1, -1);

@@ -168,7 +168,7 @@
    typedef struct {
      int slice;
      int index;
-@@ -40,13 +47,19 @@
+@@ -53,13 +60,19 @@
      // every grant, and 4097 every grant and report
      int trace_dest = -1;
  
@@ -189,7 +189,7 @@
      int granted[DEST_SPAN];
      int released[DEST_SPAN];
      int released_settled[DEST_SPAN];
-@@ -55,6 +68,10 @@
+@@ -69,6 +82,10 @@
      bit touched[DEST_SPAN];
      int touched_list[$];
  
@@ -200,7 +200,7 @@
      report_record_t young[$];
      report_record_t late[$];
      longint bank_accepts[SLICES * 4][$];
-@@ -90,6 +107,7 @@
+@@ -104,6 +121,7 @@
      longint exact_by_slice[SLICES];
      longint plane_checks;
      longint grants_total;
@@ -208,7 +208,7 @@
  
      // Round-robin order, checked while a slice has a fixed set of destinations
      // and no report competes for its slots
-@@ -121,7 +139,6 @@
+@@ -135,7 +153,6 @@
      function new();
        foreach (touched[d]) begin
          enqueued[d] = 0;
@@ -216,7 +216,7 @@
          granted[d] = 0;
          released[d] = 0;
          released_settled[d] = 0;
-@@ -140,6 +157,10 @@
+@@ -154,6 +171,10 @@
        exact_checks = 0;
        plane_checks = 0;
        grants_total = 0;
@@ -227,7 +227,7 @@
        foreach (exact_by_slice[k]) exact_by_slice[k] = 0;
        core_reset();
      endfunction
-@@ -150,13 +171,13 @@
+@@ -164,7 +185,6 @@
          int dest;
          dest = touched_list[i];
          enqueued[dest] = 0;
@@ -235,14 +235,15 @@
          granted[dest] = 0;
          released[dest] = 0;
          released_settled[dest] = 0;
-         last_grant[dest] = cycle_now;
+@@ -172,6 +192,7 @@
+         judged_floor[dest] = 0;
          eligible_since[dest] = -1;
          touched[dest] = 0;
 +        enqueue_marks[dest].delete();
        end
        touched_list.delete();
        young.delete();
-@@ -234,8 +255,9 @@
+@@ -251,8 +272,9 @@
        if (dest == trace_dest || trace_dest == 4097) begin
          $display("TRACE cycle %0d enqueue 0x%03h %0d cells", cycle, dest, word[27:12]);
        end
@@ -253,7 +254,7 @@
        bank_accepts[slice * 4 + index % 4].push_back(cycle);
      endfunction
  
-@@ -270,7 +292,7 @@
+@@ -287,7 +309,7 @@
          $display("TRACE cycle %0d occupancy 0x%03h arrived %0d released %0d", cycle, dest,
                   word[27:12], value);
        end
@@ -262,7 +263,7 @@
        young.push_back(record);
        bank_accepts[slice * 4 + index % 4].push_back(cycle);
      endfunction
-@@ -311,7 +333,13 @@
+@@ -354,7 +376,13 @@
  
      function void fold(report_record_t record);
        if (record.enqueue) begin
@@ -277,7 +278,7 @@
        end else if (newer16(record.released, 16'(released_settled[record.dest]))) begin
          released_settled[record.dest] +=
              int'(16'(record.released - 16'(released_settled[record.dest])));
-@@ -501,9 +529,6 @@
+@@ -541,9 +569,6 @@
        int slice;
        int index;
        int window;
@@ -287,7 +288,7 @@
        logic [15:0] sequence_expected;
        dest = word[11:0];
        slice = word[11:10];
-@@ -537,42 +562,16 @@
+@@ -577,49 +602,104 @@
        if (order_tracking[slice]) check_order(slice, dest);
        if (turn_tracking[slice]) check_turns(slice, dest);
  
@@ -298,46 +299,23 @@
 -      if (budget < limit) limit = budget;
 -      if (MAX_WINDOW < limit) limit = MAX_WINDOW;
 -      if (window > limit) begin
--        bench_error($sformatf(
--            "destination 0x%03h granted %0d cells: backlog %0d, granted %0d, released %0d, bound %0d",
--            dest, window, backlog, granted[dest], released[dest], bound_high[slice]));
--      end
--
--      // Lower limit from the reports that the 16-cycle rule says were applied
--      if (ready_run >= REPORT_RULE_CYCLES && !lane_backlog[lane]) begin
--        int floor;
--        floor = enqueued_settled[dest] - granted[dest];
--        budget = bound_low[slice] - (granted[dest] - released_settled[dest]);
--        if (budget < floor) floor = budget;
--        if (MAX_WINDOW < floor) floor = MAX_WINDOW;
--        if (floor >= 1) begin
--          exact_checks++;
--          exact_by_slice[slice]++;
--          if (window < floor) begin
--            bench_error($sformatf(
--                "destination 0x%03h granted %0d cells, reports 16 cycles old allow %0d (settled backlog %0d, released %0d, bound %0d)",
--                dest, window, floor, enqueued_settled[dest] - granted[dest],
--                released_settled[dest], bound_low[slice]));
--          end
--        end
--      end
 +      check_window(dest, window, lane_backlog[lane] ? 0 : ready_run);
- 
-       if (dest == trace_dest || trace_dest >= 4096) begin
-         $display("TRACE cycle %0d grant 0x%03h window %0d seq %0d plane %0d", cycle, dest, window,
-                  word[38:23], word[15:12]);
-       end
-       granted[dest] += window;
++
++      if (dest == trace_dest || trace_dest >= 4096) begin
++        $display("TRACE cycle %0d grant 0x%03h window %0d seq %0d plane %0d", cycle, dest, window,
++                 word[38:23], word[15:12]);
++      end
++      granted[dest] += window;
 +      while (enqueue_marks[dest].size() > 0 && enqueue_marks[dest][0].total <= granted[dest]) begin
 +        void'(enqueue_marks[dest].pop_front());
 +      end
-       slice_cells[slice] += window;
-       picks[slice]++;
-       lane_grants[lane]++;
-@@ -580,6 +579,87 @@
-       eligible_since[dest] = -1;
-     endfunction
- 
++      slice_cells[slice] += window;
++      picks[slice]++;
++      lane_grants[lane]++;
++      last_grant[dest] = cycle;
++      eligible_since[dest] = -1;
++    endfunction
++
 +    // Budget as the throttle compares it, signed 16 bits and 0 when negative
 +    function int budget_of(int bound, int outstanding);
 +      int budget;
@@ -396,33 +374,56 @@
 +            (smaller || bound_low[slice] != bound_high[slice] ||
 +             (granted[dest] >= released_low && granted[dest] <= released[dest]));
 +      if (!(whole || cut)) begin
-+        bench_error($sformatf(
+         bench_error($sformatf(
+-            "destination 0x%03h granted %0d cells: backlog %0d, granted %0d, released %0d, bound %0d",
+-            dest, window, backlog, granted[dest], released[dest], bound_high[slice]));
 +            "destination 0x%03h granted %0d cells: pending after each report%0s, budget %0d to %0d (granted %0d, released %0d, bound %0d)",
 +            dest, window, seen, budget_low, budget_high, granted[dest], released[dest],
 +            bound_high[slice]));
-+      end
-+
+       end
+ 
+-      // Lower limit from the reports that the 16-cycle rule says were applied
+       judged_floor[dest] = 0;
+-      if (ready_run >= REPORT_RULE_CYCLES && !lane_backlog[lane]) begin
+-        int floor;
+-        floor = enqueued_settled[dest] - granted[dest];
+-        budget = bound_low[slice] - (granted[dest] - released_settled[dest]);
+-        if (budget < floor) floor = budget;
+-        if (MAX_WINDOW < floor) floor = MAX_WINDOW;
 +      if (ready_run >= REPORT_RULE_CYCLES) begin
 +        floor = pending_of(floor_total, granted[dest]);
 +        if (budget_low - reserve_cells < floor) floor = budget_low - reserve_cells;
 +        if (fault == "rule" && floor > 0 && floor < MAX_WINDOW) floor++;
-+        if (floor >= 1) begin
-+          exact_checks++;
-+          exact_by_slice[slice]++;
+         if (floor >= 1) begin
+           judged_floor[dest] = floor;
+           exact_checks++;
+           exact_by_slice[slice]++;
 +          rule_checks[dest]++;
-+          if (window < floor) begin
-+            bench_error($sformatf(
+           if (window < floor) begin
+             bench_error($sformatf(
+-                "destination 0x%03h granted %0d cells, reports 16 cycles old allow %0d (settled backlog %0d, released %0d, bound %0d)",
+-                dest, window, floor, enqueued_settled[dest] - granted[dest],
+-                released_settled[dest], bound_low[slice]));
 +                "destination 0x%03h granted %0d cells, reports 16 cycles old allow %0d",
 +                dest, window, floor));
-+          end
-+        end
-+      end
-+    endfunction
-+
+           end
+         end
+       end
+-
+-      if (dest == trace_dest || trace_dest >= 4096) begin
+-        $display("TRACE cycle %0d grant 0x%03h window %0d seq %0d plane %0d", cycle, dest, window,
+-                 word[38:23], word[15:12]);
+-      end
+-      granted[dest] += window;
+-      slice_cells[slice] += window;
+-      picks[slice]++;
+-      lane_grants[lane]++;
+-      last_grant[dest] = cycle;
+-      eligible_since[dest] = -1;
+     endfunction
+ 
      // The winner must be the first destination after the previous winner, in
-     // order of local index and with wrap, that still has a backlog
-     function void check_order(int slice, int dest);
-@@ -651,17 +731,31 @@
+@@ -693,17 +773,31 @@
        turn_tracking[slice] = 1;
      endfunction
  

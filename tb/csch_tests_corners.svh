@@ -450,7 +450,7 @@
   // A report contends with every report of its slice since the core reset
   // until each of them has aged 4 cycles more than the one after it, so the
   // one-parity rounds before this phase would leave the lone report
-  // contended for about 4,000 cycles. The slice waits with its picks off
+  // contended for thousands of cycles. The slice waits with its picks off
   // until the model holds no earlier report against the next one, and the
   // watchdog moves on by the time waited.
   task automatic wait_uncontended(int slice, int limit);
@@ -463,8 +463,8 @@
       bench_error($sformatf("reports for slice %0d still contend %0d cycles on", slice, limit));
     end
     watchdog_cycles += cycle_now - started;
-    bench_note($sformatf("slice %0d quiet for %0d cycles before its lone reports", slice,
-                         cycle_now - started));
+    bench_note($sformatf("slice %0d waited %0d cycles for its earlier reports to stop contending",
+                         slice, cycle_now - started));
   endtask
 
   task automatic held_slot_round(int tested, bit odd, int lean);

@@ -627,11 +627,10 @@ stream 0, slice 3)
 inverted, slice 0
 ``odd_two`` of slice 1's ingress stuck at 0         top 104     survives (B)
 stale-arrived test stuck at 1                       slice 2     survives (C)
-``slot_held`` taken as 0 in the reports-waiting     slice 16    caught by ``corners`` from commit
-flag                                                            ac8f3e0 to release 1.3: a lone
-                                                                report behind a held even slot
-                                                                misses the 16-cycle rule; not
-                                                                judged under the present rule
+``slot_held`` taken as 0 in the reports-waiting     slice 16    caught by ``corners``: a lone
+flag                                                            report behind a held even slot
+                                                                misses the 16-cycle rule, judged
+                                                                after a quiet wait of slice 0
 bit 14 of the refresh's outstanding count stuck     slice 17    survives (D)
 at 0
 ``even_two`` term stuck at 1 / stuck at 0           slice 107,  survive (B)
@@ -681,10 +680,9 @@ flip the mask outright: the same class caught ``odd_two`` of slice 0 in
 16-cycle rule out. Under mutant 16 of the slice a lone report whose slot is
 held by a pick could wait one pick longer and so miss the 16-cycle rule by
 two cycles, but we have not found a way to set up that cycle from the ports.
-The held-slot phase of ``corners`` sets it up from commit ac8f3e0 and
-caught the mutant up to release 1.3. Under the present rule that report
-contends, and the mutant is expected to survive (Pointer turns and held
-slots).
+The held-slot phase of ``corners`` sets it up. Under the present rule it
+first waits until no earlier report of slice 0 contends with that report
+(Pointer turns and held slots).
 
 (F) With the read enable stuck the macro reads in every cycle in which it
 does not write. The lane takes the read data only in the cycle after its own
@@ -763,16 +761,32 @@ and then a run of even ones. After a grant of 470, 8 cells are reported for
 480 while the odd run leaves the even slots free. After the next grant of
 423, and at least 17 cycles after the first report, a lone report adds 30
 cells. The grant of 480 at the end of the even run comes 24 to 26 cycles
-after that report, so the 16-cycle rule as release 1.3 gave it asks for a
-window of 38 (under the present rule the report contends, see below). When picks
-start in even cycles, every even winner holds the next even slot, and only
-the mask of the following pick lets the report in. Mutant 16 leaves that
-mask off, the report waits through the whole even run, and 480 is granted 8
-cells. The ports do not show the start parity, so the round runs three times,
-enabled an even and an odd number of core periods after the first
-``exact_turns`` round, with the two odd rounds leaning to opposite sides.
-Mutant 16 fails the rounds that start on even cycles, which were the second
-and third in the slice's mutant run and the first in the ECO slice's.
+after that report, so the 16-cycle rule asks for a window of 38.
+
+The rounds before this phase send reports to slice 0 faster than one every
+four cycles, and under the 16 + 4k windows a later report stays contended
+until each of them has aged 4 cycles more than the one after it. Once the
+destinations are loaded, with the picks still off, the phase therefore
+waits until the model holds no earlier report against a new one of the
+slice (``wait_uncontended``), which took 2,648 cycles with seed 1 and has a
+limit of 8,000. Each round then checks that the model judged the grant of
+480 that follows the lone report by the 16-cycle rule with that report
+applied, that is against 38 cells, and fails if it was not judged or was
+judged against less. Both errors were seen to fail once, with seed 1 in the
+four-state simulator, on modified copies of the bench outside the
+repository. Without the wait the check fails the first two rounds (judged
+against 0 cells, not 38), since the lone report contends, and with the
+wait's limit cut to 100 cycles the wait fails as well.
+
+When picks start in even cycles, every even winner holds the next even slot,
+and only the mask of the following pick lets the report in. Mutant 16 leaves
+that mask off, the report waits through the whole even run, and 480 is
+granted 8 cells. The ports do not show the start parity, so the round runs
+three times, enabled an even and an odd number of core periods after the
+first ``exact_turns`` round, with the two odd rounds leaning to opposite
+sides. Mutant 16 fails the rounds that start on even cycles, which were the
+second and third in the slice's mutant run of commit 1fae2b5, the first in
+the ECO slice's, and the first in the slice's run with the quiet wait.
 
 The slice's mutant run with the bench of commit 1fae2b5 (``signoff run
 signoff/csch_slice.toml --only lock,design,bench,mutants -j 6``) caught all
@@ -803,11 +817,49 @@ phases give the same orders and grant times as on the RTL. Over seeds 1 to 10
 phase. The four-state simulator with the RTL state checks bound in (``make
 rtl-checks`` with ``corners`` alone) passes as well.
 
-``corners`` now takes 29,486 cycles with seed 1 and up to 32,105 over seeds
-1 to 10. Its watchdog stays at 30,000 cycles up to the end of
-``exact_turn_rounds``, and the two phases get 16,000 cycles of their own,
-against about 11,000 that they take. The twelve bench runs took 14.7 s
-together in the slice's run and 12.2 s in the ECO slice's.
+The RTL merged at commit 85eb5a5 moved part of the slice's draw, but mutant
+16 is still ``slot_held`` taken as 0 in the reports-waiting flag. The
+slice's own configuration runs no mutant at that commit, because
+``backpressure`` fails with no mutant on (``no grant was checked against the
+16-cycle rule after the stalls`` at cycle 3955, seed 1), in sign-off's bench
+and in ``make bench`` alike. The mutant runs were therefore made on copies of
+the slice's configuration whose bench lists fewer runs, with seed 1:
+
+==========================================  ==================  ==================
+run                                         bench of 85eb5a5    with the quiet wait
+==========================================  ==================  ==================
+``corners``, RTL, Verilator                 pass, lone report   pass, all three
+                                            judged in round 3   rounds judged
+                                            only                against 38 cells
+``corners``, RTL, four-state simulator      not run             pass, same hashes
+``corners``, mutant 16                      pass                fail in round 1
+mutant run, ``corners`` alone               not run             24 of 30, 15 of 20
+mutant run, all runs but ``backpressure``   not run             26 of 30, 17 of 20
+==========================================  ==================  ==================
+
+The mutant 16 entry for the bench of 85eb5a5 comes from sign-off's mutant
+bench of the slice rebuilt with that bench. With the quiet wait, mutant 16
+fails with ``destination 0x1e0 granted 8 cells, reports 16 cycles old allow
+38 (settled backlog 38, released 0, bound 32767)``. With every run but
+``backpressure``, the survivors are 2, 4, 6 and 17 of the whole draw and
+106, 107 and 109 of the control draw. ``corners`` alone leaves 1, 12, 91 and
+103 as well. The hashes of ``corners`` are enqueue dd1f61ee51d76c43,
+occupancy d86fa73fc828492f and grants 79e494f088282509 in both simulators
+(``make bench``, and ``make sim PLUSARGS=+test=corners SEED=1``). The ECO
+revision's bench (``make bench-eco``) passes ``corners,throttle,planes`` in
+59,265 cycles after the same wait of 2,648 cycles, with the same hashes in
+the four-state simulator (``make sim-eco``), and fails ``backpressure`` as
+the base does. The ECO slice's mutants were not run. Over seeds 1 to 10 in
+sign-off's bench, ``corners`` passes except with seed 6, which fails in the
+second round of ``exact_turn_rounds``, before the held-slot phase (``slice 0
+order under reports to index 8 fits no pointer, phase or delay``), with and
+without the quiet wait.
+
+``corners`` now takes 31,892 cycles with seed 1 and up to 36,927 over seeds
+1 to 10, of which the quiet wait takes 2,192 to 4,640. Its watchdog stays at
+30,000 cycles up to the end of ``exact_turn_rounds``, and the two phases get
+16,000 cycles of their own, against about 11,000 that they take, plus the
+time of the quiet wait. The run took 2.8 s in ``make bench``.
 
 The ECO revision's top runs ``corners`` with ``throttle`` and ``planes``
 in one run (``+test=corners,throttle,planes``). With the two phases ahead
@@ -816,22 +868,21 @@ d6587e3 then ran the two phases only when ``corners`` runs alone; commit
 c52534f undid that, and the failure was placed and fixed as finding V1
 (Lane backlog after a stall).
 
-These phases have weaknesses that no run shows. The held-slot phase adds no
-check of its own and relies on the model's 16-cycle rule, and under the rule
-as it now stands that is no check at all: the one-parity rounds of slice 0
-before it leave its lone report contended (the smallest k is 1,046, and
-1,035 for the report of 8 cells), so the grant of 480 is not judged and
-mutant 16 is expected to survive, though its run was not made again. The
-phase also depends on timing, and a note alone shows that the grant of 480
-comes 16 cycles or more after the report, so a drift in timing would leave
-the phase testing nothing without an error. The pointer phases likewise only
-note that the first pick was masked. Mutant 16 shows only when picks start
-on even cycles, which the ports do not show, so the phase depends on the
-same timing of the enable as ``exact_turns``. The destination sets are
-chosen for these four sites, so like faults in other groups of the pick
-logic are not covered. The guard errors of the phases (no lone grant, too
-few grants, no grant, backlog left) were each seen to fail once, in a
-modified copy of the bench outside the repository.
+These phases have weaknesses that no run shows. The held-slot phase still
+judges the window of 480 through the model's 16-cycle rule alone. Its own
+check only makes sure that the rule judged that grant with the lone report
+applied, so a fault that delays the grant past the end of the even run
+without shrinking it is left to the other checks. The quiet wait depends on
+the model's view of contention, and a change in the rounds before the phase
+that sends more reports to slice 0 lengthens it up to its limit, after which
+the phase fails. The pointer phases only note that the first pick was
+masked. Mutant 16 shows only when picks start on even cycles, which the
+ports do not show, so the phase depends on the same timing of the enable as
+``exact_turns``. The destination sets are chosen for these four sites, so
+like faults in other groups of the pick logic are not covered. The guard
+errors of the phases (no lone grant, too few grants, no grant, backlog left)
+were each seen to fail once, in a modified copy of the bench outside the
+repository.
 
 Coverage
 ~~~~~~~~
@@ -1083,9 +1134,9 @@ sim-eco``) with the same bench. With release 1.3's bench, a rebuild of sign-off'
 bench of the slice (release 1.2's mutated sources, seed 1, ``corners``)
 failed mutant 16 on the 16-cycle rule (destination 0x1e0 granted 8 cells
 against 38) and mutants 20, 105 and 109 on the pointer rule, and passed
-with no mutant on and with survivors 2, 17, 107 and 108. The mutant runs
-were not made again with the present rule, and under it ``corners`` no
-longer judges the grant that caught mutant 16 (Pointer turns and held
+with no mutant on and with survivors 2, 17, 107 and 108. Under the present
+rule the held-slot phase waits for slice 0 to go quiet before its lone
+reports, and ``corners`` catches mutant 16 again (Pointer turns and held
 slots). The mutant counts of every level
 of both revisions are in the release record (runs/make-signoff.rst,
 release-6).

@@ -102,19 +102,14 @@ ECO_SCRIPTS = flow/eco/apply.tcl flow/eco/common.tcl flow/eco/timing.tcl
 # leaves with 13 ps of hold and no port register, three at most on a leaf:
 # leaves 14 and 15 lost hold at ten scan inputs when they took sixteen new
 # flops, and the two leaves with 25 ps of hold lay so far from some new
-# flops that their clock pins slewed 72 ps against 60 at TT. Each new flop
-# also takes its place in a chain from the flop that gives its leaf: on the
-# base of the registered read enable, chain neighbours on other leaves left
-# eleven scan inputs up to 79 ps short of hold, and their 14 hold buffers
-# took the change to 307 cells.
+# flops that their clock pins slewed 72 ps against 60 at TT.
 # On release 1.1's slice, the throttle ended at +1.7 ps of setup at SS in
 # the ECO's own extraction and +1.3 ps in the kit's, where release 1.0.1's
 # ECO read +9.9 ps in the same check (runs/eco.rst): the ECO's setup repair
 # aims at 10 ps there.
 ECO_LAYOUT_SETTINGS_csch_slice := ECO_SETUP_MARGIN=10
-ECO_LAYOUT_SETTINGS_csch_grant := ECO_PLACEMENT=nets ECO_STRONG_SPAN=20 ECO_SPARE_RADIUS=30 \
-  ECO_LEAF_HOLD_PS=13 ECO_FLOPS_PER_LEAF=3 ECO_LEAF_PORTS_ASIDE="core_clk core_rst_n scan_en" \
-  ECO_CHAIN_BY_LEAF=1
+ECO_LAYOUT_SETTINGS_csch_grant := ECO_PLACEMENT=nets ECO_STRONG_SPAN=20 ECO_SPARE_RADIUS=20 \
+  ECO_LEAF_HOLD_PS=13 ECO_FLOPS_PER_LEAF=3 ECO_LEAF_PORTS_ASIDE="core_clk core_rst_n scan_en"
 # make final-eco-csch_grant ECO_HELD=1 builds the grant partition's ECO with
 # held wires instead (runs/eco.rst, Release 1.2). It rewires 990 nets and no
 # clock net above the new flops' leaves, but its new wires run beside held

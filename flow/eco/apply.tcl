@@ -352,17 +352,11 @@ set new_on_leaf [dict create]
 set full_leaves $barred_leaves
 # The clock leaf comes from the nearest flop on a leaf that may take one;
 # the scan enable and the place in a chain from the nearest flop of all, so
-# that the enable's wire stays short. With ECO_CHAIN_BY_LEAF set, they come
-# from the flop that gives the leaf, because a chain neighbour on another
-# leaf can miss shift hold by tens of ps and take hold buffers.
+# that the enable's wire stays short.
 foreach entry $new_flops {
   lassign $entry inst clock
   set clock_neighbour [nearest_flop $inst $clock $base_flops $full_leaves]
-  if {[env_var_exists_and_non_empty ECO_CHAIN_BY_LEAF]} {
-    set neighbour $clock_neighbour
-  } else {
-    set neighbour [nearest_flop $inst $clock $base_flops]
-  }
+  set neighbour [nearest_flop $inst $clock $base_flops]
   set leaf [[$clock_neighbour findITerm CLK] getNet]
   dict incr new_on_leaf $leaf
   if {[env_var_exists_and_non_empty ECO_FLOPS_PER_LEAF] &&

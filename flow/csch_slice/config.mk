@@ -10,10 +10,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 # floorplan
-# Four 42 um macros stack in each column, so the height is fixed and the
-# width follows from the measured cell area.
+# Four 42 um macros stack in each column, so the height is fixed. The width
+# followed from the measured cell area at 46% up to RTL freeze and is held
+# there, since a late RTL change must not move the outline.
 export CORE_HEIGHT = 173
 export TARGET_UTILIZATION = 46
+export CORE_WIDTH = 55.782
 # Count banks on the west edge, mirrored so that their pins face east, and
 # occupancy banks on the east edge with their pins facing west.
 export MACRO_COLUMNS = west fakeram_256x64 MY east fakeram7_256x32 R0

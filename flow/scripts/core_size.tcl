@@ -37,6 +37,12 @@ set rows [expr {round($::env(CORE_HEIGHT) / $row_height)}]
 set height [expr {$rows * $row_height}]
 set free_area [expr {$cell_area * 100.0 / $::env(TARGET_UTILIZATION)}]
 set sites [expr {int(ceil(($free_area + $macro_area) / $height / $site_width))}]
+
+# Once frozen, the outline stays where it is, whatever a late RTL change
+# does to the cell area
+if {[info exists ::env(CORE_WIDTH)]} {
+  set sites [expr {int(round($::env(CORE_WIDTH) / $site_width))}]
+}
 set width [expr {$sites * $site_width}]
 
 # The die is the core: the partition has no ring, and its pins sit on the

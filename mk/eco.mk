@@ -107,7 +107,7 @@ ECO_SCRIPTS = flow/eco/apply.tcl flow/eco/common.tcl flow/eco/timing.tcl
 # the ECO's own extraction and +1.3 ps in the kit's, where release 1.0.1's
 # ECO read +9.9 ps in the same check (runs/eco.rst): the ECO's setup repair
 # aims at 10 ps there.
-ECO_LAYOUT_SETTINGS_csch_slice := ECO_SETUP_MARGIN=10
+ECO_LAYOUT_SETTINGS_csch_slice := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3
 ECO_LAYOUT_SETTINGS_csch_grant := ECO_PLACEMENT=nets ECO_STRONG_SPAN=20 ECO_SPARE_RADIUS=20 \
   ECO_LEAF_HOLD_PS=13 ECO_FLOPS_PER_LEAF=3 ECO_LEAF_PORTS_ASIDE="core_clk core_rst_n scan_en"
 # make final-eco-csch_grant ECO_HELD=1 builds the grant partition's ECO with

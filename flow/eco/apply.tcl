@@ -511,8 +511,11 @@ for {set round 1} {$round <= 3 && ($slack < $margin || $slews > 0)} {incr round}
     $round $changed $slack $slews]
 }
 # Hold repair where the patch left a miss, such as a port that it made
-# read straight into a new flop
+# read straight into a new flop. With ECO_HOLD_MARGIN (ps) it pads the ends
+# that miss to that margin instead of the flow's, since the flow's would
+# also pad every base end between 0 and its margin.
 set hold [worst_slack -min]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 puts [format "ECO hold after setup repair: %.1f ps" $hold]
 if {$hold < 0} {
   set masters [dict create]
@@ -520,7 +523,7 @@ if {$hold < 0} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -247,6 +247,30 @@ Cases that the bench found after the reviews, with the same columns.
      - ``test=lane_backlog``, alone and at the end of ``test=backpressure``;
        in the ECO revision, the model's fault ``rule`` (one cell more)
        still fails both.
+   * - V2
+     - A raise of BOUND never makes eligible the destinations of a bank
+       whose every slot of its parity carries a report (a report queue that
+       never empties) or a pick (the bank's own eligible destinations
+       picked at full rate): the refresh read a bank only in a slot whose
+       operation was for the other bank of that parity. Eight destinations
+       left under the old bound got no grant in 6,000 cycles.
+     - serious
+     - After two denied slots of a parity in a row the refresh claims one
+       in place of a pick start, under the bank mask, so every refresh ends
+       within 2,600 cycles. A claim costs one pick, only while a refresh
+       runs (interface, Bound changes and Throughput).
+     - ``test=refresh_busy_reports`` and ``test=refresh_busy_picks``, alone
+       and at the end of ``test=bound``; the RTL state check
+       ``claim_without_pick``.
+   * - V3
+     - The SRAM macros' 10% derate reached their clock-to-output arcs but
+       not their setup and hold checks, so at SS and FF the checks carried
+       no margin (a flop into ``ce_in``: -3.44 ps of hold with or without
+       the derate, -8.44 ps with the checks derated).
+     - moderate
+     - Both modes of both partitions derate the macros' checks by 10% as
+       well, and the flat timing does the same for every copy.
+     - Sign-off's timing at every level of both revisions.
 
 Review of the ECO revision
 --------------------------

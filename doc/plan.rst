@@ -257,11 +257,39 @@ not by the core reset, so that a core reset alone cannot clear data that the
 ring has not yet taken. The minimum lengths and what each reset clears are in
 the interface page.
 
-In the grant partition the sequence macros' reads wait for the partition's
-own reset register, as the rest of its logic does, so every path into a
-macro's ``ce_in`` starts at a register and has the whole period. Reads also
-wait for the sweep that follows every core reset, so a read never meets a
-sweep write.
+In the grant partition the reset port also holds off the sequence macros'
+reads directly, so that no power-up state can put a read beside a sweep
+write before the partition's own reset register has taken the reset. The
+port therefore reaches every macro's ``ce_in`` through gates alone. That is
+an ordinary synchronous path on core_clk and needs no exception: at the top
+the port is driven by the grant partition's register of the core reset
+pipeline, a core_clk flop in both modes (``test_mode`` bypasses only the
+synchronizer ahead of the pipeline). Sign-off times it in the functional and
+the shift mode with the partition's port budget, which leaves 70% of the
+period to the top for setup and takes the port at the clock edge for hold.
+The path is the partition's worst for setup at every corner and for hold at
+FF:
+
+==============  ==========================  ==========================
+corner          setup, func / shift (ps)    hold, both modes (ps)
+==============  ==========================  ==========================
+SS              +15.3 / +2,662.5            +34.6 or more
+TT              +82.4 / +2,729.6            +21.6 or more
+FF              +119.7 / +2,766.9           +10.7
+==============  ==========================  ==========================
+
+The figures come from sign-off's timing alone (``signoff run
+signoff/csch_grant.toml --only slack``) on the layout that ``make
+final-csch_grant`` builds at commit 4223e92, with the macros' checks
+derated. The worst setup path ends at the ``ce_in`` of slice 1's
+macro at SS, the worst hold path at slice 3's. At SS and TT the worst hold
+lies on scan paths, so the reset path's hold is at least that. The macros
+ask 50 ps of hold at FF, 55 ps with the derate, and route-4 to route-6
+raised the partition's hold margin for that reason (run record Hold at the
+grant partition's SRAM enables). Registering the port at the partition's
+edge would remove the conflict, but it took the partition past its cell
+area ceiling (run record Late change of release 1.4), so the port drives
+the enables as before.
 
 Scan and clock gating
 ---------------------
@@ -408,4 +436,8 @@ ECOs again on the new base. Release 1.0.1 froze at commit 894e27c. Release
 1.1 changed the slice's flow settings for area (runs/area.rst), so the
 slice's routed database as commit 7bb17bb builds it is its new base, and
 both ECOs ran again on it; the grant partition's database is the same, bit
-for bit, at both commits.
+for bit, at both commits. Release 1.4 changed the slice's RTL (the
+refresh's slot claim) and both partitions' constraints (the derate of the
+macros' checks), so both routed databases as commit 4223e92 builds them are
+the new bases, and both ECOs ran again on them (run record Late change of
+release 1.4).

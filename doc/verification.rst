@@ -378,8 +378,8 @@ destinations and bounds whether the case runs alone or at the end of
 ``bound``.
 
 With the refresh claim both runs pass at seeds 1 to 5 in the four-state
-simulator, and at seed 1 in Verilator inside ``bound`` (``make bench`` at
-commit 6ad0808 and after). The eight are granted within these spans of the
+simulator, and at seed 1 in Verilator inside ``bound`` (sign-off's bench in
+the clean clone of commit 4223e92, runs/make-signoff.rst, release-7). The eight are granted within these spans of the
 write done (``make sim``, four-state):
 
 ==========  ==============================  ==========================================
@@ -628,50 +628,41 @@ wrappers, which every run exercises.
 Results
 -------
 
-The table gives seed 1 with the bench of this release on the base RTL,
-built in Verilator as sign-off builds it and run one at a time on one
-thread; the times are wall-clock seconds of each run on this machine. The
-four-state simulator (``make sim``) gives the same verdicts and the same
-hashes of the transfers for every run in the table, and for the ECO
-revision's runs (Lane backlog after a stall). The cycle counts of every run
-but ``backpressure``, ``lane_backlog``, ``bound`` and the refresh runs are
-those of release 1.2's bench in Verilator, whose traffic this bench keeps;
-``backpressure`` now ends with the lane backlog case, and ``bound`` with the
-refresh cases. Up to cycle 17,385, where ``bound`` ended before, its trace of
-every report and grant (``+trace_dest=4097``) equals the old bench's line for
-line. The
-counts of grants checked against the 16-cycle rule are the model's closing
-note, measured again for the rule as it now stands (two ready cycles in a
-row with no grant valid, and the 16 + 4k windows of reports) with ``make
-bench`` and ``make sim`` at commit 347d899. Both simulators give the same
-counts, and the cycles and hashes did not change.
+The table gives seed 1 with the bench of this release on the base RTL of
+commit 4223e92, from sign-off's bench runs in its clean clone (Verilator,
+runs/make-signoff.rst, release-7) and from ``make sim`` (four-state) for
+the runs that sign-off does not run. Both simulators give the same verdicts,
+cycle counts and hashes of the transfers for every run in the table. The
+refresh claim moves the picks of every run that writes ``BOUND`` under
+traffic, so the cycle counts are not release 1.3's. The counts of grants
+checked against the 16-cycle rule are the model's closing note.
 
-========================  =======  ======  =========  ===========================================
-run                       result   cycles  time (s)   note
-========================  =======  ======  =========  ===========================================
-``workload``              pass     9,605   0.6        ``FIGURE grant_rate_gps 1.7007``, no lane
-                                                      slot lost; 5,363 windows checked against
-                                                      the 16-cycle rule
-``backpressure``          pass     11,705  0.8        147 grants checked against the rule, the
-                                                      lane backlog case included
-``release``               pass     6,969   0.5
-``hot_bank``              pass     26,135  1.4        longest wait under the bank mask 6 picks
-``bound``                 fail     44,817  3.9        1,321 picks in round-robin order; the
-                                                      refresh cases fail
-``invalid``               pass     8,737   0.5        ``DESTS_PER_SLICE`` is 1,024, so no index
-                                                      is invalid
-``wrap``                  pass     18,389  1.2        9,096 grants checked against the rule
-``single_lane``           pass     11,399  0.6
-``resets``                pass     10,004  0.6
-``reset_ring``            pass     49,468  2.4
-``ring``                  pass     14,630  0.7
-``corners``               pass     29,486  1.8        2,093 grants checked against the rule
-``lane_backlog``          pass     4,562   0.4        not a sign-off run; 34 grants checked
-``refresh_busy_reports``  fail     13,023  1.2        not a sign-off run; none of the eight
-                                                      granted
-``refresh_busy_picks``    fail     14,443  1.3        not a sign-off run; none of the eight
-                                                      granted
-========================  =======  ======  =========  ===========================================
+========================  =======  ======  ===========================================
+run                       result   cycles  note
+========================  =======  ======  ===========================================
+``workload``              pass     9,571   ``FIGURE grant_rate_gps 1.7007`` over 2,282
+                                           cycles, no lane slot lost; 5,347 grants
+                                           checked against the 16-cycle rule
+``backpressure``          pass     11,714  69 grants checked against the rule, the lane
+                                           backlog case included
+``release``               pass     6,952   22 grants checked against the rule
+``hot_bank``              pass     26,450  3,904 grants checked against the rule
+``bound``                 pass     44,928  4,974 grants checked against the rule, the
+                                           refresh cases included
+``invalid``               pass     8,686   ``DESTS_PER_SLICE`` is 1,024, so no index
+                                           is invalid
+``wrap``                  pass     18,389  9,096 grants checked against the rule
+``single_lane``           pass     11,357  4 grants checked against the rule
+``resets``                pass     9,987   150 grants checked against the rule
+``reset_ring``            pass     49,468
+``ring``                  pass     14,630  11 grants checked against the rule
+``corners``               pass     31,892  2,068 grants checked against the rule
+``lane_backlog``          pass     4,562   not a sign-off run; 5 grants checked
+``refresh_busy_reports``  pass     12,164  not a sign-off run; the eight granted 835
+                                           to 2,339 cycles after the write done
+``refresh_busy_picks``    pass     14,265  not a sign-off run; the eight granted 854
+                                           to 2,414 cycles after the write done
+========================  =======  ======  ===========================================
 
 With the bench of commit 8a7a895, whose traffic differed between the
 simulators (Testbench), all 120 runs of seeds 1 to 10 passed. An earlier version
@@ -716,6 +707,56 @@ top                 27 of 30        29 of 30        16 of 20        18 of 20
 slice               26 of 30        26 of 30        16 of 20        16 of 20
 grant partition     30 of 30        30 of 30        19 of 20        19 of 20
 ==================  ==============  ==============  ==============  ==============
+
+Release 1.4 changed the slice's RTL (the refresh claim), which moved the
+draw of the slice and of the top, since both draw from a text that
+contains the slice. ``make signoff`` in the clean clone of commit 4223e92
+(runs/make-signoff.rst, release-7) gave:
+
+==================  ==========  ==========  ==============================
+configuration       all         control     survivors
+==================  ==========  ==========  ==============================
+csch_slice          28 of 30    17 of 20    2, 17, 106, 107, 109
+csch_slice_eco      28 of 30    18 of 20    2, 17, 107, 109
+csch_grant          30 of 30    19 of 20    103
+csch_grant_eco      30 of 30    19 of 20    103
+csch_top            28 of 30    18 of 20    3, 17, 92, 105
+csch_top_eco        28 of 30    18 of 20    3, 23, 92, 105
+==================  ==========  ==========  ==============================
+
+Slice survivors 2 and 17 are the mutants of the same numbers below, and 107
+is the ``even_two`` term stuck at 0 as before. 106 is the same term stuck
+at 1, answered with it by (B). 109 inverts the reset term of group 23's
+clock-gate enable in the eligibility vector, so that the group's flops are
+clocked in every cycle out of reset. Each flop still loads only on a clear,
+a main update or a refresh update of its own bit, so the vector holds the
+same values in every cycle, and the extra clocking uses power and nothing
+else, as in (F). No port shows it, and no test is planned for it. The
+claim's own logic drew mutants 4 and 6 of the slice (the denied count's
+low bit stuck at 1, which never lets the count reach two, and parity 1's
+request left out of the claim's try); the refresh runs catch both.
+
+Top survivors 17 and 92 are those of the same numbers below. 105 leaves
+slice 1's ``odd_two`` term stuck at 0, the class of the earlier top 104,
+and (B) answers it. The ECO top's 23 holds bit 4 of the throttle's spare in
+slice 3's refresh compare at 1, so that a refresh can make a destination
+eligible whose budget falls short of its window and reserve by up to 16
+cells. The pick then computes its window with the compute stage's own
+compare and grants nothing, so the mutant shows only as a lost pick slot
+after a ``BOUND`` write, as (D) finds for slice survivor 17; this was
+reasoned from the patched RTL, not simulated.
+
+Top survivor 3 changes which group clears in slice 3's eligibility vector:
+group 14 clears its bit when the winner lies in group 15, and not when the
+winner is its own. A winner of group 14 therefore stays eligible while its
+pick is in flight, and a winner of group 15 also clears the same bit of
+group 14. The first shows only if that destination is picked again before
+its update, and the second only if slice 3 has a destination with a
+backlog in group 14 (local indices 448 to 479) whose bit a winner 32 above
+it clears while nothing else reports it. The bench draws its destinations
+at random and no run sets up either case. A run that does, with the drain
+checking that the group-14 destination is still granted, has not been
+written, so the survivor stays open.
 
 Release 1.2's draw, the same as above, ran at every level of both
 revisions in ``make signoff`` in the clean clone of commit 1fae2b5, and in

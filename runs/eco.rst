@@ -564,10 +564,11 @@ ring of 2.5 um round every added or resized cell (magenta) and every moved
 cell (cyan), so that they show at the picture's scale. The script,
 scripts/eco_picture.py, finds the cells by comparing the base and ECO DEFs'
 components (fill, decap and tap cells left out) and fails on a pair of DEFs
-with no change. It counts 155 added and 1 resized in the slice and 295
-added and 13 moved in the grant partition, as eco.rpt does. The slice's
-picture has an enlarged inset of the area that holds the change. The
-pictures are generated files, from the layouts of the release 1.0.1 clone.
+with no change. On release 1.4's layouts it counts 172 added, 1 resized
+and 1 moved in the slice and 290 added and 1 moved in the grant partition,
+as eco.rpt does. The slice's picture has an enlarged inset of the area that
+holds the change. The pictures are generated files, drawn from the layouts
+of release 1.4's clean clone (runs/make-signoff.rst, release-7).
 
 .. image:: ../doc/images/csch_slice_eco.png
    :width: 420
@@ -625,6 +626,36 @@ after each route and stops the ECO unless N is 0. That check failed the
 blocked copy (``ECO route: 1 violations``), and the slice's ECO gives
 release 1.1's final DEF with it (sha256 ``0b2bcea4...``), reading 0 after
 both of its routes.
+
+Release 1.4: both ECOs on the late change's bases
+-------------------------------------------------
+
+The late change of release 1.4 (run record Late change of release 1.4)
+gave both partitions new routed bases, and ``make final-eco-LEVEL`` and
+``make equiv-eco-LEVEL`` ran both ECOs again on them with the settings of
+release 1.3, except that the slice's ECO now pads its hold misses to 3 ps
+(``ECO_HOLD_MARGIN``) instead of the flow's 10. Both patched netlists were
+proved equal to the patched RTL.
+
+=====================  =====  ======  ========  ===========  ==============
+ECO                    added  moved   rerouted  clock nets   setup, hold
+                                                without a    (ps, ECO
+                                                new flop     extraction)
+=====================  =====  ======  ========  ===========  ==============
+slice, throttle        172    1       279       2            +12.1, +3.0
+grant, plane disable   290    1       3,256     13           +1.1, +9.8
+=====================  =====  ======  ========  ===========  ==============
+
+The slice's patch is release 1.3's in size (153 gates and 7 flops, 84 base
+cells removed). Routed, it missed setup by 45.9 ps; one repair round of 50
+cells left +12.1 ps, and hold at -0.8 ps took 8 more cells. With the
+flow's margin that repair had padded 402 base ends and taken the change to
+324 cells (run record Late change of release 1.4, Slice outline). The
+slice's change also resizes 1 cell. The grant partition's
+patch has 26 new flops, and 8 of its gates were made by spare cells; its
+routed logic missed setup by 2.9 ps with 52 slew misses, and one repair
+round of 10 cells left +1.1 ps and none, with hold at +9.8 ps, so no hold
+repair ran.
 
 What is open
 ------------

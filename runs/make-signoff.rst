@@ -721,3 +721,78 @@ each writing 33 files with a manifest from the clean tree of 1cadb2e, and
 (+5.9 ps at SS and +4.3 ps at FF). No layout changed, so the pictures were
 not made again.
 
+
+make signoff of release 1.4 (release-7)
+---------------------------------------
+
+A fresh clone of commit 4223e92, with ``build/`` an empty cache folder,
+ran ``make signoff SIGNOFF_ARGS=--record``. It built every level of both
+revisions from synthesis to GDS with plain ``make`` in about 8 minutes,
+with these digests among others::
+
+    a535ae6531376104...  csch_slice/routed.def
+    7c4028433c5c56ea...  csch_grant/routed.def
+    96acb5208f9ba9b3...  csch_top/routed.def
+    03578f0c12ed9f83...  eco/csch_slice/final.def
+    98e60733e42d62c5...  eco/csch_grant/final.def
+    96d4f1c1375f545f...  eco/csch_top/final.gds
+
+The slice's and the grant partition's final DEFs are byte for byte those
+that ``make final-LEVEL`` built in the working tree's own build. The
+partitions' runs, four at a time (about 40 minutes)::
+
+    SIGNOFF PASS csch_grant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL csch_grant_eco (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csch_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csch_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The grant ECO's goals::
+
+    FAIL  goals        7 of 9 items passed, 0 s
+            fail cell_area_um2: 1897.4 (at most 1874.5)
+            fail power_mw: 18.514 (at most 18.5)
+
+Then the tops side by side (about 70 minutes)::
+
+    SIGNOFF PASS csch_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL csch_top_eco (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail csch_grant: build/signoff/csch_grant_eco/report.json says FAIL
+
+and the own checks::
+
+    scan-flush PASS
+    reset-x PASS
+    flat-timing PASS
+    targets PASS
+    scan-flush-eco PASS
+    reset-x-eco PASS
+    flat-timing-eco PASS
+    targets-eco PASS
+    check-eco-top-frozen PASS
+    check-gds-stamps PASS
+
+The runs/signoff.csv that ``--record`` wrote for all six configurations is
+committed with the release statement. Sign-off's setup at SS and hold:
+
+==================  ===========  ==========  ==========  ============
+configuration       setup, SS    hold        power       cell area
+==================  ===========  ==========  ==========  ============
+csch_slice          +48.8 ps     +3.4 ps     28.881 mW   2,724.7 um2
+csch_slice_eco      +20.1 ps     +4.0 ps     28.910 mW   2,734.7 um2
+csch_grant          +15.3 ps     +10.7 ps    18.398 mW   1,858.8 um2
+csch_grant_eco      +10.3 ps     +8.0 ps     18.514 mW   1,897.4 um2
+csch_top            +65.0 ps     +6.0 ps     142.25 mW   3,622.6 um2
+csch_top_eco        +65.0 ps     +6.0 ps     142.49 mW   3,622.6 um2
+==================  ===========  ==========  ==========  ============
+
+The mutant runs of this sign-off and their answers are in
+doc/verification.rst (Mutants). Coverage: 100% of lines and branches in
+the slice and the grant partition (98 of 99 branches in the grant ECO),
+772 of 775 lines and 382 of 384 branches at the top, 786 of 789 and 390 of
+392 at the ECO top. ``make release`` and ``make flat-skew-eco`` were not
+run for this release. A first clean clone of commit eb0a7b2 was stopped
+during its tops' runs: its slice came out 55.134 um wide, and both slice
+configurations failed their outline goals (die width 55.134 um against at
+least 55.772), while the grant partition's two runs ended as here (run
+record Late change of release 1.4, Slice outline).

@@ -102,6 +102,25 @@ as area-8's partitions, area-9's top and eco-3 and eco-5's ECO layouts, so
 those rows stand for it. Release 1.3's clean clone (runs/make-signoff.rst,
 release-6) gave the same DEF and GDS again.
 
+Late change of release 1.4
+--------------------------
+
+The grant partition's trials lc-0 to lc-8 and the slice's ls-1 to ls-5
+are in their own record (runs/late-change.rst), with the flow's final
+slack and area in the columns above. lc-5 and ls-5 are the layouts that
+ship, with this top:
+
+===============  ==========  =====  ======  ======  =====  ========  ===  ========
+run              level       stage  WNS     TNS     hold   overflow  DRC  area um2
+===============  ==========  =====  ======  ======  =====  ========  ===  ========
+lc-5             csch_grant  final  +15.3   0       +11.3  not read  0    1,858.8
+ls-5             csch_slice  final  +48.8   0       +3.5   not read  0    2,724.7
+late-top         csch_top    final  +65.1   0       +5.9   not read  0    3,622.6
+===============  ==========  =====  ======  ======  =====  ========  ===  ========
+
+Release 1.4's clean clone (runs/make-signoff.rst, release-7) built them
+from commit 4223e92.
+
 ECO trials of release 1.2
 -------------------------
 

@@ -1355,6 +1355,22 @@ Limits
   registers that the reset had not cleared yet, and now run from
   ``tb/csch_rtl_checks.sv`` on RTL runs only (below).
 
+Failing seeds
+~~~~~~~~~~~~~
+
+Two runs fail at seeds outside sign-off's list, with the bench of release
+1.4 and of release 1.3 alike, and stay in as misses until they are placed:
+
+* ``resets`` at seed 7 in the four-state simulator (``make sim
+  PLUSARGS="+test=resets +seed=7" SEED=7``): ``ERROR cycle 322: gnt0_data
+  is unknown while valid``, and again from cycle 648. Seeds 8 to 10 fail
+  the same way in a run outside the repository; Verilator was not run at
+  these seeds.
+* The ECO revision's ``throttle`` at seed 2 in both simulators (``make
+  sim-eco PLUSARGS="+test=throttle +seed=2" SEED=2``): ``ERROR cycle 1847:
+  destination 0x449 at a margin of -1 by an enqueue report was granted``,
+  then ``not granted at a margin of 0 after a release`` at cycle 1909.
+
 RTL state checks
 ----------------
 

@@ -61,7 +61,9 @@ south       clocks, resets, grants, register ring, scan and test       M5
 
 The partitions have all their pins on the south edge, facing the hub, on M3
 and M5. The full pin order of each level, with layer and position, is in
-the tables at the end of this page.
+the tables at the end of this page. Release 1.4 laid the slice out again,
+and its pins along the south edge stand in a new order; the grant
+partition's and the top's pins did not move.
 
 Clocks and resets
 -----------------
@@ -237,28 +239,30 @@ slack followed the SPEF alone. Since commit 81a2d55 the views read the
 kit extraction instead. The loaded netlist, SPEF and SDC give these worst
 SS setup slacks on ``core_clk`` (``make handoff`` and ``make handoff
 REV=eco``, the summary of report_checks in each level's ``check-func.log``),
-against sign-off's. Release 1.2's come from its clean clone at commit
-1fae2b5 (runs/make-signoff.rst, release-5), release 1.0.1's from its clone,
-and release 1.0's views from commits 84043d3 and dc279e2:
+against sign-off's. Release 1.4's come from its clean clone at commit
+4223e92 (runs/make-signoff.rst, release-7), release 1.2's (whose layouts
+release 1.3 kept) from its clean clone at commit 1fae2b5, release 1.0.1's
+from its clone, and release 1.0's views from commits 84043d3 and dc279e2:
 
-===============  ============  ============  ==============  ===============  ============
-level            sign-off,     views, 1.2    sign-off,       views, 1.0.1     views, 1.0
-                 1.2                         1.0.1
-===============  ============  ============  ==============  ===============  ============
-csch_slice       +56.0 ps      +55.92 ps     +80.3 ps        +79.56 ps        +78.78 ps
-csch_grant       +22.1 ps      +21.94 ps     +22.1 ps        +21.94 ps        +20.52 ps
-csch_top         +112.0 ps     +111.98 ps    +96.7 ps        +96.72 ps        +93.81 ps
-csch_slice, eco  +18.1 ps      +18.52 ps     +10.2 ps        +9.86 ps         +1.70 ps
-csch_grant, eco  +19.9 ps      +19.78 ps     +19.9 ps        +19.78 ps        +18.18 ps
-csch_top, eco    +112.0 ps     +111.98 ps    not measured    not measured     not measured
-===============  ============  ============  ==============  ===============  ============
+===============  ==========  ==========  ==========  ==========  ============  ============  ==========
+level            sign-off,   views, 1.4  sign-off,   views, 1.2  sign-off,     views,        views, 1.0
+                 1.4                     1.2                     1.0.1         1.0.1
+===============  ==========  ==========  ==========  ==========  ============  ============  ==========
+csch_slice       +48.8 ps    +48.82 ps   +56.0 ps    +55.92 ps   +80.3 ps      +79.56 ps     +78.78 ps
+csch_grant       +15.3 ps    +15.27 ps   +22.1 ps    +21.94 ps   +22.1 ps      +21.94 ps     +20.52 ps
+csch_top         +65.0 ps    +65.13 ps   +112.0 ps   +111.98 ps  +96.7 ps      +96.72 ps     +93.81 ps
+csch_slice, eco  +20.1 ps    +20.22 ps   +18.1 ps    +18.52 ps   +10.2 ps      +9.86 ps      +1.70 ps
+csch_grant, eco  +10.3 ps    +10.26 ps   +19.9 ps    +19.78 ps   +19.9 ps      +19.78 ps     +18.18 ps
+csch_top, eco    +65.0 ps    +65.13 ps   +112.0 ps   +111.98 ps  not measured  not measured  not measured
+===============  ==========  ==========  ==========  ==========  ============  ============  ==========
 
-In release 1.2 every level reads within 0.5 ps of sign-off, and the ECO
+In release 1.4 every level reads within 0.2 ps of sign-off, and the ECO
 top's views are the base top's, since its layout is the same. The slice
-ECO's worst path in the views ends at ``compute_budget[14]``, from the
-memory's ``rd_out[22]``, and the grant partition's in both revisions is
-the SRAM enable path (``counters[0].u_sram.u_macro/ce_in``). The ECO
-script's own timing (runs/eco.rst) still uses the router's extraction.
+ECO's worst path in the views ends at ``compute_budget[15]``, from the
+memory's ``rd_out[20]``, and the grant partition's in both revisions is
+the SRAM enable path from the reset port
+(``counters[1].u_sram.u_macro/ce_in``). The ECO script's own timing
+(runs/eco.rst) still uses the router's extraction.
 
 The abstracts are the same files as those that the top's own flow builds
 for it (``make views-csch_top``). From release 1.1 the models that the

@@ -790,8 +790,11 @@ The mutant runs of this sign-off and their answers are in
 doc/verification.rst (Mutants). Coverage: 100% of lines and branches in
 the slice and the grant partition (98 of 99 branches in the grant ECO),
 772 of 775 lines and 382 of 384 branches at the top, 786 of 789 and 390 of
-392 at the ECO top. ``make release`` and ``make flat-skew-eco`` were not
-run for this release. A first clean clone of commit eb0a7b2 was stopped
+392 at the ECO top. ``make handoff`` first failed on the slice's pin
+table, whose order the new layout had changed; with the tables generated
+again (``make pin-tables``), ``make handoff`` and ``make handoff REV=eco``
+passed, each writing 33 files with a manifest. ``make release`` and ``make
+flat-skew-eco`` were not run for this release. A first clean clone of commit eb0a7b2 was stopped
 during its tops' runs: its slice came out 55.134 um wide, and both slice
 configurations failed their outline goals (die width 55.134 um against at
 least 55.772), while the grant partition's two runs ended as here (run

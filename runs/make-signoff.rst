@@ -793,8 +793,13 @@ the slice and the grant partition (98 of 99 branches in the grant ECO),
 392 at the ECO top. ``make handoff`` first failed on the slice's pin
 table, whose order the new layout had changed; with the tables generated
 again (``make pin-tables``), ``make handoff`` and ``make handoff REV=eco``
-passed, each writing 33 files with a manifest. ``make release`` and ``make
-flat-skew-eco`` were not run for this release. A first clean clone of commit eb0a7b2 was stopped
+passed, each writing 33 files with a manifest. The top's own table keys
+its placement, so regenerating it (only its header line changed) made the
+first try of ``make handoff REV=eco`` lay the top out again; that run was
+stopped, the committed table put back, and the top built again gave the
+signed-off routed DEF and GDS byte for byte (``96acb520...`` and
+``de58bdf5...``). ``make release`` and ``make flat-skew-eco`` were not run
+for this release. A first clean clone of commit eb0a7b2 was stopped
 during its tops' runs: its slice came out 55.134 um wide, and both slice
 configurations failed their outline goals (die width 55.134 um against at
 least 55.772), while the grant partition's two runs ended as here (run

@@ -257,7 +257,7 @@ Cases that the bench found after the reviews, with the same columns.
      - serious
      - After two denied slots of a parity in a row the refresh claims one
        in place of a pick start, under the bank mask, so every refresh ends
-       within 2,600 cycles. A claim costs one pick, only while a refresh
+       within 3,200 cycles. A claim costs one pick, only while a refresh
        runs (interface, Bound changes and Throughput).
      - ``test=refresh_busy_reports`` and ``test=refresh_busy_picks``, alone
        and at the end of ``test=bound``; the RTL state check

@@ -155,6 +155,24 @@ slots of a parity in a row the refresh claims one in place of a pick start,
 and a claim counts as a pick for the masking rule. The claims cost picks
 only while a refresh runs.
 
+Refresh time. The refresh reads 256 words in each bank. While both banks of
+a parity are left it reads in every slot of that parity, since an operation
+takes only one of them, so the worst case is traffic that keeps one bank of
+each parity busy. The refresh then reads the two idle banks in the first 512
+cycles and has to claim a slot for every word of the two busy ones. Both
+parities claim at once, and their claims share the pick's start. A try waits
+behind the pick's second stage and while the other parity's claim is in its
+stage or held, and a try that the mask turns away still uses up the start.
+We stepped through the pick module's claim logic for every pattern of
+waiting reports, pick starts and idle slots. Each parity then gets a claimed
+slot only about every 10 cycles at worst, and two busy banks of 256 words
+take at most 10 x 256 + 2 = 2,562 cycles. ``STATUS.REFRESH`` is set from the
+cycle in which the write is acknowledged and stays set for five cycles after
+the last read, while that read passes the refresh lane. That gives at most
+512 + 2,562 + 5 = 3,079 cycles. A run of the pick and refresh modules alone
+under that traffic (outside the repository) took exactly 3,079 cycles. The
+interface states 3,200 cycles to leave some margin.
+
 Picks out. A pick leaves on the slice's pick port with its window and local
 index. The slice holds credits from the hub's merge queue and also limits its
 outstanding picks to exactly the credit round trip at full rate. A pick that

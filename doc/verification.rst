@@ -356,7 +356,7 @@ Refresh under a busy bank
 A ``BOUND`` write starts a refresh that must make eligible every destination
 whose backlog came while the bound was too low (interface, Admission, Bound
 changes). The refresh claims a slot of its own once a bank's slots have
-been denied to it twice in a row, and the interface bounds it at 2,600
+been denied to it twice in a row, and the interface bounds it at 3,200
 cycles whatever the traffic does. Two runs raise the bound while one bank
 stays busy: ``refresh_busy_reports`` keeps a report
 waiting for the bank on every port in every cycle, and
@@ -365,35 +365,40 @@ In both, eight destinations of that bank hold a backlog that the old bound
 left, and nothing reports them after their enqueue reports, so only the
 refresh can make them eligible.
 
-Each of the eight must be granted within 3,000 cycles of the cycle in which
+Each of the eight must be granted within 3,600 cycles of the cycle in which
 the bench has the write's answer (write done), while the busy traffic goes
-on. Of these, 2,600 cycles are for the refresh and 400 cover the round
-robin's way to each destination. The traffic goes on for 6,000 cycles after the write, twice the
-check's span, so that a refresh that it holds off shows as no grant at all
-while it lasts. Two guards keep the bank busy as intended: each report port must take 600
-reports in those 6,000 cycles, and the slice must pick 500 times. We saw
-1,020 reports a port and 1,531 picks. Each run starts the generator again
+on. Of these, 3,200 cycles are for the refresh and 400 cover the round
+robin's way to each destination. The traffic goes on for 7,200 cycles after
+the write, twice the check's span, so that a refresh that it holds off shows
+as no grant at all while it lasts. Two guards keep the bank busy as
+intended: each report port must take 720 reports in those 7,200 cycles, and
+the slice must pick 600 times. At seeds 1 to 5 we saw 1,113 reports a port
+and 1,566 to 1,571 picks. Each run starts the generator again
 from the run's seed after its setup, so that a seed draws the same
 destinations and bounds whether the case runs alone or at the end of
 ``bound``.
 
-With the refresh claim both runs pass at seeds 1 to 5 in the four-state
-simulator, and at seed 1 in Verilator inside ``bound`` (sign-off's bench in
-the clean clone of commit 4223e92, runs/make-signoff.rst, release-7). The eight are granted within these spans of the
-write done (``make sim``, four-state):
+With the refresh claim both runs pass at seeds 1 to 5 on both revisions, in
+the four-state simulator (``make sim`` and ``make sim-eco``) and in
+Verilator (the binary built as under Running the bench, from the sources
+and from ``build/eco/src``), with equal hashes of the transfers in the two
+simulators for each of the 20 pairs. The eight are granted within these
+spans of the write done:
 
-==========  ==============================  ==========================================
-seed        ``refresh_busy_reports``,       ``refresh_busy_picks``: slice, bank,
-            first and last of the eight     first and last of the eight
-==========  ==============================  ==========================================
-1           835, 2,339                      0, 1, 854, 2,414
-2           683, 2,131                      1, 1, 1,190, 2,482
-3           827, 2,187                      3, 3, 558, 2,462
-4           475, 2,067                      0, 3, 483, 2,363
-5           443, 2,195                      3, 1, 503, 2,335
-==========  ==============================  ==========================================
+======  ==========================  ===========  ======================  ======================
+seed    ``refresh_busy_reports``,   picks run's  ``refresh_busy_picks``  ``refresh_busy_picks``
+        first and last, both        slice, bank  first and last, base    first and last, ECO
+        revisions
+======  ==========================  ===========  ======================  ======================
+1       835, 2,339                  0, 1         854, 2,414              868, 2,420
+2       683, 2,131                  1, 1         1,190, 2,482            1,167, 2,483
+3       827, 2,187                  3, 3         558, 2,462              535, 2,455
+4       475, 2,067                  0, 3         483, 2,363              484, 2,324
+5       443, 2,195                  3, 1         503, 2,335              494, 2,350
+======  ==========================  ===========  ======================  ======================
 
-On the RTL before the claim (commit e511877) both runs fail at the same
+On the RTL before the claim (commit e511877), with the bench's span then at
+3,000 cycles and 6,000 cycles of traffic, both runs fail at the same
 seeds, in Verilator (the binary that the sign-off bench builds) and in the
 four-state simulator, with equal hashes of the transfers in both. No other
 check of the bench fails there, and none of the eight is granted while the
@@ -436,20 +441,22 @@ failed.
 
 These runs have weaknesses:
 
-* The 3,000 cycles count from the cycle in which the test has the write
+* The 3,600 cycles count from the cycle in which the test has the write
   done, 11 or 12 ring cycles (about 100 core cycles) after the slice's
   configuration port acknowledges the write. Against a bound counted from
   the acknowledge, the check is looser by that much.
 * Only grants are judged. ``STATUS.REFRESH`` is not read, so a refresh that
-  ends late but grants within the 3,000 cycles passes.
+  ends late but grants within the 3,600 cycles passes.
 * Each run covers eight destinations of one bank of one slice, with slice 0
   and bank 3 fixed in ``refresh_busy_reports``. Nearby seeds can draw alike
   (seeds 3 and 4 both draw a bound of 667).
 * The guards hold fixed counts (600 reports, 500 picks) and do not show that
   every slot of the bank's parity was taken. The stop guard's wait for 200
   cycles without a grant was not seen to fail alone.
-* The last of the eight in ``refresh_busy_picks`` came 2,335 to 2,482
-  cycles after the write done, so the 3,000 cycles leave about 500 in hand.
+* The last of the eight in ``refresh_busy_picks`` came 2,324 to 2,483
+  cycles after the write done, so the 3,600 cycles leave more than 1,100 in
+  hand. Neither run keeps one bank of each parity busy, the case that sets
+  the interface's 3,200 cycles, so neither comes near it.
 
 Runs
 ----
@@ -519,8 +526,9 @@ findings named below are those of the design review.
        granted in every eight picks of the slice.
      - R2, S1, S5, M1
    * - ``bound``
-     - Backlog under a bound of 0 with no later reports, then a raise to 256.
-       The bound lowered to 48 and 64 and raised again under traffic,
+     - Backlog under a bound of 0 on 12 destinations a slice, three in each
+       bank, with no later reports, then a raise to 256, so that the slices
+       pick over all four banks while the refresh runs. The bound lowered to 48 and 64 and raised again under traffic,
        ``BOUND`` written with 0xFFFF, ``CONTROL`` cleared and set on each
        slice in turn. After the drain, 24 destinations a slice over all
        banks (eight of them with a backlog of 3 to 8 windows of exactly 64
@@ -529,8 +537,9 @@ findings named below are those of the design review.
        reports to one bank of one slice, four banks on each slice. Last,
        after both resets each time, the two refresh cases below.
      - No grant at bound 0, every destination granted within 1,300 cycles of
-       the raise, ``STATUS.REFRESH`` seen clear within 1,300 cycles (1,100
-       and the time of the reads), ``BOUND`` reading 0x7FFF. ``CONTROL``
+       the raise, ``STATUS.REFRESH`` seen clear within 1,300 cycles (the
+       interface's 1,100 without reports and with picks in more than one
+       bank, and the time of the reads), ``BOUND`` reading 0x7FFF. ``CONTROL``
        reading 0 and no pick of the disabled slice while the other three go
        on granting, and picks again after. Round-robin order for every pick
        and no lane slot lost in 500 cycles. ``ENQ_REPORTS`` of the slice
@@ -544,11 +553,11 @@ findings named below are those of the design review.
        offered a report in each cycle that it has none waiting (enqueue
        reports of 0 cells, and occupancy reports of 0 arrived and 0
        released, to 40 other destinations of bank 3). 200 cycles into that
-       stream ``BOUND`` is written 1,000, and the stream goes on for 6,000
+       stream ``BOUND`` is written 1,000, and the stream goes on for 7,200
        cycles after the write.
-     - Each of the eight granted within 3,000 cycles of the write while the
+     - Each of the eight granted within 3,600 cycles of the write while the
        stream goes on (Refresh under a busy bank). Each port takes at least
-       600 reports in the 6,000 cycles.
+       720 reports in the 7,200 cycles.
      -
    * - ``refresh_busy_picks``
      - Not one of the twelve sign-off runs: ``make sim
@@ -558,9 +567,9 @@ findings named below are those of the design review.
        Six more destinations of the bank get 4,000 cells each, which the
        queue manager tops up, and fabric receive reports their cells, so the
        slice picks them all the time. ``BOUND`` is then raised to 3,000 to
-       8,000, and the six go on for 6,000 cycles after the write.
-     - Each of the eight granted within 3,000 cycles of the write while the
-       six go on. The slice picks at least 500 times in the 6,000 cycles.
+       8,000, and the six go on for 7,200 cycles after the write.
+     - Each of the eight granted within 3,600 cycles of the write while the
+       six go on. The slice picks at least 600 times in the 7,200 cycles.
      -
    * - ``invalid``
      - Reports with non-zero reserved fields, one stream or both streams in
@@ -631,8 +640,11 @@ Results
 The table gives seed 1 with the bench of this release on the base RTL of
 commit 4223e92, from sign-off's bench runs in its clean clone (Verilator,
 runs/make-signoff.rst, release-7) and from ``make sim`` (four-state) for
-the runs that sign-off does not run. Both simulators give the same verdicts,
-cycle counts and hashes of the transfers for every run in the table. The
+the runs that sign-off does not run. The rows of ``bound`` and the two
+refresh runs come from the bench with the refresh span at 3,600 cycles
+(Refresh under a busy bank), run in both simulators. Both simulators give
+the same verdicts, cycle counts and hashes of the transfers for every run in
+the table. The
 refresh claim moves the picks of every run that writes ``BOUND`` under
 traffic, so the cycle counts are not release 1.3's. The counts of grants
 checked against the 16-cycle rule are the model's closing note.
@@ -647,7 +659,7 @@ run                       result   cycles  note
                                            backlog case included
 ``release``               pass     6,952   22 grants checked against the rule
 ``hot_bank``              pass     26,450  3,904 grants checked against the rule
-``bound``                 pass     44,928  4,974 grants checked against the rule, the
+``bound``                 pass     47,181  5,243 grants checked against the rule, the
                                            refresh cases included
 ``invalid``               pass     8,686   ``DESTS_PER_SLICE`` is 1,024, so no index
                                            is invalid
@@ -658,9 +670,9 @@ run                       result   cycles  note
 ``ring``                  pass     14,630  11 grants checked against the rule
 ``corners``               pass     31,892  2,068 grants checked against the rule
 ``lane_backlog``          pass     4,562   not a sign-off run; 5 grants checked
-``refresh_busy_reports``  pass     12,164  not a sign-off run; the eight granted 835
+``refresh_busy_reports``  pass     13,363  not a sign-off run; the eight granted 835
                                            to 2,339 cycles after the write done
-``refresh_busy_picks``    pass     14,265  not a sign-off run; the eight granted 854
+``refresh_busy_picks``    pass     15,404  not a sign-off run; the eight granted 854
                                            to 2,414 cycles after the write done
 ========================  =======  ======  ===========================================
 

@@ -1094,10 +1094,9 @@
   // reports (refresh_busy_reports) or picks (refresh_busy_picks) keep their
   // bank busy. Both phases start the generator again from the run's seed
   // after their setup, so they draw the same numbers alone and in bound.
-  localparam int REFRESH_BUSY_CYCLES = 6000;
-
-  // The refresh ends within 2,600 cycles of the write, and 400 cover the round robin after it
-  localparam int REFRESH_GRANT_CYCLES = 3000;
+  // The refresh ends within 3,200 cycles of the write, and 400 cover the round robin after it
+  localparam int REFRESH_GRANT_CYCLES = 3600;
+  localparam int REFRESH_BUSY_CYCLES = 2 * REFRESH_GRANT_CYCLES;
 
   // Raises BOUND and holds each destination to a grant within
   // REFRESH_GRANT_CYCLES of the write done, while the caller keeps the bank busy

@@ -398,7 +398,7 @@ seed    ``refresh_busy_reports``,   picks run's  ``refresh_busy_picks``  ``refre
 ======  ==========================  ===========  ======================  ======================
 
 On the RTL before the claim (commit e511877), with the bench's span then at
-3,000 cycles and 6,000 cycles of traffic, both runs fail at the same
+3,000 cycles and 6,000 cycles of traffic, both runs failed at the same
 seeds, in Verilator (the binary that the sign-off bench builds) and in the
 four-state simulator, with equal hashes of the transfers in both. No other
 check of the bench fails there, and none of the eight is granted while the
@@ -417,6 +417,10 @@ seed        ``refresh_busy_reports``        ``refresh_busy_picks``: slice, bank,
 4           1,263, 4,263                    0, 3, 667 to 6,058, 1,875, 4,875
 5           1,263, 4,263                    3, 1, 675 to 3,157, 1,808, 4,808
 ==========  ==============================  ==========================================
+
+With the span at 3,600 cycles and 7,200 cycles of traffic, seed 1 of both
+runs still fails on that RTL in the four-state simulator with all eight
+missing, the first errors at cycles 4,863 and 5,492.
 
 On that RTL ``bound`` failed the same way in the sign-off bench of all six
 configurations, and with the RTL state checks bound in, where no state

@@ -37,7 +37,9 @@ starts at a phase taken from the seed. Since 10 ns is not a multiple of
 1.176 ns, the phase between the clocks drifts by about half a core cycle
 every ring cycle and slowly walks through every position. Resets are
 asserted at a random point of a cycle and held for their minimum length or
-longer. All stimulus comes from the bench's own generator, seeded by
+longer. At power-up both reset pins start unknown and fall 1 ps later, so
+that the reset synchronizers' asynchronous clear acts as it does on silicon
+(Failing seeds). All stimulus comes from the bench's own generator, seeded by
 ``+seed``, so a run does not depend on the simulator's ``$urandom``.
 
 The same seed gives the same traffic in Verilator and in the four-state
@@ -1374,18 +1376,88 @@ Limits
 Failing seeds
 ~~~~~~~~~~~~~
 
-Two runs fail at seeds outside sign-off's list, with the bench of release
-1.4 and of release 1.3 alike, and stay in as misses until they are placed:
+``resets`` failed at seeds 7 to 12 in the four-state simulator until the
+bench's power-up was mended, and the ECO revision's ``throttle`` fails at
+seed 2 in both simulators. Both failures come from the bench, not from the
+RTL.
 
-* ``resets`` at seed 7 in the four-state simulator (``make sim
-  PLUSARGS="+test=resets +seed=7" SEED=7``): ``ERROR cycle 322: gnt0_data
-  is unknown while valid``, and again from cycle 648. Seeds 8 to 10 fail
-  the same way in a run outside the repository; Verilator was not run at
-  these seeds.
-* The ECO revision's ``throttle`` at seed 2 in both simulators (``make
-  sim-eco PLUSARGS="+test=throttle +seed=2" SEED=2``): ``ERROR cycle 1847:
-  destination 0x449 at a margin of -1 by an enqueue report was granted``,
-  then ``not granted at a margin of 0 after a release`` at cycle 1909.
+Reset pins at power-up. The bench declared ``core_rst_n`` and
+``ring_rst_n`` as 0 from time 0, so the pins never fell, and the four-state
+simulator never applied the asynchronous clear of the reset synchronizers.
+We dumped ``resets`` at seed 7 (``make sim PLUSARGS="+test=resets +seed=7
+-vcd FILE" SEED=7``) and saw this:
+
+* Every synchronizer's ``hold_n`` stayed unknown until its first clock edge
+  (0.588 ns on core_clk, 5.9 ns on ring_clk), so the ring side's
+  synchronized reset fell only after the third ring edge (25.9 ns) and the
+  ring halves of the nodes took the reset on the fourth edge (35.9 ns), not
+  the third.
+* The core halves of the nodes leave reset through their own synchronizer
+  once ``ring_rst_n`` rises, here at 34.7 ns, before that edge. At 35.87 ns
+  the core half of node 5 sampled its ring half's request while it was
+  still unknown, and put an unknown access on the grant partition's
+  configuration port at 38.2 ns.
+* That access reached the clock gates of ``DRAIN``, and every ``DRAIN``
+  register went unknown at the 35th core edge (40.6 ns). The plane field of
+  every grant was unknown from then on, and the run stopped after 200
+  errors, the first ``ERROR cycle 322: gnt0_data is unknown while valid``.
+
+Seeds 8 to 12 failed with the same first error at the same cycle, on both
+revisions, and stopped after about 800 cycles with no grant taken. We did
+not dump them. On silicon the pins are low from power-up and the
+asynchronous clear acts, so the nodes take the ring reset on the third edge
+as the interface says (Resets). Verilator has no unknown value and starts
+the synchronizers' registers at 0, the state that the asynchronous clear
+gives, and on the base it passed seeds 7 to 12 before the mend, with the
+hashes that both simulators give after it. The bench now drives both pins
+unknown at time 0 and low 1 ps later, a real fall. A dump of the same run
+after the mend shows the ring halves reset at 25.9 ns, before the core
+halves leave reset.
+
+======================================  ===============================  ===============================
+runs                                    four-state simulator             Verilator
+======================================  ===============================  ===============================
+``resets`` seeds 1 to 6, both           pass before and after the mend,  pass after the mend, and on the
+revisions                               hashes unchanged                 base before it, hashes unchanged
+``resets`` seeds 7 to 12, both          fail before the mend, pass       pass after the mend, and on the
+revisions                               after it                         base before it, same hashes
+the twelve sign-off runs at seed 1,     pass before and after the mend,  pass after the mend
+both revisions                          cycle counts and hashes
+                                        unchanged (``bound`` against
+                                        the new refresh span alone)
+======================================  ===============================  ===============================
+
+After the mend both simulators give equal cycle counts and hashes for every
+one of these runs (``make sim`` and ``make sim-eco``, and the Verilator
+binary built as under Running the bench, base and ECO sources), and
+``make bench`` and ``make bench-eco`` pass.
+
+The ECO revision's ``throttle`` at seed 2 (``make sim-eco
+PLUSARGS="+test=throttle +seed=2" SEED=2``, and the same in Verilator)
+stays in as a listed miss, with the check and the draw unchanged. It fails
+with ``ERROR cycle 1847: destination 0x449 at a margin of -1 by an enqueue
+report was granted`` and ``ERROR cycle 1909: destination 0x449 not granted
+at a margin of 0 after a release``, and with no other error. The run draws
+its margin targets of slice 1 and its six busy destinations into separate
+lists, so a destination can be drawn into both. A copy of the run that
+prints the draw (outside the repository) showed this at seed 2:
+
+* 0x449 is the target for the margin of -1 and also the sixth busy
+  destination.
+* The refill before the first margin round (cycle 1,241) released its
+  2,960 granted cells and added 4,000 cells.
+* When the round sized its report for the margin of -1 (cycle 1,293),
+  0x449 had 3,088 cells granted, 2,960 released and a backlog of 3,872, and
+  the report was 2,865 cells.
+
+With that backlog the pending window is 64 cells and not the report's size,
+so the destination is far from a margin of -1, and it goes on taking
+windows of 64 (``+trace_dest=1097``) until cycle 1,817, with 5,904 cells
+granted against 2,960 released, 2,944 outstanding. The release meant to
+bring the margin to 0 (2,961 released at cycle 1,879) leaves the pending
+window at 64 as well, so no grant follows it. The reference model flagged
+none of these grants, and that they are legal rests on its verdict. We did
+not work out the throttle's limit by hand beyond these figures.
 
 RTL state checks
 ----------------

@@ -32,8 +32,8 @@ module csch_tb;
 
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic core_rst_n = 1'bx;
+  logic ring_rst_n = 1'bx;
 
   // Ports of the design
   logic enq_valid = 1'b0;
@@ -170,6 +170,13 @@ module csch_tb;
     port_hash[which] = (port_hash[which] ^ 64'(cycle)) * 64'h100000001B3;
     port_hash[which] = (port_hash[which] ^ 64'(word)) * 64'h100000001B3;
   endfunction
+
+  // A real fall at power-up, without which the synchronizers' asynchronous clear never acts
+  initial begin
+    #0.001;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+  end
 
   // Clocks
   initial begin

@@ -158,3 +158,55 @@ sign-off's ``--only slack`` alike, although hold repair had given them
 10 ps on the global routes. The post-route stage now also gives every
 endpoint under 2 ps of hold delay cells on the kit's extraction, with the
 rest held: two cells, and +3.9 ps afterwards.
+
+Refresh limit and failing seeds
+-------------------------------
+
+After the release, runs outside the repository kept one bank of each parity
+of one slice busy and read ``STATUS.REFRESH`` still set 2,851 cycles after
+the ``BOUND`` write's acknowledge, against the 2,600 cycles that the
+interface promised. With both parities claiming, the claims share the
+pick's start and each parity gets a slot only about every 10 cycles. We
+stepped through the claim logic over every pattern of waiting reports, pick
+starts and idle slots and found at most 3,079 cycles from the acknowledge
+(CSCH plan, Slice). A run of the pick and refresh modules alone, with
+reports waiting for both parities in every cycle and both busy banks taken
+in every slot that is not claimed, reached it:
+
+::
+
+    trial 39: STATUS.REFRESH set for 3079 cycles from the acknowledge
+    mode 0 worst 3079
+
+The interface now states 3,200 cycles, and the bench's refresh runs allow
+3,600 to the last grant, with 7,200 cycles of busy traffic. The short limit
+went back to release 1.3's wording, 1,100 cycles when no report arrives and
+the picks do not all fall in one bank.
+
+Two runs failed at seeds outside sign-off's list. ``resets`` at seeds 7 to
+12 failed in the four-state simulator because the bench held the reset pins
+at 0 from time 0, so the synchronizers' asynchronous clear never acted and
+the ring nodes took the ring reset an edge late. The pins now fall at 1 ps.
+The ECO revision's ``throttle`` at seed 2 draws one destination both as a
+margin target and as a busy destination; it stays in as a listed miss
+(Verification, Failing seeds).
+
+=======================================  ========================  ==========================
+item                                     before                    after
+=======================================  ========================  ==========================
+refresh limit in the interface           2,600 cycles              3,200 cycles
+refresh runs: span, traffic              3,000, 6,000 cycles       3,600, 7,200 cycles
+refresh runs, seeds 1 to 5, both         pass                      pass
+revisions, both simulators
+``bound``, seed 1, base / ECO            44,928 / 44,868 cycles    47,181 / 47,224 cycles
+``resets``, seeds 7 to 12, four-state    fail (``gnt0_data is      pass
+                                         unknown``, cycle 322)
+ECO ``throttle``, seed 2                 fail, 2 errors            fail, 2 errors (listed
+                                                                   miss)
+=======================================  ========================  ==========================
+
+Not checked: no bench run keeps one bank of each parity busy, so the
+3,079-cycle case was seen only in the modules' own run outside the
+repository, and the bench still reads no ``STATUS.REFRESH`` in the refresh
+runs. The 1,100-cycle wording rests on runs outside the repository that we
+did not repeat.

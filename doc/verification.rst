@@ -456,7 +456,7 @@ These runs have weaknesses:
 * Each run covers eight destinations of one bank of one slice, with slice 0
   and bank 3 fixed in ``refresh_busy_reports``. Nearby seeds can draw alike
   (seeds 3 and 4 both draw a bound of 667).
-* The guards hold fixed counts (600 reports, 500 picks) and do not show that
+* The guards hold fixed counts (720 reports, 600 picks) and do not show that
   every slot of the bank's parity was taken. The stop guard's wait for 200
   cycles without a grant was not seen to fail alone.
 * The last of the eight in ``refresh_busy_picks`` came 2,324 to 2,483
@@ -534,9 +534,9 @@ findings named below are those of the design review.
    * - ``bound``
      - Backlog under a bound of 0 on 12 destinations a slice, three in each
        bank, with no later reports, then a raise to 256, so that the slices
-       pick over all four banks while the refresh runs. The bound lowered to 48 and 64 and raised again under traffic,
-       ``BOUND`` written with 0xFFFF, ``CONTROL`` cleared and set on each
-       slice in turn. After the drain, 24 destinations a slice over all
+       pick over all four banks while the refresh runs. The bound lowered
+       to 48 and 64 and raised again under traffic, ``BOUND`` written with
+       0xFFFF, ``CONTROL`` cleared and set on each slice in turn. After the drain, 24 destinations a slice over all
        banks (eight of them with a backlog of 3 to 8 windows of exactly 64
        cells) are loaded with picks disabled, and all slices are enabled
        together with no further reports. Then bursts of 6 to 21 enqueue
@@ -545,11 +545,11 @@ findings named below are those of the design review.
      - No grant at bound 0, every destination granted within 1,300 cycles of
        the raise, ``STATUS.REFRESH`` seen clear within 1,300 cycles (the
        interface's 1,100 without reports and with picks in more than one
-       bank, and the time of the reads), ``BOUND`` reading 0x7FFF. ``CONTROL``
-       reading 0 and no pick of the disabled slice while the other three go
-       on granting, and picks again after. Round-robin order for every pick
-       and no lane slot lost in 500 cycles. ``ENQ_REPORTS`` of the slice
-       after each burst.
+       bank, and the time of the reads), ``BOUND`` reading 0x7FFF.
+       ``CONTROL`` reading 0 and no pick of the disabled slice while the
+       other three go on granting, and picks again after. Round-robin order
+       for every pick and no lane slot lost in 500 cycles. ``ENQ_REPORTS``
+       of the slice after each burst.
      - S2
    * - ``refresh_busy_reports``
      - Not one of the twelve sign-off runs: ``make sim

@@ -645,15 +645,16 @@ Results
 
 The table gives seed 1 with the bench of this release on the base RTL of
 commit 4223e92, from sign-off's bench runs in its clean clone (Verilator,
-runs/make-signoff.rst, release-7) and from ``make sim`` (four-state) for
-the runs that sign-off does not run. The rows of ``bound`` and the two
-refresh runs come from the bench with the refresh span at 3,600 cycles
-(Refresh under a busy bank), run in both simulators. Both simulators give
-the same verdicts, cycle counts and hashes of the transfers for every run in
-the table. The
-refresh claim moves the picks of every run that writes ``BOUND`` under
-traffic, so the cycle counts are not release 1.3's. The counts of grants
-checked against the 16-cycle rule are the model's closing note.
+runs/make-signoff.rst, release-7) and from ``make sim`` (four-state) for the
+runs that sign-off does not run. The rows of ``bound`` and the two refresh
+runs come from the bench with the refresh span at 3,600 cycles (Refresh
+under a busy bank), run in both simulators. The other sign-off runs, run
+again with the current bench in both simulators, gave the figures of the
+table unchanged. Both simulators give the same verdicts, cycle counts and
+hashes of the transfers for every run in the table. The refresh claim moves
+the picks of every run that writes ``BOUND`` under traffic, so the cycle
+counts are not release 1.3's. The counts of grants checked against the
+16-cycle rule are the model's closing note.
 
 ========================  =======  ======  ===========================================
 run                       result   cycles  note

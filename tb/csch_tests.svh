@@ -1094,6 +1094,7 @@
   // reports (refresh_busy_reports) or picks (refresh_busy_picks) keep their
   // bank busy. Both phases start the generator again from the run's seed
   // after their setup, so they draw the same numbers alone and in bound.
+
   // The refresh ends within 3,200 cycles of the write, and 400 cover the round robin after it
   localparam int REFRESH_GRANT_CYCLES = 3600;
   localparam int REFRESH_BUSY_CYCLES = 2 * REFRESH_GRANT_CYCLES;

@@ -1431,7 +1431,11 @@ both revisions                          cycle counts and hashes
 After the mend both simulators give equal cycle counts and hashes for every
 one of these runs (``make sim`` and ``make sim-eco``, and the Verilator
 binary built as under Running the bench, base and ECO sources), and
-``make bench`` and ``make bench-eco`` pass.
+``make bench`` and ``make bench-eco`` pass. The first step of ``make ci``
+(the base top's bench, coverage and mutants) passes with 772 of 775 lines,
+382 of 384 branches and 28 of 30 mutants (18 of 20 control), the survivors
+3, 17, 92 and 105 as in the release's sign-off, and ``make rtl-checks``
+and ``make rtl-checks-selftest`` pass.
 
 The ECO revision's ``throttle`` at seed 2 (``make sim-eco
 PLUSARGS="+test=throttle +seed=2" SEED=2``, and the same in Verilator)

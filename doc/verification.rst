@@ -37,7 +37,9 @@ starts at a phase taken from the seed. Since 10 ns is not a multiple of
 1.176 ns, the phase between the clocks drifts by about half a core cycle
 every ring cycle and slowly walks through every position. Resets are
 asserted at a random point of a cycle and held for their minimum length or
-longer. All stimulus comes from the bench's own generator, seeded by
+longer. At power-up both reset pins start unknown and fall 1 ps later, so
+that the reset synchronizers' asynchronous clear acts as it does on silicon
+(Failing seeds). All stimulus comes from the bench's own generator, seeded by
 ``+seed``, so a run does not depend on the simulator's ``$urandom``.
 
 The same seed gives the same traffic in Verilator and in the four-state
@@ -356,7 +358,7 @@ Refresh under a busy bank
 A ``BOUND`` write starts a refresh that must make eligible every destination
 whose backlog came while the bound was too low (interface, Admission, Bound
 changes). The refresh claims a slot of its own once a bank's slots have
-been denied to it twice in a row, and the interface bounds it at 2,600
+been denied to it twice in a row, and the interface bounds it at 3,200
 cycles whatever the traffic does. Two runs raise the bound while one bank
 stays busy: ``refresh_busy_reports`` keeps a report
 waiting for the bank on every port in every cycle, and
@@ -365,35 +367,40 @@ In both, eight destinations of that bank hold a backlog that the old bound
 left, and nothing reports them after their enqueue reports, so only the
 refresh can make them eligible.
 
-Each of the eight must be granted within 3,000 cycles of the cycle in which
+Each of the eight must be granted within 3,600 cycles of the cycle in which
 the bench has the write's answer (write done), while the busy traffic goes
-on. Of these, 2,600 cycles are for the refresh and 400 cover the round
-robin's way to each destination. The traffic goes on for 6,000 cycles after the write, twice the
-check's span, so that a refresh that it holds off shows as no grant at all
-while it lasts. Two guards keep the bank busy as intended: each report port must take 600
-reports in those 6,000 cycles, and the slice must pick 500 times. We saw
-1,020 reports a port and 1,531 picks. Each run starts the generator again
+on. Of these, 3,200 cycles are for the refresh and 400 cover the round
+robin's way to each destination. The traffic goes on for 7,200 cycles after
+the write, twice the check's span, so that a refresh that it holds off shows
+as no grant at all while it lasts. Two guards keep the bank busy as
+intended: each report port must take 720 reports in those 7,200 cycles, and
+the slice must pick 600 times. At seeds 1 to 5 we saw 1,113 reports a port
+and 1,566 to 1,571 picks. Each run starts the generator again
 from the run's seed after its setup, so that a seed draws the same
 destinations and bounds whether the case runs alone or at the end of
 ``bound``.
 
-With the refresh claim both runs pass at seeds 1 to 5 in the four-state
-simulator, and at seed 1 in Verilator inside ``bound`` (sign-off's bench in
-the clean clone of commit 4223e92, runs/make-signoff.rst, release-7). The eight are granted within these spans of the
-write done (``make sim``, four-state):
+With the refresh claim both runs pass at seeds 1 to 5 on both revisions, in
+the four-state simulator (``make sim`` and ``make sim-eco``) and in
+Verilator (the binary built as under Running the bench, from the sources
+and from ``build/eco/src``), with equal hashes of the transfers in the two
+simulators for each of the 20 pairs. The eight are granted within these
+spans of the write done:
 
-==========  ==============================  ==========================================
-seed        ``refresh_busy_reports``,       ``refresh_busy_picks``: slice, bank,
-            first and last of the eight     first and last of the eight
-==========  ==============================  ==========================================
-1           835, 2,339                      0, 1, 854, 2,414
-2           683, 2,131                      1, 1, 1,190, 2,482
-3           827, 2,187                      3, 3, 558, 2,462
-4           475, 2,067                      0, 3, 483, 2,363
-5           443, 2,195                      3, 1, 503, 2,335
-==========  ==============================  ==========================================
+======  ==========================  ===========  ======================  ======================
+seed    ``refresh_busy_reports``,   picks run's  ``refresh_busy_picks``  ``refresh_busy_picks``
+        first and last, both        slice, bank  first and last, base    first and last, ECO
+        revisions
+======  ==========================  ===========  ======================  ======================
+1       835, 2,339                  0, 1         854, 2,414              868, 2,420
+2       683, 2,131                  1, 1         1,190, 2,482            1,167, 2,483
+3       827, 2,187                  3, 3         558, 2,462              535, 2,455
+4       475, 2,067                  0, 3         483, 2,363              484, 2,324
+5       443, 2,195                  3, 1         503, 2,335              494, 2,350
+======  ==========================  ===========  ======================  ======================
 
-On the RTL before the claim (commit e511877) both runs fail at the same
+On the RTL before the claim (commit e511877), with the bench's span then at
+3,000 cycles and 6,000 cycles of traffic, both runs failed at the same
 seeds, in Verilator (the binary that the sign-off bench builds) and in the
 four-state simulator, with equal hashes of the transfers in both. No other
 check of the bench fails there, and none of the eight is granted while the
@@ -412,6 +419,10 @@ seed        ``refresh_busy_reports``        ``refresh_busy_picks``: slice, bank,
 4           1,263, 4,263                    0, 3, 667 to 6,058, 1,875, 4,875
 5           1,263, 4,263                    3, 1, 675 to 3,157, 1,808, 4,808
 ==========  ==============================  ==========================================
+
+With the span at 3,600 cycles and 7,200 cycles of traffic, seed 1 of both
+runs still fails on that RTL in the four-state simulator with all eight
+missing, the first errors at cycles 4,863 and 5,492.
 
 On that RTL ``bound`` failed the same way in the sign-off bench of all six
 configurations, and with the RTL state checks bound in, where no state
@@ -436,20 +447,22 @@ failed.
 
 These runs have weaknesses:
 
-* The 3,000 cycles count from the cycle in which the test has the write
+* The 3,600 cycles count from the cycle in which the test has the write
   done, 11 or 12 ring cycles (about 100 core cycles) after the slice's
   configuration port acknowledges the write. Against a bound counted from
   the acknowledge, the check is looser by that much.
 * Only grants are judged. ``STATUS.REFRESH`` is not read, so a refresh that
-  ends late but grants within the 3,000 cycles passes.
+  ends late but grants within the 3,600 cycles passes.
 * Each run covers eight destinations of one bank of one slice, with slice 0
   and bank 3 fixed in ``refresh_busy_reports``. Nearby seeds can draw alike
   (seeds 3 and 4 both draw a bound of 667).
-* The guards hold fixed counts (600 reports, 500 picks) and do not show that
+* The guards hold fixed counts (720 reports, 600 picks) and do not show that
   every slot of the bank's parity was taken. The stop guard's wait for 200
   cycles without a grant was not seen to fail alone.
-* The last of the eight in ``refresh_busy_picks`` came 2,335 to 2,482
-  cycles after the write done, so the 3,000 cycles leave about 500 in hand.
+* The last of the eight in ``refresh_busy_picks`` came 2,324 to 2,483
+  cycles after the write done, so the 3,600 cycles leave more than 1,100 in
+  hand. Neither run keeps one bank of each parity busy, the case that sets
+  the interface's 3,200 cycles, so neither comes near it.
 
 Runs
 ----
@@ -519,22 +532,24 @@ findings named below are those of the design review.
        granted in every eight picks of the slice.
      - R2, S1, S5, M1
    * - ``bound``
-     - Backlog under a bound of 0 with no later reports, then a raise to 256.
-       The bound lowered to 48 and 64 and raised again under traffic,
-       ``BOUND`` written with 0xFFFF, ``CONTROL`` cleared and set on each
-       slice in turn. After the drain, 24 destinations a slice over all
+     - Backlog under a bound of 0 on 12 destinations a slice, three in each
+       bank, with no later reports, then a raise to 256, so that the slices
+       pick over all four banks while the refresh runs. The bound lowered
+       to 48 and 64 and raised again under traffic, ``BOUND`` written with
+       0xFFFF, ``CONTROL`` cleared and set on each slice in turn. After the drain, 24 destinations a slice over all
        banks (eight of them with a backlog of 3 to 8 windows of exactly 64
        cells) are loaded with picks disabled, and all slices are enabled
        together with no further reports. Then bursts of 6 to 21 enqueue
        reports to one bank of one slice, four banks on each slice. Last,
        after both resets each time, the two refresh cases below.
      - No grant at bound 0, every destination granted within 1,300 cycles of
-       the raise, ``STATUS.REFRESH`` seen clear within 1,300 cycles (1,100
-       and the time of the reads), ``BOUND`` reading 0x7FFF. ``CONTROL``
-       reading 0 and no pick of the disabled slice while the other three go
-       on granting, and picks again after. Round-robin order for every pick
-       and no lane slot lost in 500 cycles. ``ENQ_REPORTS`` of the slice
-       after each burst.
+       the raise, ``STATUS.REFRESH`` seen clear within 1,300 cycles (the
+       interface's 1,100 without reports and with picks in more than one
+       bank, and the time of the reads), ``BOUND`` reading 0x7FFF.
+       ``CONTROL`` reading 0 and no pick of the disabled slice while the
+       other three go on granting, and picks again after. Round-robin order
+       for every pick and no lane slot lost in 500 cycles. ``ENQ_REPORTS``
+       of the slice after each burst.
      - S2
    * - ``refresh_busy_reports``
      - Not one of the twelve sign-off runs: ``make sim
@@ -544,11 +559,11 @@ findings named below are those of the design review.
        offered a report in each cycle that it has none waiting (enqueue
        reports of 0 cells, and occupancy reports of 0 arrived and 0
        released, to 40 other destinations of bank 3). 200 cycles into that
-       stream ``BOUND`` is written 1,000, and the stream goes on for 6,000
+       stream ``BOUND`` is written 1,000, and the stream goes on for 7,200
        cycles after the write.
-     - Each of the eight granted within 3,000 cycles of the write while the
+     - Each of the eight granted within 3,600 cycles of the write while the
        stream goes on (Refresh under a busy bank). Each port takes at least
-       600 reports in the 6,000 cycles.
+       720 reports in the 7,200 cycles.
      -
    * - ``refresh_busy_picks``
      - Not one of the twelve sign-off runs: ``make sim
@@ -558,9 +573,9 @@ findings named below are those of the design review.
        Six more destinations of the bank get 4,000 cells each, which the
        queue manager tops up, and fabric receive reports their cells, so the
        slice picks them all the time. ``BOUND`` is then raised to 3,000 to
-       8,000, and the six go on for 6,000 cycles after the write.
-     - Each of the eight granted within 3,000 cycles of the write while the
-       six go on. The slice picks at least 500 times in the 6,000 cycles.
+       8,000, and the six go on for 7,200 cycles after the write.
+     - Each of the eight granted within 3,600 cycles of the write while the
+       six go on. The slice picks at least 600 times in the 7,200 cycles.
      -
    * - ``invalid``
      - Reports with non-zero reserved fields, one stream or both streams in
@@ -630,12 +645,16 @@ Results
 
 The table gives seed 1 with the bench of this release on the base RTL of
 commit 4223e92, from sign-off's bench runs in its clean clone (Verilator,
-runs/make-signoff.rst, release-7) and from ``make sim`` (four-state) for
-the runs that sign-off does not run. Both simulators give the same verdicts,
-cycle counts and hashes of the transfers for every run in the table. The
-refresh claim moves the picks of every run that writes ``BOUND`` under
-traffic, so the cycle counts are not release 1.3's. The counts of grants
-checked against the 16-cycle rule are the model's closing note.
+runs/make-signoff.rst, release-7) and from ``make sim`` (four-state) for the
+runs that sign-off does not run. The rows of ``bound`` and the two refresh
+runs come from the bench with the refresh span at 3,600 cycles (Refresh
+under a busy bank), run in both simulators. The other sign-off runs, run
+again with the current bench in both simulators, gave the figures of the
+table unchanged. Both simulators give the same verdicts, cycle counts and
+hashes of the transfers for every run in the table. The refresh claim moves
+the picks of every run that writes ``BOUND`` under traffic, so the cycle
+counts are not release 1.3's. The counts of grants checked against the
+16-cycle rule are the model's closing note.
 
 ========================  =======  ======  ===========================================
 run                       result   cycles  note
@@ -647,7 +666,7 @@ run                       result   cycles  note
                                            backlog case included
 ``release``               pass     6,952   22 grants checked against the rule
 ``hot_bank``              pass     26,450  3,904 grants checked against the rule
-``bound``                 pass     44,928  4,974 grants checked against the rule, the
+``bound``                 pass     47,181  5,243 grants checked against the rule, the
                                            refresh cases included
 ``invalid``               pass     8,686   ``DESTS_PER_SLICE`` is 1,024, so no index
                                            is invalid
@@ -658,9 +677,9 @@ run                       result   cycles  note
 ``ring``                  pass     14,630  11 grants checked against the rule
 ``corners``               pass     31,892  2,068 grants checked against the rule
 ``lane_backlog``          pass     4,562   not a sign-off run; 5 grants checked
-``refresh_busy_reports``  pass     12,164  not a sign-off run; the eight granted 835
+``refresh_busy_reports``  pass     13,363  not a sign-off run; the eight granted 835
                                            to 2,339 cycles after the write done
-``refresh_busy_picks``    pass     14,265  not a sign-off run; the eight granted 854
+``refresh_busy_picks``    pass     15,404  not a sign-off run; the eight granted 854
                                            to 2,414 cycles after the write done
 ========================  =======  ======  ===========================================
 
@@ -1358,18 +1377,92 @@ Limits
 Failing seeds
 ~~~~~~~~~~~~~
 
-Two runs fail at seeds outside sign-off's list, with the bench of release
-1.4 and of release 1.3 alike, and stay in as misses until they are placed:
+``resets`` failed at seeds 7 to 12 in the four-state simulator until the
+bench's power-up was mended, and the ECO revision's ``throttle`` fails at
+seed 2 in both simulators. Both failures come from the bench, not from the
+RTL.
 
-* ``resets`` at seed 7 in the four-state simulator (``make sim
-  PLUSARGS="+test=resets +seed=7" SEED=7``): ``ERROR cycle 322: gnt0_data
-  is unknown while valid``, and again from cycle 648. Seeds 8 to 10 fail
-  the same way in a run outside the repository; Verilator was not run at
-  these seeds.
-* The ECO revision's ``throttle`` at seed 2 in both simulators (``make
-  sim-eco PLUSARGS="+test=throttle +seed=2" SEED=2``): ``ERROR cycle 1847:
-  destination 0x449 at a margin of -1 by an enqueue report was granted``,
-  then ``not granted at a margin of 0 after a release`` at cycle 1909.
+Reset pins at power-up. The bench declared ``core_rst_n`` and
+``ring_rst_n`` as 0 from time 0, so the pins never fell, and the four-state
+simulator never applied the asynchronous clear of the reset synchronizers.
+We dumped ``resets`` at seed 7 (``make sim PLUSARGS="+test=resets +seed=7
+-vcd FILE" SEED=7``) and saw this:
+
+* Every synchronizer's ``hold_n`` stayed unknown until its first clock edge
+  (0.588 ns on core_clk, 5.9 ns on ring_clk), so the ring side's
+  synchronized reset fell only after the third ring edge (25.9 ns) and the
+  ring halves of the nodes took the reset on the fourth edge (35.9 ns), not
+  the third.
+* The core halves of the nodes leave reset through their own synchronizer
+  once ``ring_rst_n`` rises, here at 34.7 ns, before that edge. At 35.87 ns
+  the core half of node 5 sampled its ring half's request while it was
+  still unknown, and put an unknown access on the grant partition's
+  configuration port at 38.2 ns.
+* That access reached the clock gates of ``DRAIN``, and every ``DRAIN``
+  register went unknown at the 35th core edge (40.6 ns). The plane field of
+  every grant was unknown from then on, and the run stopped after 200
+  errors, the first ``ERROR cycle 322: gnt0_data is unknown while valid``.
+
+Seeds 8 to 12 failed with the same first error at the same cycle, on both
+revisions, and stopped after about 800 cycles with no grant taken. We did
+not dump them. On silicon the pins are low from power-up and the
+asynchronous clear acts, so the nodes take the ring reset on the third edge
+as the interface says (Resets). Verilator has no unknown value and starts
+the synchronizers' registers at 0, the state that the asynchronous clear
+gives, and on the base it passed seeds 7 to 12 before the mend, with the
+hashes that both simulators give after it. The bench now drives both pins
+unknown at time 0 and low 1 ps later, a real fall. A dump of the same run
+after the mend shows the ring halves reset at 25.9 ns, before the core
+halves leave reset.
+
+======================================  ===============================  ===============================
+runs                                    four-state simulator             Verilator
+======================================  ===============================  ===============================
+``resets`` seeds 1 to 6, both           pass before and after the mend,  pass after the mend, and on the
+revisions                               hashes unchanged                 base before it, hashes unchanged
+``resets`` seeds 7 to 12, both          fail before the mend, pass       pass after the mend, and on the
+revisions                               after it                         base before it, same hashes
+the twelve sign-off runs at seed 1,     pass before and after the mend,  pass after the mend
+both revisions                          cycle counts and hashes
+                                        unchanged (``bound`` against
+                                        the new refresh span alone)
+======================================  ===============================  ===============================
+
+After the mend both simulators give equal cycle counts and hashes for every
+one of these runs (``make sim`` and ``make sim-eco``, and the Verilator
+binary built as under Running the bench, base and ECO sources), and
+``make bench`` and ``make bench-eco`` pass. The first step of ``make ci``
+(the base top's bench, coverage and mutants) passes with 772 of 775 lines,
+382 of 384 branches and 28 of 30 mutants (18 of 20 control), the survivors
+3, 17, 92 and 105 as in the release's sign-off, and ``make rtl-checks``
+and ``make rtl-checks-selftest`` pass.
+
+The ECO revision's ``throttle`` at seed 2 (``make sim-eco
+PLUSARGS="+test=throttle +seed=2" SEED=2``, and the same in Verilator)
+stays in as a listed miss, with the check and the draw unchanged. It fails
+with ``ERROR cycle 1847: destination 0x449 at a margin of -1 by an enqueue
+report was granted`` and ``ERROR cycle 1909: destination 0x449 not granted
+at a margin of 0 after a release``, and with no other error. The run draws
+its margin targets of slice 1 and its six busy destinations into separate
+lists, so a destination can be drawn into both. A copy of the run that
+prints the draw (outside the repository) showed this at seed 2:
+
+* 0x449 is the target for the margin of -1 and also the sixth busy
+  destination.
+* The refill before the first margin round (cycle 1,241) released its
+  2,960 granted cells and added 4,000 cells.
+* When the round sized its report for the margin of -1 (cycle 1,293),
+  0x449 had 3,088 cells granted, 2,960 released and a backlog of 3,872, and
+  the report was 2,865 cells.
+
+With that backlog the pending window is 64 cells and not the report's size,
+so the destination is far from a margin of -1, and it goes on taking
+windows of 64 (``+trace_dest=1097``) until cycle 1,817, with 5,904 cells
+granted against 2,960 released, 2,944 outstanding. The release meant to
+bring the margin to 0 (2,961 released at cycle 1,879) leaves the pending
+window at 64 as well, so no grant follows it. The reference model flagged
+none of these grants, and that they are legal rests on its verdict. We did
+not work out the throttle's limit by hand beyond these figures.
 
 RTL state checks
 ----------------

@@ -80,3 +80,6 @@ HOLD_REPAIR_OPTIONS = -hold_missed_only
 SLICE_SETUP_MOVES = unbuffer,sizedown,sizeup,swap,vt_swap,remap
 FLOW_ORFS_ARGS_csch_slice = SETUP_MOVE_SEQUENCE=$(SLICE_SETUP_MOVES) \
   HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)"
+
+# The grant partition's hold repair keeps to its margin too.
+FLOW_ORFS_ARGS_csch_grant = HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)"

@@ -23,6 +23,8 @@ FLOW_PLACE_SCRIPTS = $(addprefix flow/scripts/,common.tcl io_pins.tcl scan_stitc
 FLOW_CTS_SCRIPTS = $(addprefix flow/scripts/,cts_prepare.tcl cts_repair.tcl repair_aims.tcl write_def.tcl)
 FLOW_REPORT_SCRIPTS = $(addprefix flow/scripts/,common.tcl stage_report.tcl)
 FLOW_EXTRACT_SCRIPTS = flow/scripts/kit_extract.tcl flow/scripts/extract.tcl
+# The grant partition mends hold once more on the routed layout
+FLOW_ROUTE_SCRIPTS_csch_grant = flow/scripts/route_hold.tcl flow/scripts/repair_aims.tcl $(FLOW_EXTRACT_SCRIPTS)
 FLOW_SETTINGS = $(FLOW_HOME) $(OPENROAD_EXE) $(FLOW_THREADS) $(FLOW_DONT_USE) \
   $(if $(OPENROAD_EXE),$(shell $(OPENROAD_EXE) -version 2>/dev/null | tail -1))
 
@@ -89,7 +91,7 @@ build/$(1)/stamps/grt: build/$(1)/stamps/cts flow-force
 	  flow/scripts/write_def.tcl,$$(FLOW_SETTINGS))
 
 build/$(1)/stamps/route: build/$(1)/stamps/grt flow-force
-	$$(call flow_stamp,build/$(1)/stamps/grt flow/scripts/write_def.tcl,$$(FLOW_SETTINGS))
+	$$(call flow_stamp,build/$(1)/stamps/grt flow/scripts/write_def.tcl $$(FLOW_ROUTE_SCRIPTS_$(1)),$$(FLOW_SETTINGS))
 
 build/$(1)/stamps/final: build/$(1)/stamps/route flow-force
 	$$(call flow_stamp,build/$(1)/stamps/route flow/scripts/write_def.tcl,$$(FLOW_SETTINGS))

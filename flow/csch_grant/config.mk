@@ -26,13 +26,26 @@ export ECO_ROOM_REGISTERS = u_select\.
 export ECO_ROOM_DEPTH = 1
 
 # clock tree
-# The plane-disable change needs 60 ps of setup slack on the
-# plane-selection paths. Repair can't aim at one group of paths, so every
-# path is given the margin.
-export SETUP_SLACK_MARGIN = 60
+# Most leaves drive a dozen registers behind a clock gate, and with BUFx12
+# alone the tree drew a quarter of the cells' power.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx6f_ASAP7_75t_$(PRIMARY_VT_TAG) \
+                      BUFx3_ASAP7_75t_$(PRIMARY_VT_TAG)
+# The plane-disable change needs 60 ps of setup slack on the paths through
+# the plane selection, and only those get it.
+export SETUP_SLACK_MARGIN = 25
+export ECO_SETUP_RESERVE = 60
+export ECO_RESERVE_FROM = u_select\.
+export ECO_RESERVE_TO = u_select\.|u_buffer1\.(outgoing|slot)|u_config\.cfg_rdata
 # The reset port reaches the SRAM enables through gates alone, over long
-# wires. In route-7 that path lost 12.4 ps of hold at FF between the
-# global-route estimate and sign-off (14.5 ps in route-3), where every
-# other endpoint under 20 ps lost at most 3.2 ps. 13 ps would cover it,
-# and the 15 that stand leave the frozen layout as it is.
-export HOLD_SLACK_MARGIN = 15
+# wires, and that path loses 12 to 23 ps of hold at FF between the
+# global-route estimate and the routed layout. Hold is therefore repaired
+# once more after routing, on the kit's extraction.
+export HOLD_SLACK_MARGIN = 10
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+                          HB4xp67_ASAP7_75t_R
+
+# routing
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_hold.tcl
+export ROUTE_HOLD_MARGIN = 4
+export ROUTE_SETUP_MARGIN = 20
+export ROUTE_EXTRACTOR ?= openroad

@@ -23,10 +23,17 @@ if {[info exists ::env(SKIP_INCREMENTAL_REPAIR)] && $::env(SKIP_INCREMENTAL_REPA
 }
 
 # The setup margin that the planned ECO needs holds back hold buffers
-# wherever they would cut into it. Ends that still miss hold may take it.
+# wherever they would cut into it. Ends that still miss hold may take it,
+# unless hold is repaired again once routed (ROUTE_HOLD_MARGIN): the global
+# routes read the reset's paths into the SRAMs slower than they route, so
+# padding them here took setup that the routed layout then lacked.
+set hold_args [hold_options]
+if {![info exists ::env(ROUTE_HOLD_MARGIN)]} {
+  lappend hold_args -allow_setup_violations
+}
 hold_cells_free
 sram_hold_set
-repair_timing_helper -hold -allow_setup_violations {*}[hold_options]
+repair_timing_helper -hold {*}$hold_args
 sram_hold_clear
 hold_cells_bar
 eco_reserve_clear

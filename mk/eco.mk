@@ -107,7 +107,14 @@ ECO_SCRIPTS = flow/eco/apply.tcl flow/eco/common.tcl flow/eco/timing.tcl
 # the ECO's own extraction and +1.3 ps in the kit's, where release 1.0.1's
 # ECO read +9.9 ps in the same check (runs/eco.rst): the ECO's setup repair
 # aims at 10 ps there.
-ECO_LAYOUT_SETTINGS_csch_slice := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3
+# Clock nets that take no new flop keep their wire: they are held for the
+# ECO's routes and every signal net stays free. Left free, the router moved
+# two gated clock nets of the slice beside its new cells. A held net loses
+# its non-default rule in the router, so obstructions over the held trunk
+# keep the rule's double spacing on M4 to M7; on M1 to M3 they would cover
+# pins, and the base route itself keeps the plain spacing there in places.
+ECO_HELD_CLOCKS := ECO_HOLD_WIRES=clock ECO_HOLD_PASSES=4 ECO_HOLD_RULE_LAYERS="M4 M5 M6 M7"
+ECO_LAYOUT_SETTINGS_csch_slice := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3 $(ECO_HELD_CLOCKS)
 ECO_LAYOUT_SETTINGS_csch_grant := ECO_PLACEMENT=nets ECO_STRONG_SPAN=20 ECO_SPARE_RADIUS=20 \
   ECO_LEAF_HOLD_PS=13 ECO_FLOPS_PER_LEAF=3 ECO_LEAF_PORTS_ASIDE="core_clk core_rst_n scan_en"
 # make final-eco-csch_grant ECO_HELD=1 builds the grant partition's ECO with

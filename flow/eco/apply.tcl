@@ -435,22 +435,17 @@ for {set round 1} {$round <= 3 && ($slack < $margin || $slews > 0)} {incr round}
     foreach inst $new_cells {
       unset_dont_touch [sta::find_instance [$inst getName]]
     }
-    # Repair moved base cells beside the new ones, though they were held
-    # dont_touch, and rewired their nets. With held wires they are locked
-    # as well.
-    set base_locked {}
-    if {[env_var_exists_and_non_empty ECO_HOLD_WIRES]} {
-      set new_set [dict create]
-      foreach inst $new_cells {
-        dict set new_set $inst 1
-      }
-      foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_set $inst]} {
-          $inst setPlacementStatus LOCKED
-          lappend base_locked $inst
-        }
-      }
-    }
+  }
+  # Repair moved base cells beside the new ones, though they were held
+  # dont_touch, and rewired their nets. With every wire held, base cells
+  # are locked in the first round. With held clock nets, the base cells on
+  # a clock net are locked in every round, since a held wire can't follow
+  # a moved pin.
+  set base_locked {}
+  if {[env_var_equals ECO_HOLD_WIRES clock]} {
+    set base_locked [lock_base_cells $new_cells 1]
+  } elseif {$round == 1 && [env_var_exists_and_non_empty ECO_HOLD_WIRES]} {
+    set base_locked [lock_base_cells $new_cells 0]
   }
   if {$slews > 0} {
     repair_design
@@ -477,13 +472,8 @@ for {set round 1} {$round <= 3 && ($slack < $margin || $slews > 0)} {incr round}
     }
   }
   detailed_placement
-  foreach inst $locked {
+  foreach inst [concat $locked $base_locked] {
     $inst setPlacementStatus PLACED
-  }
-  if {$round == 1} {
-    foreach inst $base_locked {
-      $inst setPlacementStatus PLACED
-    }
   }
   set changed 0
   set changed_cells {}
@@ -523,6 +513,10 @@ if {$hold < 0} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+  set base_locked {}
+  if {[env_var_equals ECO_HOLD_WIRES clock]} {
+    set base_locked [lock_base_cells $new_cells 1]
+  }
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
   set locked {}
   foreach inst [$block getInsts] {
@@ -534,7 +528,7 @@ if {$hold < 0} {
     }
   }
   detailed_placement
-  foreach inst $locked {
+  foreach inst [concat $locked $base_locked] {
     $inst setPlacementStatus PLACED
   }
   set changed 0

@@ -387,6 +387,7 @@ proc nearest_flop {inst clock chain_of {full_leaves {}}} {
 proc eco_detailed_route {} {
   if {[env_var_exists_and_non_empty ECO_HOLD_WIRES]} {
     set held [hold_wires]
+    set rule_kept [expr {[info exists ::eco_rule_obstructions] && [llength $::eco_rule_obstructions] > 0}]
     set report $::env(REPORTS_DIR)/5_route_drc.rpt
     set pass 1
     set shut_in 0
@@ -412,6 +413,14 @@ proc eco_detailed_route {} {
         error $message
       }
       set violations [detailed_route_num_drvs]
+      # The router counts each held wire under its own rule obstruction as
+      # a short, and a held wire near another's obstruction as a spacing
+      # violation. Those go with the obstructions, and are left out here.
+      set covered [covered_wires $report]
+      if {$covered > 0} {
+        puts "ECO route: $covered violations between held wires and rule obstructions, not counted"
+        set violations [expr {$violations - $covered}]
+      }
       puts "ECO route: $violations violations"
       if {$violations == 0} {
         break
@@ -433,6 +442,14 @@ proc eco_detailed_route {} {
       incr pass
     }
     release_wires $held
+    if {$rule_kept} {
+      detailed_route -check_only -output_drc $report
+      set violations [detailed_route_num_drvs]
+      puts "ECO route, checked without the rule obstructions: $violations violations"
+      if {$violations > 0} {
+        error "ECO: the route left $violations violations"
+      }
+    }
     return
   }
   detailed_route_once
@@ -446,20 +463,95 @@ proc eco_detailed_route {} {
 # Held wires. Left free, the router moved thousands of untouched wires out
 # of the way of an ECO's new ones, the clock trunk among them. With
 # ECO_HOLD_WIRES set, every net that keeps its wire is made special for the
-# route, so that it stays exactly as it is. The router then no longer sees
-# a held net's non-default rule, and keeps only the plain spacing to it.
+# route, so that it stays exactly as it is. ECO_HOLD_WIRES = clock holds
+# only the clock nets that keep their wire, and leaves every signal net
+# free. The router no longer sees a held net's non-default rule, and keeps
+# only the plain spacing to it.
 proc hold_wires {} {
   set block [ord::get_db_block]
+  set clocks_only [env_var_equals ECO_HOLD_WIRES clock]
   set held {}
+  set ::eco_held_names [dict create]
   foreach net [$block getNets] {
     if {[$net getWire] eq "NULL" || [$net isSpecial] || ([info exists ::eco_free_nets] && [dict exists $::eco_free_nets $net])} {
       continue
     }
+    if {$clocks_only && [$net getSigType] ne "CLOCK"} {
+      continue
+    }
     $net setSpecial
     lappend held $net
+    dict set ::eco_held_names [$net getName] 1
   }
   puts "ECO: [llength $held] nets held"
+  if {[env_var_exists_and_non_empty ECO_HOLD_RULE_LAYERS]} {
+    keep_rule_spacing $held
+  }
   return $held
+}
+
+# Rule spacing of held nets. Each wire and via of a held net with a
+# non-default rule on ECO_HOLD_RULE_LAYERS gets an obstruction over it,
+# wider by the rule's extra spacing on each side, until the route ends. The
+# obstruction takes the wire's own width for the rules, since at its drawn
+# width the wide-metal spacing of M4 and M5 would hold.
+proc keep_rule_spacing {held} {
+  set block [ord::get_db_block]
+  set shape [odb::dbShape]
+  set walker [odb::dbWireShapeItr]
+  set ::eco_rule_obstructions {}
+  set rule_nets 0
+  foreach net $held {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+      continue
+    }
+    set layer_rules [dict create]
+    foreach layer_rule [$rule getLayerRules] {
+      set layer [$layer_rule getLayer]
+      if {[$layer getName] in $::env(ECO_HOLD_RULE_LAYERS)} {
+        dict set layer_rules $layer [list [$layer_rule getWidth] [$layer_rule getSpacing]]
+      }
+    }
+    incr rule_nets
+    $walker begin [$net getWire]
+    while {[$walker next $shape]} {
+      foreach box [wire_shape_boxes $shape] {
+        lassign $box layer x1 y1 x2 y2
+        if {![dict exists $layer_rules $layer]} {
+          continue
+        }
+        lassign [dict get $layer_rules $layer] width spacing
+        set extra [expr {$spacing - [$layer getSpacing]}]
+        set obstruction [odb::dbObstruction_create $block $layer \
+          [expr {$x1 - $extra}] [expr {$y1 - $extra}] [expr {$x2 + $extra}] [expr {$y2 + $extra}]]
+        $obstruction setEffectiveWidth $width
+        lappend ::eco_rule_obstructions $obstruction
+      }
+    }
+  }
+  puts "ECO: [llength $::eco_rule_obstructions] obstructions keep the rule spacing of $rule_nets held nets"
+}
+
+# Metal of a wire shape, a via's on each routing layer: {layer x1 y1 x2 y2}
+proc wire_shape_boxes {shape} {
+  if {![$shape isVia]} {
+    return [list [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  lassign [$shape getViaXY] x y
+  set boxes {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+      lappend boxes [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+  return $boxes
 }
 
 # Held wires on ECO_HOLD_FREE_LAYERS over a pin of a new or resized cell
@@ -583,9 +675,32 @@ proc violation_nets {report} {
   return $nets
 }
 
+# Violations between a held net and an obstruction alone, while rule
+# obstructions are in place
+proc covered_wires {report} {
+  if {![info exists ::eco_rule_obstructions] || [llength $::eco_rule_obstructions] == 0 || ![file exists $report]} {
+    return 0
+  }
+  set count 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*srcs:\s+net:(\S+)\s+obstruction:\s*$} $line -> net] && [dict exists $::eco_held_names $net]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
 proc release_wires {held} {
   foreach net $held {
     $net clearSpecial
+  }
+  if {[info exists ::eco_rule_obstructions]} {
+    foreach obstruction $::eco_rule_obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+    set ::eco_rule_obstructions {}
   }
 }
 
@@ -601,6 +716,36 @@ proc detailed_route_once {} {
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log {*}$arguments -verbose 1
+}
+
+# Base cells locked for a repair: every placed cell that is not new, or
+# only those with a pin on a clock net
+proc lock_base_cells {new_cells clock_cells_only} {
+  set new_set [dict create]
+  foreach inst $new_cells {
+    dict set new_set $inst 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $new_set $inst]} {
+      continue
+    }
+    if {$clock_cells_only} {
+      set on_clock 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set on_clock 1
+          break
+        }
+      }
+      if {!$on_clock} {
+        continue
+      }
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  return $locked
 }
 
 # Place of the cell that drives a flop's D pin, where it is placed. A new

@@ -118,14 +118,23 @@ ECO_LAYOUT_SETTINGS_csch_slice := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3 $(ECO_HE
 ECO_LAYOUT_SETTINGS_csch_grant := ECO_PLACEMENT=nets ECO_STRONG_SPAN=20 ECO_SPARE_RADIUS=20 \
   ECO_LEAF_HOLD_PS=13 ECO_FLOPS_PER_LEAF=3 ECO_LEAF_PORTS_ASIDE="core_clk core_rst_n scan_en"
 # make final-eco-csch_grant ECO_HELD=1 builds the grant partition's ECO with
-# held wires instead (runs/eco.rst, Release 1.2). It rewires 990 nets and no
-# clock net above the new flops' leaves, but its new wires run beside held
-# clock wires at the plain spacing, and the partition's power then passes
-# its ceiling, so release 1.2 ships the layout without them.
+# every wire held instead (runs/eco.rst, Release 1.2). It rewires 990 nets
+# and no clock net above the new flops' leaves, but its new wires run beside
+# held clock wires at the plain spacing, and the partition's power then
+# passes its ceiling.
+# The grant partition holds its clock nets as the slice does, and every
+# held clock net, not only the trunk, keeps twice the plain spacing on M4
+# to M7. Its power sits at the ceiling, and new wires packed beside the
+# gated clock nets had raised their capacitance. Spaced, the clock nets
+# carry 32 fF less than in the ECO that held nothing. On the slice the same
+# spacing rerouted 2,777 nets and cost setup, so the slice keeps only the
+# trunk's rule.
 ECO_HELD ?=
 ifneq ($(ECO_HELD),)
 ECO_LAYOUT_SETTINGS_csch_grant += ECO_HOLD_WIRES=1 ECO_HOLD_FREE_LAYERS="M1 M2" ECO_HOLD_PASSES=12 \
   ECO_LAYER_ADJUSTMENT=0.5 ECO_SETUP_MARGIN=20
+else
+ECO_LAYOUT_SETTINGS_csch_grant += $(ECO_HELD_CLOCKS) ECO_HOLD_SPACE_ALL=1
 endif
 ECO_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 

@@ -494,7 +494,9 @@ proc hold_wires {} {
 # non-default rule on ECO_HOLD_RULE_LAYERS gets an obstruction over it,
 # wider by the rule's extra spacing on each side, until the route ends. The
 # obstruction takes the wire's own width for the rules, since at its drawn
-# width the wide-metal spacing of M4 and M5 would hold.
+# width the wide-metal spacing of M4 and M5 would hold. With
+# ECO_HOLD_SPACE_ALL set, a held net without a rule is kept at twice the
+# layer's spacing in the same way.
 proc keep_rule_spacing {held} {
   set block [ord::get_db_block]
   set shape [odb::dbShape]
@@ -503,15 +505,21 @@ proc keep_rule_spacing {held} {
   set rule_nets 0
   foreach net $held {
     set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL"} {
-      continue
-    }
     set layer_rules [dict create]
-    foreach layer_rule [$rule getLayerRules] {
-      set layer [$layer_rule getLayer]
-      if {[$layer getName] in $::env(ECO_HOLD_RULE_LAYERS)} {
-        dict set layer_rules $layer [list [$layer_rule getWidth] [$layer_rule getSpacing]]
+    if {$rule ne "NULL"} {
+      foreach layer_rule [$rule getLayerRules] {
+        set layer [$layer_rule getLayer]
+        if {[$layer getName] in $::env(ECO_HOLD_RULE_LAYERS)} {
+          dict set layer_rules $layer [list [$layer_rule getWidth] [$layer_rule getSpacing]]
+        }
       }
+    } elseif {[env_var_exists_and_non_empty ECO_HOLD_SPACE_ALL]} {
+      foreach name $::env(ECO_HOLD_RULE_LAYERS) {
+        set layer [[ord::get_db_tech] findLayer $name]
+        dict set layer_rules $layer [list [$layer getWidth] [expr {2 * [$layer getSpacing]}]]
+      }
+    } else {
+      continue
     }
     incr rule_nets
     $walker begin [$net getWire]

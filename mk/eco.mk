@@ -113,8 +113,9 @@ ECO_SCRIPTS = flow/eco/apply.tcl flow/eco/common.tcl flow/eco/timing.tcl
 # its non-default rule in the router, so obstructions over the held trunk
 # keep the rule's double spacing on M4 to M7; on M1 to M3 they would cover
 # pins, and the base route itself keeps the plain spacing there in places.
-ECO_HELD_CLOCKS := ECO_HOLD_WIRES=clock ECO_HOLD_PASSES=4 ECO_HOLD_RULE_LAYERS="M4 M5 M6 M7"
-ECO_LAYOUT_SETTINGS_csch_slice := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3 $(ECO_HELD_CLOCKS)
+ECO_HELD_CLOCKS := ECO_HOLD_WIRES=clock ECO_HOLD_PASSES=4
+ECO_LAYOUT_SETTINGS_csch_slice := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3 $(ECO_HELD_CLOCKS) \
+  ECO_HOLD_RULE_LAYERS="M4 M5 M6 M7"
 ECO_LAYOUT_SETTINGS_csch_grant := ECO_PLACEMENT=nets ECO_STRONG_SPAN=20 ECO_SPARE_RADIUS=20 \
   ECO_LEAF_HOLD_PS=13 ECO_FLOPS_PER_LEAF=3 ECO_LEAF_PORTS_ASIDE="core_clk core_rst_n scan_en"
 # make final-eco-csch_grant ECO_HELD=1 builds the grant partition's ECO with
@@ -123,18 +124,19 @@ ECO_LAYOUT_SETTINGS_csch_grant := ECO_PLACEMENT=nets ECO_STRONG_SPAN=20 ECO_SPAR
 # held clock wires at the plain spacing, and the partition's power then
 # passes its ceiling.
 # The grant partition holds its clock nets as the slice does, and every
-# held clock net, not only the trunk, keeps twice the plain spacing on M4
+# held clock net, not only the trunk, keeps twice the plain spacing on M3
 # to M7. Its power sits at the ceiling, and new wires packed beside the
 # gated clock nets had raised their capacitance. Spaced, the clock nets
-# carry 32 fF less than in the ECO that held nothing. On the slice the same
-# spacing rerouted 2,777 nets and cost setup, so the slice keeps only the
-# trunk's rule.
+# carry 63 fF less than in the ECO that held nothing, and the partition
+# comes in under its ceiling; on M4 to M7 alone it stayed 2 uW over. On the
+# slice the same spacing rerouted 2,777 nets and cost setup, so the slice
+# keeps only the trunk's rule.
 ECO_HELD ?=
 ifneq ($(ECO_HELD),)
 ECO_LAYOUT_SETTINGS_csch_grant += ECO_HOLD_WIRES=1 ECO_HOLD_FREE_LAYERS="M1 M2" ECO_HOLD_PASSES=12 \
   ECO_LAYER_ADJUSTMENT=0.5 ECO_SETUP_MARGIN=20
 else
-ECO_LAYOUT_SETTINGS_csch_grant += $(ECO_HELD_CLOCKS) ECO_HOLD_SPACE_ALL=1
+ECO_LAYOUT_SETTINGS_csch_grant += $(ECO_HELD_CLOCKS) ECO_HOLD_RULE_LAYERS="M3 M4 M5 M6 M7" ECO_HOLD_SPACE_ALL=1
 endif
 ECO_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 

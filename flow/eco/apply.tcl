@@ -556,6 +556,8 @@ if {$hold < 0} {
     $changed [worst_slack -max] [worst_slack -min]]
 }
 
+check_rule_routes
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -443,12 +443,7 @@ proc eco_detailed_route {} {
     }
     release_wires $held
     if {$rule_kept} {
-      detailed_route -check_only -output_drc $report
-      set violations [detailed_route_num_drvs]
-      puts "ECO route, checked without the rule obstructions: $violations violations"
-      if {$violations > 0} {
-        error "ECO: the route left $violations violations"
-      }
+      set ::eco_rule_check 1
     }
     return
   }
@@ -698,6 +693,29 @@ proc covered_wires {report} {
   }
   close $file
   return $count
+}
+
+# Routes that left out violations at rule obstructions are checked once
+# more when the ECO's last route is done, the obstructions gone
+proc check_rule_routes {} {
+  if {![info exists ::eco_rule_check]} {
+    return
+  }
+  set report $::env(REPORTS_DIR)/eco_rule_check.rpt
+  file delete -force $report
+  drt::check_drc -output_file $report
+  set violations 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $file
+  puts "ECO route, checked without the rule obstructions: $violations violations"
+  if {$violations > 0} {
+    error "ECO: the route left $violations violations"
+  }
 }
 
 proc release_wires {held} {

@@ -45,6 +45,10 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_
                           HB4xp67_ASAP7_75t_R
 
 # routing
+# The grant outputs' drivers sit up to 150 um inside, by the registers, and
+# the top's longer nets then saw 420 ps at the pins against a limit of 320.
+# The slew repair on the global routes holds the pins to this (ps).
+export OUTPUT_MAX_SLEW = 100
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_hold.tcl
 export ROUTE_HOLD_MARGIN = 4
 export ROUTE_SETUP_MARGIN = 20

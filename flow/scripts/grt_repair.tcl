@@ -48,6 +48,9 @@ eco_reserve_clear
 # partition, 191 to 270 ps) from well under the target, and covering that
 # everywhere would take 30%. The 25% that stand keep the frozen layouts.
 unset_case_analysis [get_ports scan_en]
+if {[info exists ::env(OUTPUT_MAX_SLEW)]} {
+  set_max_transition $::env(OUTPUT_MAX_SLEW) [all_outputs]
+}
 repair_design -slew_margin 25
 source $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]

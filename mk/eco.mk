@@ -115,10 +115,15 @@ ECO_SCRIPTS = flow/eco/apply.tcl flow/eco/common.tcl flow/eco/timing.tcl
 # keep the rule's double spacing on M4 to M7; on M1 to M3 they would cover
 # pins, and the base route itself keeps the plain spacing there in places.
 ECO_HELD_CLOCKS := ECO_HOLD_WIRES=clock ECO_HOLD_PASSES=4
-ECO_LAYOUT_SETTINGS_csch_slice := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3 $(ECO_HELD_CLOCKS) \
+# A new flop takes the scan enable net with the most slew in hand within
+# 20 um, and the enable pins keep 10% of the cells' 320 ps slew limit in
+# hand, for the ECO's extraction against sign-off's.
+ECO_ENABLE_SLEW := ECO_ENABLE_RADIUS=20 ECO_ENABLE_SLEW_LIMIT=320 ECO_ENABLE_SLEW_MARGIN=10
+ECO_LAYOUT_SETTINGS_csch_slice := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3 $(ECO_HELD_CLOCKS) $(ECO_ENABLE_SLEW) \
   ECO_HOLD_RULE_LAYERS="M4 M5 M6 M7"
 ECO_LAYOUT_SETTINGS_csch_grant := ECO_PLACEMENT=nets ECO_STRONG_SPAN=20 ECO_SPARE_RADIUS=20 \
-  ECO_HOLD_MARGIN=3 ECO_LEAF_HOLD_PS=8 ECO_FLOPS_PER_LEAF=3 ECO_LEAF_PORTS_ASIDE="core_clk core_rst_n scan_en"
+  ECO_HOLD_MARGIN=3 ECO_LEAF_HOLD_PS=8 ECO_FLOPS_PER_LEAF=3 ECO_LEAF_PORTS_ASIDE="core_clk core_rst_n scan_en" \
+  $(ECO_ENABLE_SLEW)
 # make final-eco-csch_grant ECO_HELD=1 builds the grant partition's ECO with
 # every wire held instead (runs/eco.rst, Release 1.2). It rewires 990 nets
 # and no clock net above the new flops' leaves, but its new wires run beside
@@ -126,12 +131,11 @@ ECO_LAYOUT_SETTINGS_csch_grant := ECO_PLACEMENT=nets ECO_STRONG_SPAN=20 ECO_SPAR
 # passes its ceiling.
 # The grant partition holds its clock nets as the slice does, and every
 # held clock net, not only the trunk, keeps twice the plain spacing on M3
-# to M7. Its power sits at the ceiling, and new wires packed beside the
-# gated clock nets had raised their capacitance. Spaced, the clock nets
-# carry 63 fF less than in the ECO that held nothing, and the partition
-# comes in under its ceiling; on M4 to M7 alone it stayed 2 uW over. On the
-# slice the same spacing rerouted 2,777 nets and cost setup, so the slice
-# keeps only the trunk's rule.
+# to M7, since new wires packed beside the gated clock nets raised their
+# capacitance. On release 1.4's base the spaced clock nets carried 63 fF
+# less than in the ECO that held nothing (runs/eco.rst). On the slice the
+# same spacing rerouted 2,777 nets and cost setup, so the slice keeps only
+# the trunk's rule.
 ECO_HELD ?=
 ifneq ($(ECO_HELD),)
 ECO_LAYOUT_SETTINGS_csch_grant += ECO_HOLD_WIRES=1 ECO_HOLD_FREE_LAYERS="M1 M2" ECO_HOLD_PASSES=12 \

@@ -342,6 +342,54 @@ foreach inst $placed {
   $inst setPlacementStatus PLACED
 }
 
+# Scan enable nets of the base by their worst slew, read with the port free
+# (its case analysis times the enable tree from an ideal slew). With
+# ECO_ENABLE_RADIUS set, a new flop takes the enable net with the most slew
+# in hand among the base flops within that many um, so that no enable pin
+# needs a buffer; the grant partition's enable nets run close to the limit.
+proc enable_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+set enable_slew [dict create]
+if {[env_var_exists_and_non_empty ECO_ENABLE_RADIUS]} {
+  annotate_timing $::env(ECO_BASE_SPEF)
+  unset_case_analysis [get_ports scan_en]
+  dict for {name chain} $chain_of {
+    set net [[[$block findInst $name] findITerm SE] getNet]
+    if {![dict exists $enable_slew $net]} {
+      dict set enable_slew $net [enable_worst_slew $net]
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+}
+proc enable_net {inst neighbour chain_of enable_slew} {
+  set best [[$neighbour findITerm SE] getNet]
+  if {![dict size $enable_slew]} {
+    return $best
+  }
+  set radius [expr {$::env(ECO_ENABLE_RADIUS) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  lassign [$inst getLocation] x y
+  dict for {name chain} $chain_of {
+    set flop [[ord::get_db_block] findInst $name]
+    lassign [$flop getLocation] fx fy
+    if {abs($fx - $x) + abs($fy - $y) > $radius} {
+      continue
+    }
+    set net [[$flop findITerm SE] getNet]
+    if {[dict get $enable_slew $net] < [dict get $enable_slew $best]} {
+      set best $net
+    }
+  }
+  return $best
+}
+
 # New flops: the clock leaf and scan enable of the nearest base flop on the
 # same clock, and a place in that flop's chain just before it
 # With ECO_FLOPS_PER_LEAF set, a leaf takes at most that many new flops, so
@@ -365,7 +413,12 @@ foreach entry $new_flops {
   }
   [$inst findITerm CLK] connect $leaf
   dict set touched $leaf 1
-  set enable [[$neighbour findITerm SE] getNet]
+  set enable [enable_net $inst $neighbour $base_flops $enable_slew]
+  # A net that took a new flop reads 10 ps worse for the next choice, so
+  # that new flops spread over the nets
+  if {[dict exists $enable_slew $enable]} {
+    dict set enable_slew $enable [expr {[dict get $enable_slew $enable] + 10.0}]
+  }
   [$inst findITerm SE] connect $enable
   dict set touched $enable 1
   set scan_in [[$neighbour findITerm SI] getNet]
@@ -417,10 +470,39 @@ source $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extracted_timing
+
+# Scan enable nets that took new flops. Under its case analysis the enable
+# tree is timed from an ideal slew, so their loads are read with the port
+# free, against the cells' limit less ECO_ENABLE_SLEW_MARGIN percent: the
+# grant partition's new flops took eight enable pins 6 ps over the limit at
+# sign-off.
+set enable_nets [lsort -unique [lmap entry $new_flops {[[lindex $entry 0] findITerm SE] getNet}]]
+proc enable_misses {nets} {
+  if {![info exists ::env(ECO_ENABLE_SLEW_MARGIN)]} {
+    return 0
+  }
+  set target [expr {$::env(ECO_ENABLE_SLEW_LIMIT) * (1 - $::env(ECO_ENABLE_SLEW_MARGIN) / 100.0)}]
+  unset_case_analysis [get_ports scan_en]
+  set misses 0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slew_max] > $target} {
+          incr misses
+        }
+      }
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  return $misses
+}
+
 set slack [worst_slack -max]
 set slews [sta::max_slew_violation_count]
-puts [format "ECO setup after routing: %.1f ps, %d slew violations" $slack $slews]
-for {set round 1} {$round <= 3 && ($slack < $margin || $slews > 0)} {incr round} {
+set enables [enable_misses $enable_nets]
+puts [format "ECO setup after routing: %.1f ps, %d slew violations, %d enable pins over" $slack $slews $enables]
+for {set round 1} {$round <= 3 && ($slack < $margin || $slews > 0 || $enables > 0)} {incr round} {
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -449,6 +531,16 @@ for {set round 1} {$round <= 3 && ($slack < $margin || $slews > 0)} {incr round}
   }
   if {$slews > 0} {
     repair_design
+  }
+  if {$enables > 0} {
+    unset_case_analysis [get_ports scan_en]
+    set_dont_touch [get_nets *]
+    foreach net $enable_nets {
+      unset_dont_touch [sta::find_net [$net getName]]
+    }
+    repair_design -slew_margin $::env(ECO_ENABLE_SLEW_MARGIN)
+    unset_dont_touch [get_nets *]
+    set_case_analysis 0 [get_ports scan_en]
   }
   if {$slack < $margin} {
     if {$round == 1} {
@@ -497,8 +589,9 @@ for {set round 1} {$round <= 3 && ($slack < $margin || $slews > 0)} {incr round}
   extracted_timing
   set slack [worst_slack -max]
   set slews [sta::max_slew_violation_count]
-  puts [format "ECO setup after repair round %d, %d cells changed: %.1f ps, %d slew violations" \
-    $round $changed $slack $slews]
+  set enables [enable_misses $enable_nets]
+  puts [format "ECO setup after repair round %d, %d cells changed: %.1f ps, %d slew violations, %d enable pins over" \
+    $round $changed $slack $slews $enables]
 }
 # Hold repair where the patch left a miss, such as a port that it made
 # read straight into a new flop. With ECO_HOLD_MARGIN (ps) it pads the ends

@@ -1157,17 +1157,17 @@ revision's sources with the line that sets ``lane_backlog`` removed), every
 revision fails the case, and each run gives the same verdict and equal
 hashes of the transfers in Verilator and the four-state simulator:
 
-==========================  ======  =============  ===================  ====
-run (seed 1)                base    throttle only  plane disable only   ECO
-==========================  ======  =============  ===================  ====
-``lane_backlog``            fail    fail           fail                 fail
-``backpressure``            fail    fail           fail                 fail
-``corners``                 pass    pass           pass                 pass
-``throttle``                        pass                                pass
-``planes``                                         pass                 pass
-``corners,planes``                                 pass
-``corners,throttle,planes``                                             fail
-==========================  ======  =============  ===================  ====
+============================  ======  =============  ===================  ====
+run (seed 1)                  base    throttle only  plane disable only   ECO
+============================  ======  =============  ===================  ====
+``lane_backlog``              fail    fail           fail                 fail
+``backpressure``              fail    fail           fail                 fail
+``corners``                   pass    pass           pass                 pass
+``throttle``                          pass                                pass
+``planes``                                           pass                 pass
+``corners,planes``                                   pass
+``corners,throttle,planes``                                               fail
+============================  ======  =============  ===================  ====
 
 The one-patch revisions are the base sources with one change's three patches
 applied (eco/series one change at a time); the plane-disable revision also

@@ -84,9 +84,10 @@ all copies  118,000   128,500
 
 The target stays at about 118,000 placed cells. The target check reads that
 as 10% either way, up to 129,800, so the corrected total leaves 1,300 cells
-in hand. Release 1.1 is held to at most 121,000 placed cells in all copies
-of the base revision, as near 118,000 as the causes allow, and places
-120,074 (120,667 in the ECO revision).
+in hand. Both revisions are held to at most 121,000 placed cells in all
+copies, as near 118,000 as the causes allow. The design places 120,110 in
+the base revision (4 x 21,050 + 13,682 + 22,228) and 120,701 in the ECO
+revision.
 
 Data flow
 ---------
@@ -302,12 +303,13 @@ final-csch_grant`` builds at commit 4223e92, with the macros' checks
 derated. The worst setup path ends at the ``ce_in`` of slice 1's
 macro at SS, the worst hold path at slice 3's. At SS and TT the worst hold
 lies on scan paths, so the reset path's hold is at least that. The macros
-ask 50 ps of hold at FF, 55 ps with the derate, and route-4 to route-6
-raised the partition's hold margin for that reason (run record Hold at the
-grant partition's SRAM enables). Registering the port at the partition's
-edge would remove the conflict, but it took the partition past its cell
-area ceiling (run record Late change of release 1.4), so the port drives
-the enables as before.
+ask 50 ps of hold at FF, 55 ps with the derate, and the path loses 12 to
+23 ps of hold between the global-route estimate and the routed layout, so
+the flow repairs hold once more on the routed partition, on the kit's
+extraction, keeping 20 ps of setup (run record Grant partition under its
+ceilings). Registering the port at the partition's edge would remove the
+conflict, but it took the partition past its cell area ceiling (run record
+Late change of release 1.4), so the port drives the enables as before.
 
 Scan and clock gating
 ---------------------
@@ -438,12 +440,13 @@ is then made by a script on the partition's routed base database, which
 copies into it the logic of the changed registers from that synthesis,
 reusing every existing net of the same function, and removes the logic left
 without loads. A new gate of a spare cell's kind near its place is made by
-that spare. New flops take the scan enable and a place in the chain of
-their nearest flop, and the clock leaf of the nearest flop on a leaf that
-carries no port register and has hold slack to give (in the grant
-partition, 13 ps and three new flops at most). The changed cells are
-legalized with the rest locked, the
-touched nets are routed again, and the layout is filled, extracted and
+that spare. New flops take a place in the chain of their nearest flop, the
+scan enable net with the most slew in hand among the flops within 20 um,
+and the clock leaf of the nearest flop on a leaf that carries no port
+register and has hold slack to give (in the grant partition, 8 ps and
+three new flops at most). The changed cells are legalized with the rest
+locked and the touched nets are routed again, while every clock net that
+takes no new flop keeps its wire. The layout is then filled, extracted and
 written to GDS. The ECO revision's top is the base top's layout unchanged,
 with the ECO partitions' views and GDS, since no partition pin moves.
 
@@ -458,4 +461,8 @@ for bit, at both commits. Release 1.4 changed the slice's RTL (the
 refresh's slot claim) and both partitions' constraints (the derate of the
 macros' checks), so both routed databases as commit 4223e92 builds them are
 the new bases, and both ECOs ran again on them (run record Late change of
-release 1.4).
+release 1.4). Release 1.5 changed the grant partition's flow settings to
+bring both revisions under its area and power ceilings, so its routed
+database as commit c97a3f4 builds it is its new base; the slice's is release
+1.4's, bit for bit, and both ECOs ran again (run record Grant partition
+under its ceilings).

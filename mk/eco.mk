@@ -101,9 +101,10 @@ ECO_SCRIPTS = flow/eco/apply.tcl flow/eco/common.tcl flow/eco/timing.tcl
 # Spare cells within 20 um make gates of their kind. New flops join clock
 # leaves with 8 ps of hold and no port register, three at most on a leaf:
 # leaves lost hold at ten scan inputs when two of them took sixteen new
-# flops, and leaves far from some new flops slewed their clock pins 72 ps
-# against 60 at TT. The base repairs hold to 10 ps, so few leaves keep
-# more than 8. The ECO's hold repair aims at 3 ps, as the slice's does.
+# flops, and leaves far from some new flops slewed their clock pins 72 to
+# 76 ps against 60 at TT, so beyond 20 um the nearest leaf without a port
+# register takes the flop. The base repairs hold to 10 ps, so few leaves
+# keep more than 8. The ECO's hold repair aims at 3 ps, as the slice's does.
 # On release 1.1's slice, the throttle ended at +1.7 ps of setup at SS in
 # the ECO's own extraction and +1.3 ps in the kit's, where release 1.0.1's
 # ECO read +9.9 ps in the same check (runs/eco.rst): the ECO's setup repair
@@ -122,7 +123,8 @@ ECO_ENABLE_SLEW := ECO_ENABLE_RADIUS=20 ECO_ENABLE_SLEW_LIMIT=320 ECO_ENABLE_SLE
 ECO_LAYOUT_SETTINGS_csch_slice := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3 $(ECO_HELD_CLOCKS) $(ECO_ENABLE_SLEW) \
   ECO_HOLD_RULE_LAYERS="M4 M5 M6 M7"
 ECO_LAYOUT_SETTINGS_csch_grant := ECO_PLACEMENT=nets ECO_STRONG_SPAN=20 ECO_SPARE_RADIUS=20 \
-  ECO_HOLD_MARGIN=3 ECO_LEAF_HOLD_PS=8 ECO_FLOPS_PER_LEAF=3 ECO_LEAF_PORTS_ASIDE="core_clk core_rst_n scan_en" \
+  ECO_HOLD_MARGIN=3 ECO_LEAF_HOLD_PS=8 ECO_FLOPS_PER_LEAF=3 ECO_LEAF_RADIUS=20 \
+  ECO_LEAF_PORTS_ASIDE="core_clk core_rst_n scan_en" \
   $(ECO_ENABLE_SLEW)
 # make final-eco-csch_grant ECO_HELD=1 builds the grant partition's ECO with
 # every wire held instead (runs/eco.rst, Release 1.2). It rewires 990 nets

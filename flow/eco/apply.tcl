@@ -25,6 +25,7 @@ foreach bterm [$block getBTerms] {
 # load on a leaf delays its registers' clock, which takes from the hold of
 # the paths that they capture and moves the port registers' arrival.
 set barred_leaves {}
+set port_leaves {}
 if {[env_var_exists_and_non_empty ECO_LEAF_HOLD_PS]} {
   annotate_timing $::env(ECO_BASE_SPEF)
   # The clock, the reset and the scan enable reach every register.
@@ -73,6 +74,9 @@ if {[env_var_exists_and_non_empty ECO_LEAF_HOLD_PS]} {
     set barred [expr {$ports > 0 || $slack < $::env(ECO_LEAF_HOLD_PS)}]
     if {$barred} {
       lappend barred_leaves $leaf
+    }
+    if {$ports > 0} {
+      lappend port_leaves $leaf
     }
     puts [format "ECO leaf %s: worst hold %.1f ps, %d port registers%s" [$leaf getName] $slack $ports \
       [expr {$barred ? ", takes no new flop" : ""}]]
@@ -405,6 +409,19 @@ foreach entry $new_flops {
   lassign $entry inst clock
   set clock_neighbour [nearest_flop $inst $clock $base_flops $full_leaves]
   set neighbour [nearest_flop $inst $clock $base_flops]
+  # A leaf far away slews the new flop's clock pin (76 ps against 60 at TT
+  # at 54 um in the grant partition). Beyond ECO_LEAF_RADIUS um the nearest
+  # leaf without a port register serves, whatever its hold and new flops,
+  # and hold repair mends what that costs.
+  if {[env_var_exists_and_non_empty ECO_LEAF_RADIUS]} {
+    lassign [$inst getLocation] x y
+    lassign [$clock_neighbour getLocation] cx cy
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {abs($cx - $x) + abs($cy - $y) > $::env(ECO_LEAF_RADIUS) * $dbu} {
+      set clock_neighbour [nearest_flop $inst $clock $base_flops $port_leaves]
+      puts "ECO flop [$inst getName]: no free leaf within $::env(ECO_LEAF_RADIUS) um"
+    }
+  }
   set leaf [[$clock_neighbour findITerm CLK] getNet]
   dict incr new_on_leaf $leaf
   if {[env_var_exists_and_non_empty ECO_FLOPS_PER_LEAF] &&

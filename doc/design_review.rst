@@ -277,8 +277,8 @@ Review of the ECO revision
 
 The specification of the two late changes (the slice's throttle and the
 grant partition's ``PLANE_DISABLE`` register) was reviewed before their RTL
-by a reviewer with no part in them, who worked from the requirements and
-the changed interface alone. The rows give the case as it was found in the
+was written, apart from the work on the changes and from the requirements
+and the changed interface alone. The rows give the case as it was found in the
 first draft, and the fix now in the ECO revision's interface. The runs named
 are those of the ECO revision's bench (``make sim-eco``).
 

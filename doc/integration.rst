@@ -239,29 +239,31 @@ slack followed the SPEF alone. Since commit 81a2d55 the views read the
 kit extraction instead. The loaded netlist, SPEF and SDC give these worst
 SS setup slacks on ``core_clk`` (``make handoff`` and ``make handoff
 REV=eco``, the summary of report_checks in each level's ``check-func.log``),
-against sign-off's. Release 1.4's come from its clean clone at commit
-4223e92 (runs/make-signoff.rst, release-7), release 1.2's (whose layouts
-release 1.3 kept) from its clean clone at commit 1fae2b5, release 1.0.1's
-from its clone, and release 1.0's views from commits 84043d3 and dc279e2:
+against sign-off's, from release 1.5's clean clone (runs/make-signoff.rst,
+release-8):
 
-===============  ==========  ==========  ==========  ==========  ============  ============  ==========
-level            sign-off,   views, 1.4  sign-off,   views, 1.2  sign-off,     views,        views, 1.0
-                 1.4                     1.2                     1.0.1         1.0.1
-===============  ==========  ==========  ==========  ==========  ============  ============  ==========
-csch_slice       +48.8 ps    +48.82 ps   +56.0 ps    +55.92 ps   +80.3 ps      +79.56 ps     +78.78 ps
-csch_grant       +15.3 ps    +15.27 ps   +22.1 ps    +21.94 ps   +22.1 ps      +21.94 ps     +20.52 ps
-csch_top         +65.0 ps    +65.13 ps   +112.0 ps   +111.98 ps  +96.7 ps      +96.72 ps     +93.81 ps
-csch_slice, eco  +20.1 ps    +20.22 ps   +18.1 ps    +18.52 ps   +10.2 ps      +9.86 ps      +1.70 ps
-csch_grant, eco  +10.3 ps    +10.26 ps   +19.9 ps    +19.78 ps   +19.9 ps      +19.78 ps     +18.18 ps
-csch_top, eco    +65.0 ps    +65.13 ps   +112.0 ps   +111.98 ps  not measured  not measured  not measured
-===============  ==========  ==========  ==========  ==========  ============  ============  ==========
+===============  =========  ==========
+level            sign-off   views
+===============  =========  ==========
+csch_slice       +48.8 ps   +48.82 ps
+csch_grant       +22.7 ps   +11.68 ps
+csch_top         +123.2 ps  +123.18 ps
+csch_slice, eco  +21.9 ps   +22.03 ps
+csch_grant, eco  +13.3 ps   +10.39 ps
+csch_top, eco    +123.2 ps  +123.18 ps
+===============  =========  ==========
 
-In release 1.4 every level reads within 0.2 ps of sign-off, and the ECO
-top's views are the base top's, since its layout is the same. The slice
-ECO's worst path in the views ends at ``compute_budget[15]``, from the
-memory's ``rd_out[20]``, and the grant partition's in both revisions is
-the SRAM enable path from the reset port
-(``counters[1].u_sram.u_macro/ce_in``). The ECO script's own timing
+The slice and the top read within 0.2 ps of sign-off, and the ECO top's
+views are the base top's, since its layout is the same. The grant
+partition's views read its output paths lower than sign-off in both
+revisions: the hand-off
+SDC names one reference register for the port budgets at every corner
+(``u_config.slice[2].cells[9]``, nearest the mean arrival over the three),
+where sign-off takes at SS the register nearest the SS mean
+(``u_buffer0.outgoing[16]``), which arrives 25.6 ps later. Its worst path in
+the views is ``u_buffer1.outgoing[25]`` to ``gnt1_data[25]``, which sign-off
+reads at +37.3 ps; sign-off's worst is the SRAM enable path from the reset
+port (``counters[1].u_sram.u_macro/ce_in``). The ECO script's own timing
 (runs/eco.rst) still uses the router's extraction.
 
 The abstracts are the same files as those that the top's own flow builds

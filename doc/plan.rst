@@ -86,7 +86,7 @@ The target stays at about 118,000 placed cells. The target check reads that
 as 10% either way, up to 129,800, so the corrected total leaves 1,300 cells
 in hand. Both revisions are held to at most 121,000 placed cells in all
 copies, as near 118,000 as the causes allow. The design places 120,110 in
-the base revision (4 x 21,050 + 13,682 + 22,228) and 120,701 in the ECO
+the base revision (4 x 21,050 + 13,682 + 22,228) and 120,702 in the ECO
 revision.
 
 Data flow
@@ -292,17 +292,18 @@ FF:
 ==============  ==========================  ==========================
 corner          setup, func / shift (ps)    hold, both modes (ps)
 ==============  ==========================  ==========================
-SS              +15.3 / +2,662.5            +34.6 or more
-TT              +82.4 / +2,729.6            +21.6 or more
-FF              +119.7 / +2,766.9           +10.7
+SS              +22.7 / +2,669.9            +26.4 or more
+TT              +83.6 / +2,730.8            +16.3 or more
+FF              +117.0 / +2,764.2           +3.7
 ==============  ==========================  ==========================
 
-The figures come from sign-off's timing alone (``signoff run
-signoff/csch_grant.toml --only slack``) on the layout that ``make
-final-csch_grant`` builds at commit 4223e92, with the macros' checks
-derated. The worst setup path ends at the ``ce_in`` of slice 1's
-macro at SS, the worst hold path at slice 3's. At SS and TT the worst hold
-lies on scan paths, so the reset path's hold is at least that. The macros
+The figures come from sign-off's timing in release 1.5's clean clone
+(runs/make-signoff.rst, release-8), on the layout that ``make
+final-csch_grant`` builds at commit c97a3f4, with the macros' checks
+derated. The worst setup path ends at the ``ce_in`` of slice 3's macro at
+every corner, the worst hold path at FF at slice 1's. At SS and TT the
+worst hold lies on the plane rate registers, so the reset path's hold is
+at least that. The macros
 ask 50 ps of hold at FF, 55 ps with the derate, and the path loses 12 to
 23 ps of hold between the global-route estimate and the routed layout, so
 the flow repairs hold once more on the routed partition, on the kit's

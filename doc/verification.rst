@@ -730,7 +730,10 @@ grant partition     30 of 30        30 of 30        19 of 20        19 of 20
 Release 1.4 changed the slice's RTL (the refresh claim), which moved the
 draw of the slice and of the top, since both draw from a text that
 contains the slice. ``make signoff`` in the clean clone of commit 4223e92
-(runs/make-signoff.rst, release-7) gave:
+(runs/make-signoff.rst, release-7) gave the table below, and release 1.5's
+clean clone (commits c97a3f4 and 4acb66e, release-8), with the bench's
+reset fall and refresh span, gave the same counts and survivors at every
+level:
 
 ==================  ==========  ==========  ==============================
 configuration       all         control     survivors

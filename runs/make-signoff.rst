@@ -804,3 +804,91 @@ during its tops' runs: its slice came out 55.134 um wide, and both slice
 configurations failed their outline goals (die width 55.134 um against at
 least 55.772), while the grant partition's two runs ended as here (run
 record Late change of release 1.4, Slice outline).
+
+make signoff of release 1.5 (release-8)
+---------------------------------------
+
+A fresh clone of commit c97a3f4, with ``build/`` an empty cache folder,
+ran ``make signoff SIGNOFF_ARGS=--record``. It built every level of both
+revisions from synthesis to GDS in about 9 minutes, with these digests
+among others::
+
+    a535ae6531376104...  csch_slice/routed.def
+    71e9a108d5663c92...  csch_grant/routed.def
+    ff788af15da6779a...  csch_top/routed.def
+    ec240cabd82f4c32...  eco/csch_slice/final.def
+
+The slice's routed DEF is release 1.4's. The grant partition's and the
+top's final DEFs are byte for byte those that ``make final-LEVEL`` built
+in the working tree's own build. The partitions' runs, four at a time
+(about 17 minutes)::
+
+    SIGNOFF PASS csch_grant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL csch_grant_eco (not signed off): 28 passed; failed: clocks; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csch_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csch_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The grant ECO's clock check::
+
+    FAIL  clocks       8 of 10 items passed, 234 s
+            fail slew/func/TT: 75.95 ps (at most 60), u_select.single$_SDFF_PP0_/CLK; 3 of 1697 pins over
+
+Three of its new flops had joined a clock leaf 54 um away (runs/eco.rst,
+On release 1.5's bases). The ECO top's run, which would have failed
+``levels`` for that alone, was stopped; the base top's went on::
+
+    SIGNOFF PASS csch_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Commit 4acb66e gives a new flop the nearest leaf without a port register
+when its free leaf lies over 20 um away. The clone, pulled to that commit,
+built the ECO partitions and the ECO top again with ``make
+final-eco-csch_grant equiv-eco-csch_grant final-eco-csch_top``: no base
+layout changed, and the slice ECO's DEF and GDS came out with the digests
+that its run had judged (``ec240cab...`` and ``81f63c4c...``). The grant
+ECO was proved equivalent to the patched RTL, and ``make
+signoff-run-csch_grant_eco`` and then ``make signoff-run-csch_top_eco``,
+both with ``SIGNOFF_ARGS=--record``, gave::
+
+    SIGNOFF PASS csch_grant_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csch_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks, run one by one after the tops since the stopped run ended
+``make signoff`` early::
+
+    scan-flush PASS
+    reset-x PASS
+    flat-timing PASS
+    targets PASS
+    scan-flush-eco PASS
+    reset-x-eco PASS
+    flat-timing-eco PASS
+    targets-eco PASS
+    check-eco-top-frozen PASS
+    check-gds-stamps PASS
+
+The runs/signoff.csv that ``--record`` wrote for all six configurations is
+committed with the release statement. Sign-off's setup at SS and hold:
+
+==============  =========  =======  =========  ===========
+configuration   setup, SS  hold     power      cell area
+==============  =========  =======  =========  ===========
+csch_slice      +48.8 ps   +3.4 ps  28.881 mW  2,724.7 um2
+csch_slice_eco  +21.9 ps   +4.1 ps  28.911 mW  2,734.3 um2
+csch_grant      +22.7 ps   +3.7 ps  18.308 mW  1,813.6 um2
+csch_grant_eco  +13.3 ps   +3.1 ps  18.396 mW  1,851.4 um2
+csch_top        +123.2 ps  +8.9 ps  142.02 mW  3,631.2 um2
+csch_top_eco    +123.2 ps  +8.9 ps  142.23 mW  3,631.2 um2
+==============  =========  =======  =========  ===========
+
+Coverage and mutants came out as in release 1.4 at every level (survivors
+3, 17, 92 and 105 at the top and 3, 23, 92 and 105 at the ECO top;
+doc/verification.rst, Mutants). Flat timing read +44.6 ps of setup at SS
+and +3.3 ps of hold at FF on the base, +20.0 ps and +2.3 ps on the ECO
+revision. ``make handoff`` and ``make handoff REV=eco`` passed in the same
+clone, each writing 33 files with a manifest (marked as from a modified
+tree, since ``--record`` had rewritten runs/signoff.csv), and the pin
+tables in doc/pins held. ``make flat-skew-eco``, which release 1.1's grant
+ECO failed (runs/eco.rst), passed: every partition copy's worst port
+register skew in the ECO revision lies within 3 ps of the base's, the grant
+partition's 2.1 ps lower at SS. A fresh clone of 4acb66e ran ``make ci`` with an empty
+``HOME`` and passed. ``make release`` was not run for this release.

@@ -121,6 +121,24 @@ late-top         csch_top    final  +65.1   0       +5.9   not read  0    3,622.
 Release 1.4's clean clone (runs/make-signoff.rst, release-7) built them
 from commit 4223e92.
 
+Grant partition of release 1.5
+------------------------------
+
+The grant partition's trials gb-1 to gb-32 are in their own record
+(runs/grant-ceilings.rst). gb-32 ships, with the slice of release 1.4 and
+this top, which the same flow settings laid out again on it:
+
+===============  ==========  =====  ======  ======  =====  ========  ===  ========
+run              level       stage  WNS     TNS     hold   overflow  DRC  area um2
+===============  ==========  =====  ======  ======  =====  ========  ===  ========
+gb-32            csch_grant  final  +11.7   0       +4.8   not read  0    1,813.6
+gb-top           csch_top    final  +123.2  0       +8.8   not read  0    3,631.2
+===============  ==========  =====  ======  ======  =====  ========  ===  ========
+
+Release 1.5's clean clone (runs/make-signoff.rst, release-8) built them
+from commit c97a3f4. The held clock nets' ECO trials (se-1 to se-5 and
+gc-1 to gc-5) are in runs/eco.rst.
+
 ECO trials of release 1.2
 -------------------------
 

@@ -212,11 +212,11 @@ the next pick start that the masking rule leaves open to that parity (a
 start masked from it counts as a skipped pick), and the slot that such a
 pick would use carries no pick and no report. The refresh therefore ends
 within 3,200 cycles of the write, whatever the reports and picks do, and
-within 1,100 cycles when no report arrives and the picks do not all fall in
-one bank. A write during the sweep after a core reset starts its refresh
-when the sweep ends. A pick that finds its destination no longer admissible
-after a lowered bound grants nothing. ``STATUS.REFRESH`` is set from the
-cycle in which the ``BOUND`` write takes effect until the refresh ends.
+within 1,100 cycles when no report or pick arrives. A write during the
+sweep after a core reset starts its refresh when the sweep ends. A pick that
+finds its destination no longer admissible after a lowered bound grants
+nothing. ``STATUS.REFRESH`` is set from the cycle in which the ``BOUND``
+write takes effect until the refresh ends.
 
 Plane choice
 ------------

@@ -172,7 +172,13 @@ cycle in which the write is acknowledged and stays set for five cycles after
 the last read, while that read passes the refresh lane. That gives at most
 512 + 2,562 + 5 = 3,079 cycles. A run of the pick and refresh modules alone
 under that traffic (outside the repository) took exactly 3,079 cycles. The
-interface states 3,200 cycles to leave some margin.
+interface states 3,200 cycles to leave some margin. With no report or pick
+the refresh reads one word in every cycle, and ``STATUS.REFRESH`` is set for
+1,024 + 5 = 1,029 cycles; the interface states 1,100. Picks alone can keep
+it far longer than that: while most of them fall in one bank, the refresh
+reads that bank only in the slots of its parity that the picks leave idle
+or that it claims, so the interface states no shorter limit than 3,200
+cycles while picks arrive.
 
 Picks out. A pick leaves on the slice's pick port with its window and local
 index. The slice holds credits from the hub's merge queue and also limits its

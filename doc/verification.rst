@@ -463,6 +463,13 @@ These runs have weaknesses:
   cycles after the write done, so the 3,600 cycles leave more than 1,100 in
   hand. Neither run keeps one bank of each parity busy, the case that sets
   the interface's 3,200 cycles, so neither comes near it.
+* ``bound`` holds the refresh to 1,300 cycles while the slices pick over
+  all four banks evenly. That is tighter than the interface, which allows
+  3,200 cycles while picks arrive, so a design that met the interface
+  could fail it. No sign-off run writes ``BOUND`` with no report or pick
+  arriving, the case of the interface's 1,100 cycles. A probe on a copy of
+  the bench read that case, and the case of most picks in one bank (run
+  record Late change of release 1.4, The short refresh limit).
 
 Runs
 ----
@@ -543,9 +550,10 @@ findings named below are those of the design review.
        reports to one bank of one slice, four banks on each slice. Last,
        after both resets each time, the two refresh cases below.
      - No grant at bound 0, every destination granted within 1,300 cycles of
-       the raise, ``STATUS.REFRESH`` seen clear within 1,300 cycles (the
-       interface's 1,100 without reports and with picks in more than one
-       bank, and the time of the reads), ``BOUND`` reading 0x7FFF.
+       the raise, ``STATUS.REFRESH`` seen clear within 1,300 cycles of the
+       writes done, a limit of the bench's own for picks spread evenly over
+       the four banks (the interface allows 3,200 cycles while picks
+       arrive), ``BOUND`` reading 0x7FFF.
        ``CONTROL`` reading 0 and no pick of the disabled slice while the
        other three go on granting, and picks again after. Round-robin order
        for every pick and no lane slot lost in 500 cycles. ``ENQ_REPORTS``

@@ -210,3 +210,58 @@ Not checked: no bench run keeps one bank of each parity busy, so the
 repository, and the bench still reads no ``STATUS.REFRESH`` in the refresh
 runs. The 1,100-cycle wording rests on runs outside the repository that we
 did not repeat.
+
+The short refresh limit
+-----------------------
+
+Release 1.5's interface also said that the refresh ends within 1,100
+cycles "when no report arrives and the picks do not all fall in one bank".
+That rested on refreshes in which the picks were spread evenly over the
+four banks, and it is false when most picks fall in one bank: runs outside
+the repository read ``STATUS.REFRESH`` still set about 1,700 to 1,950
+cycles after the write's acknowledge in that case. The interface now gives
+1,100 cycles only when no report or pick arrives, and 3,200 cycles
+otherwise; the design is unchanged.
+
+A probe on a copy of the bench repeated the case here (runs/refresh-probe.patch,
+which says how to run it; it is not one of the bench's runs). On a slice and
+bank A drawn from the seed, seven destinations of bank A and one of bank B
+take 30,000 to 40,000 cells each and no occupancy report is ever sent.
+300 cycles after the enqueue port goes idle, with the eight picked at full
+rate, ``BOUND`` is written above every count, so that the refresh changes
+no destination's eligibility. The probe times the slice's refresh flag from
+its rise to its fall and reads ``STATUS`` from the test's write done, which
+came 72 to 89 cycles after the flag rose. Seeds 1 to 4, each with B in the
+other parity and with B the other bank of A's parity, and the same seeds
+with no destination loaded (``+idle``), in both revisions:
+
+=====================  ==============  ================  =================  ================
+case, seeds 1 to 4     flag set        ``STATUS`` last   cells granted in   cells granted in
+                       (cycles)        read set, first   A, write done to   B, write done to
+                                       read clear        first clear read   first clear read
+=====================  ==============  ================  =================  ================
+B in the other parity  1,793 to 2,055  1,786 to 2,024,   47,616 to 55,296   6,784 to 7,936
+                                       1,905 to 2,143
+B in A's parity        1,795 to 2,049  1,786 to 2,024,   47,616 to 55,296   6,784 to 7,936
+                                       1,905 to 2,143
+no report or pick      1,029           952 to 953,       0                  0
+                                       1,071 to 1,072
+=====================  ==============  ================  =================  ================
+
+The ECO revision gave the same figures as the base in all twelve runs.
+The 1,029 cycles of the idle case are the plan's 1,024 reads and the five
+cycles after the last. With its limit set to 1,100 cycles (``+limit=1100``)
+the probe failed at seed 1 in both revisions, the flag set for 2,048
+cycles; every run passed the 3,200 cycles.
+
+The cause follows from the interface's rule and was not traced in the
+waveforms: once the other bank of A's parity has been read, the refresh
+reads bank A only in a slot of that parity that the picks leave idle or
+that it claims after two denied slots in a row. About one pick in eight
+going elsewhere changes little, and B's parity made no difference.
+
+Not changed: the bench's sign-off runs. ``bound`` still holds its refresh
+to 1,300 cycles with the picks spread evenly over the four banks, tighter
+than the interface while picks arrive (Verification, Refresh under a busy
+bank), and no sign-off run writes ``BOUND`` with no report or pick
+arriving.

@@ -265,8 +265,10 @@ $(ECO_BUILD)/equiv/$(1)/equiv.pass: $(ECO_BUILD)/equiv/$(1)/equiv.key $(ECO_SRC)
 
 endef
 
-ECO_MAX_MOVED_csch_slice := 224
-ECO_MAX_MOVED_csch_grant := 139
+# 1% of the base layouts' placed cells, as in the sign-off configurations;
+# the report fails if a limit here is over 1% of its base
+ECO_MAX_MOVED_csch_slice := 210
+ECO_MAX_MOVED_csch_grant := 136
 
 $(foreach level,$(PARTITIONS),$(eval $(call eco_layout,$(level))))
 

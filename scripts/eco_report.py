@@ -123,6 +123,9 @@ def main():
         problems.append("%d cells added or resized, over %d" % (len(added) + len(resized), args.max_added))
     if len(moved) > args.max_moved:
         problems.append("%d cells moved, over %d" % (len(moved), args.max_moved))
+    if args.max_moved > placed // 100:
+        problems.append("moved-cell limit %d is over 1%% of the base's %d placed cells (%d)"
+                        % (args.max_moved, placed, placed // 100))
     if macros_moved:
         problems.append("macros moved: %s" % ", ".join(macros_moved))
     if pins_changed:

@@ -72,4 +72,5 @@ max = 300
 
 [[goal]]
 figure = "cells_moved"
-max = 139
+# 1% of the base layout's 13,686 placed cells
+max = 136

@@ -63,4 +63,5 @@ max = 300
 
 [[goal]]
 figure = "cells_moved"
-max = 224
+# 1% of the base layout's 21,058 placed cells
+max = 210

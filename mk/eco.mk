@@ -127,10 +127,11 @@ ECO_LAYOUT_SETTINGS_csch_grant := ECO_PLACEMENT=nets ECO_STRONG_SPAN=20 ECO_SPAR
   ECO_LEAF_PORTS_ASIDE="core_clk core_rst_n scan_en" \
   $(ECO_ENABLE_SLEW)
 # make final-eco-csch_grant ECO_HELD=1 builds the grant partition's ECO with
-# every wire held instead (runs/eco.rst, Release 1.2). It rewires 990 nets
-# and no clock net above the new flops' leaves, but its new wires run beside
-# held clock wires at the plain spacing, and the partition's power then
-# passes its ceiling.
+# every wire held instead (runs/eco.rst, Release 1.2), a trial that no
+# release ships. On release 1.5's base it reroutes 997 nets but adds or
+# resizes 331 cells, over the 300 allowed, and rewires 5 clock nets that
+# take no new flop, so its eco.rpt fails (runs/eco.rst, On release 1.5's
+# bases).
 # The grant partition holds its clock nets as the slice does, and every
 # held clock net, not only the trunk, keeps twice the plain spacing on M3
 # to M7, since new wires packed beside the gated clock nets raised their

@@ -285,6 +285,13 @@ check-gds-stamps-selftest:
 	  echo "GDS STAMP SELFTEST FAIL: a file stamped at the time of writing passed"; exit 1; fi
 	@echo "GDS STAMP SELFTEST PASS: a file stamped at the time of writing was caught"
 
+# Wires of other nets that the ECO lays within the clock rule's spacing of a
+# rule net, against the base, in each partition. It reports and does not bar.
+.PHONY: rule-spacing
+rule-spacing:
+	@$(foreach level,$(PARTITIONS),python3 scripts/rule_spacing.py --lef $(HANDOFF_TECH_LEF) \
+	  $(BUILD)/$(level)/final.def $(BUILD)/eco/$(level)/final.def &&) true
+
 # Layout pictures for the documents, reduced from the flow's own; generated
 # files, committed so that the README can show them
 PICTURE_STAGES ?= placed

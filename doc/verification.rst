@@ -741,7 +741,7 @@ contains the slice. ``make signoff`` in the clean clone of commit 4223e92
 (runs/make-signoff.rst, release-7) gave the table below, and release 1.5's
 clean clone (commits c97a3f4 and 4acb66e, release-8), with the bench's
 reset fall and refresh span, gave the same counts and survivors at every
-level:
+level, as did release 1.5.1's runs at fb13c91 (release-9):
 
 ==================  ==========  ==========  ==============================
 configuration       all         control     survivors

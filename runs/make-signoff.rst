@@ -892,3 +892,58 @@ ECO failed (runs/eco.rst), passed: every partition copy's worst port
 register skew in the ECO revision lies within 3 ps of the base's, the grant
 partition's 2.1 ps lower at SS. A fresh clone of 4acb66e ran ``make ci`` with an empty
 ``HOME`` and passed. ``make release`` was not run for this release.
+
+make signoff and make release of release 1.5.1 (release-9)
+----------------------------------------------------------
+
+A fresh clone of commit fb13c91, at the path of release 1.5's clean clone
+and with ``build/`` linked to that clone's build folder, ran ``make
+signoff SIGNOFF_ARGS=--record``. Every stage key matched, so no layout
+stage ran again; the final reports, pictures and the top's partition
+views were written anew. The six final GDS files, stamped again, have
+the digests that release-8's ``check-gds-stamps`` printed (``81f63c4c...``
+for the slice ECO, for example). The sign-off runs::
+
+    SIGNOFF PASS csch_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csch_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csch_grant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csch_grant_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csch_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS csch_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup, hold, power and cell area came out as in release-8 to the last
+digit, and so did the mutants' survivors at every level. The ECOs' goals,
+with the moved-cell limits now at 210 and 136, passed 9 of 9. ``--record``
+left runs/signoff.csv as committed. The own checks::
+
+    scan-flush PASS
+    reset-x PASS
+    flat-timing PASS
+    targets PASS
+    scan-flush-eco PASS
+    reset-x-eco PASS
+    flat-timing-eco PASS
+    targets-eco PASS
+    check-eco-top-frozen PASS
+    check-gds-stamps PASS
+
+Flat timing read +44.6 ps of setup at SS and +3.3 ps of hold at FF on the
+base, +20.0 ps and +2.3 ps on the ECO revision, as in release-8.
+
+The clone was then pulled to 5407bd4, whose changes after fb13c91 touch
+documents, a comment in mk/eco.mk and the new ``rule-spacing`` target, and
+ran ``make release``::
+
+    SIGNOFF PASS csch_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_grant: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_grant_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS csch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS csch_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check passed 16 of 16 items on every configuration, and the
+figures and survivors were those of the ``make signoff`` above. It is the
+first ``make release`` since release 1.2's with a verdict recorded here
+for all six configurations. A fresh clone of 5407bd4 ran ``make ci`` with an empty
+``HOME`` and passed. ``make handoff`` and ``make flat-skew-eco`` were not
+run again, since no layout changed.

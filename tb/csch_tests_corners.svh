@@ -543,6 +543,110 @@
     drain(4000);
   endtask
 
+  // Group clears in slice 3's eligibility vector. A pick clears its winner's
+  // bit in the winner's own group only; a clear that also hit the same bit of
+  // the group below would leave a destination there ineligible with a
+  // backlog, and only a report about it would bring it back. We give a
+  // backlog to a destination of group 14 (local index 448 + position), to
+  // three of group 15 below position and to the one of group 15 at the same
+  // position, and send no report for any of them while the picks run. The
+  // round robin takes them in index order, so the neighbour 32 above comes
+  // four picks after the group-14 destination, once that one's own update is
+  // back in the vector.
+  task automatic group_clear_round(int position, int windows);
+    int lower;
+    int upper;
+    int set[$];
+    int spare[$];
+    int cells;
+    int granted_before;
+    int picks_before;
+    int limit;
+    int waited;
+    string text;
+    lower = make_dest(3, 448 + position);
+    upper = make_dest(3, 480 + position);
+    cells = windows * MAX_WINDOW;
+    for (int q = 0; q < position; q++) spare.push_back(q);
+    spare.shuffle();
+    set.push_back(lower);
+    for (int i = 0; i < 3; i++) set.push_back(make_dest(3, 480 + spare[i]));
+    set.push_back(upper);
+
+    // Every window must fit under the bound with the next revision's 8-cell
+    // headroom to spare
+    if (model.dests_per_slice < 512) begin
+      bench_error($sformatf("group-clear round needs 512 destinations a slice, not %0d",
+                            model.dests_per_slice));
+      return;
+    end
+    if (model.bound_value[3] < cells + MAX_WINDOW + 8) begin
+      bench_error($sformatf("group-clear round needs a bound of %0d in slice 3, not %0d",
+                            cells + MAX_WINDOW + 8, model.bound_value[3]));
+      return;
+    end
+
+    // Backlogs with the picks off
+    set_control(3, 0);
+    foreach (set[i]) begin
+      fabric.manual[set[i]] = 1;
+      fabric.hold_release[set[i]] = 1;
+      queue_enqueue(set[i], cells);
+    end
+    wait_streams_idle(1000);
+    wait_cycles(40);
+
+    // Five equal backlogs take 5 x windows picks, so at one pick every two
+    // cycles the group-14 destination has its last grant within 10 x windows
+    // cycles of the set's first. We allow twice that, and 32 cycles more for
+    // the grant path.
+    limit = 20 * windows + 32;
+    picks_before = model.picks[3];
+    granted_before = model.granted[lower];
+    waited = 0;
+    fork
+      set_control(3, 1);
+      begin
+        while (model.picks[3] == picks_before && waited < 400) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (model.picks[3] == picks_before) begin
+          bench_error("slice 3 granted nothing after its picks were enabled");
+        end
+        waited = 0;
+        while (model.granted[lower] < granted_before + cells && waited < limit) begin
+          @(posedge core_clk);
+          waited++;
+        end
+      end
+    join
+    text = "";
+    foreach (set[i]) text = {text, $sformatf(" 0x%03h", set[i])};
+    if (model.granted[lower] < granted_before + cells) begin
+      bench_error($sformatf("slice 3 granted destination 0x%03h %0d of %0d cells in %0d cycles from the first grant of its set, with no report for it:%0s",
+                            lower, model.granted[lower] - granted_before, cells, limit, text));
+    end else begin
+      bench_note($sformatf("group-clear round of%0s: 0x%03h granted its %0d cells %0d cycles after the first grant, of %0d allowed",
+                           text, lower, cells, waited, limit));
+    end
+
+    // Reports for the whole set, since the drain reaches only destinations
+    // that have had a grant
+    foreach (set[i]) begin
+      fabric.manual[set[i]] = 0;
+      fabric.release_now(set[i]);
+      fabric.mark_dirty(set[i]);
+    end
+    drain(2000);
+  endtask
+
+  task automatic group_clear_rounds();
+    group_clear_round(3, 2);
+    group_clear_round(31, 4);
+    group_clear_round(4 + random_below(27), 2 + random_below(3));
+  endtask
+
   task automatic run_corners();
     int dests[$];
     watchdog_cycles = 30000;
@@ -572,5 +676,9 @@
     watchdog_cycles = cycle_now + 16000;
     pointer_turn_rounds();
     held_slot_rounds();
+
+    // Group clears take about 1,200 cycles
+    watchdog_cycles += 2000;
+    group_clear_rounds();
     check_registers();
   endtask

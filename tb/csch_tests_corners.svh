@@ -573,8 +573,8 @@
     for (int i = 0; i < 3; i++) set.push_back(make_dest(3, 480 + spare[i]));
     set.push_back(upper);
 
-    // Every window must fit under the bound with the next revision's 8-cell
-    // headroom to spare
+    // Every window must fit under the bound with the ECO revision's 8-cell
+    // reserve to spare
     if (model.dests_per_slice < 512) begin
       bench_error($sformatf("group-clear round needs 512 destinations a slice, not %0d",
                             model.dests_per_slice));

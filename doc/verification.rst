@@ -639,7 +639,12 @@ findings named below are those of the design review.
        with idle cycles between them, from 0x0FA to 0x103, and in pairs from
        0x1FB to 0x203. A core reset of 400 cycles with a read in flight at
        every node. Then the eight rounds of slice 0 under a one-parity
-       report stream.
+       report stream. Last, three rounds on slice 3 with picks held off
+       while five destinations take 2 to 4 windows each: one of group 14
+       (local index 448 + p), three of group 15 below p and the one of group
+       15 at p, with no report for any of them once the picks start. The
+       group-14 destination must be granted its whole backlog within 20
+       cycles a window and 32 more from the set's first grant.
      - Ring access time with slot waits, ``OCC_DROPPED`` read after every
        drop near a carry, every read during the reset aborted, the exact
        pick order of each round.
@@ -683,7 +688,8 @@ run                       result   cycles  note
 ``resets``                pass     9,987   150 grants checked against the rule
 ``reset_ring``            pass     49,468
 ``ring``                  pass     14,630  11 grants checked against the rule
-``corners``               pass     31,892  2,068 grants checked against the rule
+``corners``               pass     31,892  2,068 grants checked against the rule;
+                                           33,066 and 2,076 with the slice 3 rounds
 ``lane_backlog``          pass     4,562   not a sign-off run; 5 grants checked
 ``refresh_busy_reports``  pass     13,363  not a sign-off run; the eight granted 835
                                            to 2,339 cycles after the write done
@@ -783,10 +789,38 @@ pick is in flight, and a winner of group 15 also clears the same bit of
 group 14. The first shows only if that destination is picked again before
 its update, and the second only if slice 3 has a destination with a
 backlog in group 14 (local indices 448 to 479) whose bit a winner 32 above
-it clears while nothing else reports it. The bench draws its destinations
-at random and no run sets up either case. A run that does, with the drain
-checking that the group-14 destination is still granted, has not been
-written, so the survivor stays open.
+it clears while nothing else reports it. The bench drew its destinations
+at random and no run set up either case. ``corners`` now ends with three
+rounds that set up the second (the slice 3 rounds in its row above). With
+the survivor's change made by hand in slice 3 alone, ``corners`` failed at
+seeds 1 to 3 in both revisions on those rounds alone, first with "slice 3
+granted destination 0xdc3 64 of 128 cells in 72 cycles from the first
+grant of its set, with no report for it". The first effect is still not
+set up by any run.
+
+With those rounds in the bench (commit f925d3c), the bench, mutant and
+coverage checks of all six configurations ran again in release 1.5.1's
+clean clone (runs/make-signoff.rst, Group-clear rounds):
+
+==================  ==========  ==========  ==============================
+configuration       all         control     survivors
+==================  ==========  ==========  ==============================
+csch_slice          28 of 30    17 of 20    2, 17, 106, 107, 109
+csch_slice_eco      28 of 30    18 of 20    2, 17, 107, 109
+csch_grant          30 of 30    19 of 20    103
+csch_grant_eco      30 of 30    19 of 20    103
+csch_top            29 of 30    18 of 20    17, 92, 105
+csch_top_eco        28 of 30    18 of 20    17, 23, 92, 105
+==================  ==========  ==========  ==============================
+
+Survivor 3 is caught at both tops by ``corners`` at seed 1. The ECO top's
+17, the base top's survivor (A), had been caught in the ECO revision by
+its throttle run, which follows ``corners`` in the same simulation and
+failed on a destination of slice 1 granted at a margin of -1. That run
+now passes under the mutant, and 17 survives there as on the base top.
+The rounds start it about 1,200 cycles later, which we take to be the
+reason; it was not traced further. The ECO top's count over all modules
+stays 28 of 30.
 
 Release 1.2's draw, the same as above, ran at every level of both
 revisions in ``make signoff`` in the clean clone of commit 1fae2b5, and in

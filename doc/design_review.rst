@@ -172,9 +172,10 @@ Second review
      - Each synchronizer is followed by two plain stages on its own clock,
        so assertion reaches the logic on an edge; the stages count in the
        minimum reset length.
-     - ``test=reset_ring``: ring reset alone in mid-traffic leaves every
-       register as it was; sign-off's crossing check holds the raw resets to
-       their synchronizers. Zero-delay simulation cannot show the original
+     - ``test=resets``: ring reset alone in mid-traffic leaves every
+       register as it was; ``test=reset_ring``: a ring reset starting in each
+       core cycle of a ring read, after which the node answers again;
+       sign-off's crossing check holds the raw resets to their synchronizers. Zero-delay simulation cannot show the original
        race itself.
    * - S5
      - Masking one bank does not free the slot of its parity, so a waiting

@@ -619,10 +619,15 @@ findings named below are those of the design review.
      - R6, S3, S4
    * - ``reset_ring``
      - A core reset of minimum length starting in each core cycle of a ring
-       read, and of a ring write, to slice 0.
+       read, and of a ring write, to slice 0. Then a ring reset of minimum
+       length starting in each core cycle of a ring read of slice 0, from 8
+       cycles before the frame is sent to 4 after a clean read's answer.
      - Reads of ``CONTROL`` give 1 or abort. Writes of ``BOUND`` end in write
        done or abort and read back as written or 0. Both outcomes are seen.
-     - R7
+       Under the ring resets every read, sent again where the reset lost it,
+       and a last read after them, answer ``CONTROL`` as 1 within the bench's
+       400 ring edges; reads lost and reads not lost are both seen.
+     - R7, S4
    * - ``ring``
      - Reads of every register of every node before any traffic, unlisted
        addresses, a second frame right behind the first at every node, 24
@@ -667,7 +672,10 @@ table unchanged. Both simulators give the same verdicts, cycle counts and
 hashes of the transfers for every run in the table. The refresh claim moves
 the picks of every run that writes ``BOUND`` under traffic, so the cycle
 counts are not release 1.3's. The counts of grants checked against the
-16-cycle rule are the model's closing note.
+16-cycle rule are the model's closing note. The row of ``reset_ring`` comes
+from the bench with its ring-reset sweep, run after release 1.5.1 in
+``make bench`` (Verilator) and ``make sim`` (four-state), which gave the same
+count and hashes; the base and ECO revisions give the same figures.
 
 ========================  =======  ======  ===========================================
 run                       result   cycles  note
@@ -686,7 +694,9 @@ run                       result   cycles  note
 ``wrap``                  pass     18,389  9,096 grants checked against the rule
 ``single_lane``           pass     11,357  4 grants checked against the rule
 ``resets``                pass     9,987   150 grants checked against the rule
-``reset_ring``            pass     49,468
+``reset_ring``            pass     76,059  with the ring-reset sweep, from cycle
+                                           49,324 on: 89 reads lost and sent again,
+                                           35 not lost
 ``ring``                  pass     14,630  11 grants checked against the rule
 ``corners``               pass     31,892  2,068 grants checked against the rule;
                                            33,066 and 2,076 with the slice 3 rounds
@@ -962,6 +972,45 @@ state changes the read data only for an acknowledge that arrives after the
 core reset has aborted the access. The abort frame carries the request's
 data, and the next access loads the read data again before the ring side
 takes it.
+
+The ring node's state and the ring reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bench of release 1.5.1 passed with the ring reset's clear of the core
+half's handshake state (csch_ring_node_core.v) left out. With it taken out in a scratch copy of the
+sources, ``resets``, ``reset_ring`` and ``ring`` passed at seed 1 in the
+four-state simulator; the other runs were not made with it.
+
+Read from the RTL: the state then holds through a ring reset. Only a ring
+reset that reaches the core half while it waits for its configuration
+port's acknowledge can show this. That wait is three core cycles at a slice
+and at the grant partition, two at the top. The acknowledge comes during
+the reset and is not taken, and the core half then waits for it for good.
+Its ring half takes the next frame for the node and is never acknowledged,
+so the node answers no access again and every later frame for it comes back
+busy. A reset at any other time leaves the core half idle, or done and
+leaving done once the request is low. ``resets`` asserts its ring resets at
+random points of its traffic, and at seed 1 none of them reached a node in
+those cycles. At power-on the four-state simulator starts the state unknown,
+and the ``default`` arm sets it idle on the first edge after the release.
+
+``reset_ring`` now ends with a ring reset of minimum length starting in each
+core cycle of a read of slice 0 (its row above). With the clear left out, in
+scratch copies of both revisions' sources, the run fails at seed 1 in the
+four-state simulator. The first errors are at the reset that starts 17 core
+cycles after the frame is sent::
+
+    ERROR cycle 57862: no answer to ring access kind 1 node 1 addr 0x01 data 0x0000
+    ERROR cycle 57870: ring reset at offset 17: read of CONTROL answered kind 0 data 0x0000
+
+It stops with 25 errors at the run's watchdog. The watchdog was raised from
+60,000 to 100,000 cycles, since the run now takes 76,059. Without the fault
+the run passes in both simulators on both revisions, and seeds 1 to 5 of
+the base pass in the four-state simulator with the same count. The sweep is made at
+slice 0's node only and at the bench's fixed clock periods. The other five
+nodes use the same module, so the fault is in all six; a fault at one
+node's instance alone would not be seen. A ring reset during a ring write
+is still not tested (Limits).
 
 Pointer turns and held slots
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^

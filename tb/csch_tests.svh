@@ -1641,7 +1641,8 @@
     check_registers();
   endtask
 
-  // reset_ring: a core reset in each core cycle of a ring read and a ring write
+  // reset_ring: a core reset in each core cycle of a ring read and a ring write, then a ring
+  // reset in each core cycle of a ring read
   task automatic access_under_reset(bit write, int offset, logic [15:0] data,
                                     output logic [3:0] kind, output logic [15:0] value);
     @(negedge ring_clk);
@@ -1659,6 +1660,25 @@
     join
   endtask
 
+  // A ring reset of minimum length asserted at the given offset in core cycles from the
+  // edge that sends a read of slice 0's CONTROL
+  task automatic ring_reset_under_read(int offset, output logic [3:0] kind,
+                                       output logic [15:0] value);
+    @(negedge ring_clk);
+    fork
+      begin
+        @(negedge ring_clk);
+        ring.access(slice_node(0), 1'b0, SLICE_CONTROL, 16'h0, kind, value);
+      end
+      begin
+        #(1.5 * ring_period_ns + (real'(offset) + 0.3) * core_period_ns);
+        ring_rst_n = 1'b0;
+        #(3.0 * ring_period_ns + 0.017);
+        ring_rst_n = 1'b1;
+      end
+    join
+  endtask
+
   task automatic run_reset_during_ring();
     logic [3:0] kind;
     logic [15:0] value;
@@ -1668,7 +1688,9 @@
     int aborted_reads;
     int done_writes;
     int aborted_writes;
-    watchdog_cycles = 60000;
+    int lost_reads;
+    int kept_reads;
+    watchdog_cycles = 100000;
     first_access = 0;
     power_on(0);
     setup(0);
@@ -1713,6 +1735,29 @@
       bench_error("the core resets did not reach across the whole ring access");
     end
     wait_ports_open(100);
+
+    // A ring reset starting in each core cycle of a read. The reset leaves the registers
+    // as they were, so the read, sent again when the reset has lost it, and the read of
+    // the next offset must both answer CONTROL as 1 (interface, Resets).
+    lost_reads = 0;
+    kept_reads = 0;
+    for (int offset = -8; offset <= span; offset++) begin
+      longint lost_before;
+      lost_before = ring.lost_accesses;
+      ring_reset_under_read(offset, kind, value);
+      if (kind != KIND_READ_DATA || value !== 16'h0001) begin
+        bench_error($sformatf("ring reset at offset %0d: read of CONTROL answered kind %0d data 0x%04h",
+                              offset, kind, value));
+      end
+      if (ring.lost_accesses > lost_before) lost_reads++;
+      else kept_reads++;
+    end
+    check_register(slice_node(0), SLICE_CONTROL);
+    bench_note($sformatf("reads under a ring reset: %0d lost and sent again, %0d not lost",
+                         lost_reads, kept_reads));
+    if (lost_reads == 0 || kept_reads == 0) begin
+      bench_error("the ring resets did not reach across the whole ring read");
+    end
   endtask
 
   // ring: reset values, busy frames, frames that pass, and concurrent accesses

@@ -832,6 +832,10 @@ The rounds start it about 1,200 cycles later, which we take to be the
 reason; it was not traced further. The ECO top's count over all modules
 stays 28 of 30.
 
+With the ring-reset sweep of ``reset_ring`` (commit 08d33e4) the same
+checks ran again on all six configurations and gave the same counts,
+survivors and coverage (runs/make-signoff.rst, Ring-reset sweep).
+
 Release 1.2's draw, the same as above, ran at every level of both
 revisions in ``make signoff`` in the clean clone of commit 1fae2b5, and in
 ``make release`` at de263be, whose bench differs only in running the new
